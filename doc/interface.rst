@@ -1,0 +1,518 @@
+Beatrice-HPC interface
+======================
+
+This page gives what is seen at the ports and registers of the top ``beatrice`` and of the partition
+``quadrant``. The processing behind them is in the specification (Beatrice-HPC specification).
+Bit fields are little-endian. Reset values are given for every register. Where two requests can meet on
+one address or resource, the outcome is stated in the last section.
+
+Top-level ports
+---------------
+
+All ports are synchronous to the clock in the table. Every input is captured in a flop of the top
+before any logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``pix_clk``
+     - in
+     - 1
+     - 
+     - Pixel clock, 128 MHz (7.8125 ns)
+   * - ``pix_rst_n``
+     - in
+     - 1
+     - async
+     - Pixel-domain reset, active low
+   * - ``rx0_valid`` .. ``rx3_valid``
+     - in
+     - 1
+     - pix
+     - Beat valid of stream N (quadrant N)
+   * - ``rx0_data`` .. ``rx3_data``
+     - in
+     - 58
+     - pix
+     - Two pixels: even column in [28:0], odd column in [57:29]
+   * - ``frame_sync``
+     - in
+     - 1
+     - pix
+     - One-cycle pulse ahead of the first beat of a frame
+   * - ``out_valid``
+     - out
+     - 1
+     - pix
+     - Output word valid
+   * - ``out_ready``
+     - in
+     - 1
+     - pix
+     - The frame packer takes the word
+   * - ``out_data``
+     - out
+     - 192
+     - pix
+     - Eight 24-bit dwell sums; quadrant q at [48q+47:48q], even column in the low half
+   * - ``out_last``
+     - out
+     - 1
+     - pix
+     - Last word of an output frame
+   * - ``out_bad``
+     - out
+     - 1
+     - pix
+     - With ``out_last``: the output frame is incomplete or its dwell held a broken frame
+   * - ``fab_clk``
+     - in
+     - 1
+     - 
+     - Fabric clock, 50 MHz (20 ns)
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - async
+     - Fabric-domain reset, active low
+   * - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
+       ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - 
+     - fab
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     - 
+     - fab
+     - AHB-Lite slave outputs
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - Shift enable of every scan chain
+   * - ``scan_mode``
+     - in
+     - 1
+     - 
+     - Test mode: clock gates open, reset synchronizers bypassed
+   * - ``scan_in[11:0]``, ``scan_out[11:0]``
+     - in/out
+     - 12
+     - 
+     - Chains 0 to 7 are the partitions' (quadrant q: chains 2q and 2q+1), 8 to 10 the top's pixel
+       domain, 11 the top's fabric domain
+
+A pixel is ``{count[12:0], charge[15:0]}``. Beat ``b`` (0 to 511) of a frame holds row ``b[8:4]`` and
+columns ``2*b[3:0]`` (even) and ``2*b[3:0]+1`` (odd) of its quadrant, counted from the detector's centre
+lines outward.
+
+Pixel streams and frames
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame is announced by ``frame_sync`` and then has 512 beats on each stream. Beats may have gaps, and
+the four streams may be skewed by up to 8 cycles. The last beat of a frame and the ``frame_sync`` of the
+next must be at least 64 cycles apart, so at least 64 idle cycles separate the frames.
+
+The top checks the streams and repairs what breaks these rules, so that every quadrant always receives
+whole frames of 512 beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What the top does
+     - Flag
+   * - A beat after the 512th of its stream, or a beat with no frame open
+     - Dropped
+     - ``STATUS.excess``, frame broken
+   * - A stream more than 8 cycles behind the leading stream (its beat count is below the leading
+       count of 9 cycles earlier)
+     - A zero pixel pair is inserted in each such cycle that has no beat of its own
+     - ``STATUS.lag_fill``, frame broken
+   * - ``frame_sync`` while a stream of the open frame has fewer than 512 beats
+     - The short streams are completed with zero pixels, one beat a cycle, and the frame that this
+       ``frame_sync`` announces is dropped whole in all quadrants
+     - ``STATUS.early_sync``, frame broken, ``DROP_COUNT``
+   * - ``frame_sync`` 40 to 63 cycles after the last beat of the frame before
+     - The frame is processed with the quadrant gains of the frame before
+     - ``STATUS.short_gap``
+   * - ``frame_sync`` fewer than 40 cycles after the last beat of the frame before
+     - The frame is dropped whole
+     - ``STATUS.short_gap``, ``STATUS.dropped``, ``DROP_COUNT``
+
+The "last beat" includes inserted zero pixels. A dropped frame does not count towards the dwell. A frame
+that is broken in any stream, or that came after a short gap, marks its dwell period bad, so the output
+frame of that dwell ends with ``out_bad``. The solver leaves the gain of each broken quadrant unchanged
+for that frame.
+
+While ``pix_rst_n`` is low, and until the pixel domain leaves its reset, beats and ``frame_sync`` are
+ignored and ``out_valid`` is low. The first frame after a reset is the one announced by the first
+``frame_sync`` seen after the release.
+
+Output stream
+~~~~~~~~~~~~~
+
+The output is a valid/ready stream. A word is transferred in a cycle with ``out_valid`` and
+``out_ready`` both high. ``out_valid``, ``out_data``, ``out_last`` and ``out_bad`` are held while
+``out_valid`` is high and ``out_ready`` is low. An output frame is 512 words in beat order, the results
+of the last frame of a dwell period. ``out_bad`` is 0 on words without ``out_last``.
+
+The output buffer holds 512 words and four frame records. An output frame is admitted only if, at its
+first word, the buffer has a free word and a free record. Otherwise it is dropped whole and counted in
+``OUT_DROP_FRAMES`` and ``OUT_DROP_WORDS``. If an admitted frame meets a full buffer, its last stored
+word carries ``out_last`` and ``out_bad``, and the rest of it is dropped and counted. The next frame is
+then judged at its own first word.
+
+AHB-Lite slave
+~~~~~~~~~~~~~~
+
+The slave accepts word transfers (``ahb_hsize`` = 2) at word-aligned addresses. Any other size, an
+unaligned address or an unmapped address gets a two-cycle ERROR response. ``ahb_htrans`` IDLE and BUSY
+get a zero-wait OKAY. Reads of write-only bits return 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Region
+     - Domain
+     - Access
+   * - 0x0000 to 0x00FF
+     - Fabric-side registers
+     - fab
+     - Zero wait states, never ERROR for a mapped address
+   * - 0x0100 to 0x01FF
+     - Pixel-side registers
+     - pix
+     - Through the bridge
+   * - 0x0200 to 0x02FF
+     - Quadrant settings, broadcast
+     - pix
+     - Writes go to all four quadrants; reads return quadrant 0
+   * - 0x0400 to 0x07FF
+     - Quadrant registers, one quadrant at 0x0400 + 0x100 q
+     - pix
+     - Through the bridge
+   * - 0x8000 to 0xFFFF
+     - Calibration maps: ``haddr[14:13]`` quadrant, ``haddr[12]`` lane, ``haddr[11:3]`` word,
+       ``haddr[2]`` half (0: bits 31:0)
+     - pix
+     - Through the bridge
+
+Lane 0 holds the even columns, lane 1 the odd columns, and word ``b`` is the pixel of beat ``b``.
+
+Every access to the pixel domain passes the configuration bridge, which holds one access at a time:
+
+- A write is posted. If the bridge is idle, the data phase ends OKAY with no wait state, and the bridge
+  is busy until the pixel side acknowledges. If the bridge is busy, ``ahb_hreadyout`` is held low until
+  it is idle, and the write is then posted.
+- A read holds ``ahb_hreadyout`` low until the pixel side's data returns, then ends OKAY.
+- While the pixel domain is in reset, and until the bridge has recovered from that reset, every access
+  to the pixel domain ends with ERROR and changes nothing. ``BRIDGE.pix_reset`` shows this state.
+
+A map access waits for a cycle in which the lane reads no pixel, which the gap between frames always
+provides. After 576 cycles without one, the access takes the next cycle, and the pixel read in that
+cycle is lost: that pixel is processed as masked and counted in ``FORCED_COUNT``. So no access waits
+longer than about 580 pixel cycles plus the crossing.
+
+Fabric-domain reset
+~~~~~~~~~~~~~~~~~~~
+
+While ``fab_rst_n`` is low, and for the two ``fab_clk`` edges of the synchronizer after it rises, the
+slave is held in reset and ``ahb_hreadyout`` is low. A transfer whose address phase falls in that time
+is recorded by a flop that has no reset, and after the release its data phase ends with ERROR. The
+fabric reset clears the fabric-side registers and both sides of the bridge. An access that the pixel
+side has already passed to a quadrant is allowed to finish there, and its acknowledge is discarded. The
+pixel domain keeps running, with its settings unchanged.
+
+Pixel-domain reset
+~~~~~~~~~~~~~~~~~~
+
+A pixel reset clears the partitions, the solver, the output buffer, the pixel-side registers (to the
+reset values below) and both sides of the bridge. A write that was posted and not yet acknowledged is
+lost, and a read that was waiting ends with ERROR. The fabric-side registers keep their values.
+
+Fabric-side registers
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Description
+   * - 0x0000
+     - ``ID``
+     - [31:0] RO
+     - 0x4245_0100
+     - Design identification
+   * - 0x0004
+     - ``BRIDGE``
+     - [0] RO ``busy``, [1] RO ``pix_reset``, [2] W1C ``error``
+     - 0
+     - ``busy``: an access is pending. ``pix_reset``: the pixel domain is in reset or the bridge has not
+       recovered from it. ``error``: an access ended with ERROR since it was last cleared
+
+Pixel-side registers
+--------------------
+
+Counters saturate at their largest value and clear when written (any data). Sticky bits clear when
+written with 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Description
+   * - 0x0100
+     - ``CTRL``
+     - [0] ``solver_on``, [11:8] ``filter_shift``
+     - 0x0000_0400
+     - Solver on, loop filter shift k (0 to 8; larger values act as 8)
+   * - 0x0104
+     - ``DWELL``
+     - [7:0]
+     - 0
+     - Dwell count minus one, shadow (1 to 256 frames)
+   * - 0x0108
+     - ``COMMIT``
+     - [0]
+     - 0
+     - Write 1 to commit all shadow settings. Reads 1 while the commit is pending
+   * - 0x010C
+     - ``STATUS``
+     - [0] ``excess``, [1] ``lag_fill``, [2] ``early_sync``, [3] ``short_gap``, [4] ``dropped``,
+       [5] ``out_cut``, [6] ``out_drop``, [7] ``align_overflow``
+     - 0
+     - Sticky flags, W1C
+   * - 0x0110
+     - ``BROKEN_COUNT``
+     - [15:0]
+     - 0
+     - Frames broken in any stream
+   * - 0x0114
+     - ``DROP_COUNT``
+     - [15:0]
+     - 0
+     - Input frames dropped whole
+   * - 0x0118
+     - ``OUT_DROP_WORDS``
+     - [15:0]
+     - 0
+     - Output words dropped
+   * - 0x011C
+     - ``OUT_DROP_FRAMES``
+     - [15:0]
+     - 0
+     - Output frames cut or dropped whole
+   * - 0x0120
+     - ``MIN_PIXELS``
+     - [10:0]
+     - 64
+     - Fewest window pixels for a gain update
+   * - 0x0124
+     - ``FRAME_COUNT``
+     - [31:0] RO
+     - 0
+     - Input frames accepted, wrapping
+   * - 0x0130 + 4q
+     - ``MANUAL_GAIN`` q
+     - [15:0]
+     - 0x4000
+     - Quadrant gain used while the solver is off, u2.14
+   * - 0x0140 + 4q
+     - ``GAIN`` q
+     - [15:0] RO
+     - 0x4000
+     - Last gain sent to quadrant q
+
+Quadrant registers
+------------------
+
+The same registers are reached for all quadrants at 0x0200 (writes to all, reads from quadrant 0) and
+for quadrant q alone at 0x0400 + 0x100 q. Index i is at byte offset 4i. Indexes 0 to 18 are shadow
+settings: a read returns the shadow, and the active copy takes the shadow at a commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Bits
+     - Reset
+     - Description
+   * - 0 to 15
+     - ``WEIGHT`` s
+     - [15:0] ``w0`` u1.15, [31:16] ``slope`` s1.15
+     - ``w0`` = 0x4000, ``slope`` = 0
+     - Blend weight of segment s
+   * - 16
+     - ``WIN_LO``
+     - [16:0]
+     - 0
+     - Lowest rate inside the overlap window
+   * - 17
+     - ``WIN_HI``
+     - [16:0]
+     - 0x1FFFF
+     - Highest rate inside the overlap window
+   * - 18
+     - ``SHIFTS``
+     - [1:0] ``rate_shift``, [11:8] ``tau_shift``
+     - 0x0000_0800
+     - Rate scaling for the weight table, dead-time scaling
+   * - 32
+     - ``QSTAT``
+     - [0] ``qx_sat``, [1] ``forced``
+     - 0
+     - Sticky, W1C: a cross-gained charge saturated; a map access took a pixel cycle
+   * - 33
+     - ``SAT_COUNT``
+     - [15:0]
+     - 0
+     - Output values saturated to 24 bits
+   * - 34
+     - ``FORCED_COUNT``
+     - [15:0]
+     - 0
+     - Pixels lost to forced map accesses
+
+Commit of settings
+~~~~~~~~~~~~~~~~~~
+
+Shadow settings are the quadrant registers 0 to 18 and ``DWELL``. Writing them changes nothing that is
+running. Writing 1 to ``COMMIT`` makes a commit pending. The top gives the commit to the next frame that
+starts a dwell period and marks that frame to all four quadrants. Each quadrant loads its whole shadow
+set into the active set at that frame's first pixel, and the top loads ``DWELL`` at the same frame. So
+the four quadrants always change settings at the same frame, and a table that is half written never
+takes effect. The ``DWELL`` value that is loaded already decides whether that frame is also the last of
+its dwell. After a pixel reset the active and shadow sets both hold the reset values.
+
+``CTRL``, ``MIN_PIXELS`` and ``MANUAL_GAIN`` are not shadowed. They act at the next gain update.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Map write or read and a pixel read of the same lane in one cycle
+     - The pixel read goes first. The access waits for a free cycle, or takes the cycle after 576
+       cycles (see above). A pixel read before the write's cycle sees the old word, one after it the new
+   * - Map write to the word of a pixel that is in the pipeline
+     - The pixel keeps the word that it read
+   * - Settings written mid-frame or mid-dwell
+     - Only the shadow changes. The active set changes at the first pixel of the next dwell after a
+       commit
+   * - ``COMMIT`` written again while pending
+     - Stays pending, one commit
+   * - ``MANUAL_GAIN`` written mid-frame
+     - Sent at the quadrant's next gain update, and applied at the first pixel of the frame after that
+   * - Two AHB accesses in a row to the pixel domain
+     - The second waits with ``ahb_hreadyout`` low until the first is acknowledged. Accesses are done in
+       their bus order
+   * - Broadcast write
+     - Done in all four quadrants before the bridge is idle
+   * - Any pixel-domain access during a pixel reset
+     - ERROR, nothing changes
+   * - Access in the first cycles after ``fab_rst_n`` rises
+     - ERROR, nothing changes
+   * - Counter cleared and incremented in one cycle
+     - The clear wins
+   * - Sticky bit cleared and set in one cycle
+     - The bit stays set
+   * - Output buffer full at a frame's first word
+     - The frame is dropped whole
+   * - Output buffer full inside a frame
+     - The frame is cut, its last stored word ends it with ``out_bad``
+
+Partition ``quadrant``
+----------------------
+
+The partition has one clock, ``pix_clk``, and its reset ``pix_rst_n`` is synchronized at the top. All
+inputs are captured in flops before any logic, and all outputs come from flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``pix_clk``, ``pix_rst_n``
+     - in
+     - 1
+     - Clock and reset
+   * - ``in_frame_sync``
+     - in
+     - 1
+     - A frame starts; the flags below are valid with it
+   * - ``in_frame_first``, ``in_frame_last``
+     - in
+     - 1
+     - The frame starts, or ends, its dwell period
+   * - ``in_frame_hold``
+     - in
+     - 1
+     - The frame keeps the gain of the frame before
+   * - ``in_frame_commit``
+     - in
+     - 1
+     - The frame loads the shadow settings (only with ``in_frame_first``)
+   * - ``in_valid``, ``in_fill``, ``in_data[57:0]``
+     - in
+     - 
+     - A beat; with ``in_fill`` its pixels are zero whatever ``in_data`` holds. Exactly 512 beats
+       follow each ``in_frame_sync``, with at least 40 cycles between the last of them and the next
+       ``in_frame_sync``
+   * - ``res_valid``, ``res_last``, ``res_data[47:0]``
+     - out
+     - 
+     - Dwell sums of one beat, even column in [23:0]; 512 beats in the last frame of a dwell only,
+       ``res_last`` on beat 511
+   * - ``edge_out_valid``, ``edge_out_beat[8:0]``, ``edge_out_count[25:0]``
+     - out
+     - 
+     - Every beat's index and counts (even in [12:0]), for the neighbours
+   * - ``edge_row_*``, ``edge_col_*``, ``edge_diag_*`` (``valid``, ``beat[8:0]``, ``count[25:0]``)
+     - in
+     - 
+     - ``edge_out`` of the quadrant across the horizontal centre line, the vertical centre line, and the
+       diagonal
+   * - ``sum_valid``, ``sum_count[25:0]``, ``sum_charge[25:0]``, ``sum_pixels[10:0]``
+     - out
+     - 
+     - Window sums of a frame, once a frame
+   * - ``gain_valid``, ``gain[15:0]``
+     - in
+     - 
+     - New quadrant gain, u2.14
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr[12:0]``, ``cfg_wdata[31:0]``
+     - in
+     - 
+     - One-cycle request; one request at a time
+   * - ``cfg_ack``, ``cfg_rdata[31:0]``
+     - out
+     - 
+     - One-cycle acknowledge, with read data
+   * - ``scan_en``, ``scan_mode``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - 
+     - 
+     - Scan; chains stitched in the layout
+
+``cfg_addr[12]`` = 0 selects quadrant register ``cfg_addr[5:0]``. ``cfg_addr[12]`` = 1 selects a map
+half: ``cfg_addr[10]`` lane, ``cfg_addr[9:1]`` word, ``cfg_addr[0]`` half. A write to a map half changes
+only those 32 bits of the 64-bit word.

@@ -1,0 +1,265 @@
+Beatrice-HPC specification
+==========================
+
+Beatrice-HPC combines the counting and integrating readouts of a 64x64 hybrid pixel detector into one
+calibrated value per pixel and sums it over 1 to 256 dwell frames. It is built in IHP SG13G2 as two
+levels: the partition ``quadrant``, hardened once and placed four times (``u_quad0`` to ``u_quad3``),
+and the top ``beatrice``, which holds the cross-calibration solver, the output buffer, the registers and
+the wiring between them. Each quadrant serves 32x32 pixels with two lanes, so eight pixels enter in
+every pixel clock cycle. Ports and registers are specified in Beatrice-HPC interface.
+
+Data flow
+---------
+
+Each stream carries one quadrant, two horizontally adjacent pixels a beat, in rows from the detector's
+centre outward. Quadrant 0 is north-west, 1 north-east, 2 south-west and 3 south-east. Local row ``y``
+and column ``x`` of quadrant q map to detector row ``Y`` and column ``X`` as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quadrant
+     - Y
+     - X
+   * - 0
+     - 31 - y
+     - 31 - x
+   * - 1
+     - 31 - y
+     - 32 + x
+   * - 2
+     - 32 + y
+     - 31 - x
+   * - 3
+     - 32 + y
+     - 32 + x
+
+So a quadrant's row 0 and column 0 lie on the detector's centre lines, and the pixels on both sides of a
+quadrant boundary arrive within the stream skew of each other.
+
+In the top, ``frame_seq`` checks the four streams against the frame rules and passes whole frames of
+512 beats to the quadrants, with the dwell flags of each frame. In each quadrant, ``frame_ctrl`` counts
+beats and rows and emits one window a beat, ``line_buffer`` and ``rate_estimator`` give each pixel its
+3x3 rate, and two ``lane`` pipelines compute each pixel's value and sum it over the dwell. The last
+frame of a dwell sends its 512 results to the top, where ``out_align`` pairs the four quadrants' results
+of each beat, ``out_buffer`` holds one output frame, and ``out_stage`` drives the output port. Once a
+frame, each quadrant sends its window sums to ``gain_solver``, which returns a new quadrant gain before
+that quadrant's next frame.
+
+Processing
+----------
+
+All arithmetic is unsigned fixed point unless marked signed. ``>>`` truncates (floor for signed values),
+and ``sat(x, n)`` limits x to ``2^n - 1``. The reference model implements exactly these formulas.
+
+Rate
+~~~~
+
+The rate ``r`` (17 bits) of a pixel is the sum of the counts of its 3x3 neighbourhood on the detector.
+A neighbour in another quadrant is that quadrant's real pixel. Only at the detector's outer edge is a
+missing neighbour replaced by the nearest pixel of the same row or column (the edge pixel repeated).
+
+Per pixel
+~~~~~~~~~
+
+With the pixel's ``count`` (13 bits) and ``charge`` (16 bits), its map word
+``{mask, 15 spare bits, gain[15:0], offset[15:0], tau[15:0]}``, the active settings and the quadrant's
+active gain ``gq``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Format
+     - Formula
+   * - ``f``
+     - u2.14
+     - ``sat(0x4000 + ((tau * r) >> (12 + tau_shift)), 16)``
+   * - ``c_corr``
+     - u18.6
+     - ``(count * f) >> 8``
+   * - ``q0``
+     - u16
+     - ``charge - offset``, or 0 where ``offset > charge``
+   * - ``q_cal``
+     - u18.6
+     - ``(q0 * gain) >> 8``
+   * - ``q_x``
+     - u18.6
+     - ``sat((q_cal * gq) >> 14, 24)``; saturation sets ``QSTAT.qx_sat``
+   * - ``rs``
+     - u17
+     - ``sat(r << rate_shift, 17)``
+   * - ``s``, ``t``
+     - u4, u8
+     - ``rs[16:13]``, ``rs[12:5]``
+   * - ``w``
+     - u1.15
+     - ``w0[s] + ((slope[s] * t) >> 8)`` (signed), limited to 0 .. 0x8000
+   * - ``v``
+     - u18.6
+     - ``q_x + ((w * (c_corr - q_x)) >> 15)`` (signed product), limited to 0 .. 0xFFFFFF
+   * - in window
+     - 
+     - ``WIN_LO <= r <= WIN_HI``
+
+A masked pixel (``mask`` = 1) has ``v`` = 0 and is never in the window. A weight of 0 gives the charge
+alone and 0x8000 the count alone.
+
+Dwell sum and output
+~~~~~~~~~~~~~~~~~~~~
+
+Each pixel has a 32-bit accumulator in its lane's dwell memory. In the first frame of a dwell
+``acc = v``, later ``acc = acc + v``. With ``v`` below 2^24, 256 frames cannot wrap it. In the last frame
+the result is ``sat(acc >> 6, 24)``, the integer part, and each saturated result adds to ``SAT_COUNT``.
+
+Window sums
+~~~~~~~~~~~
+
+Over the pixels of one frame of one quadrant that are in the window:
+
+- ``sum_count = sat(sum of (c_corr >> 6), 26)``
+- ``sum_charge = sat(sum of (q_cal >> 6), 26)``
+- ``sum_pixels`` = their number (0 to 1024)
+
+Gain solver
+~~~~~~~~~~~
+
+Each quadrant has a filter state ``G``, u2.22, which resets to 1.0 (0x40_0000). For each frame's sums
+of quadrant q, in the order in which they arrive:
+
+1. If the solver is off, ``G = MANUAL_GAIN[q] << 8``, and the gain sent is ``MANUAL_GAIN[q]``.
+2. Otherwise, if the frame was broken in stream q, ``sum_pixels < MIN_PIXELS`` or ``sum_charge`` = 0,
+   ``G`` is unchanged.
+3. Otherwise ``ratio = sat((sum_count << 14) / sum_charge, 16)`` (u2.14, quotient truncated) and
+   ``G = G + (((ratio << 8) - G) >> k)`` with the signed difference and k = ``min(filter_shift, 8)``.
+4. In cases 2 and 3 the gain sent is ``sat((G + 128) >> 8, 16)``, the state rounded to u2.14.
+
+One gain is sent to each quadrant for each frame, and ``GAIN[q]`` shows it. Because the state keeps 8
+fraction bits beyond the gain, small steps converge: with k = 8, a ratio step from 1.000 to 1.010 moves
+``G`` by 164 in the first frame.
+
+Gain timing
+~~~~~~~~~~~
+
+A quadrant takes the last gain that it received at the first pixel of each frame that is not marked
+``hold``, at stage W6, and keeps it for the whole frame. With a gap of 64 cycles or more this is the
+gain computed from the frame before. A frame whose ``frame_sync`` came 40 to 63 cycles after the last
+beat of the frame before is marked ``hold`` and keeps the gain of the frame before it.
+
+The budget, counted in pixel cycles from the moment that a quadrant's last pixel passes W6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Window sums complete (two adder stages)
+     - 2
+   * - Sums registered out of the partition and into the top
+     - 1
+   * - Wait for at most three other quadrants' divisions
+     - 3 x 12
+   * - Own division and filter update
+     - 12
+   * - Two return registers to W6
+     - 2
+   * - Total
+     - 53
+
+The next frame's first pixel passes W6 at least 65 cycles after the last one did, because the window
+lag is the same for every pixel and at least 64 idle cycles separate the frames. The margin is 12
+cycles. A quadrant whose stream is s cycles late also starts its next frame s cycles later, so skew
+only adds to the margin. An assertion in the RTL checks at every frame start that a gain update has
+arrived since the last pixel of the frame before, unless the frame is marked ``hold``.
+
+Units
+-----
+
+Top
+~~~
+
+``frame_seq`` (pixel clock) counts the beats of each stream and applies the rules of the interface
+page. It forwards accepted beats, inserts zero beats, drops excess beats and dropped frames, and sends
+every quadrant the same ``in_frame_sync`` with the flags ``first``, ``last``, ``hold`` and ``commit``.
+It keeps the active dwell count and the dwell position, gives a pending commit to the next frame that
+starts a dwell, and tells the solver which streams were broken in each frame, and ``out_buffer``
+whether each dwell was bad. The data path from the port flops to the quadrants has two flop stages, and
+the control path uses only the registered valid bits, so the data never passes through logic in the
+top.
+
+``ahb_slave`` (fabric clock) decodes the bus, holds ``ID`` and ``BRIDGE``, and passes every other access
+to ``cfg_bridge``.
+
+``cfg_bridge`` carries one access at a time into the pixel domain by a request and acknowledge
+handshake with held data. The request and acknowledge cross in ``sync_2ff`` synchronizers. Each side
+takes its own domain's reset asynchronously and the other domain's reset through a ``sync_2ff`` of its
+own, which it applies as a synchronous clear. So a reset of one domain never changes a flop of the other
+domain asynchronously, and a request from before a reset is never acted on or acknowledged after it.
+On the pixel side, the bridge routes an access to ``pix_regs`` or to one or all quadrants. An access
+already issued to a quadrant when the clear comes is allowed to finish, and its acknowledge is
+discarded before the bridge reports idle.
+
+``pix_regs`` (pixel clock) holds the pixel-side registers, counters and manual gains.
+
+``gain_solver`` (pixel clock) has one radix-4 divider (two quotient bits a cycle) and the loop filters.
+It queues the four quadrants' sums in arrival order and serves one at a time.
+
+``out_align`` has a 16-deep FIFO for each quadrant's results and emits a 192-bit word when all four hold
+one. ``out_buffer`` is a 512-word FIFO in six two-port macros with four frame records (last address and
+bad flag). ``out_stage`` is a two-entry skid buffer that drives the output ports from flops.
+
+``reset_sync`` (two stages, bypassed by ``scan_mode``), ``clock_gate`` (a latch-based gate held open
+by ``scan_mode``) and ``sync_2ff`` wrap the kit's cells for these jobs.
+
+Partition
+~~~~~~~~~
+
+``frame_ctrl`` takes the beats, counts beats and rows, and emits the window of each beat when the beat
+one row and one beat later has arrived, 12 cycles after that beat, so that the neighbours' edge data has
+arrived too. After the last beat it emits the remaining windows of the frame one a cycle into the idle
+gap. Without gaps in the stream, every pixel's window is emitted exactly 17 beats plus 12 cycles after
+the pixel arrived, 29 cycles in all, and the frame's last window leaves within 32 cycles of its last
+beat. The frame's flags travel with its windows.
+
+``line_buffer`` keeps two rows of counts of both lanes in flops, and the neighbours' row 0 and column 0
+as they arrive over the edge exchange. ``rate_estimator`` (one a lane) sums the 3x3 neighbourhood.
+
+``lane`` holds the pipeline below, with its map memory and dwell memory behind the wrappers
+``map_mem`` and ``dwell_mem``. ``window_sums`` adds both lanes' window taps. ``quad_config`` decodes
+the configuration bus, holds the shadow and active settings and the status, and waits for a free map
+cycle for each map access.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+Stages are counted from the window output W0. Every wide multiply is split over two stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - W0
+     - Pixel and rate; map address registered at the memory
+   * - W1
+     - Map read in flight (6.4 to 6.6 ns clock to output at the slow corner)
+   * - W2
+     - Map word captured in flops at the memory pins, with no logic before them
+   * - W2 - W3
+     - ``f``; ``q0``
+   * - W3 - W4
+     - ``q_cal``
+   * - W4 - W5
+     - ``c_corr``; window test
+   * - W6
+     - Window-sum tap of ``c_corr`` and ``q_cal``; quadrant gain taken at a frame's first pixel
+   * - W6 - W7
+     - ``q_x``; ``w``
+   * - W8 - W9
+     - ``v``; dwell read issued at W8
+   * - W10 - W11
+     - Dwell word captured at the pins; ``acc``; written back; result in the last dwell frame
+
+The dwell memory's two ports never meet on one address, because a pixel comes back only after a whole
+frame.
