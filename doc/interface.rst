@@ -130,9 +130,9 @@ whole frames of 512 beats:
      - Flag
    * - A beat after the 512th of its stream, or a beat with no frame open
      - Dropped
-     - ``STATUS.excess``, frame broken
-   * - A stream more than 8 cycles behind the leading stream (its beat count is below the leading
-       count of 9 cycles earlier)
+     - ``STATUS.excess``; the frame is broken if it is still open
+   * - A stream more than 8 cycles behind the leading stream: in a cycle t without a beat of its own,
+       its beats up to and including t are fewer than the leading stream's up to and including t - 9
      - A zero pixel pair is inserted in each such cycle that has no beat of its own
      - ``STATUS.lag_fill``, frame broken
    * - ``frame_sync`` while a stream of the open frame has fewer than 512 beats
@@ -264,8 +264,9 @@ Fabric-side registers
 Pixel-side registers
 --------------------
 
-Counters saturate at their largest value and clear when written (any data). Sticky bits clear when
-written with 1.
+Counters saturate at their largest value and clear when written (any data), except ``FRAME_COUNT``,
+which wraps and ignores writes. Sticky bits clear when written with 1. A beat in the same cycle as
+``frame_sync`` belongs to the frame before, and a dropped frame marks no dwell period bad.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed twice from the requirements and the plan alone. Each row below is a case that
+broke the plan as first written, with the fix that the specification now carries and the test or run
+that covers it. Bench runs are named by their ``+test`` plusarg. Severity is high where data or framing
+is lost for good, medium where it is lost for a bounded time or a bus stalls, and low where only a
+margin shrinks.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - ``q_cal`` = 60,000, cross gain 1.10, weight 0: ``q_x`` = 66,000 wrapped in u16.8, and 256 such
+       frames overflow 24 bits
+     - high
+     - ``v`` is u18.6 and saturates, the 32-bit accumulator cannot wrap in 256 frames, the 24-bit
+       output saturates and is counted
+     - ``+test=saturate``
+   * - O2
+     - Loop filter with k = 8 and a ratio step from 1.000 to 1.010: the update 164 >> 8 is 0, so the
+       gain never rises
+     - medium
+     - The filter state keeps 8 fraction bits beyond the gain, and the gain sent is the state rounded
+     - ``gain_solver_tb``, steps of 0.5% and 1% both ways for k = 0 to 8
+   * - O3
+     - Dwell 1, ``out_ready`` low for 700 cycles: a read counter put ``out_last`` on the wrong word of
+       every later frame
+     - high
+     - Only whole frames are framed; a frame meeting a full buffer is cut, and ``out_last`` and
+       ``out_bad`` come from a per-frame record
+     - ``+test=backpressure``
+   * - O4
+     - A map write at a frame start waited about 520 pixel cycles with the AHB bus stalled
+     - medium
+     - Map writes are posted
+     - ``+test=maps``, wait cycles per write and the latency of a status read
+   * - O5
+     - With a fixed service order and 8 cycles of skew, the gain margin fell from 12 to 4 cycles
+     - low
+     - The solver serves quadrants in arrival order
+     - RTL assertion in ``quadrant``; ``+test=gain_gap`` at the 64-cycle gap with 0 and 8 cycles of skew
+   * - L1
+     - A fabric reset during a waiting map write lost it with OKAY, and the pixel side acted on stale
+       held data later
+     - high
+     - Each side of the bridge takes both resets; accesses get ERROR until the bridge is idle
+     - ``+test=resets``
+   * - L2
+     - A 511-beat frame on one stream paired quadrant 2's results of one frame with the others' of the
+       frame before, for ever
+     - high
+     - Every quadrant receives exactly 512 beats a frame; the dwell ends with ``out_bad``
+     - ``+test=broken``
+   * - L3
+     - ``rx1_valid`` stuck high: the map is read every cycle and a map access never completes
+     - medium
+     - After 576 cycles the access takes a cycle; that pixel is processed as masked and counted
+     - ``+test=maps``
+   * - L4
+     - Dwell count changed from 256 to 4 at frame 10 took effect mid-dwell
+     - medium
+     - Dwell count, shifts, window limits and weight table apply only at a dwell start, after a commit
+     - ``+test=dwell``
+   * - L5
+     - A count step on the centre line gave a rate 14 times too low, because each partition repeated
+       its own edge pixels
+     - medium
+     - Quadrants are read from the centre outward and exchange row 0 and column 0; only the outer edge
+       repeats pixels
+     - ``+test=centre``
+   * - B1
+     - Three stacked macro pairs below the top's logic left about 300 vertical tracks for 330 to 530
+       wires from quadrants 2 and 3
+     - high
+     - South partitions mirrored (MX); the top's logic in a band between one macro pair above and two
+       below
+     - Global route of the placed top, overflow beside the macros
+   * - B2
+     - The partitions reached the west edge, so no top cell could buffer the 238 west ports
+     - high
+     - A strip of top area about 10 um wide along the west edge
+     - Electrical items of the top's timing sign-off; the floorplan check on pin sides
+   * - B3
+     - TopVia1 pads landed on reserved Metal5 tracks above one rail in four
+     - high
+     - Such stacks land between reserved tracks and step to the rail on Metal4
+     - The partition grid with reserved tracks blocked; check_power_grid and the rule report
+   * - B4
+     - 4,200 padded scan flops and 21,000 other cells need 72 to 75% of the partition's free area, not
+       66%
+     - high
+     - Budget 21 um2 an instance; LANES and the outline follow from the first synthesis
+     - First synthesis run record
+   * - B5
+     - 1024 um partitions put the north row off the 0.42 um Metal5 pitch, so reserved tracks missed
+       the top's by 1.12 um
+     - high
+     - Partitions 1023.12 um (609 x 1.68) and channels 38.64 um (23 x 1.68); MX origin offset computed
+     - Floorplan check on origins and heights; the rule report on the merged top
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Dwell 1, stream 0 loses its last 40 beats: the other quadrants' 40 unpaired results overflow
+       their 16-deep alignment FIFOs, and the zero pixels made at the next ``frame_sync`` collide with
+       the next frame. An early ``frame_sync`` that cuts all four streams does the same
+     - high
+     - Framing moved to the top (``frame_seq``): a stream more than 8 cycles behind the leader gets zero
+       beats at once; an early ``frame_sync`` completes the short streams and drops the frame that it
+       announces, in all quadrants
+     - ``+test=broken``
+   * - R2
+     - Dwell 1, stream 3 eight cycles late: a dwell-count write that lands between two quadrants'
+       frame starts puts them a frame apart for ever; a half-written weight table can take effect
+     - high
+     - Settings are shadowed and loaded by a commit that the top gives to one frame and marks to all
+       four quadrants
+     - ``+test=commit``
+   * - R3
+     - A fabric reset clears pixel-side bridge flops asynchronously while ``pix_regs`` samples them,
+       so another setting can be overwritten
+     - high
+     - Each side takes the other domain's reset through a synchronizer and clears synchronously; an
+       access issued to a partition finishes and its acknowledge is discarded
+     - ``+test=resets``; crossings check of the sign-off
+   * - R4
+     - A packer that takes one word a frame leaves hundreds of one-word frames, more than the frame
+       record holds, so ``out_last`` marks are lost
+     - high
+     - A frame is admitted only with a free word and a free record, else dropped whole; a cut frame
+       marks its last stored word
+     - ``+test=backpressure``
+   * - R5
+     - A write in the first cycle after ``fab_rst_n`` rises is lost with OKAY while the synchronizer
+       still holds the slave in reset
+     - high
+     - ``ahb_hreadyout`` is low during the slave's internal reset; an address phase in that time is
+       recorded by a flop without reset and answered with ERROR
+     - ``+test=resets``
+
+Changes made since the plan
+---------------------------
+
+The fixes of the second review changed the architecture. These changes were reviewed in the same way
+against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason and effect
+   * - Stream checking moved from each partition's ``frame_ctrl`` into the top's ``frame_seq``
+     - Only the top sees all four streams, which R1 needs. Partitions lose ``res_bad`` and ``stat_*``
+       and gain the frame flags ``first``, ``last``, ``hold`` and ``commit``
+   * - A frame whose ``frame_sync`` comes fewer than 40 cycles after the last beat is dropped
+     - The partition's window lag (29 cycles) must drain before the next frame's flags arrive. Frames
+       with 40 to 63 cycles keep the old gains, as the plan says for short gaps
+   * - A forced map access processes the pixel of that cycle as masked instead of dropping the beat
+     - Dropping a beat would break the 512 results a frame that R1 and L2 rely on
