@@ -144,11 +144,11 @@ Gain timing
 ~~~~~~~~~~~
 
 A quadrant takes the last gain that it received at the first pixel of each frame that is not marked
-``hold``, at stage W6, and keeps it for the whole frame. With a gap of 64 cycles or more this is the
+``hold``, at the tap (W7), and keeps it for the whole frame. With a gap of 64 cycles or more this is the
 gain computed from the frame before. A frame whose ``frame_sync`` came 40 to 63 cycles after the last
 beat of the frame before is marked ``hold`` and keeps the gain of the frame before it.
 
-The budget, counted in pixel cycles from the moment that a quadrant's last pixel passes W6:
+The budget, counted in pixel cycles from the moment that a quadrant's last pixel passes the window-sum tap (W7):
 
 .. list-table::
    :header-rows: 1
@@ -163,12 +163,15 @@ The budget, counted in pixel cycles from the moment that a quadrant's last pixel
      - 3 x 12
    * - Own division and filter update
      - 12
-   * - Two return registers to W6
+   * - Two return registers to the tap
      - 2
    * - Total
      - 53
 
-The next frame's first pixel passes W6 at least 65 cycles after the last one did, because the window
+The solver as built takes 12 cycles for one quadrant and takes a new quadrant every 9 cycles, so four
+sums that arrive together leave at 12, 21, 30 and 39 cycles, 9 cycles inside the budget above.
+
+The next frame's first pixel passes the tap at least 65 cycles after the last one did, because the window
 lag is the same for every pixel and at least 64 idle cycles separate the frames. The margin is 12
 cycles. A quadrant whose stream is s cycles late also starts its next frame s cycles later, so skew
 only adds to the margin. An assertion in the RTL checks at every frame start that a gain update has
@@ -234,7 +237,8 @@ cycle for each map access.
 Lane pipeline
 ~~~~~~~~~~~~~
 
-Stages are counted from the window output W0. Every wide multiply is split over two stages.
+Stages are counted from the window output W0. Every wide multiply is split over two or three stages,
+each with at most one 16x8 partial-product array or one wide add.
 
 .. list-table::
    :header-rows: 1
@@ -242,25 +246,44 @@ Stages are counted from the window output W0. Every wide multiply is split over 
    * - Stage
      - Work
    * - W0
-     - Pixel and rate; map address registered at the memory
+     - Pixel and rate; map port arbitration
    * - W1
-     - Map read in flight (6.4 to 6.6 ns clock to output at the slow corner)
+     - Map address registered at the memory
    * - W2
+     - Map read in flight
+   * - W3
      - Map word captured in flops at the memory pins, with no logic before them
-   * - W2 - W3
+   * - W3 - W5
      - ``f``; ``q0``
-   * - W3 - W4
+   * - W4 - W6
      - ``q_cal``
-   * - W4 - W5
+   * - W5 - W7
      - ``c_corr``; window test
-   * - W6
+   * - W7
      - Window-sum tap of ``c_corr`` and ``q_cal``; quadrant gain taken at a frame's first pixel
-   * - W6 - W7
-     - ``q_x``; ``w``
-   * - W8 - W9
-     - ``v``; dwell read issued at W8
-   * - W10 - W11
-     - Dwell word captured at the pins; ``acc``; written back; result in the last dwell frame
+   * - W7 - W9
+     - ``q_x``; weight table read
+   * - W8 - W10
+     - ``w``
+   * - W9 - W10
+     - ``c_corr - q_x``; dwell read address loaded
+   * - W10 - W12
+     - ``v``; dwell word captured at the pins at W12
+   * - W12 - W13
+     - ``acc``, written back; result in the last dwell frame
+
+Memory reads bind the period. The slow corner's clock-to-output is 6.42 to 6.59 ns for the map macro
+and 6.45 to 6.86 ns for the two-port macro, over their tables' slew and load. With the 5% late derate,
+the two-port macro's 6.6 ns at a typical load becomes 6.9 ns. Out of 7.8125 ns, less 0.23 ns of
+uncertainty and about 0.32 ns of scan-flop setup, that leaves about 0.35 ns for wire and clock skew.
+So the capture flops sit at the pins, the macros' clock pins get a short, early branch of the tree, and
+no logic stands between a macro and its capture flop. The synthesis estimate gives 0.44 ns of slack on
+the map read and 0.29 ns on the dwell read, with scan setup counted.
+
+The map address cannot be registered at W0, because the arbitration between pixel reads and bus
+accesses needs a multiplexer ahead of the flop at the memory. That moves everything behind the map read
+by one stage from the plan's table, and the difference of ``v`` needs a stage of its own. The gain
+budget counts both of its ends at the tap, so the move leaves its margin unchanged.
 
 The dwell memory's two ports never meet on one address, because a pixel comes back only after a whole
 frame.
