@@ -10,7 +10,9 @@ Top-level ports
 ---------------
 
 All ports are synchronous to the clock in the table. Every input is captured in a flop of the top
-before any logic.
+before any logic, except ``out_ready``, which drives the output stage's enables within its 3.9 ns
+budget, and the AHB-Lite address-phase inputs, which pass the slave's decode within the 12 ns that the
+8 ns budget leaves. Every output comes from a flop.
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +229,10 @@ Fabric-domain reset
 While ``fab_rst_n`` is low, and for the two ``fab_clk`` edges of the synchronizer after it rises, the
 slave is held in reset and ``ahb_hreadyout`` is low. A transfer whose address phase falls in that time
 is recorded by a flop that has no reset, and after the release its data phase ends with ERROR. The
+interconnect must hold ``ahb_hready`` high for at least one ``fab_clk`` edge while ``fab_rst_n`` is
+low, as its default slave does, so that this flop starts known. Note that AMBA asks a slave to drive
+HREADYOUT high during reset; this slave drives it low, so that no transfer completes while it cannot
+act on it. The
 fabric reset clears the fabric-side registers and both sides of the bridge. An access that the pixel
 side has already passed to a quadrant is allowed to finish there, and its acknowledge is discarded. The
 pixel domain keeps running, with its settings unchanged.
@@ -429,7 +435,7 @@ Requests that meet
      - Done in all four quadrants before the bridge is idle
    * - Any pixel-domain access during a pixel reset
      - ERROR, nothing changes
-   * - Access in the first cycles after ``fab_rst_n`` rises
+   * - Access to the pixel domain in the first cycles after ``fab_rst_n`` rises
      - ERROR, nothing changes
    * - Counter cleared and incremented in one cycle
      - The clear wins

@@ -197,8 +197,12 @@ to ``cfg_bridge``.
 
 ``cfg_bridge`` carries one access at a time into the pixel domain by a request and acknowledge
 handshake with held data. The request and acknowledge cross in ``sync_2ff`` synchronizers. Each side
-takes its own domain's reset asynchronously and the other domain's reset through a ``sync_2ff`` of its
-own, which it applies as a synchronous clear. So a reset of one domain never changes a flop of the other
+takes its own domain's reset asynchronously and learns of the other domain's reset through a
+synchronizer of its own, which it applies as a synchronous clear. The pixel side takes the fabric reset
+through a ``sync_2ff``. The fabric side cannot sample the pixel reset itself, which after its
+synchronizer may last only two pixel cycles (15.6 ns, less than a fabric period). It takes instead the
+pixel side's ready flag, which the pixel reset clears and which stays low until the fabric side has
+seen it low. So a reset of one domain never changes a flop of the other
 domain asynchronously, and a request from before a reset is never acted on or acknowledged after it.
 On the pixel side, the bridge routes an access to ``pix_regs`` or to one or all quadrants. An access
 already issued to a quadrant when the clear comes is allowed to finish, and its acknowledge is
