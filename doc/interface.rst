@@ -347,7 +347,8 @@ which wraps and ignores writes. Sticky bits clear when written with 1. A beat in
 Quadrant registers
 ------------------
 
-The same registers are reached for all quadrants at 0x0200 (writes to all, reads from quadrant 0) and
+Counters and sticky bits follow the rules of the pixel-side registers. The same registers are reached
+for all quadrants at 0x0200 (writes to all, reads from quadrant 0) and
 for quadrant q alone at 0x0400 + 0x100 q. Index i is at byte offset 4i. Indexes 0 to 18 are shadow
 settings: a read returns the shadow, and the active copy takes the shadow at a commit.
 
@@ -437,6 +438,8 @@ Requests that meet
      - ERROR, nothing changes
    * - Access to the pixel domain in the first cycles after ``fab_rst_n`` rises
      - ERROR, nothing changes
+   * - Commit taken in the same cycle as a shadow write
+     - The active set takes the shadow as it was before the write; the write stays in the shadow
    * - Counter cleared and incremented in one cycle
      - The clear wins
    * - Sticky bit cleared and set in one cycle
@@ -484,7 +487,8 @@ inputs are captured in flops before any logic, and all outputs come from flops.
      - 
      - A beat; with ``in_fill`` its pixels are zero whatever ``in_data`` holds. Exactly 512 beats
        follow each ``in_frame_sync``, with at least 40 cycles between the last of them and the next
-       ``in_frame_sync``
+       ``in_frame_sync``. A neighbour's beat may trail ours by at most 10 cycles at these ports, so the
+       top wires the edge exchange without registers
    * - ``res_valid``, ``res_last``, ``res_data[47:0]``
      - out
      - 

@@ -1,0 +1,326 @@
+// Configuration port of the quadrant: shadow and active settings, status registers and map accesses.
+// A register access is answered in the next cycle. A map access holds map_req to its lane until the
+// lane acknowledges, and after 576 cycles of waiting also raises map_force, so that the access takes
+// a pixel's cycle. A commit copies the whole shadow set into the active set at once.
+module quad_config #(
+  parameter int LANES = 2
+) (
+  input  logic                   pix_clk,
+  input  logic                   pix_rst_n,
+  input  logic                   scan_mode,
+  input  logic                   cfg_req,
+  input  logic                   cfg_write,
+  input  logic [12:0]            cfg_addr,
+  input  logic [31:0]            cfg_wdata,
+  output logic                   cfg_ack,
+  output logic [31:0]            cfg_rdata,
+  input  logic                   commit_load,
+  output logic [255:0]           set_w0,
+  output logic [255:0]           set_slope,
+  output logic [16:0]            set_win_lo,
+  output logic [16:0]            set_win_hi,
+  output logic [1:0]             set_rate_shift,
+  output logic [3:0]             set_tau_shift,
+  output logic [LANES-1:0]       map_req,
+  output logic                   map_force,
+  output logic                   map_write,
+  output logic                   map_half,
+  output logic [8:0]             map_addr,
+  output logic [31:0]            map_wdata,
+  input  logic [LANES-1:0]       map_ack,
+  input  logic [LANES-1:0][31:0] map_rdata,
+  input  logic [LANES-1:0]       map_forced,
+  input  logic [LANES-1:0]       qx_sat,
+  input  logic [LANES-1:0]       res_sat
+);
+
+  localparam logic [15:0] W0_RESET = 16'h4000;
+  localparam logic [16:0] WIN_HI_RESET = 17'h1FFFF;
+  localparam logic [3:0]  TAU_SHIFT_RESET = 4'd8;
+  localparam logic [9:0]  FORCE_WAIT = 10'd575;
+
+  // Register indexes
+  localparam logic [5:0] WIN_LO = 6'd16;
+  localparam logic [5:0] WIN_HI = 6'd17;
+  localparam logic [5:0] SHIFTS = 6'd18;
+  localparam logic [5:0] QSTAT = 6'd32;
+  localparam logic [5:0] SAT_COUNT = 6'd33;
+  localparam logic [5:0] FORCED_COUNT = 6'd34;
+
+  // Request decode
+  // Address bit 11 selects nothing in either space.
+  logic [5:0] index;
+  logic       register_access;
+  logic       register_write;
+  logic       map_start;
+  logic       unused_address;
+
+  assign index = cfg_addr[5:0];
+  assign register_access = cfg_req & ~cfg_addr[12];
+  assign register_write = register_access & cfg_write;
+  assign map_start = cfg_req & cfg_addr[12];
+  assign unused_address = cfg_addr[11];
+
+  // The clock gates are also open while reset is low. The registers behind them then see clock
+  // edges during reset, so that a simulation which starts with reset already low still resets them.
+  logic resetting;
+
+  assign resetting = ~pix_rst_n;
+
+  // Shadow weights
+  logic [15:0][31:0] shadow_weight;
+
+  for (genvar segment = 0; segment < 16; segment++) begin : g_weight
+    logic        weight_clk;
+    logic [31:0] weight;
+
+    clock_gate u_gate (
+      .clk       (pix_clk),
+      .enable    (resetting | (register_write & (index == 6'(segment)))),
+      .scan_mode (scan_mode),
+      .gclk      (weight_clk)
+    );
+
+    always_ff @(posedge weight_clk or negedge pix_rst_n) begin
+      if (!pix_rst_n) begin
+        weight <= {16'd0, W0_RESET};
+      end else begin
+        weight <= cfg_wdata;
+      end
+    end
+
+    assign shadow_weight[segment] = weight;
+  end
+
+  // Shadow window and shifts
+  logic        win_lo_clk;
+  logic        win_hi_clk;
+  logic        shifts_clk;
+  logic [16:0] shadow_win_lo;
+  logic [16:0] shadow_win_hi;
+  logic [1:0]  shadow_rate_shift;
+  logic [3:0]  shadow_tau_shift;
+
+  clock_gate u_win_lo_gate (
+    .clk       (pix_clk),
+    .enable    (resetting | (register_write & (index == WIN_LO))),
+    .scan_mode (scan_mode),
+    .gclk      (win_lo_clk)
+  );
+
+  clock_gate u_win_hi_gate (
+    .clk       (pix_clk),
+    .enable    (resetting | (register_write & (index == WIN_HI))),
+    .scan_mode (scan_mode),
+    .gclk      (win_hi_clk)
+  );
+
+  clock_gate u_shifts_gate (
+    .clk       (pix_clk),
+    .enable    (resetting | (register_write & (index == SHIFTS))),
+    .scan_mode (scan_mode),
+    .gclk      (shifts_clk)
+  );
+
+  always_ff @(posedge win_lo_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      shadow_win_lo <= 17'd0;
+    end else begin
+      shadow_win_lo <= cfg_wdata[16:0];
+    end
+  end
+
+  always_ff @(posedge win_hi_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      shadow_win_hi <= WIN_HI_RESET;
+    end else begin
+      shadow_win_hi <= cfg_wdata[16:0];
+    end
+  end
+
+  always_ff @(posedge shifts_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      shadow_rate_shift <= 2'd0;
+      shadow_tau_shift <= TAU_SHIFT_RESET;
+    end else begin
+      shadow_rate_shift <= cfg_wdata[1:0];
+      shadow_tau_shift <= cfg_wdata[11:8];
+    end
+  end
+
+  // Active settings
+  logic active_clk;
+
+  clock_gate u_active_gate (
+    .clk       (pix_clk),
+    .enable    (resetting | commit_load),
+    .scan_mode (scan_mode),
+    .gclk      (active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      set_w0 <= {16{W0_RESET}};
+      set_slope <= 256'd0;
+      set_win_lo <= 17'd0;
+      set_win_hi <= WIN_HI_RESET;
+      set_rate_shift <= 2'd0;
+      set_tau_shift <= TAU_SHIFT_RESET;
+    end else begin
+      for (int segment = 0; segment < 16; segment++) begin
+        set_w0[16*segment +: 16] <= shadow_weight[segment][15:0];
+        set_slope[16*segment +: 16] <= shadow_weight[segment][31:16];
+      end
+      set_win_lo <= shadow_win_lo;
+      set_win_hi <= shadow_win_hi;
+      set_rate_shift <= shadow_rate_shift;
+      set_tau_shift <= shadow_tau_shift;
+    end
+  end
+
+  // Status
+  logic        qstat_write;
+  logic        sat_clear;
+  logic        forced_clear;
+  logic [1:0]  sat_events;
+  logic [1:0]  forced_events;
+  logic [16:0] sat_next;
+  logic [16:0] forced_next;
+  logic        qx_sat_flag;
+  logic        forced_flag;
+  logic [15:0] sat_count;
+  logic [15:0] forced_count;
+
+  assign qstat_write = register_write & (index == QSTAT);
+  assign sat_clear = register_write & (index == SAT_COUNT);
+  assign forced_clear = register_write & (index == FORCED_COUNT);
+
+  always_comb begin
+    sat_events = 2'd0;
+    forced_events = 2'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      sat_events = sat_events + {1'b0, res_sat[lane]};
+      forced_events = forced_events + {1'b0, map_forced[lane]};
+    end
+  end
+
+  assign sat_next = {1'b0, sat_count} + {15'd0, sat_events};
+  assign forced_next = {1'b0, forced_count} + {15'd0, forced_events};
+
+  // A clear loses to a new event on a sticky bit and wins over one on a counter.
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      qx_sat_flag <= 1'b0;
+      forced_flag <= 1'b0;
+      sat_count <= 16'd0;
+      forced_count <= 16'd0;
+    end else begin
+      qx_sat_flag <= (qx_sat_flag & ~(qstat_write & cfg_wdata[0])) | (|qx_sat);
+      forced_flag <= (forced_flag & ~(qstat_write & cfg_wdata[1])) | (|map_forced);
+      if (sat_clear) begin
+        sat_count <= 16'd0;
+      end else begin
+        sat_count <= sat_next[16] ? 16'hFFFF : sat_next[15:0];
+      end
+      if (forced_clear) begin
+        forced_count <= 16'd0;
+      end else begin
+        forced_count <= forced_next[16] ? 16'hFFFF : forced_next[15:0];
+      end
+    end
+  end
+
+  // Register read
+  logic [31:0] read_data;
+
+  always_comb begin
+    if (index[5:4] == 2'd0) begin
+      read_data = shadow_weight[index[3:0]];
+    end else begin
+      case (index)
+        WIN_LO:       read_data = {15'd0, shadow_win_lo};
+        WIN_HI:       read_data = {15'd0, shadow_win_hi};
+        SHIFTS:       read_data = {20'd0, shadow_tau_shift, 6'd0, shadow_rate_shift};
+        QSTAT:        read_data = {30'd0, forced_flag, qx_sat_flag};
+        SAT_COUNT:    read_data = {16'd0, sat_count};
+        FORCED_COUNT: read_data = {16'd0, forced_count};
+        default:      read_data = 32'd0;
+      endcase
+    end
+  end
+
+  // Map access
+  logic        map_clk;
+  logic        map_done;
+  logic [31:0] map_read;
+  logic [9:0]  wait_count;
+
+  clock_gate u_map_gate (
+    .clk       (pix_clk),
+    .enable    (resetting | map_start),
+    .scan_mode (scan_mode),
+    .gclk      (map_clk)
+  );
+
+  always_ff @(posedge map_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      map_write <= 1'b0;
+      map_half <= 1'b0;
+      map_addr <= 9'd0;
+      map_wdata <= 32'd0;
+    end else begin
+      map_write <= cfg_write;
+      map_half <= cfg_addr[0];
+      map_addr <= cfg_addr[9:1];
+      map_wdata <= cfg_wdata;
+    end
+  end
+
+  always_comb begin
+    map_done = 1'b0;
+    map_read = 32'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (map_req[lane] & map_ack[lane]) begin
+        map_done = 1'b1;
+        map_read = map_rdata[lane];
+      end
+    end
+  end
+
+  // map_req stays high in the acknowledge cycle and drops in the next.
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      map_req <= '0;
+      map_force <= 1'b0;
+      wait_count <= 10'd0;
+    end else if (map_start) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        map_req[lane] <= cfg_addr[10] == 1'(lane);
+      end
+      map_force <= 1'b0;
+      wait_count <= 10'd0;
+    end else if (map_done) begin
+      map_req <= '0;
+      map_force <= 1'b0;
+    end else if (|map_req & ~map_force) begin
+      map_force <= wait_count == FORCE_WAIT;
+      wait_count <= wait_count + 10'd1;
+    end
+  end
+
+  // Acknowledge
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      cfg_ack <= 1'b0;
+      cfg_rdata <= 32'd0;
+    end else begin
+      cfg_ack <= register_access | map_done;
+      if (register_access) begin
+        cfg_rdata <= cfg_write ? 32'd0 : read_data;
+      end else if (map_done) begin
+        cfg_rdata <= map_write ? 32'd0 : map_read;
+      end
+    end
+  end
+
+endmodule
