@@ -64,7 +64,9 @@ First review
    * - L3
      - ``rx1_valid`` stuck high: the map is read every cycle and a map access never completes
      - medium
-     - After 576 cycles the access takes a cycle; that pixel is processed as masked and counted
+     - The top drops beats with no frame open and passes at most 512 beats a frame with 40 idle cycles
+       after it, so a map access waits at most 512 cycles. The plan's forced access after 576 cycles
+       could then never act and is not built
      - ``+test=maps``
    * - L4
      - Dwell count changed from 256 to 4 at frame 10 took effect mid-dwell
@@ -176,5 +178,6 @@ against the requirements.
    * - A frame whose ``frame_sync`` comes fewer than 40 cycles after the last beat is dropped
      - The partition's window lag (29 cycles) must drain before the next frame's flags arrive. Frames
        with 40 to 63 cycles keep the old gains, as the plan says for short gaps
-   * - A forced map access processes the pixel of that cycle as masked instead of dropping the beat
-     - Dropping a beat would break the 512 results a frame that R1 and L2 rely on
+   * - No forced map access
+     - With the framing in the top, the map port is free within 512 cycles in every case, so the forced
+       access of L3 is unreachable logic and is left out

@@ -218,10 +218,10 @@ Every access to the pixel domain passes the configuration bridge, which holds on
 - While the pixel domain is in reset, and until the bridge has recovered from that reset, every access
   to the pixel domain ends with ERROR and changes nothing. ``BRIDGE.pix_reset`` shows this state.
 
-A map access waits for a cycle in which the lane reads no pixel, which the gap between frames always
-provides. After 576 cycles without one, the access takes the next cycle, and the pixel read in that
-cycle is lost: that pixel is processed as masked and counted in ``FORCED_COUNT``. So no access waits
-longer than about 580 pixel cycles plus the crossing.
+A map access waits for a cycle in which the lane reads no pixel. The top passes a quadrant at most 512
+beats a frame and at least 40 idle cycles between frames, and beats with no frame open never reach the
+quadrants, so a lane reads its map on at most 512 cycles in a row. An access therefore waits at most
+512 pixel cycles, plus the crossing, even with a stream whose valid is stuck high.
 
 Fabric-domain reset
 ~~~~~~~~~~~~~~~~~~~
@@ -382,19 +382,14 @@ settings: a read returns the shadow, and the active copy takes the shadow at a c
      - Rate scaling for the weight table, dead-time scaling
    * - 32
      - ``QSTAT``
-     - [0] ``qx_sat``, [1] ``forced``
+     - [0] ``qx_sat``
      - 0
-     - Sticky, W1C: a cross-gained charge saturated; a map access took a pixel cycle
+     - Sticky, W1C: a cross-gained charge saturated
    * - 33
      - ``SAT_COUNT``
      - [15:0]
      - 0
      - Output values saturated to 24 bits
-   * - 34
-     - ``FORCED_COUNT``
-     - [15:0]
-     - 0
-     - Pixels lost to forced map accesses
 
 Commit of settings
 ~~~~~~~~~~~~~~~~~~
@@ -418,8 +413,8 @@ Requests that meet
    * - Case
      - Outcome
    * - Map write or read and a pixel read of the same lane in one cycle
-     - The pixel read goes first. The access waits for a free cycle, or takes the cycle after 576
-       cycles (see above). A pixel read before the write's cycle sees the old word, one after it the new
+     - The pixel read goes first. The access waits for a free cycle (at most 512 cycles, see above). A
+       pixel read before the write's cycle sees the old word, one after it the new
    * - Map write to the word of a pixel that is in the pipeline
      - The pixel keeps the word that it read
    * - Settings written mid-frame or mid-dwell

@@ -236,7 +236,8 @@ as they arrive over the edge exchange. ``rate_estimator`` (one a lane) sums the 
 ``lane`` holds the pipeline below, with its map memory and dwell memory behind the wrappers
 ``map_mem`` and ``dwell_mem``. ``window_sums`` adds both lanes' window taps. ``quad_config`` decodes
 the configuration bus, holds the shadow and active settings and the status, and waits for a free map
-cycle for each map access.
+cycle for each map access. The plan's forced access after 576 cycles is not built: with the framing in
+the top, a lane reads its map on at most 512 cycles in a row, so the force could never act.
 
 Lane pipeline
 ~~~~~~~~~~~~~
