@@ -138,8 +138,7 @@ of quadrant q, in the order in which they arrive:
 One gain is sent to each quadrant for each frame, and ``GAIN[q]`` shows it. Because the state keeps 8
 fraction bits beyond the gain, small steps converge: with k = 8, a ratio step from 1.000 to 1.010
 (0x4000 to 0x40A3) moves ``G`` by 163 in the first frame, and the gain sent from 0x4000 to 0x4001,
-where a filter without the extra bits would
-not move at all.
+where a filter without the extra bits would not move at all.
 
 Gain timing
 ~~~~~~~~~~~
