@@ -1,8 +1,8 @@
 // One lane calibrates each pixel, blends its count and charge, and sums the result over
 // the dwell. We read the map word at W0 and have it back at W3, split every wide multiply
 // into partial products and their sum in the next stage, tap the window sums at W7 and
-// send a dwell's last results at W13. A map access from the configuration takes a cycle
-// without a pixel, or a forced pixel's cycle, and that pixel then goes through as masked.
+// send a dwell's last results at W13. A map access from the configuration waits for a
+// cycle without a pixel.
 module lane (
   input  logic         pix_clk,
   input  logic         pix_rst_n,
@@ -24,19 +24,17 @@ module lane (
   input  logic [3:0]   set_tau_shift,
   input  logic [15:0]  gain_pending,
   input  logic         map_req,
-  input  logic         map_force,        // take this cycle even if a pixel reads in it
   input  logic         map_write,
   input  logic         map_half,         // 1: bits 63:32
   input  logic [8:0]   map_addr,
   input  logic [31:0]  map_wdata,
   output logic         map_ack,          // map_rdata is valid with it
   output logic [31:0]  map_rdata,
-  output logic         map_forced,       // a pixel read was lost to the access
   output logic         tap_valid,
   output logic         tap_frame_first,
   output logic         tap_frame_last,
   output logic         tap_hold,
-  output logic         tap_in_window,    // 0 for masked and forced pixels
+  output logic         tap_in_window,    // 0 for masked pixels
   output logic [23:0]  tap_c_corr,
   output logic [23:0]  tap_q_cal,
   output logic         qx_sat,
@@ -57,7 +55,7 @@ module lane (
   logic [8:0]  map_address;
   logic [63:0] map_word;
 
-  assign access_take = map_req & ~access_busy & (~w0_valid | map_force);
+  assign access_take = map_req & ~access_busy & ~w0_valid;
   assign map_read = access_take ? ~map_write : w0_valid;
   assign map_write_now = access_take & map_write;
   assign map_address = access_take ? map_addr : w0_beat;
@@ -68,13 +66,11 @@ module lane (
       access_read_1 <= 1'b0;
       access_read_2 <= 1'b0;
       map_ack <= 1'b0;
-      map_forced <= 1'b0;
     end else begin
       access_busy <= access_take | (access_busy & ~map_ack);
       access_read_1 <= access_take & ~map_write;
       access_read_2 <= access_read_1;
       map_ack <= map_write_now | access_read_2;
-      map_forced <= access_take & w0_valid;
     end
   end
 
@@ -101,9 +97,6 @@ module lane (
   logic        valid_w1;
   logic        valid_w2;
   logic        valid_w3;
-  logic        forced_w1;
-  logic        forced_w2;
-  logic        forced_w3;
   logic        frame_first_w1;
   logic        frame_first_w2;
   logic        frame_first_w3;
@@ -140,9 +133,6 @@ module lane (
       valid_w1 <= 1'b0;
       valid_w2 <= 1'b0;
       valid_w3 <= 1'b0;
-      forced_w1 <= 1'b0;
-      forced_w2 <= 1'b0;
-      forced_w3 <= 1'b0;
       frame_first_w1 <= 1'b0;
       frame_first_w2 <= 1'b0;
       frame_first_w3 <= 1'b0;
@@ -162,9 +152,6 @@ module lane (
       valid_w1 <= w0_valid;
       valid_w2 <= valid_w1;
       valid_w3 <= valid_w2;
-      forced_w1 <= access_take & w0_valid;
-      forced_w2 <= forced_w1;
-      forced_w3 <= forced_w2;
       frame_first_w1 <= w0_frame_first;
       frame_first_w2 <= frame_first_w1;
       frame_first_w3 <= frame_first_w2;
@@ -232,7 +219,7 @@ module lane (
   assign tau = map_word[15:0];
   assign offset = map_word[31:16];
   assign pixel_gain = map_word[47:32];
-  assign masked = forced_w3 | map_word[63];
+  assign masked = map_word[63];
 
   assign tau_rate_low = tau * rate_w3[8:0];
   assign tau_rate_high = tau * rate_w3[16:9];
@@ -260,7 +247,7 @@ module lane (
     end
   end
 
-  // A masked or forced pixel enters the arithmetic with zero count and charge. Its c_corr,
+  // A masked pixel enters the arithmetic with zero count and charge. Its c_corr,
   // q_cal, q_x and v then all come out as 0, and no mask bit has to travel further.
   always_ff @(posedge pix_clk) begin
     beat_w4 <= beat_w3;

@@ -1,7 +1,7 @@
 // Configuration port of the quadrant: shadow and active settings, status registers and map accesses.
 // A register access is answered in the next cycle. A map access holds map_req to its lane until the
-// lane acknowledges, and after 576 cycles of waiting also raises map_force, so that the access takes
-// a pixel's cycle. A commit copies the whole shadow set into the active set at once.
+// lane acknowledges, which it does after a cycle with no pixel read. A commit copies the whole shadow
+// set into the active set at once.
 module quad_config #(
   parameter int LANES = 2
 ) (
@@ -22,14 +22,12 @@ module quad_config #(
   output logic [1:0]             set_rate_shift,
   output logic [3:0]             set_tau_shift,
   output logic [LANES-1:0]       map_req,
-  output logic                   map_force,
   output logic                   map_write,
   output logic                   map_half,
   output logic [8:0]             map_addr,
   output logic [31:0]            map_wdata,
   input  logic [LANES-1:0]       map_ack,
   input  logic [LANES-1:0][31:0] map_rdata,
-  input  logic [LANES-1:0]       map_forced,
   input  logic [LANES-1:0]       qx_sat,
   input  logic [LANES-1:0]       res_sat
 );
@@ -37,7 +35,6 @@ module quad_config #(
   localparam logic [15:0] W0_RESET = 16'h4000;
   localparam logic [16:0] WIN_HI_RESET = 17'h1FFFF;
   localparam logic [3:0]  TAU_SHIFT_RESET = 4'd8;
-  localparam logic [9:0]  FORCE_WAIT = 10'd575;
 
   // Register indexes
   localparam logic [5:0] WIN_LO = 6'd16;
@@ -45,7 +42,6 @@ module quad_config #(
   localparam logic [5:0] SHIFTS = 6'd18;
   localparam logic [5:0] QSTAT = 6'd32;
   localparam logic [5:0] SAT_COUNT = 6'd33;
-  localparam logic [5:0] FORCED_COUNT = 6'd34;
 
   // Request decode
   // Address bit 11 selects nothing in either space.
@@ -181,51 +177,34 @@ module quad_config #(
   // Status
   logic        qstat_write;
   logic        sat_clear;
-  logic        forced_clear;
   logic [1:0]  sat_events;
-  logic [1:0]  forced_events;
   logic [16:0] sat_next;
-  logic [16:0] forced_next;
   logic        qx_sat_flag;
-  logic        forced_flag;
   logic [15:0] sat_count;
-  logic [15:0] forced_count;
 
   assign qstat_write = register_write & (index == QSTAT);
   assign sat_clear = register_write & (index == SAT_COUNT);
-  assign forced_clear = register_write & (index == FORCED_COUNT);
 
   always_comb begin
     sat_events = 2'd0;
-    forced_events = 2'd0;
     for (int lane = 0; lane < LANES; lane++) begin
       sat_events = sat_events + {1'b0, res_sat[lane]};
-      forced_events = forced_events + {1'b0, map_forced[lane]};
     end
   end
 
   assign sat_next = {1'b0, sat_count} + {15'd0, sat_events};
-  assign forced_next = {1'b0, forced_count} + {15'd0, forced_events};
 
   // A clear loses to a new event on a sticky bit and wins over one on a counter.
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       qx_sat_flag <= 1'b0;
-      forced_flag <= 1'b0;
       sat_count <= 16'd0;
-      forced_count <= 16'd0;
     end else begin
       qx_sat_flag <= (qx_sat_flag & ~(qstat_write & cfg_wdata[0])) | (|qx_sat);
-      forced_flag <= (forced_flag & ~(qstat_write & cfg_wdata[1])) | (|map_forced);
       if (sat_clear) begin
         sat_count <= 16'd0;
       end else begin
         sat_count <= sat_next[16] ? 16'hFFFF : sat_next[15:0];
-      end
-      if (forced_clear) begin
-        forced_count <= 16'd0;
-      end else begin
-        forced_count <= forced_next[16] ? 16'hFFFF : forced_next[15:0];
       end
     end
   end
@@ -241,9 +220,8 @@ module quad_config #(
         WIN_LO:       read_data = {15'd0, shadow_win_lo};
         WIN_HI:       read_data = {15'd0, shadow_win_hi};
         SHIFTS:       read_data = {20'd0, shadow_tau_shift, 6'd0, shadow_rate_shift};
-        QSTAT:        read_data = {30'd0, forced_flag, qx_sat_flag};
+        QSTAT:        read_data = {31'd0, qx_sat_flag};
         SAT_COUNT:    read_data = {16'd0, sat_count};
-        FORCED_COUNT: read_data = {16'd0, forced_count};
         default:      read_data = 32'd0;
       endcase
     end
@@ -253,7 +231,6 @@ module quad_config #(
   logic        map_clk;
   logic        map_done;
   logic [31:0] map_read;
-  logic [9:0]  wait_count;
 
   clock_gate u_map_gate (
     .clk       (pix_clk),
@@ -291,20 +268,12 @@ module quad_config #(
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       map_req <= '0;
-      map_force <= 1'b0;
-      wait_count <= 10'd0;
     end else if (map_start) begin
       for (int lane = 0; lane < LANES; lane++) begin
         map_req[lane] <= cfg_addr[10] == 1'(lane);
       end
-      map_force <= 1'b0;
-      wait_count <= 10'd0;
     end else if (map_done) begin
       map_req <= '0;
-      map_force <= 1'b0;
-    end else if (|map_req & ~map_force) begin
-      map_force <= wait_count == FORCE_WAIT;
-      wait_count <= wait_count + 10'd1;
     end
   end
 

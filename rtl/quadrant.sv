@@ -209,14 +209,12 @@ module quadrant #(
   logic [1:0]             set_rate_shift;
   logic [3:0]             set_tau_shift;
   logic [LANES-1:0]       map_req;
-  logic                   map_force;
   logic                   map_write;
   logic                   map_half;
   logic [8:0]             map_addr;
   logic [31:0]            map_wdata;
   logic [LANES-1:0]       map_ack;
   logic [LANES-1:0][31:0] map_rdata;
-  logic [LANES-1:0]       map_forced;
   logic [LANES-1:0]       qx_sat;
   logic [LANES-1:0]       lane_res_valid;
   logic [LANES-1:0]       lane_res_last;
@@ -243,14 +241,12 @@ module quadrant #(
     .set_rate_shift (set_rate_shift),
     .set_tau_shift  (set_tau_shift),
     .map_req        (map_req),
-    .map_force      (map_force),
     .map_write      (map_write),
     .map_half       (map_half),
     .map_addr       (map_addr),
     .map_wdata      (map_wdata),
     .map_ack        (map_ack),
     .map_rdata      (map_rdata),
-    .map_forced     (map_forced),
     .qx_sat         (qx_sat),
     .res_sat        (lane_res_sat)
   );
@@ -297,14 +293,12 @@ module quadrant #(
       .set_tau_shift   (set_tau_shift),
       .gain_pending    (gain_pending),
       .map_req         (map_req[i]),
-      .map_force       (map_force),
       .map_write       (map_write),
       .map_half        (map_half),
       .map_addr        (map_addr),
       .map_wdata       (map_wdata),
       .map_ack         (map_ack[i]),
       .map_rdata       (map_rdata[i]),
-      .map_forced      (map_forced[i]),
       .tap_valid       (tap_valid[i]),
       .tap_frame_first (tap_frame_first[i]),
       .tap_frame_last  (tap_frame_last[i]),

@@ -30,14 +30,12 @@ module lane_tb;
   logic [3:0]   set_tau_shift = 4'd8;
   logic [15:0]  gain_pending = 16'h4000;
   logic         map_req = 1'b0;
-  logic         map_force = 1'b0;
   logic         map_write = 1'b0;
   logic         map_half = 1'b0;
   logic [8:0]   map_addr = 9'd0;
   logic [31:0]  map_wdata = 32'd0;
   logic         map_ack;
   logic [31:0]  map_rdata;
-  logic         map_forced;
   logic         tap_valid;
   logic         tap_frame_first;
   logic         tap_frame_last;
@@ -81,7 +79,6 @@ module lane_tb;
   typedef struct packed {
     longint      due;
     logic        read;
-    logic        forced;
     logic [31:0] data;
   } ack_entry_t;
 
@@ -99,13 +96,13 @@ module lane_tb;
 
   int pixels = 0;
   int masked_pixels = 0;
-  int forced_pixels = 0;
   int window_pixels = 0;
   int qx_saturations = 0;
   int results = 0;
   int result_saturations = 0;
   int map_reads = 0;
   int map_writes = 0;
+  int longest_wait = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -115,7 +112,7 @@ module lane_tb;
   endtask
 
   // Reference formulas
-  function automatic void pixel_model(input logic [63:0] word, input bit forced, output tap_entry_t entry);
+  function automatic void pixel_model(input logic [63:0] word, output tap_entry_t entry);
     longint tau;
     longint offset;
     longint pixel_gain;
@@ -167,7 +164,7 @@ module lane_tb;
     entry.dwell_first = w0_dwell_first;
     entry.dwell_last = w0_dwell_last;
     entry.hold = w0_hold;
-    entry.masked = forced | word[63];
+    entry.masked = word[63];
     entry.in_window = !entry.masked && rate >= longint'(set_win_lo) && rate <= longint'(set_win_hi);
     entry.beat = w0_beat;
     entry.c_corr = 24'((count * f) >> 8);
@@ -240,18 +237,15 @@ module lane_tb;
     bit          take;
 
     if (pix_rst_n) begin
-      take = map_req && !access_taken && (!w0_valid || map_force);
+      take = map_req && !access_taken && !w0_valid;
 
       if (w0_valid) begin
-        pixel_model(map_model[w0_beat], take, entry);
+        pixel_model(map_model[w0_beat], entry);
         entry.due = cycle + TAP_DELAY;
         tap_queue.push_back(entry);
         pixels++;
         if (entry.masked) begin
           masked_pixels++;
-        end
-        if (take) begin
-          forced_pixels++;
         end
         if (entry.in_window) begin
           window_pixels++;
@@ -261,7 +255,6 @@ module lane_tb;
       if (take) begin
         access_taken = 1'b1;
         ack.read = !map_write;
-        ack.forced = w0_valid;
         ack.due = cycle + (map_write ? WRITE_ACK_DELAY : READ_ACK_DELAY);
         ack.data = map_half ? map_model[map_addr][63:32] : map_model[map_addr][31:0];
         ack_queue.push_back(ack);
@@ -293,15 +286,13 @@ module lane_tb;
   always @(negedge pix_clk) begin
     tap_entry_t    tap;
     result_entry_t result;
-    ack_entry_t    ack;
     bit            tap_due;
     bit            qx_due;
     bit            result_due;
     bit            ack_due;
-    bit            forced_due;
 
     if (!pix_rst_n) begin
-      if (tap_valid || res_valid || map_ack || map_forced || qx_sat) begin
+      if (tap_valid || res_valid || map_ack || qx_sat) begin
         fail("control output high during reset");
       end
       tap_queue.delete();
@@ -355,17 +346,6 @@ module lane_tb;
       end
       if (ack_due && map_ack && ack_queue[0].read && map_rdata != ack_queue[0].data) begin
         fail($sformatf("map_rdata %h, expected %h", map_rdata, ack_queue[0].data));
-      end
-
-      forced_due = 1'b0;
-      foreach (ack_queue[i]) begin
-        ack = ack_queue[i];
-        if (ack.forced && ack.due - (ack.read ? READ_ACK_DELAY : WRITE_ACK_DELAY) + 1 == cycle) begin
-          forced_due = 1'b1;
-        end
-      end
-      if (map_forced != forced_due) begin
-        fail($sformatf("map_forced %0b, expected %0b", map_forced, forced_due));
       end
     end
   end
@@ -434,26 +414,26 @@ module lane_tb;
     end
   endtask
 
-  // force_after: 0 forces at once, a negative value never forces
-  task automatic map_access(input bit write, input bit half, input logic [8:0] address, input logic [31:0] data,
-                            input int force_after);
+  // A frame reads the map on at most 512 cycles in a row, which bounds the wait.
+  task automatic map_access(input bit write, input bit half, input logic [8:0] address, input logic [31:0] data);
     int waited;
     map_req = 1'b1;
     map_write = write;
     map_half = half;
     map_addr = address;
     map_wdata = data;
-    map_force = force_after == 0;
     waited = 0;
     do begin
       @(negedge pix_clk);
       waited++;
-      if (force_after > 0 && waited >= force_after) begin
-        map_force = 1'b1;
-      end
     end while (!map_ack);
     map_req = 1'b0;
-    map_force = 1'b0;
+    if (waited > longest_wait) begin
+      longest_wait = waited;
+    end
+    if (waited > 512 + int'(READ_ACK_DELAY) + 1) begin
+      fail($sformatf("map access waited %0d cycles", waited));
+    end
     map_write = 1'($urandom_range(1));
     map_half = 1'($urandom_range(1));
     map_addr = 9'($urandom);
@@ -471,8 +451,8 @@ module lane_tb;
         low[31:16] = 16'd0;
         high[15:0] = 16'hFFFF;
       end
-      map_access(1'b1, 1'b0, 9'(address), low, -1);
-      map_access(1'b1, 1'b1, 9'(address), high, -1);
+      map_access(1'b1, 1'b0, 9'(address), low);
+      map_access(1'b1, 1'b1, 9'(address), high);
     end
   endtask
 
@@ -502,19 +482,9 @@ module lane_tb;
   bit traffic_on = 1'b0;
 
   task automatic map_traffic();
-    int choice;
-    int force_after;
     while (traffic_on) begin
       repeat ($urandom_range(200)) @(negedge pix_clk);
-      choice = $urandom_range(9);
-      if (choice < 3) begin
-        force_after = 0;
-      end else if (choice < 5) begin
-        force_after = $urandom_range(20, 1);
-      end else begin
-        force_after = -1;
-      end
-      map_access(1'($urandom_range(1)), 1'($urandom_range(1)), 9'($urandom), $urandom, force_after);
+      map_access(1'($urandom_range(1)), 1'($urandom_range(1)), 9'($urandom), $urandom);
     end
   endtask
 
@@ -527,7 +497,7 @@ module lane_tb;
     // Map load and read-back
     load_map(1'b0);
     for (int i = 0; i < 32; i++) begin
-      map_access(1'b0, 1'($urandom_range(1)), 9'($urandom), 32'd0, -1);
+      map_access(1'b0, 1'($urandom_range(1)), 9'($urandom), 32'd0);
     end
 
     // Random dwells with map traffic
@@ -561,7 +531,7 @@ module lane_tb;
     send_dwell(64, 0, 1'b1);
     send_dwell(65, 0, 1'b1);
 
-    // Reset in mid-frame with a map read waiting, then a forced read in the first cycle after it
+    // Reset in mid-frame with a map read waiting, then a read that waits out a frame without gaps
     random_settings();
     load_map(1'b0);
     fork
@@ -583,8 +553,11 @@ module lane_tb;
     repeat (3) @(negedge pix_clk);
     pix_rst_n = 1'b1;
     fork
-      send_dwell(2, 10, 1'b0);
-      map_access(1'b0, 1'b1, 9'd17, 32'd0, 0);
+      send_dwell(2, 0, 1'b0);
+      begin
+        repeat (10) @(negedge pix_clk);
+        map_access(1'b0, 1'b1, 9'd17, 32'd0);
+      end
     join
     repeat (20) @(negedge pix_clk);
 
@@ -592,11 +565,11 @@ module lane_tb;
       fail("expected events never came");
     end
 
-    $display("pixels %0d, masked %0d, forced %0d, in window %0d, q_x saturated %0d",
-             pixels, masked_pixels, forced_pixels, window_pixels, qx_saturations);
-    $display("results %0d, saturated %0d, map reads %0d, map writes %0d",
-             results, result_saturations, map_reads, map_writes);
-    if (errors == 0 && forced_pixels > 0 && result_saturations > 0 && qx_saturations > 0) begin
+    $display("pixels %0d, masked %0d, in window %0d, q_x saturated %0d",
+             pixels, masked_pixels, window_pixels, qx_saturations);
+    $display("results %0d, saturated %0d, map reads %0d, map writes %0d, longest map wait %0d",
+             results, result_saturations, map_reads, map_writes, longest_wait);
+    if (errors == 0 && longest_wait > 500 && result_saturations > 0 && qx_saturations > 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d mismatches", errors);

@@ -49,8 +49,8 @@ module quadrant_tb;
 
   quadrant dut (.*);
 
-  // A second configuration block on its own, for the forced map access, which the quadrant's
-  // windows never need: they always leave a free cycle within 540.
+  // A second configuration block on its own, for the status registers and for a map access that
+  // waits longer than the quadrant's windows ever let it.
   logic        solo_req = 1'b0;
   logic        solo_write = 1'b0;
   logic [12:0] solo_addr = 13'd0;
@@ -59,9 +59,7 @@ module quadrant_tb;
   logic [31:0] solo_rdata;
   logic        solo_commit = 1'b0;
   logic [1:0]  solo_map_req;
-  logic        solo_map_force;
   logic [1:0]  solo_map_ack = 2'b00;
-  logic [1:0]  solo_map_forced = 2'b00;
   logic [1:0]  solo_qx_sat = 2'b00;
   logic [1:0]  solo_res_sat = 2'b00;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -95,14 +93,12 @@ module quadrant_tb;
     .set_rate_shift (solo_rate_shift),
     .set_tau_shift  (solo_tau_shift),
     .map_req        (solo_map_req),
-    .map_force      (solo_map_force),
     .map_write      (solo_map_write),
     .map_half       (solo_map_half),
     .map_addr       (solo_map_addr),
     .map_wdata      (solo_map_wdata),
     .map_ack        (solo_map_ack),
     .map_rdata      ({32'hB1B1_0001, 32'hA0A0_0000}),
-    .map_forced     (solo_map_forced),
     .qx_sat         (solo_qx_sat),
     .res_sat        (solo_res_sat)
   );
@@ -530,51 +526,49 @@ module quadrant_tb;
     end
   endtask
 
-  // Status, counters and the forced map access, on the block alone
+  // Status, counters and a long map wait, on the block alone
   task automatic solo_registers();
     logic [31:0] data;
     int          wait_cycles;
-    int          force_cycle;
+    int          request_cycles;
 
-    // A map read that no free cycle serves: map_force after 576 cycles, then the access
+    // The lane acknowledges a map read only after 700 cycles, and the request must simply stay up.
     fork
       access(1'b1, 1'b0, 13'h1400 | 13'd9, 32'd0, data, wait_cycles);
       begin
-        force_cycle = 0;
         while (!solo_map_req[1]) begin
           @(negedge pix_clk);
         end
-        while (!solo_map_force) begin
+        request_cycles = 0;
+        while (request_cycles < 700) begin
+          if (solo_map_req != 2'b10) begin
+            fail($sformatf("map_req 0b%02b after %0d cycles of waiting", solo_map_req, request_cycles));
+          end
           @(negedge pix_clk);
-          force_cycle++;
-        end
-        if (force_cycle != 576 || solo_map_req[0]) begin
-          fail($sformatf("map_force after %0d cycles", force_cycle));
+          request_cycles++;
         end
         solo_map_ack[1] = 1'b1;
-        solo_map_forced[1] = 1'b1;
         @(negedge pix_clk);
         solo_map_ack[1] = 1'b0;
-        solo_map_forced[1] = 1'b0;
         if (solo_map_req[1]) begin
           fail("map_req held after the acknowledge");
         end
       end
     join
     if (data != 32'hB1B1_0001) begin
-      fail($sformatf("forced map read gave 0x%08h", data));
+      fail($sformatf("map read after a long wait gave 0x%08h", data));
     end
-    expect_read(1'b1, 13'd32, 32'h0000_0002);
-    expect_read(1'b1, 13'd34, 32'h0000_0001);
+    expect_read(1'b1, 13'd32, 32'h0000_0000);
+    expect_read(1'b1, 13'd34, 32'h0000_0000);
 
     // Sticky bits: a clear loses to a new event in the same cycle
     @(negedge pix_clk);
     solo_qx_sat = 2'b10;
     @(negedge pix_clk);
     solo_qx_sat = 2'b00;
-    expect_read(1'b1, 13'd32, 32'h0000_0003);
+    expect_read(1'b1, 13'd32, 32'h0000_0001);
     fork
-      write(1'b1, 13'd32, 32'h0000_0003);
+      write(1'b1, 13'd32, 32'hFFFF_FFFF);
       begin
         @(negedge pix_clk);
         solo_qx_sat = 2'b01;
