@@ -1,0 +1,179 @@
+# Beatrice-HPC build and sign-off
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+export THREADS
+
+# build/ may be a link to a cache folder, or missing in a fresh clone
+$(shell mkdir -p "$$(readlink -f build)")
+
+# Kit
+PDK_ROOT ?= /opt/pdk
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEF := $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+
+# Liberty by corner, standard cells first
+LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+LIB_TYP := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+           $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+            $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+
+# Simulation models of the macros, and of the kit cells that the RTL instantiates
+CELL_MODELS := $(wildcard tests/models/*.sv)
+SRAM_MODELS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# Sources, as the design files list them
+json_list = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])); [value := value[key] for key in sys.argv[2:]]; print(value if isinstance(value, str) else " ".join(value))' $(1) $(2))
+TOP_RTL := $(call json_list,design.json,files)
+QUADRANT_RTL := $(call json_list,designs/quadrant.json,files)
+BENCH_FILES := $(call json_list,design.json,bench files)
+BENCH_TOP := $(call json_list,design.json,bench top)
+
+# Views of the hardened partition, written by the flow and read at the top
+QUADRANT_LEF := build/quadrant/quadrant.lef
+QUADRANT_GDS := build/quadrant/quadrant.gds
+QUADRANT_LIB_SLOW := build/quadrant/quadrant.slow.lib
+QUADRANT_LIB_TYP := build/quadrant/quadrant.typical.lib
+QUADRANT_LIB_FAST := build/quadrant/quadrant.fast.lib
+
+SIGNOFF := signoff
+SIGNOFF_SDC_DIR := /opt/signoff
+
+# Content stamps: a stamp is rewritten only when the sha256 of its inputs changes, so make
+# rebuilds a stage after an edit and not after a checkout that only touched dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+LEVELS := quadrant beatrice
+
+# Synthesis
+# The partition is hardened once and placed four times, so the top keeps it as a black box.
+.PHONY: synth synth-quadrant synth-beatrice
+synth: synth-quadrant synth-beatrice
+synth-quadrant: build/quadrant/synth.v
+synth-beatrice: build/beatrice/synth.v
+
+SYNTH_SETTINGS = THREADS=$(THREADS) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+                 SYNTH_LIBERTY="$(LIB_SLOW)" SYNTH_LEF="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)"
+
+build/quadrant/synth.stamp: FORCE
+	$(call content_stamp,$(QUADRANT_RTL) constraints/quadrant.func.sdc tools/synth.tcl $(LIB_SLOW) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF),$(SYNTH_VERSION))
+
+build/quadrant/synth.v: build/quadrant/synth.stamp
+	$(SYNTH_SETTINGS) SYNTH_TOP=quadrant SYNTH_OUT=$(@D) SYNTH_RTL="$(QUADRANT_RTL)" \
+	SYNTH_BLACKBOX= SYNTH_RESETS=pix_rst_n SYNTH_SDC=constraints/quadrant.func.sdc \
+	$(SYNTH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/synth.area
+
+build/beatrice/synth.stamp: FORCE
+	$(call content_stamp,$(TOP_RTL) constraints/beatrice.func.sdc tools/synth.tcl $(LIB_SLOW) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF),$(SYNTH_VERSION))
+
+build/beatrice/synth.v: build/beatrice/synth.stamp
+	$(SYNTH_SETTINGS) SYNTH_TOP=beatrice SYNTH_OUT=$(@D) SYNTH_RTL="$(TOP_RTL)" \
+	SYNTH_BLACKBOX=quadrant SYNTH_RESETS="pix_rst_n fab_rst_n" SYNTH_SDC=constraints/beatrice.func.sdc \
+	$(SYNTH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/synth.area
+
+# Equivalence of the synthesized netlists with the RTL
+.PHONY: equiv $(LEVELS:%=equiv-%)
+equiv: $(LEVELS:%=equiv-%)
+
+equiv-quadrant: build/quadrant/synth.v
+	$(call EQUIV_CHECK,quadrant,$<,build/quadrant/stages,$(QUADRANT_RTL),,pix_clk,build/quadrant/equiv)
+
+equiv-beatrice: build/beatrice/synth.v
+	$(call EQUIV_CHECK,beatrice,$<,build/beatrice/stages,$(TOP_RTL),quadrant,pix_clk fab_clk,build/beatrice/equiv)
+
+# Lint
+.PHONY: lint
+lint:
+	@mkdir -p build/lint
+	verilator --lint-only --timing -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-SPECIFYIGN \
+	  --top-module beatrice tests/lint.vlt $(CELL_MODELS) $(SRAM_MODELS) $(TOP_RTL) 2>&1 | tee build/lint/verilator.log
+	$(LINT) --top beatrice $(foreach model,$(CELL_MODELS) $(SRAM_MODELS),--ours $(model)) \
+	  $(TOP_RTL) 2>&1 | tee build/lint/rules.log
+
+# Top-level bench on the RTL, each run as sign-off makes it
+SIM_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", "~") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+PERIOD_ARG := +period_ns=7.8125
+
+.PHONY: sim
+sim: build/sim/obj/bench
+	@passed=0; failed=0; \
+	for run in $(SIM_RUNS); do \
+	  args="$${run//\~/ }"; name="$${args//+/}"; name="$${name// /,}"; \
+	  build/sim/obj/bench $$args $(PERIOD_ARG) > "build/sim/$$name.log" 2>&1; \
+	  if tail -n 30 "build/sim/$$name.log" | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL\|%Error' "build/sim/$$name.log"; then \
+	    passed=$$((passed + 1)); echo "sim $$name: pass"; \
+	  else \
+	    failed=$$((failed + 1)); echo "sim $$name: FAIL (build/sim/$$name.log)"; \
+	  fi; \
+	done; \
+	echo "sim: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+build/sim/obj/bench: $(TOP_RTL) $(BENCH_FILES) design.json
+	@mkdir -p build/sim
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) -MAKEFLAGS OPT_FAST=-O1 \
+	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) --Mdir build/sim/obj -o bench \
+	  $(CELL_MODELS) $(SRAM_MODELS) $(TOP_RTL) $(BENCH_FILES) > build/sim/build.log 2>&1 || { tail -20 build/sim/build.log; exit 1; }
+
+# Sign-off: function at each level, early constraint checks on the synthesized netlists, and the whole run
+
+.PHONY: function $(LEVELS:%=function-%) early $(LEVELS:%=early-%) signoff
+function: $(LEVELS:%=function-%)
+$(LEVELS:%=function-%): function-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out build/signoff-$*-function
+
+early: $(LEVELS:%=early-%)
+$(LEVELS:%=early-%): early-%: build/%/synth.v
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $< --out build/signoff-$*-early
+
+# flow/flow.mk adds the layouts as prerequisites of signoff
+signoff:
+	$(SIGNOFF) run signoff/quadrant.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/beatrice.toml -j $(THREADS)
+
+# Physical flow, with its own targets. flow/flow.mk appends the steps that CI runs to FLOW_CI_TARGETS.
+FLOW_CI_TARGETS :=
+-include flow/flow.mk
+
+# CI: every step runs, and the last line counts them
+CI_STEPS = lint function-quadrant function-beatrice synth-quadrant synth-beatrice equiv-quadrant equiv-beatrice \
+           early-quadrant early-beatrice $(FLOW_CI_TARGETS)
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+.PHONY: versions clean
+versions:
+	@$(TOOL_VERSIONS); verilator --version; $(SIGNOFF) --version 2>/dev/null || true
+
+clean:
+	rm -rf build/quadrant/synth* build/beatrice/synth* build/sim build/lint build/signoff-*
