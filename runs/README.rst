@@ -35,3 +35,48 @@ padding counted where the stage has no layout yet.
      -
      -
      - 543,161
+   * - `quadrant-pdn-1 <quadrant-pdn-1.rst>`_
+     - ``quadrant``
+     - power grid
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `quadrant-place-1 <quadrant-place-1.rst>`_
+     - ``quadrant``
+     - global placement, stopped at 107% of the rows
+     -
+     -
+     -
+     -
+     -
+     - 717,016
+   * - `quadrant-place-2 <quadrant-place-2.rst>`_
+     - ``quadrant``, 1639.68 um wide
+     - placement and global route
+     - +0.35
+     - 0
+     - -0.69 (ideal clocks)
+     - 4,728
+     -
+     - 673,963
+   * - `beatrice-pdn-1 <beatrice-pdn-1.rst>`_
+     - ``beatrice``, study outline
+     - power grid
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `beatrice-place-1 <beatrice-place-1.rst>`_
+     - ``beatrice``, study outline
+     - placement and global route
+     - -4.43
+     - -99.0
+     - -0.66 (ideal clocks)
+     - 198,636
+     -
+     - 562,181

@@ -1,0 +1,42 @@
+# Top power grid
+source $::env(FLOW_DIR)/common/settings.tcl
+source $::env(FLOW_DIR)/common/procs.tcl
+set_threads
+
+set macro_libs [list $sram_dir/lib/${buffer_macro}_$slow_corner.lib $::env(PARTITION_DIR)/place.slow.lib]
+open_stage $::env(OUT_DIR)/scan.odb $::env(SDC) $macro_libs
+
+connect_supplies
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and TopMetal1 straps
+# The straps run on the partitions' own pitch and phase, so that they lie on
+# the partitions' strap pins and join them wherever a partition sits.
+set west_x [to_um [[[[block] findInst u_quad0] getBBox] xMin]]
+set offset [expr {fmod($strap_offset + $west_x, $strap_pitch)}]
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
+  -offset $offset -extend_to_boundary
+# The rows of the west strip lie short of the first strap, so they get a
+# narrow pair of their own.
+set narrow 1.64
+add_pdn_stripe -grid core -layer TopMetal1 -width $narrow -spacing $narrow -pitch $strap_pitch \
+  -offset [expr {0.2 + $narrow / 2}] -number_of_straps 1
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Metal5 stripes over the output buffer
+foreach inst [insts_of_master $buffer_macro] {
+  add_macro_grid $inst 0
+}
+
+pdngen
+step_vias_off_reserved_tracks 0 1
+join_partition_straps
+
+# Keep-outs on Metal5, after the grid as in the partition
+reserve_metal5_tracks
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $::env(OUT_DIR)/pdn.odb

@@ -1,0 +1,455 @@
+# Procedures used at both levels
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc um {value} {
+  return [expr {round($value * [[block] getDbUnitsPerMicron])}]
+}
+
+proc to_um {dbu} {
+  return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc read_kit {macro_lefs macro_libs} {
+  global tech_lef cell_lef cell_lib_slow
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  read_liberty $cell_lib_slow
+  foreach lib $macro_libs {
+    read_liberty $lib
+  }
+}
+
+proc open_stage {db_file sdc_file macro_libs} {
+  global cell_lib_slow rc_script
+  read_liberty $cell_lib_slow
+  foreach lib $macro_libs {
+    read_liberty $lib
+  }
+  read_db $db_file
+  read_sdc $sdc_file
+  source $rc_script
+}
+
+proc set_threads {} {
+  if {[info exists ::env(THREADS)]} {
+    set_thread_count $::env(THREADS)
+  }
+}
+
+proc insts_of_master {master_name} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+proc signal_pin_count {master} {
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {SIGNAL CLOCK}} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Tracks follow the cell grid: 0.48 um across, 0.42 um along the rows.
+proc make_routing_tracks {} {
+  global site_width metal5_pitch
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch $metal5_pitch
+  }
+  make_tracks TopMetal1
+  make_tracks TopMetal2
+}
+
+proc reserved_track_ys {} {
+  global metal5_pitch reserved_period reserved_phase
+  set die [[block] getDieArea]
+  set pitch [um $metal5_pitch]
+  set step [expr {$pitch * $reserved_period}]
+  set ys {}
+  for {set y [expr {[$die yMin] + $reserved_phase * $pitch}]} {$y < [$die yMax]} {incr y $step} {
+    lappend ys $y
+  }
+  return $ys
+}
+
+proc reserve_metal5_tracks {} {
+  global reserved_width
+  set die [[block] getDieArea]
+  set x0 [to_um [$die xMin]]
+  set x1 [to_um [$die xMax]]
+  set half [expr {$reserved_width / 2.0}]
+  set count 0
+  foreach y [reserved_track_ys] {
+    set y [to_um $y]
+    create_obstruction -layer Metal5 -region [list $x0 [expr {$y - $half}] $x1 [expr {$y + $half}]]
+    incr count
+  }
+  puts "reserved Metal5 tracks: $count"
+}
+
+proc padded_masters {} {
+  global padding_min_signal_pins clock_gate_masters scan_twins
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] ne "CORE"} {
+        continue
+      }
+      set name [$master getName]
+      if {[signal_pin_count $master] >= $padding_min_signal_pins
+          || $name in $clock_gate_masters
+          || $name in [dict values $scan_twins]} {
+        lappend names $name
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+proc apply_placement_rules {} {
+  global padding_sites
+  set masters [padded_masters]
+  set_placement_padding -masters $masters -left $padding_sites -right $padding_sites
+  puts "padded masters: [llength $masters]"
+}
+
+# Clock nets that reach no register or macro pin are the trunks of the tree.
+# The adjustments leave room on the crowded lower layers for detailed routing.
+proc apply_routing_rules {} {
+  global signal_layers clock_trunk_layers layer_adjustments
+  set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+  foreach {layers share} $layer_adjustments {
+    set_global_routing_layer_adjustment $layers $share
+  }
+}
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+  global_connect
+}
+
+proc place_macro_at {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "%s %s at %.3f %.3f %.3f %.3f" [$inst getName] $orient \
+    [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+}
+
+proc via_of {box} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$box getTechVia]
+  }
+  return $via
+}
+
+proc via_pad {via layer_name} {
+  foreach shape [$via getBoxes] {
+    set layer [$shape getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] eq $layer_name} {
+      return [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return {}
+}
+
+# Middle between two reserved tracks, nearest to y, in database units.
+proc free_metal5_y {y} {
+  global metal5_pitch reserved_period reserved_phase
+  set period [um [expr {$metal5_pitch * $reserved_period}]]
+  set centre [expr {[[[block] getDieArea] yMin] + [um [expr {$metal5_pitch * $reserved_phase}]] + $period / 2}]
+  set steps [expr {round(double($y - $centre) / $period)}]
+  return [expr {$centre + $steps * $period}]
+}
+
+# A grid via stack lands on Metal5 at its rail's height, so three rails in four
+# put a pad (and pdngen's Metal5 patch) on or beside a reserved track. Those
+# stacks keep their lower vias on the rail, land on Metal5 midway between
+# reserved tracks and step back to the rail on Metal4, at most 0.84 um away.
+# Below corridor_top only one stack in stacks_per_landing reaches Metal5, and a
+# Metal4 strap joins the rails of the others to it, so that the pads take as
+# few corridor tracks as possible.
+proc step_vias_off_reserved_tracks {corridor_top stacks_per_landing} {
+  set metal4 [[[ord::get_db] getTech] findLayer Metal4]
+  set corridor_top [um $corridor_top]
+  set moved 0
+  set dropped 0
+  foreach net_name {VDD VSS} {
+    set net [[block] findNet $net_name]
+    foreach swire [$net getSWires] {
+      set stacks {}
+      set patches {}
+      foreach box [$swire getWires] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {![$box isVia]} {
+          if {[[$box getTechLayer] getName] eq "Metal5" && [$box getDY] < [um 1.0]} {
+            dict lappend patches [list $x $y] $box
+          }
+          continue
+        }
+        set via [via_of $box]
+        if {[[$via getBottomLayer] getName] in {Metal4 Metal5}} {
+          dict lappend stacks [list $x $y] [list $box $via]
+        }
+      }
+
+      # Landings in the corridor
+      set columns {}
+      dict for {place vias} $stacks {
+        lassign $place x y
+        if {$y < $corridor_top && [llength $vias] == 2} {
+          dict lappend columns $x $y
+        }
+      }
+      set straps {}
+      set drop {}
+      dict for {x ys} $columns {
+        set ys [lsort -integer $ys]
+        for {set i 0} {$i < [llength $ys]} {incr i $stacks_per_landing} {
+          set group [lrange $ys $i [expr {$i + $stacks_per_landing - 1}]]
+          set keep [lindex $group [expr {[llength $group] / 2}]]
+          foreach y $group {
+            if {$y != $keep} {
+              dict set drop [list $x $y] 1
+            }
+          }
+          lappend straps [list $x [lindex $group 0] [lindex $group end] $keep]
+        }
+      }
+
+      dict for {place vias} $stacks {
+        lassign $place x y
+        set target [free_metal5_y $y]
+        set remove [dict exists $drop $place]
+        if {$target == $y && !$remove} {
+          continue
+        }
+        set jog {}
+        foreach item $vias {
+          lassign $item box via
+          if {[$via getBottomLayer] eq $metal4} {
+            set jog [via_pad $via Metal4]
+          }
+          odb::dbSBox_destroy $box
+          if {!$remove} {
+            odb::dbSBox_create $swire $via $x $target STRIPE
+          }
+        }
+        if {[dict exists $patches $place]} {
+          foreach box [dict get $patches $place] {
+            set shift [expr {$target - $y}]
+            if {!$remove} {
+              odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $shift}] \
+                [$box xMax] [expr {[$box yMax] + $shift}] STRIPE
+            }
+            odb::dbSBox_destroy $box
+          }
+        }
+        if {$remove} {
+          incr dropped
+        } elseif {$jog ne ""} {
+          lassign $jog x0 y0 x1 y1
+          set low [expr {min($y + $y0, $target + $y0)}]
+          set high [expr {max($y + $y1, $target + $y1)}]
+          odb::dbSBox_create $swire $metal4 [expr {$x + $x0}] $low [expr {$x + $x1}] $high STRIPE
+          incr moved
+        }
+      }
+
+      foreach strap $straps {
+        lassign $strap x first last keep
+        set via [lindex [dict get $stacks [list $x $keep]] 0 1]
+        foreach item [dict get $stacks [list $x $keep]] {
+          if {[[lindex $item 1] getBottomLayer] eq $metal4} {
+            set via [lindex $item 1]
+          }
+        }
+        lassign [via_pad $via Metal4] x0 y0 x1 y1
+        set target [free_metal5_y $keep]
+        set low [expr {min($first, $target) + $y0}]
+        set high [expr {max($last, $target) + $y1}]
+        odb::dbSBox_create $swire $metal4 [expr {$x + $x0}] $low [expr {$x + $x1}] $high STRIPE
+      }
+    }
+  }
+  puts "grid via stacks stepped to free Metal5: $moved, left on Metal4 in the corridor: $dropped"
+  return $moved
+}
+
+# Grid of one memory: Metal5 stripes centred between reserved tracks, joined
+# to the macro's Metal4 supply pins below and the TopMetal1 straps above. No
+# stripe starts below floor_y, which keeps them out of a corridor.
+proc add_macro_grid {inst floor_y} {
+  global macro_strap_width macro_strap_pitch metal5_pitch reserved_period
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set lowest [expr {max([$box yMin] + [um 2.0], [um $floor_y] + [um $macro_strap_width])}]
+  set first [free_metal5_y $lowest]
+  if {$first < $lowest} {
+    set first [free_metal5_y [expr {$first + [um [expr {$metal5_pitch * $reserved_period}]]}]]
+  }
+  set offset [to_um [expr {$first - [$box yMin]}]]
+  set grid_name "sram_[regsub -all {[^A-Za-z0-9]+} $name _]"
+  define_pdn_grid -name $grid_name -macro -instances [list [regsub -all {[][\\.$]} $name {\\&}]] \
+    -grid_over_pg_pins -starts_with POWER
+  add_pdn_stripe -grid $grid_name -layer Metal5 -width $macro_strap_width \
+    -pitch $macro_strap_pitch -offset $offset
+  add_pdn_connect -grid $grid_name -layers {Metal4 Metal5}
+  add_pdn_connect -grid $grid_name -layers {Metal5 TopMetal1}
+}
+
+# pdngen stops the top's straps short of the partitions. Each strap pin of a
+# partition is carried over the whole die height on TopMetal1, where it meets
+# the top's own strap of the same pitch and phase.
+proc join_partition_straps {} {
+  set die [[block] getDieArea]
+  set tech [[ord::get_db] getTech]
+  set count 0
+  set done {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] ne "quadrant"} {
+      continue
+    }
+    if {[$inst getOrient] ni {R0 MX}} {
+      error "[$inst getName] is turned [$inst getOrient]; its straps would leave the top's pitch"
+    }
+    set x0 [[$inst getBBox] xMin]
+    foreach mterm [$master getMTerms] {
+      set net_name [$mterm getName]
+      if {$net_name ni {VDD VSS}} {
+        continue
+      }
+      set net [[block] findNet $net_name]
+      set swire [lindex [$net getSWires] 0]
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[[$shape getTechLayer] getName] ne "TopMetal1" || [$shape getDY] < [$master getHeight] / 2} {
+            continue
+          }
+          set left [expr {$x0 + [$shape xMin]}]
+          set key [list $net_name $left]
+          if {$key in $done} {
+            continue
+          }
+          lappend done $key
+          odb::dbSBox_create $swire [$shape getTechLayer] $left [$die yMin] [expr {$x0 + [$shape xMax]}] \
+            [$die yMax] STRIPE
+          incr count
+        }
+      }
+    }
+  }
+  puts "partition straps carried over the die: $count"
+}
+
+# Flops that capture a memory's read data sit in the two rows next to its pin
+# edge, each near its own pin, and stay there. The read leaves little of the
+# period past the macro's clock to output, so these wires must stay short.
+proc place_capture_flops {master_names} {
+  global site_width padding_sites
+  set site [um $site_width]
+  set rows_by_y {}
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    dict lappend rows_by_y [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  set row_ys [lsort -integer [dict keys $rows_by_y]]
+  set placed 0
+  foreach master_name $master_names {
+    foreach macro [insts_of_master $master_name] {
+      set box [$macro getBBox]
+      set flops {}
+      foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set loads {}
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads $load
+          }
+        }
+        if {[llength $loads] != 1} {
+          continue
+        }
+        set flop [[lindex $loads 0] getInst]
+        if {![[$flop getMaster] isSequential] || [[$flop getMaster] isBlock]} {
+          continue
+        }
+        set pin [$iterm getBBox]
+        lappend flops [list $flop [expr {([$pin xMin] + [$pin xMax]) / 2}] [$pin yMin]]
+      }
+      if {![llength $flops]} {
+        continue
+      }
+
+      # The two rows beside the pin edge
+      set pin_y [lindex $flops 0 2]
+      if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+        set candidates [lreverse [lmap y $row_ys {expr {$y < [$box yMin] ? $y : [continue]}}]]
+      } else {
+        set candidates [lmap y $row_ys {expr {$y >= [$box yMax] ? $y : [continue]}}]
+      }
+      set ends {}
+      set k 0
+      foreach item [lsort -integer -index 1 $flops] {
+        lassign $item flop x
+        set usable {}
+        foreach y $candidates {
+          foreach segment [dict get $rows_by_y $y] {
+            if {[lindex $segment 0] <= $x && $x < [lindex $segment 1]} {
+              lappend usable [concat $y $segment]
+            }
+          }
+          if {[llength $usable] == 2} {
+            break
+          }
+        }
+        if {[llength $usable] < 2} {
+          continue
+        }
+        lassign [lindex $usable [expr {$k % 2}]] y row_x0 row_x1 orient
+        incr k
+        set width [[$flop getMaster] getWidth]
+        set left [expr {$row_x0 + (($x - $width / 2 - $row_x0) / $site) * $site}]
+        if {[dict exists $ends $y]} {
+          set left [expr {max($left, [dict get $ends $y] + 2 * $padding_sites * $site)}]
+        }
+        set left [expr {max($left, $row_x0)}]
+        if {$left + $width > $row_x1} {
+          continue
+        }
+        $flop setOrient $orient
+        $flop setLocation $left $y
+        $flop setPlacementStatus FIRM
+        dict set ends $y [expr {$left + $width}]
+        incr placed
+      }
+    }
+  }
+  puts "capture flops placed at the memory pins: $placed"
+}

@@ -1,0 +1,76 @@
+# Physical flow settings shared by quadrant and beatrice
+
+# Kit views
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set slow_corner slow_1p08V_125C
+set cell_lib_slow $platform_dir/lib/sg13g2_stdcell_$slow_corner.lib
+set map_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+set dwell_macro RM_IHPSG13_2P_512x32_c2_bm_bist
+set buffer_macro RM_IHPSG13_2P_512x32_c2_bm_bist
+set rc_script $platform_dir/setRC.tcl
+
+# Floorplan grid
+set site_name CoreSite
+set site_width 0.48
+set row_height 3.78
+set metal5_pitch 0.42
+set partition_width 1274.88
+if {[info exists ::env(PARTITION_WIDTH)] && $::env(PARTITION_WIDTH) ne ""} {
+  set partition_width $::env(PARTITION_WIDTH)
+}
+set partition_height 1023.12
+set die_grid 1.68
+set map_channel 45.0
+set dwell_channel 45.0
+set west_strip 10.08
+set column_channel 38.4
+set row_channel 38.64
+set top_corridor 38.64
+set east_strip 713.52
+set buffer_channel 45.0
+if {[info exists ::env(MAP_CHANNEL)] && $::env(MAP_CHANNEL) ne ""} {
+  set map_channel $::env(MAP_CHANNEL)
+}
+
+# Manufacturability rules
+set reserved_period 4
+set reserved_phase 2
+set reserved_width 0.21
+set corridor_height 151.2
+set padding_sites 2
+set padding_min_signal_pins 5
+set clock_gate_masters {sg13g2_lgcp_1 sg13g2_slgcp_1}
+
+# Scan
+set scan_twins {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_data_pin SCD
+set scan_enable_pin SCE
+set scan_enable_port scan_en
+
+# Power grid
+set strap_pitch 72.96
+set strap_width 2.2
+set strap_offset 18.24
+set rail_width 0.44
+set macro_strap_width 0.84
+set macro_strap_pitch 13.44
+set macro_halo 4.0
+
+# Placement
+set place_density 0.70
+set channel_density 30
+
+# Routing layers
+set signal_layers Metal2-Metal5
+set clock_trunk_layers Metal4-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
+set pin_layer Metal4
+set edge_pin_layer Metal3

@@ -1,0 +1,49 @@
+# Partition placement with scan stitched by location
+source $::env(FLOW_DIR)/common/settings.tcl
+source $::env(FLOW_DIR)/common/procs.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+set_threads
+
+set macro_libs [list $sram_dir/lib/${map_macro}_$slow_corner.lib $sram_dir/lib/${dwell_macro}_$slow_corner.lib]
+open_stage $::env(OUT_DIR)/pdn.odb $::env(SDC) $macro_libs
+
+apply_placement_rules
+apply_routing_rules
+
+# Capture flops at the memory pins
+place_capture_flops [list $map_macro $dwell_macro]
+
+# First placement, for the chain order
+global_placement -density $place_density
+stitch_scan_chains {{0 pix_clk} {1 pix_clk}} $::env(OUT_DIR)/scan_chains.txt
+
+# Timing-driven placement
+global_placement -timing_driven -skip_initial_place -density $place_density
+estimate_parasitics -placement
+# The functional constraints hold scan_en at 0, and repair leaves a net under
+# case analysis whole. The case is lifted for the repair, so that scan_en gets
+# its buffer tree, and set again for the reports.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement
+
+# Reports
+set report $::env(OUT_DIR)/place_report.txt
+estimate_parasitics -placement
+tee -file $report {report_design_area}
+tee -append -file $report {report_worst_slack -max}
+tee -append -file $report {report_tns}
+tee -append -file $report {report_worst_slack -min}
+tee -append -file $report {report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew}}
+tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+write_db $::env(OUT_DIR)/place.odb
+write_def $::env(OUT_DIR)/place.def
+
+# Global route, for overflow only
+# Clock nets stay out: before the tree each is one net of thousands of pins.
+set congestion $::env(OUT_DIR)/congestion.rpt
+tee -append -file $report [list global_route -allow_congestion -skip_large_fanout_nets 1000 -verbose \
+  -congestion_report_file $congestion]
