@@ -24,6 +24,13 @@ LINT = gatesyn lint --rules chip --portable --threads $(THREADS)
 
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
 
+# The machine's tools, which no package installs
+.PHONY: check-tools
+check-tools:
+	@for command in signoff gatesyn laypnr poppy eqcheck openroad klayout; do \
+	  command -v $$command > /dev/null || { echo "$$command is not installed on this machine"; exit 1; }; \
+	done
+
 # Equivalence of a netlist with the RTL, as a canned recipe:
 # $(call EQUIV_CHECK,top,netlist,stages folder,RTL files,black boxes,clocks,work folder)
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real work folder
