@@ -16,7 +16,7 @@ PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
-TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 SRAM_LEF := $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
@@ -137,6 +137,14 @@ build/sim/obj/bench: $(TOP_RTL) $(BENCH_FILES) design.json
 	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) --Mdir build/sim/obj -o bench \
 	  $(CELL_MODELS) $(SRAM_MODELS) $(TOP_RTL) $(BENCH_FILES) > build/sim/build.log 2>&1 || { tail -20 build/sim/build.log; exit 1; }
 
+# Four-state check that no control output is unknown after reset
+.PHONY: xcheck
+xcheck:
+	@mkdir -p build/xcheck
+	$(SIM) $(SIM_FLAGS) -DFUNCTIONAL --timescale 1ns/1ps $(CELL_MODELS) $(SRAM_MODELS) $(TOP_RTL) tb/xcheck_tb.sv \
+	  --top xcheck_tb > build/xcheck/xcheck.log 2>&1 || { tail -20 build/xcheck/xcheck.log; exit 1; }
+	@grep -q '^XCHECK PASS' build/xcheck/xcheck.log
+
 # Sign-off: function at each level, early constraint checks on the synthesized netlists, and the whole run
 
 .PHONY: function $(LEVELS:%=function-%) early $(LEVELS:%=early-%) signoff
@@ -158,7 +166,7 @@ FLOW_CI_TARGETS :=
 -include flow/flow.mk
 
 # CI: every step runs, and the last line counts them
-CI_STEPS = lint function-quadrant function-beatrice synth-quadrant synth-beatrice equiv-quadrant equiv-beatrice \
+CI_STEPS = lint xcheck function-quadrant function-beatrice synth-quadrant synth-beatrice equiv-quadrant equiv-beatrice \
            early-quadrant early-beatrice $(FLOW_CI_TARGETS)
 
 .PHONY: ci

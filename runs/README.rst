@@ -80,3 +80,12 @@ padding counted where the stage has no layout yet.
      - 198,636
      -
      - 562,181
+   * - `xcheck-1 <xcheck-1.rst>`_
+     - ``beatrice``
+     - RTL, four-state control outputs after reset
+     -
+     -
+     -
+     -
+     -
+     -
