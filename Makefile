@@ -13,6 +13,8 @@ $(shell mkdir -p "$$(readlink -f build)")
 
 # Kit
 PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
