@@ -8,6 +8,46 @@ and the top ``beatrice``, which holds the cross-calibration solver, the output b
 the wiring between them. Each quadrant serves 32x32 pixels with two lanes, so eight pixels enter in
 every pixel clock cycle. Ports and registers are specified in Beatrice-HPC interface.
 
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Logic
+   * - ``pix_clk``
+     - 7.8125 ns (128 MHz)
+     - 0.23 / 0.05 ns
+     - Partitions, ``frame_seq``, solver, pixel-side registers, output path
+   * - ``fab_clk``
+     - 20 ns (50 MHz)
+     - 0.6 / 0.05 ns
+     - AHB-Lite slave, fabric-side registers, fabric side of the bridge
+
+The two clocks are asynchronous, and only the configuration bridge crosses between them. Every crossing
+and asynchronous input is bounded by one pixel period (7.8 ns). There are two modes. In ``func`` the
+clocks run as above. In ``shift`` the tester drives both clock ports at 40 ns (25 MHz), ``scan_en``
+shifts every chain, and ``scan_mode`` holds the clock gates open and passes the reset inputs straight
+to the flops past their synchronizers. Every flop is a scan flop, and each chain stays in one clock
+domain: two chains in each partition, three for the top's pixel domain and one for its fabric domain.
+
+``pix_rst_n`` and ``fab_rst_n`` are active low, asserted asynchronously and released through a
+two-stage synchronizer in their own domain. A reset of one domain alone acts as follows.
+
+- Pixel reset: the partitions, ``frame_seq``, the solver, the output buffer and the pixel-side
+  registers return to their reset values, and both sides of the bridge are cleared. ``out_valid`` is
+  low, beats and ``frame_sync`` are ignored, and every AHB access to the pixel domain ends with ERROR
+  until the bridge has recovered. The fabric-side registers and the fabric clock's logic run on.
+- Fabric reset: the AHB slave, the fabric-side registers and both sides of the bridge are cleared, and
+  the slave holds ``ahb_hreadyout`` low until its own reset ends. An access that the pixel side has
+  already passed to a quadrant finishes there, and its acknowledge is discarded. The pixel domain keeps
+  running with its settings, and frames pass unchanged.
+
+Beatrice-HPC interface gives the bus-level detail of both cases.
+
 Data flow
 ---------
 
