@@ -148,7 +148,9 @@ whole frames of 512 beats:
      - The frame is dropped whole
      - ``STATUS.short_gap``, ``STATUS.dropped``, ``DROP_COUNT``
 
-The "last beat" includes inserted zero pixels. A dropped frame does not count towards the dwell. A frame
+A frame is open from its ``frame_sync`` until every stream has 512 beats, inserted zero beats
+included. An excess beat while the frame is open breaks it; a later excess beat finds no frame open and
+only sets ``STATUS.excess``. The "last beat" includes inserted zero pixels. A dropped frame does not count towards the dwell. A frame
 that is broken in any stream, or that came after a short gap, marks its dwell period bad, so the output
 frame of that dwell ends with ``out_bad``. The solver leaves the gain of each broken quadrant unchanged
 for that frame.
@@ -347,7 +349,8 @@ which wraps and ignores writes. Sticky bits clear when written with 1. A beat in
 Quadrant registers
 ------------------
 
-Counters and sticky bits follow the rules of the pixel-side registers. The same registers are reached
+Counters and sticky bits follow the rules of the pixel-side registers. Indexes that the table does not
+list read 0 and ignore writes, with an OKAY response. The same registers are reached
 for all quadrants at 0x0200 (writes to all, reads from quadrant 0) and
 for quadrant q alone at 0x0400 + 0x100 q. Index i is at byte offset 4i. Indexes 0 to 18 are shadow
 settings: a read returns the shadow, and the active copy takes the shadow at a commit.

@@ -404,7 +404,7 @@ module beatrice (
     .gain         (gain_solver_out)
   );
 
-  // Gain return register, the second of the two before W6. The gains reset
+  // Gain return register, the second of the two before the tap. The gains reset
   // to 1.0 like the solver's own state, so GAIN reads 0x4000 after reset.
   always_ff @(posedge pix_clk or negedge pix_rst_sync_n) begin
     if (!pix_rst_sync_n) begin
@@ -414,12 +414,18 @@ module beatrice (
     end
   end
 
+  // The gates are also open while reset is low, so that a simulation which
+  // starts with reset already low still clears the gated flops.
+  logic resetting;
+
+  assign resetting = ~pix_rst_sync_n;
+
   for (genvar q = 0; q < 4; q++) begin : g_gain_register
     logic gain_clk;
 
     clock_gate u_gate (
       .clk       (pix_clk),
-      .enable    (gain_valid_solver[q]),
+      .enable    (resetting | gain_valid_solver[q]),
       .scan_mode (scan_mode),
       .gclk      (gain_clk)
     );
