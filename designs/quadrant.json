@@ -42,13 +42,9 @@
     "plusargs": [
       "+test=workload",
       "+test=dwell",
-      "+test=maps",
-      "+test=gain_gap",
-      "+test=centre",
-      "+test=backpressure",
-      "+test=broken",
-      "+test=resets",
-      "+test=commit"
+      "+test=framing",
+      "+test=gains",
+      "+test=bus"
     ]
   },
   "spec": "doc/specification.rst",
