@@ -25,7 +25,7 @@ First review
      - high
      - ``v`` is u18.6 and saturates, the 32-bit accumulator cannot wrap in 256 frames, the 24-bit
        output saturates and is counted
-     - ``+test=saturate``
+     - ``+test=dwell``
    * - O2
      - Loop filter with k = 8 and a ratio step from 1.000 to 1.010: the update 164 >> 8 is 0, so the
        gain never rises
@@ -38,36 +38,36 @@ First review
      - high
      - Only whole frames are framed; a frame meeting a full buffer is cut, and ``out_last`` and
        ``out_bad`` come from a per-frame record
-     - ``+test=backpressure``
+     - ``+test=framing``
    * - O4
      - A map write at a frame start waited about 520 pixel cycles with the AHB bus stalled
      - medium
      - Map writes are posted
-     - ``+test=maps``, wait cycles per write and the latency of a status read
+     - ``+test=bus``, wait cycles per write and the latency of a status read
    * - O5
      - With a fixed service order and 8 cycles of skew, the gain margin fell from 12 to 4 cycles
      - low
      - The solver serves quadrants in arrival order
-     - RTL assertion in ``quadrant``; ``+test=gain_gap`` at the 64-cycle gap with 0 and 8 cycles of skew
+     - RTL assertion in ``quadrant``; ``+test=gains`` at the 64-cycle gap with 0 and 8 cycles of skew
    * - L1
      - A fabric reset during a waiting map write lost it with OKAY, and the pixel side acted on stale
        held data later
      - high
      - Each side of the bridge takes both resets; accesses get ERROR until the bridge is idle
-     - ``+test=resets``
+     - ``+test=bus``
    * - L2
      - A 511-beat frame on one stream paired quadrant 2's results of one frame with the others' of the
        frame before, for ever
      - high
      - Every quadrant receives exactly 512 beats a frame; the dwell ends with ``out_bad``
-     - ``+test=broken``
+     - ``+test=framing``
    * - L3
      - ``rx1_valid`` stuck high: the map is read every cycle and a map access never completes
      - medium
      - The top drops beats with no frame open and passes at most 512 beats a frame with 40 idle cycles
        after it, so a map access waits at most 512 cycles. The plan's forced access after 576 cycles
        could then never act and is not built
-     - ``+test=maps``
+     - ``+test=bus``
    * - L4
      - Dwell count changed from 256 to 4 at frame 10 took effect mid-dwell
      - medium
@@ -79,7 +79,7 @@ First review
      - medium
      - Quadrants are read from the centre outward and exchange row 0 and column 0; only the outer edge
        repeats pixels
-     - ``+test=centre``
+     - ``+test=gains``
    * - B1
      - Three stacked macro pairs below the top's logic left about 300 vertical tracks for 330 to 530
        wires from quadrants 2 and 3
@@ -130,35 +130,35 @@ Second review
      - Framing moved to the top (``frame_seq``): a stream more than 8 cycles behind the leader gets zero
        beats at once; an early ``frame_sync`` completes the short streams and drops the frame that it
        announces, in all quadrants
-     - ``+test=broken``
+     - ``+test=framing``
    * - R2
      - Dwell 1, stream 3 eight cycles late: a dwell-count write that lands between two quadrants'
        frame starts puts them a frame apart for ever; a half-written weight table can take effect
      - high
      - Settings are shadowed and loaded by a commit that the top gives to one frame and marks to all
        four quadrants
-     - ``+test=commit``
+     - ``+test=dwell``
    * - R3
      - A fabric reset clears pixel-side bridge flops asynchronously while ``pix_regs`` samples them,
        so another setting can be overwritten
      - high
      - Each side takes the other domain's reset through a synchronizer and clears synchronously; an
        access issued to a partition finishes and its acknowledge is discarded
-     - ``+test=resets``; crossings check of the sign-off
+     - ``+test=bus``; crossings check of the sign-off
    * - R4
      - A packer that takes one word a frame leaves hundreds of one-word frames, more than the frame
        record holds, so ``out_last`` marks are lost
      - high
      - A frame is admitted only with a free word and a free record, else dropped whole; a cut frame
        marks its last stored word
-     - ``+test=backpressure``
+     - ``+test=framing``
    * - R5
      - A write in the first cycle after ``fab_rst_n`` rises is lost with OKAY while the synchronizer
        still holds the slave in reset
      - high
      - ``ahb_hreadyout`` is low during the slave's internal reset; an address phase in that time is
        recorded by a flop without reset and answered with ERROR
-     - ``+test=resets``
+     - ``+test=bus``
 
 Changes made since the plan
 ---------------------------

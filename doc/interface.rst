@@ -230,11 +230,11 @@ Fabric-domain reset
 
 While ``fab_rst_n`` is low, and for the two ``fab_clk`` edges of the synchronizer after it rises, the
 slave is held in reset and ``ahb_hreadyout`` is low. A transfer whose address phase falls in that time
-is recorded by a flop that has no reset, and after the release its data phase ends with ERROR. The
-interconnect must hold ``ahb_hready`` high for at least one ``fab_clk`` edge while ``fab_rst_n`` is
-low, as its default slave does, so that this flop starts known. Note that AMBA asks a slave to drive
-HREADYOUT high during reset; this slave drives it low, so that no transfer completes while it cannot
-act on it. The
+is recorded by a flop that the reset pin itself clears, not its synchronizer, and after the release
+its data phase ends with ERROR. Where the bus takes ``ahb_hready`` from this slave alone, the address
+phase simply waits for the release instead. Masters must be idle while ``fab_rst_n`` is low. Note that
+AMBA asks a slave to drive HREADYOUT high during reset; this slave drives it low, so that no transfer
+completes while it cannot act on it. The
 fabric reset clears the fabric-side registers and both sides of the bridge. An access that the pixel
 side has already passed to a quadrant is allowed to finish there, and its acknowledge is discarded. The
 pixel domain keeps running, with its settings unchanged.

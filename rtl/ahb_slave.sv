@@ -8,6 +8,7 @@
 module ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_pin_n,
 
   // AHB-Lite
   input  logic        ahb_hsel,
@@ -70,10 +71,16 @@ module ahb_slave (
                      || (ahb_haddr[15:10] == 6'b000001)
                      || ahb_haddr[15];
 
-  // Transfer in its data phase. It has no reset so that it also records an
-  // address phase that falls while the slave is held in reset.
-  always_ff @(posedge clk) begin
-    if (ahb_hready) begin
+  // Transfer in its data phase. It is cleared by the reset pin itself, not by
+  // the synchronized reset, so that it records an address phase that falls in
+  // the synchronizer's two cycles after the pin rises, and still starts known
+  // where the bus holds HREADY low through the reset. Its reset removal is
+  // asynchronous, which is harmless because masters are idle while the bus
+  // reset is asserted, so its input is 0 when the pin rises.
+  always_ff @(posedge clk or negedge rst_pin_n) begin
+    if (!rst_pin_n) begin
+      pending <= 1'b0;
+    end else if (ahb_hready) begin
       pending <= ahb_hsel && ahb_htrans[1];
     end
   end

@@ -556,6 +556,7 @@ module beatrice (
   ahb_slave u_ahb_slave (
     .clk           (fab_clk),
     .rst_n         (fab_rst_sync_n),
+    .rst_pin_n     (fab_rst_n),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),

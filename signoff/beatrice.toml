@@ -74,6 +74,13 @@ files = ["model/beatrice_model_pkg.sv", "tb/gain_solver_tb.sv"]
 
 # Resets are asserted asynchronously and released through reset_sync in their own domain
 [[crossing]]
+scheme = "other"
+from = ["fab_rst_n"]
+to = ["u_ahb_slave.pending"]
+modes = ["func"]
+reason = "the slave's data-phase flag is cleared by the reset pin itself so that it records an address phase in the synchronizer's two cycles; AHB masters are idle while the bus reset is asserted, so its input is 0 when the pin rises"
+
+[[crossing]]
 scheme = "reset"
 from = ["pix_rst_n", "fab_rst_n"]
 modes = ["func"]
