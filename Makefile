@@ -152,7 +152,7 @@ xcheck:
 .PHONY: function $(LEVELS:%=function-%) early $(LEVELS:%=early-%) signoff
 function: $(LEVELS:%=function-%)
 $(LEVELS:%=function-%): function-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out build/signoff-$*-function
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-$*-function
 
 early: $(LEVELS:%=early-%)
 $(LEVELS:%=early-%): early-%: build/%/synth.v
