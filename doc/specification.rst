@@ -217,6 +217,48 @@ cycles. A quadrant whose stream is s cycles late also starts its next frame s cy
 only adds to the margin. An assertion in the RTL checks at every frame start that a gain update has
 arrived since the last pixel of the frame before, unless the frame is marked ``hold``.
 
+Size and outline
+----------------
+
+The first synthesis (run record synth-1) sized both levels with every flop counted as its scan twin
+and two sites of padding on each side of every scan flop, clock gate and cell with five or more signal
+pins (review finding B4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances (plan)
+     - Instances
+     - Flops
+     - Cell area with scan and padding (um2)
+   * - ``quadrant``
+     - 25,000
+     - 29,772
+     - 6,741
+     - 724,211
+   * - ``beatrice``
+     - 18,000
+     - 15,688
+     - 5,997
+     - 543,161
+
+``LANES`` stays at 2: the partition's 29,772 instances lie nearer the plan's 25,000 than the roughly
+19,000 of one lane, and one lane would halve the frame rate below the 222,000 frames a second that
+the requirements ask for. The partition holds 60% more flops than the plan's 4,200. The line buffer
+keeps the charges of the 17 beats plus 12 cycles of window lag as well as the counts (2,057 flops),
+the settings are held twice, as shadow and active sets (1,104 flops), and the lanes carry their
+operands through 13 stages (1,187 flops each).
+
+At 66% utilization the cells and macros need 8.5 mm2, against the plan's 7 mm2. Inside 7 mm2 the
+cells alone, with their padding, fill 6.94 mm2 of it together with the 3.31 mm2 of macros, so no
+floorplan places there. The outline therefore grows, and the 7 mm2 target is missed. The die keeps
+the plan's structure and about 1.6:1, with the partitions and the top's logic area at about 69% and
+67%. It is 4049.28 x 2451.12 um (9.93 mm2, 1.65:1), with partitions of 1493.76 x 1206.24 um. The
+Beatrice-HPC floorplan derives each size from the memory channels' wire counts, the strap pitch, the
+rows the cells need and the Metal5 tracks that the top's buses need over the corridors. The outline
+joins the limits at RTL freeze.
+
 Units
 -----
 
