@@ -2,24 +2,59 @@ Beatrice-HPC floorplan
 ======================
 
 The floorplan follows the data flow of the specification. In a partition, each pixel goes from the
-stream pins at the inner edge through the map read, the lane arithmetic and the dwell read-modify-write,
-and its result leaves at the east end of the same edge. So the memories stand in one column along the
-west edge with their pin edges facing two channels, the logic fills the column east of them, and every
-pin sits on the inner edge, which faces the top's channel between the partition rows. At the top, the
-streams enter at the west edge, cross to the four inner edges, and the results, sums and settings meet
-in the top's own strip at the east edge, where the output buffer drives the east pins.
+stream pins through the map read, the lane arithmetic and the dwell read-modify-write, and its result
+leaves at the east end. So the memories stand in one column along the west edge with their pin edges
+facing two channels, the logic fills the column east of them and a strip along the inner edge, and the
+signal pins sit at the two ends of that strip. At the top, the streams enter at the west edge, cross to
+the four partitions, and the results, sums and settings meet in the top's own strip at the east edge,
+where the output buffer drives the east pins.
 
 All vertical sizes are multiples of 1.68 um, four Metal5 pitches, so that the reserved Metal5 tracks of
 every partition fall on those of the top. The partitions' widths and x origins are multiples of the
-0.48 um site, so that the vertical tracks and the TopMetal1 straps of both levels line up too. The flow that builds
-this floorplan is in ``flow/``, and ``scripts/check_floorplan.tcl`` holds each placed level to it.
+0.48 um site, and the pitch of the partition columns is a multiple of the 72.96 um strap pitch, so
+that the vertical tracks and the TopMetal1 straps of both levels line up too. The flow that builds
+this floorplan is in ``flow/``, every size below is set once in ``flow/common/settings.tcl``, and
+``scripts/check_floorplan.tcl`` holds each placed level to it.
+
+Outline
+-------
+
+The die is 4049.28 x 2451.12 um, which is 9.93 mm2 at 1.65:1. The outline limit of 7 mm2 is
+missed. The cells with scan flops and padding take 3.01 mm2 in the four partitions and 0.62 mm2 at
+the top, and the macros take 3.31 mm2, so this RTL fills 6.94 mm2 before any row is left free and
+before any channel. One lane per partition (``LANES`` = 1) would remove about 37% of a partition's
+cells (about 1.1 mm2 of cells over the four), and even then 7 mm2 would need the rows filled beyond
+what places. The aspect ratio is 1.65:1 rather than 1.6:1, because the east strip and the west strip
+that the top's logic and wires need are wider than a 1.6:1 die of this height leaves.
+
+The sizes follow from four needs, in this order:
+
+#. The memory channels must carry the wires of their memories. A channel's horizontal capacity, as
+   the router counts it, is 2.71 tracks per um of height (Metal3 at 0.42 um with half kept free, and
+   Metal5 at 0.42 um with one track in four reserved and 15% kept free). The study run at 45 um saw
+   233 nets leave the map channel and 134 leave the dwell channel, so the map channel is 110 um
+   (298 tracks, 78% used) and the dwell channel 70 um (190 tracks, 71% used).
+#. The column pitch of the partitions must be a multiple of the strap pitch, so the partition width is
+   21 x 72.96 - 38.40 = 1493.76 um (3112 sites).
+#. The partition's rows must hold its cells at about 70%. Placed, with the scan_en tree and the
+   repair, the cells with padding take 753,600 um2. At 1493.76 um wide, a height of 1206.24 um
+   (718 reserved periods) leaves 1,092,116 um2 of rows, which is 69.0%.
+#. The top's buses must cross the east partitions. About 710 signals of the west partitions reach the
+   top's strip, on Metal5 over the two corridors and on Metal3 and Metal5 in the channel between the
+   rows. A 265.44 um corridor has about 420 free Metal5 tracks (632, less 158 reserved and about 54
+   beside the grid's landing rows), so the two corridors and the channel give about 1,000 tracks.
+
+The top then takes its height from the partitions (2 x 1206.24 + 38.64 um), and its width from the
+strips that its own logic and wires need. The west strip holds the stream registers, the corridor
+east of the partitions and the margins beside the output buffer carry wires, and the east strip holds
+the six macros and the logic band. Its rows then hold the top's cells at 66.6%.
 
 Partition ``quadrant``
 ----------------------
 
 We describe the partition in its own R0 frame, with the inner edge to the south. The outline is
-1274.88 x 1023.12 um (2656 sites by 609 reserved periods). The memories are found by their masters,
-and lane 0 takes the upper macro of each pair.
+1493.76 x 1206.24 um. The memories are found by their masters, and lane 0 takes the upper macro of
+each pair.
 
 .. list-table::
    :header-rows: 1
@@ -31,65 +66,67 @@ and lane 0 takes the upper macro of each pair.
    * - Map memory, lane 0
      - R0, pins down
      - 0 to 784.48
-     - 831.78 to 1023.12
+     - 1014.90 to 1206.24
    * - Map channel
      -
      - 0 to 784.48
-     - 786.78 to 831.78
+     - 904.90 to 1014.90
    * - Map memory, lane 1
      - MX, pins up
      - 0 to 784.48
-     - 595.44 to 786.78
+     - 713.56 to 904.90
    * - Dwell memory, lane 0
      - R0, pins down
      - 0 to 685.49
-     - 375.67 to 595.44
+     - 493.79 to 713.56
    * - Dwell channel
      -
      - 0 to 685.49
-     - 330.67 to 375.67
+     - 423.79 to 493.79
    * - Dwell memory, lane 1
      - MX, pins up
      - 0 to 685.49
-     - 110.90 to 330.67
+     - 204.02 to 423.79
    * - Inner strip
      -
-     - 0 to 1274.88
-     - 0 to 110.90
+     - 0 to 1493.76
+     - 0 to 204.02
    * - Logic column
      -
-     - 784.48 (685.49 beside the dwell pair) to 1274.88
-     - 0 to 1023.12
+     - 784.48 (685.49 beside the dwell pair) to 1493.76
+     - 0 to 1206.24
    * - Metal5 corridor
      -
-     - 0 to 1274.88
-     - 0 to 151.20
+     - 0 to 1493.76
+     - 0 to 265.44
 
-The rows run from 1.68 um to 1021.44 um, one reserved period inside the north and south edges, so
-that no rail or grid via reaches past the die. Rows keep 4 um from every macro. This leaves
-670,063 um2 of sites.
+Rows keep 4 um from every macro. Inside a memory channel only three rows stay next to each pin edge,
+for the capture flops and the tie cells of the macros' mask and BIST pins, and two repeater rows in
+the middle. Global placement keeps all logic off the repeater rows, and the repair after it may use
+them. The rest of each channel is left to routing, since cells there bring nets of their own into the
+channel that carries every wire of its memories.
 
 The flops that capture a memory's read data are placed by the flow in the two rows beside its pin
 edge, each next to its own pin, and stay fixed. The read leaves less than 1 ns of the period past the
-macro's 6.5 ns clock to output, so these wires must not be left to the placer.
+macro's clock to output, so these wires must not be left to the placer.
 
-All pins are on Metal4 along the inner edge. The stream inputs (``in_*``) take x = 20 to 260 um,
-``pix_clk`` is at the middle (637.44 um) with ``pix_rst_n`` 9.6 um east of it, and the results, sums,
-gain, configuration, edge exchange and scan pins take the east end from 0.55 of the width to 15 um
-short of the corner (701 to 1260 um).
+The signal pins stand on Metal3 within the corridor. The stream inputs (``in_*``) take the west edge
+from 10 to 196 um, below the dwell memories. The edge exchange and the configuration inputs take the
+east edge from 10 to 120 um, and the results, sums, gains, configuration read data and scan from 120
+to 255 um. Only ``pix_clk`` (x = 746.88 um) and ``pix_rst_n`` (9.6 um east of it) are on the inner
+edge, on Metal4. At the top, a west partition's pins therefore face the corridor of its neighbour,
+which the top's wires cross on Metal5 at the same height. They could not jog up or down over a
+partition, which blocks Metal1 to Metal4 everywhere and Metal5 outside its corridor.
 
-The corridor is blocked on Metal5 for the partition's own signals, but not for its supplies. The
-streams of the east partitions and the traffic of the west partitions to the top's strip cross the
-neighbouring partition there.
+The corridor is blocked on Metal5 for the partition's own signals, but not for its supplies.
 
 Top ``beatrice``
 ----------------
 
-The die is 3350.40 x 2084.88 um (6.99 mm2, 1.61:1). From west to east it holds a 10.08 um strip for
-the port buffers of the west pins (Design review, B2), two partition columns 38.40 um apart, a
-38.64 um corridor, and the top's strip of 713.52 um. From north to south it holds a partition row, a
-38.64 um channel and a partition row. Every partition's origin and height are on the 1.68 um grid
-(Design review, B5), and the column pitch of 1313.28 um is 18 strap pitches.
+From west to east the die holds a 120.96 um strip, two partition columns 38.40 um apart, a 120.96 um
+corridor and the top's strip of 781.44 um. From north to south it holds a partition row, a 38.64 um
+channel and a partition row. Every partition's origin and height are on the 1.68 um grid (Design
+review, B5), and the column pitch of 1532.16 um is 21 strap pitches.
 
 .. list-table::
    :header-rows: 1
@@ -99,30 +136,67 @@ the port buffers of the west pins (Design review, B2), two partition columns 38.
      - Origin (um)
    * - ``u_quad0`` (north-west)
      - R0
-     - 10.08, 1061.76
+     - 120.96, 1244.88
    * - ``u_quad1`` (north-east)
      - R0
-     - 1323.36, 1061.76
+     - 1653.12, 1244.88
    * - ``u_quad2`` (south-west)
      - MX
-     - 10.08, 0
+     - 120.96, 0
    * - ``u_quad3`` (south-east)
      - MX
-     - 1323.36, 0
+     - 1653.12, 0
    * - Output buffer, north pair
      - R0 above MX
-     - 2664.91, 1865.11 and 1600.34
+     - 3308.16, 2231.35 and 1896.58
    * - Output buffer, south pairs
      - R0 above MX, twice
-     - 2664.91, 749.31 and 484.54, 264.77 and 0
+     - 3308.16, 889.31 and 554.54, 334.77 and 0
 
-The six buffer macros are found by their master and sit flush with the east edge, in facing pairs
-around 45 um channels that run west to east (Design review, B1). The band between the north pair and
-the south pairs runs from 969.08 to 1600.34 um (631.26 um) and contains the height of the channel
-between the partition rows. During global placement the channels between the partitions and the
-corridor are held to 30% density, so that the solver, registers, bus slave, bridge and output logic
-are placed in the top's strip and not strung along the partitions' pins. ``scan_en`` is released from
-its case analysis for the repair after placement, which then builds its buffer tree.
+The six buffer macros are found by their master. They stand in facing pairs around 115 um channels
+that run west to east (Design review, B1), with a 40.32 um margin on their west side for the write
+data and addresses and a 55.63 um margin on their east side for the read data, which goes north to the
+output stage by the east pins. The band between the north pair and the south pairs runs from 1109.08
+to 1896.58 um (787.50 um). It contains the channel between the partition rows, the north corridor and
+the upper 97 um of the south corridor. The pair channels keep rows in the same way as the partition's
+memory channels.
+
+Where the top keeps rows, and for what:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Rows
+     - Cells
+   * - Band and the west margin
+     - all
+     - solver, registers, AHB slave, bridge, output path
+   * - West strip
+     - 386.4 um above and below the channel between the rows
+     - port buffers, both stream register stages, the frame sequencer
+   * - Channel between the partition columns
+     - from the south corridor up to the north edge
+     - repeaters, also for the west chains' scan wires
+   * - Corridor
+     - a 20.16 um column along the east partitions
+     - repeaters
+   * - East margin
+     - a 10.08 um column along the macros
+     - repeaters
+   * - Channel between the partition rows
+     - all, under a placement blockage
+     - none yet, kept for the trunk of ``pix_clk``
+
+Global placement runs with the repeater rows blocked, and the two register stages between the
+stream ports and the partitions, with the frame sequencer's flops and the logic in front of them,
+fenced into the west strip. Left free, the placer strings these flops out to the band, and the
+streams then cross the die and come back. After placement the fence and the blockages come off, the
+repair buffers the long wires, and every repeater beside an east partition is moved level with the
+partition pin that its wire comes from, so that the wire crosses the partition straight. The blockage
+over the channel between the rows stays: repeaters that the repair drops over a partition would
+otherwise be legalized into it, and their wires would leave the corridors. A setup repair closes the
+placement.
 
 .. list-table::
    :header-rows: 1
@@ -132,30 +206,33 @@ its case analysis for the repair after placement, which then builds its buffer t
      - Place
    * - ``rx0_*``, ``rx1_*``
      - west
-     - 1044 to 1102 um, on Metal3 one track apart
+     - level with the stream pins of ``u_quad0`` (1254.9 to 1440.9 um)
    * - ``rx2_*``, ``rx3_*``
      - west
-     - 982 to 1040 um, on Metal3 one track apart
+     - level with the stream pins of ``u_quad2`` (1010.2 to 1196.2 um)
    * - ``pix_clk``, ``pix_rst_n``
      - west
-     - 1042.44 and 1043.28 um, the middle of the channel between the rows
+     - 1225.56 and 1226.40 um, the middle of the channel between the rows
+   * - ``frame_sync``
+     - north
+     - above the west strip
    * - ``out_*``
      - east
-     - 979 to 1590 um, the band
-   * - ``ahb_*``, ``frame_sync``, ``fab_clk``, ``fab_rst_n``, ``scan_*``
+     - the band
+   * - ``scan_*`` of chains 0, 1, 4 and 5
      - north
-     - between the east partition column and the north buffer pair, on Metal2 and Metal4
-
-The west strip has only 42 vertical tracks (21 on Metal2 and 21 on Metal4), so the 238 stream pins
-are packed around the channel between the rows instead of being spread along the edge.
+     - above the channel between the partition columns, where those chains leave the west partitions
+   * - ``ahb_*``, ``fab_clk``, ``fab_rst_n``, ``scan_en``, ``scan_mode``, other ``scan_*``
+     - north
+     - above the corridor and the west margin
 
 Manufacturability rules and power grid
 --------------------------------------
 
 Metal5 tracks lie at y = 0.42 k um from the die's south edge, and the reserved ones at
 y = 0.84 + 1.68 n um, every fourth. Each is blocked by a 0.21 um obstruction over the whole width, at
-both levels. A partition placed MX at origin y0 maps its local track y to y0 + 1023.12 - y, so its
-reserved tracks fall on the top's when y0 is 2 x 0.84 - 1023.12 modulo 1.68, which is 0. The top's
+both levels. A partition placed MX at origin y0 maps its local track y to y0 + 1206.24 - y, so its
+reserved tracks fall on the top's when y0 is 2 x 0.84 - 1206.24 modulo 1.68, which is 0. The top's
 floorplan script computes this offset and refuses an origin off the grid.
 
 .. list-table::
@@ -169,7 +246,7 @@ floorplan script computes this offset and refuses an origin off the grid.
      - 0.44 um on every row boundary
    * - Straps, the supply pins of both levels
      - TopMetal1
-     - 2.2 um wide every 72.96 um, VDD from x = 18.24 um in the partition (28.32 um at the top) and
+     - 2.2 um wide every 72.96 um, VDD from x = 18.24 um in the partition (66.24 um at the top) and
        VSS 36.48 um east of each
    * - Memory stripes
      - Metal5
@@ -188,7 +265,8 @@ take as few of the top's tracks as possible.
 
 pdngen stops the top's straps short of the partitions, so the flow carries every strap pin of a
 partition over the whole die height on TopMetal1, where it meets the top's own strap of the same
-pitch and phase.
+pitch and phase. Below TopMetal1 the only supply path from the west half to the east strip is the
+rails of the channel between the partition rows, so that channel keeps its rows through the corridor.
 
 Every scan flop, clock gate and cell with five or more signal pins gets two sites of padding on each
 side, found by master (21 masters in the kit). Signals use Metal2 to Metal5. Clock nets that reach no
@@ -198,26 +276,28 @@ register or macro pin, which are the trunks of the tree to come, are set to Meta
 Track counts
 ------------
 
+The free tracks are counted before the router keeps its share (Metal2 65%, Metal3 50%, Metal4 and
+Metal5 15%).
+
 .. list-table::
    :header-rows: 1
 
    * - Region
      - Size (um)
      - Free tracks
-     - Demand seen in the study placement
+     - Signals
    * - Partition corridor
-     - 151.20 high
-     - 239 on Metal5, of 359 (90 reserved, 30 beside the 10 landing rows of the grid)
-     - about 355 crossing the east partition of each row (the west partition's results, sums,
-       configuration and edge exchange)
+     - 265.44 high
+     - about 420 on Metal5
+     - about 355 cross each east partition
    * - Map channel
-     - 45.00 high
-     - 107 on Metal3 and 80 on Metal5
-     - 233 nets cross its east mouth
+     - 110 high
+     - 262 on Metal3 and 196 on Metal5
+     - 233
    * - Dwell channel
-     - 45.00 high
-     - 107 on Metal3 and 80 on Metal5
-     - 101 nets cross its east mouth
+     - 70 high
+     - 167 on Metal3 and 125 on Metal5
+     - 134
    * - Channel between the partition rows
      - 38.64 high
      - 92 on Metal3 and 69 on Metal5
@@ -225,54 +305,52 @@ Track counts
    * - Channel between the partition columns
      - 38.40 wide
      - 80 on Metal2 and 80 on Metal4
-     -
-   * - Corridor and margin beside the buffer macros
-     - 38.64 plus 28.03 wide
-     - 138 on Metal2 and 138 on Metal4
-     - about 500 (write and read data of six macros)
+     - about 190 pass between the rows
+   * - Corridor and west margin
+     - 120.96 plus 40.32 wide
+     - 336 on Metal2 and 336 on Metal4
+     - about 220 write data and addresses of the south pairs, with the south partitions' traffic
+   * - East margin
+     - 55.63 wide
+     - 115 on Metal2 and 115 on Metal4
+     - 128 read data of the south pairs
+   * - Buffer pair channel
+     - 115 high
+     - 273 on Metal3 and 205 on Metal5
+     - 176 a pair
    * - West strip
-     - 10.08 wide
-     - 21 on Metal2 and 21 on Metal4
-     - 238 stream pins
+     - 120.96 wide
+     - 252 on Metal2 and 252 on Metal4
+     - 236 stream pins
 
-Two rows of east partitions and the channel between them carry at most 2 x 239 + 161 = 639 tracks
-across the east column, against about 710 signals from the west column. The margin beside the buffer
-macros carries 276 vertical tracks against about 500. Both were seen as overflow in the study runs
-below.
-
-Utilization
------------
-
-The utilization is the cell area, with every flop as its scan twin and with the padding, over the
-area of the rows. The first synthesis of the partition gives 717,236 um2, against 670,063 um2 of rows
-in the planned outline, which is 107%. The placer stops there (GPL-0301). Each micron of partition
-width adds 1016.82 um2 of rows, so 66% needs 1,086,721 um2 of rows and a partition 1684.80 um wide,
-and the die becomes 4170.24 x 2084.88 um (8.69 mm2), over the 7 mm2 limit. One lane (``LANES`` = 1)
-would take about 37% of the partition away and leave it at 67% of the planned rows.
-
-To develop and measure the rest of the flow we placed a study outline 1639.68 um wide, the widest under
-1684.80 um whose column pitch stays on the strap pitch (23 x 72.96 - 38.40). Placed, the partition
-takes 71.7% of its rows with padding and 64.7% without. The top then measures 4080.00 x 2084.88 um
-(8.51 mm2), and its own logic takes 81.5% of its rows with padding.
+The channel between the partition columns is the one region short of tracks. The edge exchange sends
+each partition's 36-bit edge word to the three others, so four 36-bit buses join the partition above
+the channel between the rows to the one below it, and the configuration inputs (47) go to both
+partitions of a column. The buses of the west column can only pass between the rows inside the
+channel between the columns, which the requirements hold to 40 um, or by a detour of 3 mm through the
+corridor. This is where the top's remaining overflow lies.
 
 Scan
 ----
 
 Every flop is replaced by its scan twin (``sg13g2_dfrbpq_1`` by ``sg13g2_sdfrbpq_1`` and so on)
 after the floorplan and before the grid. After a first global placement the flops of each clock are
-shared out over its chains by position, west to east, and each chain is ordered as a loop that leaves
-from the side of its ports and comes back to it. The partition has chains 0 and 1 (``pix_clk``). The
-top has chains 8, 9 and 10 (``pix_clk``) and 11 (``fab_clk``), and chains 0 to 7 pass to the
-partitions. No chain ends on the first stage of a synchronizer, which is a flop whose D comes from a
-tie cell or from a flop of another clock. ``scan_en`` is buffered into a tree of fanout 8 by the
-repair after placement (1,181 buffers in the partition).
+shared out over its chains by position, west to east, and each chain is ordered as a loop. The loop is
+opened between the two neighbours nearest to the chain's ports, so that a chain that spans the die
+has its long hops from flop to flop and not from a port. The partition has chains 0 and 1
+(``pix_clk``). The top has chains 8, 9 and 10 (``pix_clk``) and 11 (``fab_clk``), and chains 0 to 7
+pass to the partitions. No chain ends on the first stage of a synchronizer, which is a flop whose D
+comes from a tie cell or from a flop of another clock. ``scan_en`` is buffered into a tree by the
+repair after placement.
 
 Runs
 ----
 
 The figures are from the placement stage at the slow corner, with 5% derates, clock uncertainty and
-ideal clocks, from the study outline. Overflow is the global router's total, with the clock nets left
-out. The records are in ``runs/``.
+ideal clocks. The top's view of the partition is the timing model of the placed partition, an estimate
+before its clock tree. Overflow is the global router's total with the clock nets left out, and the
+last column is the router's own estimate of the die area that asks for more than detailed routing can
+fill. The records are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -282,29 +360,24 @@ out. The records are in ``runs/``.
      - WNS (ns)
      - TNS (ns)
      - Overflow
-     - Where
-   * - ``quadrant``, planned outline
-     - 107% (placement stops)
-     -
-     -
-     -
-     -
-   * - ``quadrant``, study outline
-     - 71.7%
+     - Die above capacity
+   * - ``quadrant``
+     - 69.0%
      - +0.35
      - 0
-     - 4,728, 3% of the die
-     - memory channels (86%)
-   * - ``beatrice``, study outline
-     - 81.5%
-     - -4.43
-     - -99.0
-     - 198,636, 28% of the die
-     - over the partitions' inner edges, the channel between the rows, across and beside the buffer
-       macros
+     - 195 of 797,350 tracks
+     - 0.0%
+   * - ``beatrice``
+     - 66.6%
+     - +0.25
+     - 0
+     - 21,066 of 1,699,988 tracks
+     - 4.6%
 
-The top was not placed at the planned outline, since that needs a placed partition of that outline.
-The floorplan check passed on both study levels, and it failed, as it must, on a copy of the placed
-partition whose lane-1 map macro was turned R0. ``make images`` draws each placed level to
-``place.png`` beside its DEF. Nothing here has been routed, the grid has not been analyzed for IR
-drop, and TopMetal1's minimum density (25%) is not met by the straps alone.
+The partition meets the routing goal. The top does not yet: its overflow is 1.2% of the tracks, and
+the router's estimate of the area that detailed routing cannot fill is 4.6% of the die, mostly in the
+channel between the partition columns (see Track counts) and at the corner of the corridor and the
+band above the south pairs. Runs of the same floorplan varied between 4.3% and 8.4% by placement
+alone. The floorplan check passed on both levels. Nothing here has been routed, the grid has not been
+analyzed for IR drop, and TopMetal1's minimum density (25%) is not met by the straps alone.
+``make images`` draws each placed level to ``place.png`` beside its DEF.

@@ -15,17 +15,6 @@ BEATRICE_OUT ?= build/beatrice
 Q := $(QUADRANT_OUT)
 B := $(BEATRICE_OUT)
 
-# The partition width (1274.88 um) and the map channel (45 um) of the floorplan
-# can be overridden for a study of another outline, with its own output folder.
-# The stamp keeps the stages in step with these values.
-PARTITION_WIDTH ?=
-MAP_CHANNEL ?=
-
-$(Q)/outline.stamp: FORCE
-	@mkdir -p $(@D)
-	@echo "PARTITION_WIDTH=$(PARTITION_WIDTH) MAP_CHANNEL=$(MAP_CHANNEL)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
 .PHONY: pnr place-quadrant place-beatrice abstract-quadrant check-floorplan images
 pnr: place-quadrant place-beatrice
 place-quadrant: $(Q)/place.odb
@@ -38,7 +27,7 @@ FLOW_CI_TARGETS += place-quadrant check-floorplan-quadrant early-placed-quadrant
 
 # One stage reads the database of the stage before it and writes its own, so a
 # change restarts the flow at the stage that it touches.
-quadrant_env = FLOW_DIR=$(FLOW_DIR) OUT_DIR=$(Q) PARTITION_WIDTH=$(PARTITION_WIDTH) MAP_CHANNEL=$(MAP_CHANNEL) NETLIST=$(QUADRANT_NETLIST) SDC=$(QUADRANT_SDC)
+quadrant_env = FLOW_DIR=$(FLOW_DIR) OUT_DIR=$(Q) NETLIST=$(QUADRANT_NETLIST) SDC=$(QUADRANT_SDC)
 beatrice_env = FLOW_DIR=$(FLOW_DIR) OUT_DIR=$(B) NETLIST=$(BEATRICE_NETLIST) SDC=$(BEATRICE_SDC) \
                PARTITION_DIR=$(Q)
 
@@ -47,7 +36,7 @@ define run_stage
 	$($(1)_env) $(PNR) $(FLOW_DIR)/$(1)/$(2).tcl > $(@D)/$(2).log 2>&1 || { tail -20 $(@D)/$(2).log; exit 1; }
 endef
 
-$(Q)/floorplan.odb: $(QUADRANT_NETLIST) $(QUADRANT_SDC) $(Q)/outline.stamp $(FLOW_DIR)/quadrant/floorplan.tcl $(FLOW_COMMON)
+$(Q)/floorplan.odb: $(QUADRANT_NETLIST) $(QUADRANT_SDC) $(FLOW_DIR)/quadrant/floorplan.tcl $(FLOW_COMMON)
 	$(call run_stage,quadrant,floorplan)
 $(Q)/scan.odb: $(Q)/floorplan.odb $(FLOW_DIR)/quadrant/scan.tcl
 	$(call run_stage,quadrant,scan)

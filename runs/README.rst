@@ -89,3 +89,30 @@ padding counted where the stage has no layout yet.
      -
      -
      -
+   * - `quadrant-place-3 <quadrant-place-3.rst>`_
+     - ``quadrant``, 1493.76 x 1206.24 um
+     - placement and global route
+     - +0.35
+     - 0
+     - -0.67 (ideal clocks)
+     - 195
+     -
+     - 680,179
+   * - `beatrice-place-2 <beatrice-place-2.rst>`_
+     - ``beatrice``, 3870.48 to 4049.28 x 2451.12 um
+     - placement and global route
+     - -0.62
+     - -1.7
+     - -0.64 (ideal clocks)
+     - 17,636
+     -
+     - 565,942
+   * - `beatrice-place-3 <beatrice-place-3.rst>`_
+     - ``beatrice``, 4049.28 x 2451.12 um
+     - placement and global route
+     - +0.25
+     - 0
+     - -0.66 (ideal clocks)
+     - 21,066
+     -
+     - 547,403

@@ -124,10 +124,25 @@ foreach inst [[block] getInsts] {
     incr unplaced
   }
 }
+# Rows under a hard placement blockage are not logic area
+set blocked {}
+foreach blockage [[block] getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+    lappend blocked [$blockage getBBox]
+  }
+}
 set row_area 0
 foreach row [[block] getRows] {
   set box [$row getBBox]
-  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+  set area [expr {double([$box dx]) * [$box dy]}]
+  foreach other $blocked {
+    set dx [expr {min([$box xMax], [$other xMax]) - max([$box xMin], [$other xMin])}]
+    set dy [expr {min([$box yMax], [$other yMax]) - max([$box yMin], [$other yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      set area [expr {$area - double($dx) * $dy}]
+    }
+  }
+  set row_area [expr {$row_area + $area}]
 }
 set utilization [expr {100.0 * $padded_area / $row_area}]
 result placed [expr {$unplaced == 0}] "$unplaced standard cells unplaced"
@@ -293,23 +308,24 @@ proc inst_box {inst} {
 # Level-specific floorplan
 if {$design eq "quadrant"} {
 
-  # Pins on the inner edge
-  check_pin_sides {* south}
+  # Pins on the west, east and inner edges
+  check_pin_sides {in_* west pix_clk south pix_rst_n south * east}
   set middle [expr {[to_um [$die xMax]] / 2.0}]
   lassign [bterm_centre [[block] findBTerm pix_clk]] clock_x
   result clock-pin [expr {abs([to_um $clock_x] - $middle) < 20}] \
     [format "pix_clk at x = %.2f um, middle %.2f um" [to_um $clock_x] $middle]
-  set west_ok 1
+  set order_ok 1
   foreach bterm [[block] getBTerms] {
-    lassign [bterm_centre $bterm] x
-    if {[string match in_* [$bterm getName]] && [to_um $x] > 300} {
-      set west_ok 0
+    lassign [bterm_centre $bterm] x y
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
     }
-    if {[regexp {^(res|sum|cfg|edge|gain)} [$bterm getName]] && [to_um $x] < $middle} {
-      set west_ok 0
+    if {![regexp {^pix_} [$bterm getName]] && [to_um $y] > $corridor_height} {
+      set order_ok 0
     }
   }
-  result pin-order $west_ok "stream inputs at the west end, results, sums, configuration and edge exchange at the east end"
+  result pin-order $order_ok \
+    "stream inputs on the west edge, results, sums, configuration and edge exchange on the east edge, all within the corridor"
 
   # Memory column
   set column {}

@@ -13,8 +13,9 @@ link_design beatrice
 read_sdc $::env(SDC)
 
 # Outline
-# West to east: the port buffer strip, two partition columns with a channel
-# between them, a corridor, and the top's own strip with the output buffer.
+# West to east: the strip for the stream ports and registers, two partition
+# columns with a channel between them, a corridor, and the top's own strip
+# with the output buffer.
 # North to south: a partition row, the channel between the rows, a partition
 # row. The partition's size comes from its abstract.
 set partition [[ord::get_db] findMaster quadrant]
@@ -51,15 +52,16 @@ foreach {name x y orient} [list u_quad0 $west_x $north_y R0 u_quad1 $east_x $nor
 }
 
 # Output buffer
-# Three facing pairs, flush with the east edge: one pair at the north end and
-# two at the south end, each around a 45 um channel that runs west to east.
+# Three facing pairs, one at the north end and two at the south end, each
+# around a channel that runs west to east. Write data and addresses come in
+# past the west side of the stacks, and read data leaves past the east side.
 set buffers [insts_of_master $buffer_macro]
 if {[llength $buffers] != 6} {
   error "expected six output-buffer macros, found [llength $buffers]"
 }
 set buffer_width [to_um [[[lindex $buffers 0] getMaster] getWidth]]
 set buffer_height [to_um [[[lindex $buffers 0] getMaster] getHeight]]
-set buffer_x [expr {$width - $buffer_width}]
+set buffer_x [expr {$width - $east_strip + $buffer_margin}]
 set pair_height [expr {2 * $buffer_height + $buffer_channel}]
 set slots [list \
   [expr {$height - $buffer_height}] R0 \
@@ -75,26 +77,80 @@ set band_low [expr {2 * $pair_height}]
 set band_high [expr {$height - $pair_height}]
 puts [format "top logic band from %.2f to %.2f um (%.2f um)" $band_low $band_high [expr {$band_high - $band_low}]]
 
+# Rows
+# The top keeps rows where its logic and repeaters belong, and leaves the
+# rest to routing.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach {upper lower} $buffers {
+  clear_channel_rows [expr {$buffer_x - $macro_halo}] [to_um [[$lower getBBox] yMax]] \
+    [expr {$buffer_x + $buffer_width + $macro_halo}] [to_um [[$upper getBBox] yMin]] 3
+}
+
+# East of the macro stacks only a column for the repeaters of the read data
+foreach {low high} [list 0 $band_low $band_high $height] {
+  clear_channel_rows [expr {$buffer_x + $buffer_width + $macro_halo + $read_repeaters}] $low $width $high 0 0
+}
+
+# Corridor: a column for repeaters along the east partitions. The rows of the
+# channel between the partition rows stay whole, since their rails are the
+# only supply path from the west half to the east strip below TopMetal1.
+set corridor_x [expr {$east_x + $part_width}]
+foreach {low high} [list 0 [expr {$south_y + $part_height}] $north_y $height] {
+  clear_channel_rows [expr {$corridor_x + $corridor_repeaters}] $low [expr {$corridor_x + $top_corridor}] $high 0 0
+}
+
+# The channel between the partition rows is kept for the trunk of pix_clk.
+# Repeaters that the repair drops over a partition are otherwise legalized
+# into it, and their wires then leave the corridors for the channel.
+create_blockage -region [list $west_x [expr {$south_y + $part_height}] $corridor_x $north_y]
+
+# West strip: rows level with the stream ports and the partitions' stream pins
+set stream_low [expr {$south_y + $part_height - $stream_rows}]
+set stream_high [expr {$north_y + $stream_rows}]
+clear_channel_rows 0 0 $west_x $stream_low 0 0
+clear_channel_rows 0 $stream_high $west_x $height 0 0
+
+# Channel between the partition columns: rows from the south corridor up to
+# the north edge, for the repeaters of the wires that leave the west
+# partitions and of the west chains' scan wires to their ports
+set column_x [expr {$west_x + $part_width}]
+clear_channel_rows $column_x 0 $east_x [expr {$south_y + $part_height - $corridor_height}] 0 0
 
 # Pins
-# The streams enter at the west edge around the channel between the rows,
-# one Metal3 track apart, since the west strip has few vertical tracks to
-# bring pins from further away.
+# Each pair of streams enters at the west edge level with the stream pins of
+# the partition that it passes first, so that both streams run straight east
+# on Metal5: one to that partition, the other across its corridor to the
+# partition beside it.
+proc stream_pin_span {inst_name} {
+  set ys {}
+  foreach iterm [[[block] findInst $inst_name] getITerms] {
+    if {[string match in_* [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      lappend ys [to_um [$box yMin]] [to_um [$box yMax]]
+    }
+  }
+  return "[expr {round([tcl::mathfunc::min {*}$ys])}]-[expr {round([tcl::mathfunc::max {*}$ys])}]"
+}
 set middle [expr {($south_y + $part_height + $north_y) / 2.0}]
 place_pin -pin_name pix_clk -layer $edge_pin_layer -location [list 0 $middle] -force_to_die_boundary
 place_pin -pin_name pix_rst_n -layer $edge_pin_layer -location [list 0 [expr {$middle + 0.84}]] \
   -force_to_die_boundary
-set_io_pin_constraint -region left:[expr {round($middle + 2)}]-[expr {round($middle + 60)}] \
-  -pin_names [get_ports {rx0_* rx1_*}]
-set_io_pin_constraint -region left:[expr {round($middle - 60)}]-[expr {round($middle - 2)}] \
-  -pin_names [get_ports {rx2_* rx3_*}]
+set_io_pin_constraint -region left:[stream_pin_span u_quad0] -pin_names [get_ports {rx0_* rx1_*}]
+set_io_pin_constraint -region left:[stream_pin_span u_quad2] -pin_names [get_ports {rx2_* rx3_*}]
 set_io_pin_constraint -region right:[expr {round($band_low + 10)}]-[expr {round($band_high - 10)}] \
   -pin_names [get_ports {out_*}]
+# The scan ports of the west partitions' chains stand above the channel
+# between the columns, where those chains leave the partitions.
 set north_low [expr {round($east_x + $part_width)}]
 set north_high [expr {int($buffer_x)}]
+set west_scan {scan_in[0] scan_in[1] scan_in[4] scan_in[5] scan_out[0] scan_out[1] scan_out[4] scan_out[5]}
+set east_scan {scan_in[2] scan_in[3] scan_in[6] scan_in[7] scan_out[2] scan_out[3] scan_out[6] scan_out[7]
+               scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}
+set_io_pin_constraint -region top:[expr {round($west_x + $part_width + 4)}]-[expr {round($east_x - 4)}] \
+  -pin_names [get_ports $west_scan]
 set_io_pin_constraint -region top:$north_low-$north_high \
-  -pin_names [get_ports {ahb_* frame_sync fab_clk fab_rst_n scan_*}]
+  -pin_names [concat [get_ports {ahb_* fab_clk fab_rst_n scan_en scan_mode}] [get_ports $east_scan]]
+set_io_pin_constraint -region top:4-[expr {round($west_x - 4)}] -pin_names [get_ports frame_sync]
 place_pins -hor_layers $edge_pin_layer -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
 
 write_db $::env(OUT_DIR)/floorplan.odb

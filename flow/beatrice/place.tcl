@@ -13,24 +13,40 @@ apply_routing_rules
 # Capture flops at the memory pins
 place_capture_flops [list $buffer_macro]
 
-# Channels between the partitions
-# The channels carry the partitions' buses, and cells that the placer pulls
-# into them spread the solver and the registers along the partitions' pins.
-# Global placement holds them to a low density, which leaves room for the
-# stream flops and repeaters and sends the rest of the top's logic to the east
-# strip. The caps come off before legalization, which reads them as full.
+# Stream registers
+# The two register stages between the stream ports and the partitions, and
+# the frame sequencer that makes their flags (its flops and the logic in front
+# of them), are fenced into the west strip for global placement. Left free,
+# the placer strings these flops out to the east strip, and the streams then
+# cross the die and come back. The fence comes off before the repair, so that
+# repeaters can stand there too.
+set west [[[block] findInst u_quad2] getBBox]
+set north [[[block] findInst u_quad0] getBBox]
 set die [[block] getDieArea]
-set height [to_um [$die yMax]]
-set north [[[block] findInst u_quad1] getBBox]
-set south [[[block] findInst u_quad3] getBBox]
-set boxes [list \
-  [list 0 [to_um [$south yMax]] [to_um [expr {[$north xMax] + [um $top_corridor]}]] [to_um [$north yMin]]] \
-  [list [to_um [[[[block] findInst u_quad2] getBBox] xMax]] 0 [to_um [$south xMin]] $height] \
-  [list [to_um [$south xMax]] 0 [to_um [expr {[$south xMax] + [um $top_corridor]}]] $height]]
-set caps {}
-foreach box $boxes {
-  lappend caps [create_blockage -region $box -max_density $channel_density]
+set region [odb::dbRegion_create [block] west_strip]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [$die xMin] [expr {[$west yMax] - [um $stream_rows]}] [$west xMin] \
+  [expr {[$north yMin] + [um $stream_rows]}]
+set group [odb::dbGroup_create $region stream_registers]
+set flops {}
+foreach inst [[block] getInsts] {
+  if {[regexp {^(rx_data_q|rx_valid_q|stream_data)\\?\[|^frame_sync_q|^u_frame_seq\.} [$inst getName]]} {
+    lappend flops $inst
+  }
 }
+foreach inst [concat $flops [logic_cone $flops]] {
+  $group addInst $inst
+}
+puts "stream registers fenced into the west strip: [llength [$group getInsts]]"
+
+# Repeater rows stay empty until the repair
+set repeater_blocks [block_repeater_rows]
+set east [[[block] findInst u_quad3] getBBox]
+set corridor_x [to_um [$east xMax]]
+lappend repeater_blocks [create_blockage -region [list $corridor_x [to_um [$die yMin]] \
+  [expr {$corridor_x + $corridor_repeaters}] [to_um [$die yMax]]]]
+lappend repeater_blocks [create_blockage -region [list [to_um [$west xMax]] [to_um [$die yMin]] \
+  [to_um [$east xMin]] [to_um [$die yMax]]]]
 
 # First placement, for the chain order
 global_placement -density $place_density
@@ -38,9 +54,11 @@ stitch_scan_chains {{8 pix_clk} {9 pix_clk} {10 pix_clk} {11 fab_clk}} $::env(OU
 
 # Timing-driven placement
 global_placement -timing_driven -skip_initial_place -density $place_density
-foreach cap $caps {
-  odb::dbBlockage_destroy $cap
+foreach blockage $repeater_blocks {
+  odb::dbBlockage_destroy $blockage
 }
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 estimate_parasitics -placement
 # The functional constraints hold scan_en at 0, and repair leaves a net under
 # case analysis whole. The case is lifted for the repair, so that scan_en gets
@@ -48,6 +66,20 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# Repeaters beside the east partitions
+set column_channel [list [$west xMax] [$die yMin] [$east xMin] [$die yMax]]
+set corridor_column [list [$east xMax] [$die yMin] [expr {[$east xMax] + [um $corridor_repeaters]}] [$die yMax]]
+set aligned [align_with_pins $column_channel {}]
+set aligned [dict merge $aligned [align_with_pins $corridor_column $aligned]]
+puts "repeaters aligned with partition pins: [dict size $aligned]"
+detailed_placement
+
+# Setup repair
+# The wires across the partitions run 1.5 mm between repeaters, and the
+# repair after placement buffers them for slew only.
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement
 

@@ -11,6 +11,10 @@ read_def $::env(DEF)
 
 # Cells, macros and pins, without the grid and the keep-outs
 set height [expr {[[[ord::get_db_block] getDieArea] dy] / 1000.0}]
-save_image -resolution [expr {$height / 1000.0}] \
+set pixels 1000
+if {[info exists ::env(IMAGE_PIXELS)]} {
+  set pixels $::env(IMAGE_PIXELS)
+}
+save_image -resolution [expr {$height / $pixels}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Blockages/* false} $::env(IMAGE)

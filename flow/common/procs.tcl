@@ -157,6 +157,153 @@ proc place_macro_at {inst x y orient} {
     [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
 }
 
+# A channel keeps edge_rows rows next to each of its pin edges, for the
+# capture flops and the ties of the memory pins, and repeater_rows rows in its
+# middle. The rest is left to routing, since the channel carries every wire of
+# its memories. The middle rows are named repeater_* so that placement can
+# keep logic off them until the repair.
+proc clear_channel_rows {x0 y0 x1 y1 edge_rows {repeater_rows 2}} {
+  set x0 [um $x0]
+  set y0 [um $y0]
+  set x1 [um $x1]
+  set y1 [um $y1]
+  set inside {}
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y0 && [$box yMax] <= $y1 && [$box xMin] < $x1 && [$box xMax] > $x0} {
+      lappend inside [list $row [$box yMin]]
+    }
+  }
+  set ys [lsort -integer -unique [lmap item $inside {lindex $item 1}]]
+  set count [llength $ys]
+  set edges [concat [lrange $ys 0 [expr {$edge_rows - 1}]] [lrange $ys end-[expr {$edge_rows - 1}] end]]
+  set middle [lrange $ys [expr {($count - $repeater_rows) / 2}] [expr {($count + $repeater_rows) / 2 - 1}]]
+  set cleared 0
+  foreach item $inside {
+    lassign $item row y
+    if {$y in $edges} {
+      continue
+    }
+    set box [$row getBBox]
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set left [$box xMin]
+    set right [$box xMax]
+    odb::dbRow_destroy $row
+    set start [expr {$left + (($x1 - $left + $step - 1) / $step) * $step}]
+    if {$y in $middle} {
+      odb::dbRow_create [block] repeater_$name $site $left $y $orient HORIZONTAL \
+        [expr {(min($start, $right) - $left) / $step}] $step
+    } else {
+      set sites [expr {($x0 - $left) / $step}]
+      if {$sites > 0} {
+        odb::dbRow_create [block] ${name}_west $site $left $y $orient HORIZONTAL $sites $step
+      }
+      incr cleared
+    }
+    set sites [expr {($right - $start) / $step}]
+    if {$sites > 0} {
+      odb::dbRow_create [block] ${name}_east $site $start $y $orient HORIZONTAL $sites $step
+    }
+  }
+  puts [format "rows cleared from %.2f %.2f to %.2f %.2f: %d" [to_um $x0] [to_um $y0] [to_um $x1] [to_um $y1] $cleared]
+}
+
+# Movable cells inside a box move to the height of the partition pin, or of
+# the cell in the box before, that they connect to. Wires over a partition can
+# only run straight on Metal5, so a repeater beside it must stand level with
+# the pin that its wire comes from.
+proc align_with_pins {box before} {
+  lassign $box x0 y0 x1 y1
+  set moved {}
+  foreach inst [[block] getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [inst_centre $inst] x y
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+      continue
+    }
+    set target ""
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} {
+          continue
+        }
+        if {[[$other_inst getMaster] isBlock] && [string match u_quad* [$other_inst getName]]} {
+          set box_of [$other getBBox]
+          set target [expr {([$box_of yMin] + [$box_of yMax]) / 2}]
+        } elseif {[dict exists $before $other_inst]} {
+          set target [dict get $before $other_inst]
+        }
+        if {$target ne ""} {
+          break
+        }
+      }
+      if {$target ne ""} {
+        break
+      }
+    }
+    if {$target ne ""} {
+      set height [[$inst getMaster] getHeight]
+      $inst setLocation [lindex [$inst getLocation] 0] [expr {$target - $height / 2}]
+      dict set moved $inst $target
+    }
+  }
+  return $moved
+}
+
+# Combinational cells in front of the data pins of some flops, back to the
+# flops, ports and blocks that feed them
+proc logic_cone {flops} {
+  set cone {}
+  set queue $flops
+  while {[llength $queue]} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] ne "D"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {![$driver isOutputSignal] || [$master isSequential] || [$master isBlock]
+            || [dict exists $cone $source]} {
+          continue
+        }
+        dict set cone $source 1
+        lappend queue $source
+      }
+    }
+  }
+  return [dict keys $cone]
+}
+
+# Hard blockages over the repeater rows of the channels, for global placement
+proc block_repeater_rows {} {
+  set blockages {}
+  foreach row [[block] getRows] {
+    if {[string match repeater_* [$row getName]]} {
+      set box [$row getBBox]
+      lappend blockages [create_blockage -region [list [to_um [$box xMin]] [to_um [$box yMin]] \
+        [to_um [$box xMax]] [to_um [$box yMax]]]]
+    }
+  }
+  return $blockages
+}
+
 proc via_of {box} {
   set via [$box getBlockVia]
   if {$via eq "NULL"} {
@@ -440,8 +587,12 @@ proc place_capture_flops {master_names} {
           set left [expr {max($left, [dict get $ends $y] + 2 * $padding_sites * $site)}]
         }
         set left [expr {max($left, $row_x0)}]
-        if {$left + $width > $row_x1} {
-          continue
+        set limit [expr {$row_x0 + (($row_x1 - $width - $row_x0) / $site) * $site}]
+        if {$left > $limit} {
+          set left $limit
+          if {[dict exists $ends $y] && $left < [dict get $ends $y] + 2 * $padding_sites * $site} {
+            continue
+          }
         }
         $flop setOrient $orient
         $flop setLocation $left $y

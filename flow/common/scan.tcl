@@ -163,6 +163,28 @@ proc loop_order {flops start_y} {
   return [concat [serpentine $out $band $away_from_ports] [serpentine $back $band $towards_ports]]
 }
 
+# The loop is opened between the two neighbours nearest to the scan ports,
+# so that the long hops of a chain that spans the die run from flop to flop
+# and not from a port.
+proc open_loop_at_port {order port} {
+  lassign $port port_x port_y
+  set count [llength $order]
+  set best 0
+  set best_distance {}
+  for {set k 0} {$k < $count} {incr k} {
+    set distance 0
+    foreach inst [list [lindex $order $k] [lindex $order [expr {($k - 1 + $count) % $count}]]] {
+      lassign [inst_centre $inst] x y
+      set distance [expr {$distance + abs($x - $port_x) + abs($y - $port_y)}]
+    }
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $k
+      set best_distance $distance
+    }
+  }
+  return [concat [lrange $order $best end] [lrange $order 0 [expr {$best - 1}]]]
+}
+
 proc serpentine {entries band direction} {
   set rows {}
   foreach entry $entries {
@@ -274,8 +296,8 @@ proc stitch_scan_chains {chains report_file} {
       set first [expr {$i * $total / $count}]
       set last [expr {($i + 1) * $total / $count - 1}]
       set group [lrange $flops $first $last]
-      set start_y [lindex [bterm_centre [[block] findBTerm "scan_in\[$index\]"]] 1]
-      set order [loop_order $group $start_y]
+      set port [bterm_centre [[block] findBTerm "scan_in\[$index\]"]]
+      set order [open_loop_at_port [loop_order $group [lindex $port 1]] $port]
       set order [end_on_ordinary_flop $order $avoid]
       connect_scan_in "scan_in\[$index\]" [lindex $order 0]
       for {set k 1} {$k < [llength $order]} {incr k} {

@@ -17,29 +17,31 @@ set site_name CoreSite
 set site_width 0.48
 set row_height 3.78
 set metal5_pitch 0.42
-set partition_width 1274.88
-if {[info exists ::env(PARTITION_WIDTH)] && $::env(PARTITION_WIDTH) ne ""} {
-  set partition_width $::env(PARTITION_WIDTH)
-}
-set partition_height 1023.12
 set die_grid 1.68
-set map_channel 45.0
-set dwell_channel 45.0
-set west_strip 10.08
+
+# Partition outline
+set partition_width 1493.76
+set partition_height 1206.24
+set map_channel 110.0
+set dwell_channel 70.0
+set corridor_height 265.44
+
+# Top outline
+set west_strip 120.96
+set stream_rows 386.4
 set column_channel 38.4
 set row_channel 38.64
-set top_corridor 38.64
-set east_strip 713.52
-set buffer_channel 45.0
-if {[info exists ::env(MAP_CHANNEL)] && $::env(MAP_CHANNEL) ne ""} {
-  set map_channel $::env(MAP_CHANNEL)
-}
+set top_corridor 120.96
+set corridor_repeaters 20.16
+set east_strip 781.44
+set buffer_margin 40.32
+set read_repeaters 10.08
+set buffer_channel 115.0
 
 # Manufacturability rules
 set reserved_period 4
 set reserved_phase 2
 set reserved_width 0.21
-set corridor_height 151.2
 set padding_sites 2
 set padding_min_signal_pins 5
 set clock_gate_masters {sg13g2_lgcp_1 sg13g2_slgcp_1}
@@ -66,7 +68,6 @@ set macro_halo 4.0
 
 # Placement
 set place_density 0.70
-set channel_density 30
 
 # Routing layers
 set signal_layers Metal2-Metal5

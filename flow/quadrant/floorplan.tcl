@@ -40,19 +40,37 @@ set y [expr {$y - $dwell_channel - $dwell_height}]
 place_macro_at [lindex $dwell_insts 1] 0 $y MX
 puts [format "inner strip height: %.2f um" $y]
 
-# Rows around the macros
+# Rows around the macros, and out of the channels
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach {upper lower} [list [lindex $map_insts 0] [lindex $map_insts 1] [lindex $dwell_insts 0] [lindex $dwell_insts 1]] {
+  set right [expr {max([[$upper getBBox] xMax], [[$lower getBBox] xMax])}]
+  clear_channel_rows 0 [to_um [[$lower getBBox] yMax]] [expr {[to_um $right] + $macro_halo}] \
+    [to_um [[$upper getBBox] yMin]] 3
+}
 
-# Pins on the inner (south) edge
+# Pins
+# Every signal pin stands on Metal3 within the corridor: the streams on the
+# west edge below the dwell memories, and the results, sums, gains,
+# configuration, edge exchange and scan on the east edge. Only pix_clk and
+# pix_rst_n are on the inner (south) edge. The top then reaches each pin on
+# Metal5 straight across the corridor of the partition beside it, since it has
+# no layer for a jog over a partition. The edge exchange and the configuration
+# inputs, which the top joins between the two partitions of a column, keep
+# closest to the inner edge.
 set west_end {in_*}
-set east_end {res_* sum_* gain* cfg_* edge_* scan_*}
-set east_start [expr {round(0.55 * $width)}]
-set_io_pin_constraint -region bottom:20-260 -pin_names [get_ports $west_end]
-set_io_pin_constraint -region bottom:$east_start-[expr {round($width - 15)}] -pin_names [get_ports $east_end]
+set shared {cfg_req cfg_write cfg_addr* cfg_wdata* edge_*}
+set east_end {res_* sum_* gain* cfg_ack cfg_rdata* scan_*}
+set west_top [expr {round([to_um [[[lindex $dwell_insts 1] getBBox] yMin]] - 2 * $macro_halo)}]
+set shared_top 120
+set east_top [expr {round($corridor_height - 10)}]
+set_io_pin_constraint -region left:10-$west_top -pin_names [get_ports $west_end]
+set_io_pin_constraint -region right:10-$shared_top -pin_names [get_ports $shared]
+set_io_pin_constraint -region right:$shared_top-$east_top -pin_names [get_ports $east_end]
 set middle [expr {round($width / 2.0 / $site_width) * $site_width}]
 place_pin -pin_name pix_clk -layer $pin_layer -location [list $middle 0] -force_to_die_boundary
 place_pin -pin_name pix_rst_n -layer $pin_layer -location [list [expr {$middle + 9.6}] 0] -force_to_die_boundary
 place_pins -hor_layers $edge_pin_layer -ver_layers $pin_layer -corner_avoidance 10 \
-  -exclude left:* -exclude right:* -exclude top:*
+  -min_distance 1 -min_distance_in_tracks -exclude top:* -exclude bottom:* \
+  -exclude left:$west_top-[expr {round($height)}] -exclude right:$east_top-[expr {round($height)}]
 
 write_db $::env(OUT_DIR)/floorplan.odb

@@ -13,12 +13,18 @@ apply_routing_rules
 # Capture flops at the memory pins
 place_capture_flops [list $map_macro $dwell_macro]
 
+# Repeater rows of the channels stay empty until the repair
+set repeater_blocks [block_repeater_rows]
+
 # First placement, for the chain order
 global_placement -density $place_density
 stitch_scan_chains {{0 pix_clk} {1 pix_clk}} $::env(OUT_DIR)/scan_chains.txt
 
 # Timing-driven placement
 global_placement -timing_driven -skip_initial_place -density $place_density
+foreach blockage $repeater_blocks {
+  odb::dbBlockage_destroy $blockage
+}
 estimate_parasitics -placement
 # The functional constraints hold scan_en at 0, and repair leaves a net under
 # case analysis whole. The case is lifted for the repair, so that scan_en gets
