@@ -79,3 +79,11 @@ $(Q)/place.png: $(Q)/place.def $(FLOW_DIR)/common/image.tcl
 $(B)/place.png: $(B)/place.def $(Q)/quadrant.lef $(FLOW_DIR)/common/image.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) DEF=$< IMAGE=$@ EXTRA_LEF=$(Q)/quadrant.lef \
 	  $(OPENROAD) -no_splash -exit $(FLOW_DIR)/common/image.tcl > $(@D)/image.log 2>&1
+
+# The small pictures committed under doc/images, for the README and the floorplan document
+.PHONY: doc-images
+doc-images: $(Q)/place.def $(B)/place.def $(Q)/quadrant.lef $(FLOW_DIR)/common/image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) DEF=$(Q)/place.def IMAGE=doc/images/quadrant-place.png IMAGE_PIXELS=500 \
+	  $(OPENROAD) -no_splash -exit $(FLOW_DIR)/common/image.tcl > $(Q)/doc-image.log 2>&1
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) DEF=$(B)/place.def IMAGE=doc/images/beatrice-place.png IMAGE_PIXELS=700 \
+	  EXTRA_LEF=$(Q)/quadrant.lef $(OPENROAD) -no_splash -exit $(FLOW_DIR)/common/image.tcl > $(B)/doc-image.log 2>&1

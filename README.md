@@ -8,9 +8,40 @@ charge gains matched to their counts. The design is built in IHP SG13G2 as two l
 `quadrant` (32x32 pixels, two lanes, four SRAM macros), hardened once and placed four times, and the top
 `beatrice` with the solver, a one-frame output buffer of six SRAM macros, and the AHB-Lite registers.
 
-![Placed partition](doc/images/quadrant-place.png)
+![The placed top: four partitions, the west strip of stream registers, and the east strip with the output buffer's six macros around the logic band](doc/images/beatrice-place.png)
 
-STATUS_TABLE
+## Status
+
+The design is not signed off. Both levels are placed on a grown outline; nothing is routed yet. The
+figures below come from commit COMMIT_ID and the runs named in [runs/](runs/README.rst); timing figures
+are from placement at the slow corner (1.08 V, 125 C) with 5% OCV and the clock uncertainty, with
+ideal clocks.
+
+| Target (specification) | Required | Measured | Where | State |
+|---|---|---|---|---|
+| Pixel clock | 7.8125 ns (128 MHz), setup slack >= 0 | +0.35 ns partition, +0.25 ns top | placement | met when placed, not routed |
+| Fabric clock | 20 ns (50 MHz) | in the top's +0.25 ns | placement | met when placed, not routed |
+| Throughput | 222,000 frames/s | 222,236 frames/s | bench `+test=workload` on RTL | met |
+| Hold, fast corner | >= 0 | not measured | | open: no clock tree yet |
+| Utilization | 66% in partitions and top logic | 69.0% partition, 66.6% top, padding counted | placement | met |
+| Outline | 7 mm2 or less, about 1.6:1 | 9.93 mm2, 4049.28 x 2451.12 um, 1.65:1 | floorplan | **missed**: the padded cells and macros fill 6.94 mm2 of 7 |
+| Channels between partitions | 40 um or less | 38.64 um between rows, 38.40 um between columns | floorplan | met |
+| Pixel clock insertion delay, skew | 5.1 ns, 0.7 ns | not measured | | open: no clock tree yet |
+| Static IR drop | 1.5% a level, 3% together | not measured | | open |
+| Rule report (trunk layers, reserved tracks, padding) | zero | padding and reserved-track keep-outs checked on the placed levels | floorplan check | open: no routed database |
+| Global-route overflow | routable | 195 of 797,350 tracks partition, 21,066 of 1,699,988 top | placement | open at the top |
+| Sign-off lock, design, bench | pass | pass at both levels | `signoff --only lock,design,bench` | met |
+| Mutants | 85% of 30, 70% of 20 | partition 26 of 30 and passes; top 24 of 30 | `signoff --only mutants` | open at the top |
+| Equivalence, synthesized netlist to RTL | proved | proved at both levels | `make equiv-*` | met |
+
+What is closed: the specification, interface and review table; the reference model; the full RTL at
+both levels; the self-checking testbench; constraints by mode; synthesis; the floorplan, power grid,
+scan stitching and placement of both levels. What is open: the outline (missed, see the
+specification's Size and outline), the top's routability, the top's mutant score, and everything
+from clock-tree synthesis on: routing, GDS, the partition abstract per corner, the full sign-off, the
+rule report and the project's own flat-timing, clock and IR scripts. [signoff/pending](signoff/pending)
+lists each open item with its figure.
+
 
 ## Documents
 
