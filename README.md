@@ -13,7 +13,7 @@ charge gains matched to their counts. The design is built in IHP SG13G2 as two l
 ## Status
 
 The design is not signed off. Both levels are placed on a grown outline; nothing is routed yet. The
-figures below come from commit COMMIT_ID and the runs named in [runs/](runs/README.rst); timing figures
+figures below come from commit 5195375 and the runs named in [runs/](runs/README.rst); timing figures
 are from placement at the slow corner (1.08 V, 125 C) with 5% OCV and the clock uncertainty, with
 ideal clocks.
 
