@@ -116,3 +116,12 @@ padding counted where the stage has no layout yet.
      - 21,066
      -
      - 547,403
+   * - `check-floorplan-1 <check-floorplan-1.rst>`_
+     - both
+     - placement, floorplan check
+     -
+     -
+     -
+     -
+     -
+     -

@@ -413,5 +413,47 @@ if {$design eq "quadrant"} {
     "six output-buffer macros in facing pairs, north to south: $orients"
 }
 
+# Macros inside the die and clear of each other
+set macros [lsearch -all -inline -not [lmap inst [[block] getInsts] {
+  expr {[[$inst getMaster] isBlock] ? $inst : ""}
+}] ""]
+set illegal {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend illegal "[$inst getName] outside the die"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend illegal "[$inst getName] not fixed"
+  }
+  foreach other $macros {
+    if {$other eq $inst || [$other getName] < [$inst getName]} {
+      continue
+    }
+    set obox [$other getBBox]
+    if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+      lappend illegal "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+result macros-legal [expr {![llength $illegal]}] \
+  "[llength $macros] macros inside the die, fixed and apart[expr {[llength $illegal] ? ": [join [lrange $illegal 0 4] {, }]" : ""}]"
+
+# Supply pins on supply nets
+set unconnected {}
+foreach inst [[block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result supplies [expr {![llength $unconnected]}] \
+  "[llength $unconnected] supply pins off a supply net[expr {[llength $unconnected] ? ": [join [lrange $unconnected 0 4] {, }]" : ""}]"
+
 puts "check_floorplan $design: [expr {$failures ? "FAIL ($failures)" : "PASS"}]"
 exit [expr {$failures ? 1 : 0}]
