@@ -257,7 +257,13 @@ the plan's structure and about 1.6:1, with the partitions and the top's logic ar
 67%. It is 4049.28 x 2451.12 um (9.93 mm2, 1.65:1), with partitions of 1493.76 x 1206.24 um. The
 Beatrice-HPC floorplan derives each size from the memory channels' wire counts, the strap pitch, the
 rows the cells need and the Metal5 tracks that the top's buses need over the corridors. The outline
-joins the limits at RTL freeze.
+joins the limits at RTL freeze. The Metal5 tracks of each corridor and channel, against the signals
+that cross it, are counted in the floorplan's Track counts. The channel between the partition columns
+carries about 190 signals of the edge exchange and the configuration bus on 96 usable tracks, which
+is where the top's global route still overflows (1.2% of its tracks).
+
+At 7 mm2 the padded cells would have to fill the 3.69 mm2 that the macros leave to about 98%, before
+any channel or corridor, so no utilization makes this RTL fit there.
 
 Units
 -----
@@ -366,6 +372,11 @@ uncertainty and about 0.32 ns of scan-flop setup, that leaves about 0.35 ns for 
 So the capture flops sit at the pins, the macros' clock pins get a short, early branch of the tree, and
 no logic stands between a macro and its capture flop. The synthesis estimate gives 0.44 ns of slack on
 the map read and 0.29 ns on the dwell read, with scan setup counted.
+
+Logic stages were sized so that each holds at most one 16x8 partial-product array or one 26-bit
+add. The lane alone met the period in synthesis with 1.41 ns of uncertainty (0.23 ns, 0.18 ns for the
+scan flops and 1 ns of margin for wires), and the placed partition meets it with 0.35 ns to spare at
+the slow corner with 5% OCV (run quadrant-place-3). The worst placed paths are the memory reads.
 
 The map address cannot be registered at W0, because the arbitration between pixel reads and bus
 accesses needs a multiplexer ahead of the flop at the memory. That moves everything behind the map read
