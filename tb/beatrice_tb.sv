@@ -1167,6 +1167,57 @@ module beatrice_tb;
     finish_phase("stuck stream", 32'(1 << EXCESS));
   endtask
 
+  // What a pixel reset clears, on the bench side
+  function automatic void forget_pixel_state();
+    monitor.flush();
+    model.reset();
+    shadows.clear();
+    commit_times.delete();
+    map_changes.delete();
+    frames_accepted = 0;
+    frames_broken   = 0;
+    frames_dropped  = 0;
+    previous_cut    = 1'b0;
+  endfunction
+
+  // Short pixel resets, each followed by a posted write at a growing distance. The fabric side
+  // has not seen the reset yet when the write is posted, so it may end OKAY, but it comes before
+  // the bridge can have recovered and must be lost.
+  task automatic short_reset_phase();
+    logic [31:0] value;
+    logic        error;
+    int          waits;
+
+    for (int trial = 0; trial < 16; trial++) begin
+      real lead = 2.5 * trial;
+
+      @(negedge fab_clk);
+      fork
+        begin
+          #(50.0 - lead);
+          pix_rst_n = 1'b0;
+          #4.0;
+          pix_rst_n = 1'b1;
+        end
+        begin
+          repeat (2)
+            @(negedge fab_clk);
+          master.access_at_edge(1'b1, 16'(MANUAL_GAIN_ADDR + 4), 32'(16'h1000 + trial), value, error, waits);
+        end
+      join
+      wait_pixel_side();
+      read_reg(16'(MANUAL_GAIN_ADDR + 4), value);
+      if (value !== 32'h0000_4000)
+        fail($sformatf("a write posted %0.1f ns after a short pixel reset took effect (MANUAL_GAIN 1 reads 0x%08h)",
+                       lead, value));
+    end
+    forget_pixel_state();
+    write_reg(BRIDGE_ADDR, 32'h0000_0004);
+    check_reg(STATUS_ADDR, 32'd0, "STATUS after the short pixel resets");
+    check_reg(DWELL_ADDR, 32'd0, "DWELL after the short pixel resets");
+    check_reg(quadrant_addr(3, 7), 32'h0000_4000, "WEIGHT 7 after the short pixel resets");
+  endtask
+
   // Each domain reset alone in mid-traffic, and an access in the first cycle after each
   // (review L1, second review R3 and R5)
 
@@ -1177,6 +1228,8 @@ module beatrice_tb;
     logic         error;
     int           waits;
     logic [31:0]  new_word = 32'h0123_4567;
+
+    short_reset_phase();
 
     set_dwell(1);
     for (int s = 0; s < 16; s++)
@@ -1243,21 +1296,18 @@ module beatrice_tb;
               fail("a map read cut by the pixel reset ended with OKAY");
           end
         join_none
+
+        // The output is stalled from here, so that the reset finds a word waiting in the skid
+        monitor.low_left = 1000;
         repeat (10)
           @(posedge fab_clk);
 
         @(negedge pix_clk);
+        if (!monitor.stalled)
+          fail("the output was not stalled when the pixel reset came");
         pix_rst_n = 1'b0;
         driver.abort(driver.edge_count + 10);
-        monitor.flush();
-        model.reset();
-        shadows.clear();
-        commit_times.delete();
-        map_changes.delete();
-        frames_accepted = 0;
-        frames_broken   = 0;
-        frames_dropped  = 0;
-        previous_cut    = 1'b0;
+        forget_pixel_state();
 
         repeat (3)
           @(posedge fab_clk);
@@ -1265,14 +1315,24 @@ module beatrice_tb;
         bus(1'b1, CTRL_ADDR, 32'h0000_0001, value, error, waits);
         if (!error)
           fail("a write to CTRL during the pixel reset ended with OKAY");
-        repeat (64)
+        repeat (63)
           @(negedge pix_clk);
+
+        // frame_sync in the first cycle after the release. The synchronizer still holds the
+        // pixel domain in reset there, so it must be ignored and the next frame_sync opens the
+        // first frame.
+        driver.sync_at = driver.edge_count + 2;
+        @(negedge pix_clk);
         pix_rst_n = 1'b1;
+        monitor.low_left = 0;
         @(negedge fab_clk);
         master.access_at_edge(1'b0, CTRL_ADDR, '0, value, error, waits);
         if (!error)
           fail("a read in the first cycle after the pixel reset ended with OKAY");
         wait_pixel_side();
+        if (monitor.valid_since_reset != 0)
+          fail($sformatf("out_valid was high in %0d cycles after the pixel reset, before any frame",
+                         monitor.valid_since_reset));
         check_reg(CTRL_ADDR, 32'h0000_0400, "CTRL after the pixel reset");
         check_reg(DWELL_ADDR, 32'd0, "DWELL after the pixel reset");
         check_reg(16'(MANUAL_GAIN_ADDR + 4), 32'h0000_4000, "MANUAL_GAIN 1 after the pixel reset");

@@ -41,6 +41,7 @@ module output_monitor (
   int words_dropped = 0;
   int last_cut_length = 0;
   int frames_finished = 0;
+  int valid_since_reset = 0;
 
   bit           armed = 1'b0;
   bit           reset_before = 1'b0;
@@ -191,12 +192,15 @@ module output_monitor (
     if (!pix_rst_n) begin
       if (reset_before && out_valid)
         fail("out_valid is high during a pixel reset");
-      reset_before = 1'b1;
-      armed        = 1'b1;
-      stalled      = 1'b0;
+      reset_before      = 1'b1;
+      armed             = 1'b1;
+      stalled           = 1'b0;
+      valid_since_reset = 0;
       words.delete();
     end else if (armed) begin
       reset_before = 1'b0;
+      if (out_valid)
+        valid_since_reset++;
 
       // Held while stalled
       if (stalled && (!out_valid || out_data !== held_data || out_last !== held_last || out_bad !== held_bad))
