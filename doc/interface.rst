@@ -164,7 +164,8 @@ Output stream
 
 The output is a valid/ready stream. A word is transferred in a cycle with ``out_valid`` and
 ``out_ready`` both high. ``out_valid``, ``out_data``, ``out_last`` and ``out_bad`` are held while
-``out_valid`` is high and ``out_ready`` is low. An output frame is 512 words in beat order, the results
+``out_valid`` is high and ``out_ready`` is low. ``out_data`` has no meaning while ``out_valid`` is
+low. An output frame is 512 words in beat order, the results
 of the last frame of a dwell period. ``out_bad`` is 0 on words without ``out_last``.
 
 The output buffer holds 512 words and four frame records. An output frame is admitted only if, at its
@@ -244,7 +245,10 @@ Pixel-domain reset
 
 A pixel reset clears the partitions, the solver, the output buffer, the pixel-side registers (to the
 reset values below) and both sides of the bridge. A write that was posted and not yet acknowledged is
-lost, and a read that was waiting ends with ERROR. The fabric-side registers keep their values.
+lost, and a read that was waiting ends with ERROR. The fabric side learns of the reset two or three
+fabric cycles after it starts, so a write posted in that time still ends OKAY and is lost too. Beats
+and ``frame_sync`` in the first two ``pix_clk`` cycles after ``pix_rst_n`` rises are ignored, because
+the reset synchronizer still holds the pixel domain. The fabric-side registers keep their values.
 
 Fabric-side registers
 ---------------------

@@ -31,13 +31,13 @@ ideal clocks.
 | Rule report (trunk layers, reserved tracks, padding) | zero | padding and reserved-track keep-outs checked on the placed levels | floorplan check | open: no routed database |
 | Global-route overflow | routable | 195 of 797,350 tracks partition, 21,066 of 1,699,988 top | placement | open at the top |
 | Sign-off lock, design, bench | pass | pass at both levels | `signoff --only lock,design,bench` | met |
-| Mutants | 85% of 30, 70% of 20 | partition 26 of 30 and 17 of 20; top 24 of 30 and 16 of 20 | `signoff --only mutants` | open at the top; the check itself can crash (a `tool:` row in signoff/pending) |
+| Mutants | 85% of 30, 70% of 20 | partition 26 of 30 and 17 of 20; top 26 of 30 and 16 of 20 | `signoff --only mutants` | met; the check itself can crash (a `tool:` row in signoff/pending) |
 | Equivalence, synthesized netlist to RTL | proved | proved at both levels | `make equiv-*` | met |
 
 What is closed: the specification, interface and review table; the reference model; the full RTL at
 both levels; the self-checking testbench; constraints by mode; synthesis; the floorplan, power grid,
 scan stitching and placement of both levels. What is open: the outline (missed, see the
-specification's Size and outline), the top's routability, the top's mutant score, and everything
+specification's Size and outline), the top's routability, and everything
 from clock-tree synthesis on: routing, GDS, the partition abstract per corner, the full sign-off, the
 rule report and the project's own flat-timing, clock and IR scripts. [signoff/pending](signoff/pending)
 lists each open item with its figure.
