@@ -125,3 +125,12 @@ padding counted where the stage has no layout yet.
      -
      -
      -
+   * - `mutants-1 <mutants-1.rst>`_
+     - both
+     - RTL, mutant checks
+     -
+     -
+     -
+     -
+     -
+     -
