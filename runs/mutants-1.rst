@@ -48,9 +48,9 @@ The top's survivors left, and why no input reaches them in functional mode:
   quadrant. A dwell test of four 65-frame dwells caught it (27 of 30), but added 3.3 s to the runs,
   and it was left out to keep the runs under 40 s.
 
-The partition's survivors are ``window_sums``' 26-bit saturation, valid flops of the lane and
-``frame_ctrl`` that are never reset (pixel resets mid-frame are tested, but the stale valids are cleared
-by the frame flags before they reach an output), a map-read select, and ``frame_ctrl.issued``.
+The partition's survivors are ``window_sums``' 26-bit saturation, valid flops of the lane and of
+``frame_ctrl`` that are never reset, a map-read select, and ``frame_ctrl.issued``. They were not
+analysed further, since that level passes.
 
 One run of the partition's check stopped with a crash of the check itself (a ``FileNotFoundError`` on
 ``mutants/proofs/spread104.blif``, which two proofs of the same survivor wrote and removed at once).
