@@ -343,6 +343,45 @@ pass to the partitions. No chain ends on the first stage of a synchronizer, whic
 comes from a tie cell or from a flop of another clock. ``scan_en`` is buffered into a tree by the
 repair after placement.
 
+Clock tree and routing
+----------------------
+
+The partition's clock tree is built after placement, from ``pix_clk`` in the middle of the inner
+edge. The Liberty fanout limit of 8 binds clock buffers too, so a leaf buffer drives at most 8 sinks,
+and the tree builder is held to 0.3 ns of skew, which leaves the rest of the 0.7 ns target to routing.
+Once the tree stands, the constraints are read again with ``::clock_tree_built`` set, so that the port
+delays follow the mean clock arrival at the flops. After detailed routing the tree looks like this at
+the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Value
+   * - Buffers
+     - 1,097 in 9 levels
+   * - Clock arrival at the 6,741 flops
+     - 1.40 to 1.57 ns
+   * - Clock arrival at the 4 memories
+     - 1.24 to 1.29 ns
+
+The memories are clocked about 0.2 ns before the flops. That time goes to the read paths and is
+taken from hold at the memory inputs. So while hold is repaired, the memories' clock pins carry
+0.15 ns of hold uncertainty in place of the clock's 0.05 ns, and every end is repaired to a margin of
+0.15 ns. With less, hold at the fast corner missed by 0.01 ns. Hold is repaired with ``scan_en`` free,
+so that the shift paths get their buffers too.
+
+The trunk nets are held to Metal4 and Metal5 by the clock layer range of ``set_routing_layers``. This
+works over the memory column and the logic above the corridor. Inside the corridor, Metal5 is closed
+to the partition's own signals, so a horizontal trunk wire there can only take Metal3, and 13.0 mm of
+the 66 mm of trunk wire do. The rule on clock trunks is therefore not met yet. It would need a band of
+the corridor's Metal5 opened to the clock, or a tree that keeps its buffers above the corridor.
+
+The map pair and the dwell pair stand back to back at y = 713.56 um. The Metal4 supply pins of both
+masters reach that edge at different x positions, so VDD of one memory touches VSS of the other, and
+these contacts are the 52 violations that detailed routing leaves. With the dwell pair 1.68 um lower
+the partition routed without violations.
+
 Runs
 ----
 

@@ -15,14 +15,17 @@ BEATRICE_OUT ?= build/beatrice
 Q := $(QUADRANT_OUT)
 B := $(BEATRICE_OUT)
 
-.PHONY: pnr place-quadrant place-beatrice abstract-quadrant check-floorplan images
+.PHONY: pnr place-quadrant place-beatrice abstract-quadrant check-floorplan images cts-quadrant route-quadrant
 pnr: place-quadrant place-beatrice
 place-quadrant: $(Q)/place.odb
+cts-quadrant: $(Q)/cts.odb
+route-quadrant: $(Q)/route.odb
 place-beatrice: $(B)/place.odb
 abstract-quadrant: $(Q)/quadrant.lef
 images: $(Q)/place.png $(B)/place.png
 
 FLOW_CI_TARGETS += place-quadrant check-floorplan-quadrant early-placed-quadrant \
+                   cts-quadrant route-quadrant check-route-quadrant \
                    place-beatrice check-floorplan-beatrice early-placed-beatrice
 
 # One stage reads the database of the stage before it and writes its own, so a
@@ -44,6 +47,15 @@ $(Q)/pdn.odb: $(Q)/scan.odb $(FLOW_DIR)/quadrant/pdn.tcl
 	$(call run_stage,quadrant,pdn)
 $(Q)/place.odb $(Q)/place.def &: $(Q)/pdn.odb $(FLOW_DIR)/quadrant/place.tcl
 	$(call run_stage,quadrant,place)
+$(Q)/cts.odb: $(Q)/place.odb $(FLOW_DIR)/quadrant/cts.tcl
+	$(call run_stage,quadrant,cts)
+$(Q)/route.odb $(Q)/route.def &: $(Q)/cts.odb $(FLOW_DIR)/quadrant/route.tcl
+	$(call run_stage,quadrant,route)
+
+# No unrouted net, router violation or negative slack that signoff/pending doesn't list
+.PHONY: check-route-quadrant
+check-route-quadrant: $(Q)/route.odb
+	OUT_DIR=$(Q) DESIGN=quadrant $(PNR) scripts/check_route.tcl 2>&1 | tee $(Q)/check_route.log
 $(Q)/quadrant.lef: $(Q)/place.odb $(FLOW_DIR)/quadrant/abstract.tcl
 	$(call run_stage,quadrant,abstract)
 

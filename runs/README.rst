@@ -134,3 +134,12 @@ padding counted where the stage has no layout yet.
      -
      -
      -
+   * - `quadrant-route-1 <quadrant-route-1.rst>`_
+     - ``quadrant``, 1493.76 x 1206.24 um
+     - clock tree and detailed routing
+     - +0.43
+     - 0
+     - +0.20, +0.014 at fast
+     - 419
+     - 52
+     - 707,689

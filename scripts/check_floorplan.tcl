@@ -433,6 +433,10 @@ foreach inst $macros {
     set obox [$other getBBox]
     if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
       lappend illegal "[$inst getName] overlaps [$other getName]"
+    } elseif {[[$inst getMaster] getName] ne [[$other getMaster] getName] && [$box xMin] <= [$obox xMax] \
+                && [$obox xMin] <= [$box xMax] && [$box yMin] <= [$obox yMax] && [$obox yMin] <= [$box yMax]} {
+      # Different memories bring their edge supply pins to different places
+      lappend illegal "[$inst getName] touches [$other getName]"
     }
   }
 }

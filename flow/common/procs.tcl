@@ -604,3 +604,43 @@ proc place_capture_flops {master_names} {
   }
   puts "capture flops placed at the memory pins: $placed"
 }
+
+# Late clock arrival, flops and memories apart
+proc report_clock_arrivals {} {
+  set groups {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [[block] findInst [get_full_name [get_property $pin instance]]]
+    set kind [expr {[[$inst getMaster] isBlock] ? "macros" : "flops"}]
+    dict lappend groups $kind [get_property $pin arrival_max_rise]
+  }
+  foreach kind {flops macros} {
+    if {![dict exists $groups $kind]} {
+      continue
+    }
+    set arrivals [lsort -real [dict get $groups $kind]]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "clock arrival at %s (%d pins): min %.3f mean %.3f max %.3f spread %.3f ns" $kind \
+      [llength $arrivals] [lindex $arrivals 0] $mean [lindex $arrivals end] \
+      [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  }
+}
+
+# Hold repair with scan_en free, so that the shift paths get hold buffers too.
+# The setup of scan_en itself is timed in the shift mode at 25 MHz, and is left
+# out here. At the pixel clock it missed by 3.3 ns, and the repair then spent
+# over 2,000 buffers on it. The memories' clock pins get more hold uncertainty
+# than the clock's 0.05 ns, because with that alone their inputs missed hold
+# by 0.01 ns at the fast corner, which the flow does not load.
+proc repair_hold {} {
+  global scan_enable_port map_macro dwell_macro hold_margin memory_hold_uncertainty
+  set scan_enable [get_ports $scan_enable_port]
+  set memory_clock_pins [get_pins -filter is_clock -of_objects \
+    [get_cells -hierarchical -filter "ref_name == $map_macro || ref_name == $dwell_macro"]]
+  unset_case_analysis $scan_enable
+  set_false_path -setup -from $scan_enable
+  set_clock_uncertainty -hold $memory_hold_uncertainty $memory_clock_pins
+  repair_timing -hold -hold_margin $hold_margin
+  unset_clock_uncertainty -hold $memory_clock_pins
+  unset_path_exceptions -setup -from $scan_enable
+  set_case_analysis 0 $scan_enable
+}

@@ -69,9 +69,20 @@ set macro_halo 4.0
 # Placement
 set place_density 0.70
 
+# Clock tree
+set cts_cluster_size 8
+set cts_max_skew 0.3
+set hold_margin 0.15
+set memory_hold_uncertainty 0.15
+
 # Routing layers
 set signal_layers Metal2-Metal5
 set clock_trunk_layers Metal4-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
 set pin_layer Metal4
 set edge_pin_layer Metal3
+
+# Routing and fill
+set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $platform_dir/rcx_patterns.rules

@@ -34,7 +34,11 @@ set y [expr {$height - $map_height}]
 place_macro_at [lindex $map_insts 0] 0 $y R0
 set y [expr {$y - $map_channel - $map_height}]
 place_macro_at [lindex $map_insts 1] 0 $y MX
-set y [expr {$y - $dwell_height}]
+
+# The two memory types bring their Metal4 supply pins to these edges at
+# different x positions, so abutted they short VDD to VSS. One grid step
+# keeps them apart and the dwell pair on the 1.68 um grid.
+set y [expr {$y - $die_grid - $dwell_height}]
 place_macro_at [lindex $dwell_insts 0] 0 $y R0
 set y [expr {$y - $dwell_channel - $dwell_height}]
 place_macro_at [lindex $dwell_insts 1] 0 $y MX

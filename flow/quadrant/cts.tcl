@@ -1,0 +1,52 @@
+# Partition clock tree
+source $::env(FLOW_DIR)/common/settings.tcl
+source $::env(FLOW_DIR)/common/procs.tcl
+set_threads
+
+set macro_libs [list $sram_dir/lib/${map_macro}_$slow_corner.lib $sram_dir/lib/${dwell_macro}_$slow_corner.lib]
+open_stage $::env(OUT_DIR)/place.odb $::env(SDC) $macro_libs
+
+apply_placement_rules
+apply_routing_rules
+
+# Tree
+# The Liberty fanout limit of 8 binds clock nets too, so no leaf cluster may
+# hold more than 8 sinks. The skew limit keeps the tree builder from spending
+# skew on data paths beyond what the target leaves for routing.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+report_cts -out_file $::env(OUT_DIR)/cts.rpt
+
+# Port budgets follow the tree
+# The port delays of the constraints are set at the mean clock arrival of the
+# flops once ::clock_tree_built is set, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair
+set report $::env(OUT_DIR)/cts_report.txt
+tee -file $report {report_worst_slack -max}
+tee -append -file $report {report_worst_slack -min}
+repair_timing -setup -skip_pin_swap
+repair_hold
+detailed_placement
+check_placement
+
+# Reports
+estimate_parasitics -placement
+tee -append -file $report {report_design_area}
+tee -append -file $report {report_worst_slack -max}
+tee -append -file $report {report_tns}
+tee -append -file $report {report_worst_slack -min}
+tee -append -file $report {report_tns -min}
+tee -append -file $report {report_clock_latency}
+tee -append -file $report {report_clock_skew}
+tee -append -file $report {report_clock_skew -hold}
+tee -append -file $report {report_clock_arrivals}
+tee -append -file $report {report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew}}
+tee -append -file $report {report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1}
+tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+write_db $::env(OUT_DIR)/cts.odb
