@@ -377,10 +377,10 @@ to the partition's own signals, so a horizontal trunk wire there can only take M
 the 66 mm of trunk wire do. The rule on clock trunks is therefore not met yet. It would need a band of
 the corridor's Metal5 opened to the clock, or a tree that keeps its buffers above the corridor.
 
-The map pair and the dwell pair stand back to back at y = 713.56 um. The Metal4 supply pins of both
-masters reach that edge at different x positions, so VDD of one memory touches VSS of the other, and
-these contacts are the 52 violations that detailed routing leaves. With the dwell pair 1.68 um lower
-the partition routed without violations.
+In the first routing run the map pair and the dwell pair stood back to back. The Metal4 supply pins
+of both masters reach that edge at different x positions, so VDD of one memory touched VSS of the
+other, and these contacts were the 52 violations that detailed routing left. The dwell pair now stands
+one grid step (1.68 um) lower, and the partition routes without violations (run quadrant-route-2).
 
 Runs
 ----

@@ -143,3 +143,12 @@ padding counted where the stage has no layout yet.
      - 419
      - 52
      - 707,689
+   * - `quadrant-route-2 <quadrant-route-2.rst>`_
+     - ``quadrant``
+     - detailed route
+     - +0.49
+     - 0
+     - +0.17
+     -
+     - 0
+     - 705,461
