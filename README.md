@@ -12,36 +12,36 @@ charge gains matched to their counts. The design is built in IHP SG13G2 as two l
 
 ## Status
 
-The design is not signed off. Both levels are placed on a grown outline; nothing is routed yet. The
-figures below come from commit 5195375 and the runs named in [runs/](runs/README.rst); timing figures
-are from placement at the slow corner (1.08 V, 125 C) with 5% OCV and the clock uncertainty, with
-ideal clocks.
+The design is not signed off. The partition is routed, and the top is placed on a grown outline. The
+figures below come from commit cfa0e9c and the runs named in [runs/](runs/README.rst). Timing is at
+the slow corner (1.08 V, 125 C) with 5% OCV and the clock uncertainty: on extracted wires for the routed
+partition, and with ideal clocks for the placed top.
 
 | Target (specification) | Required | Measured | Where | State |
 |---|---|---|---|---|
-| Pixel clock | 7.8125 ns (128 MHz), setup slack >= 0 | +0.35 ns partition, +0.25 ns top | placement | met when placed, not routed |
-| Fabric clock | 20 ns (50 MHz) | in the top's +0.25 ns | placement | met when placed, not routed |
+| Pixel clock | 7.8125 ns (128 MHz), setup slack >= 0 | +0.49 ns partition (routed), +0.35 ns top (placed) | quadrant-route-2, beatrice-place-3 | met so far; the top is not routed |
+| Fabric clock | 20 ns (50 MHz) | within the top's +0.35 ns | placement | met so far |
+| Hold | >= 0 at slow and fast | partition +0.17 ns slow; +0.012 ns fast in a trial run | quadrant-route-1, -2 | partition only |
 | Throughput | 222,000 frames/s | 222,236 frames/s | bench `+test=workload` on RTL | met |
-| Hold, fast corner | >= 0 | not measured | | open: no clock tree yet |
-| Utilization | 66% in partitions and top logic | 69.0% partition, 66.6% top, padding counted | placement | met |
+| Utilization | 66% in partitions and top logic | 69.0% partition, 66.6% top, padding counted | floorplan check | met |
 | Outline | 7 mm2 or less, about 1.6:1 | 9.93 mm2, 4049.28 x 2451.12 um, 1.65:1 | floorplan | **missed**: the padded cells and macros fill 6.94 mm2 of 7 |
 | Channels between partitions | 40 um or less | 38.64 um between rows, 38.40 um between columns | floorplan | met |
-| Pixel clock insertion delay, skew | 5.1 ns, 0.7 ns | not measured | | open: no clock tree yet |
+| Pixel clock insertion delay, skew | 5.1 ns, 0.7 ns, flat over both levels | partition alone: 1.42 to 1.60 ns at the flops, 0.17 ns spread | quadrant-route-2 | open: the top has no tree yet |
+| Clock trunks on Metal4 and Metal5 | no trunk wire below Metal4 | 13.0 mm of 66 mm on Metal3 in the partition's corridor | quadrant-route-1 | **not met** |
+| Reserved Metal5 tracks, padding | zero shapes, zero violations | keep-outs and padding hold on both placed levels | floorplan check | open: no rule report on routed databases |
 | Static IR drop | 1.5% a level, 3% together | not measured | | open |
-| Rule report (trunk layers, reserved tracks, padding) | zero | padding and reserved-track keep-outs checked on the placed levels | floorplan check | open: no routed database |
-| Global-route overflow | routable | 195 of 797,350 tracks partition, 21,066 of 1,699,988 top | placement | open at the top |
+| Routing | no overflow, no router violation | partition 0 violations; top 20,731 overflowed tracks of 1,699,988 at global route | quadrant-route-2, placement | open at the top |
 | Sign-off lock, design, bench | pass | pass at both levels | `signoff --only lock,design,bench` | met |
 | Mutants | 85% of 30, 70% of 20 | partition 26 of 30 and 17 of 20; top 26 of 30 and 16 of 20 | `signoff --only mutants` | met; the check itself can crash (a `tool:` row in signoff/pending) |
 | Equivalence, synthesized netlist to RTL | proved | proved at both levels | `make equiv-*` | met |
 
 What is closed: the specification, interface and review table; the reference model; the full RTL at
 both levels; the self-checking testbench; constraints by mode; synthesis; the floorplan, power grid,
-scan stitching and placement of both levels. What is open: the outline (missed, see the
-specification's Size and outline), the top's routability, and everything
-from clock-tree synthesis on: routing, GDS, the partition abstract per corner, the full sign-off, the
-rule report and the project's own flat-timing, clock and IR scripts. [signoff/pending](signoff/pending)
-lists each open item with its figure.
-
+scan stitching and placement of both levels; the partition's clock tree and routing. What is open:
+the outline (missed, see the specification's Size and outline), the clock-trunk layers inside the
+partition's corridor, the top's routability, and from the top's clock tree on: its routing, GDS, the
+partition's views per corner, the full sign-off, the rule report and the project's own flat-timing,
+clock and IR scripts. [signoff/pending](signoff/pending) lists each open item with its figure.
 
 ## Documents
 
