@@ -152,3 +152,12 @@ padding counted where the stage has no layout yet.
      -
      - 0
      - 705,461
+   * - `beatrice-place-4 <beatrice-place-4.rst>`_
+     - ``beatrice``
+     - placement and global route
+     - +0.35
+     - 0
+     -
+     - 20,731
+     -
+     - 547,187

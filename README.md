@@ -19,7 +19,7 @@ partition, and with ideal clocks for the placed top.
 
 | Target (specification) | Required | Measured | Where | State |
 |---|---|---|---|---|
-| Pixel clock | 7.8125 ns (128 MHz), setup slack >= 0 | +0.49 ns partition (routed), +0.35 ns top (placed) | quadrant-route-2, beatrice-place-3 | met so far; the top is not routed |
+| Pixel clock | 7.8125 ns (128 MHz), setup slack >= 0 | +0.49 ns partition (routed), +0.35 ns top (placed) | quadrant-route-2, beatrice-place-4 | met so far; the top is not routed |
 | Fabric clock | 20 ns (50 MHz) | within the top's +0.35 ns | placement | met so far |
 | Hold | >= 0 at slow and fast | partition +0.17 ns slow; +0.012 ns fast in a trial run | quadrant-route-1, -2 | partition only |
 | Throughput | 222,000 frames/s | 222,236 frames/s | bench `+test=workload` on RTL | met |
