@@ -140,7 +140,7 @@ whole frames of 512 beats:
    * - ``frame_sync`` while a stream of the open frame has fewer than 512 beats
      - The short streams are completed with zero pixels, one beat a cycle, and the frame that this
        ``frame_sync`` announces is dropped whole in all quadrants
-     - ``STATUS.early_sync``, frame broken, ``DROP_COUNT``
+     - ``STATUS.early_sync``, ``STATUS.dropped``, frame broken, ``DROP_COUNT``
    * - ``frame_sync`` 40 to 63 cycles after the last beat of the frame before
      - The frame is processed with the quadrant gains of the frame before
      - ``STATUS.short_gap``
@@ -150,9 +150,9 @@ whole frames of 512 beats:
 
 A frame is open from its ``frame_sync`` until every stream has 512 beats, inserted zero beats
 included. An excess beat while the frame is open breaks it; a later excess beat finds no frame open and
-only sets ``STATUS.excess``. The "last beat" includes inserted zero pixels. A dropped frame does not count towards the dwell. A frame
-that is broken in any stream, or that came after a short gap, marks its dwell period bad, so the output
-frame of that dwell ends with ``out_bad``. The solver leaves the gain of each broken quadrant unchanged
+only sets ``STATUS.excess``. The "last beat" includes inserted zero pixels. A dropped frame does not
+count towards the dwell. A frame that is broken in any stream, or that came after a short gap, marks
+its dwell period bad, so the output frame of that dwell ends with ``out_bad``. The solver leaves the gain of each broken quadrant unchanged
 for that frame.
 
 While ``pix_rst_n`` is low, and until the pixel domain leaves its reset, beats and ``frame_sync`` are
@@ -165,8 +165,7 @@ Output stream
 The output is a valid/ready stream. A word is transferred in a cycle with ``out_valid`` and
 ``out_ready`` both high. ``out_valid``, ``out_data``, ``out_last`` and ``out_bad`` are held while
 ``out_valid`` is high and ``out_ready`` is low. ``out_data`` has no meaning while ``out_valid`` is
-low. An output frame is 512 words in beat order, the results
-of the last frame of a dwell period. ``out_bad`` is 0 on words without ``out_last``.
+low. An output frame is 512 words in beat order, the results of the last frame of a dwell period. ``out_bad`` is 0 on words without ``out_last``.
 
 The output buffer holds 512 words and four frame records. An output frame is admitted only if, at its
 first word, the buffer has a free word and a free record. Otherwise it is dropped whole and counted in
