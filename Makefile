@@ -147,12 +147,17 @@ xcheck:
 	  --top xcheck_tb > build/xcheck/xcheck.log 2>&1 || { tail -20 build/xcheck/xcheck.log; exit 1; }
 	@grep -q '^XCHECK PASS' build/xcheck/xcheck.log
 
-# Sign-off: function at each level, early constraint checks on the synthesized netlists, and the whole run
+# Sign-off: function (with coverage and mutants) at each level, early constraint checks on the synthesized
+# netlists, and the whole run
 
-.PHONY: function $(LEVELS:%=function-%) early $(LEVELS:%=early-%) signoff
+.PHONY: function function-levels $(LEVELS:%=function-%) early $(LEVELS:%=early-%) signoff
 function: $(LEVELS:%=function-%)
+
+# Both levels side by side, since the mutant checks take most of CI's time
+function-levels:
+	$(MAKE) --no-print-directory -j 2 $(LEVELS:%=function-%)
 $(LEVELS:%=function-%): function-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-$*-function
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-$*-function
 
 early: $(LEVELS:%=early-%)
 $(LEVELS:%=early-%): early-%: build/%/synth.v
@@ -168,7 +173,7 @@ FLOW_CI_TARGETS :=
 -include flow/flow.mk
 
 # CI: every step runs, and the last line counts them
-CI_STEPS = lint xcheck function-quadrant function-beatrice synth-quadrant synth-beatrice equiv-quadrant equiv-beatrice \
+CI_STEPS = lint xcheck function-levels synth-quadrant synth-beatrice equiv-quadrant equiv-beatrice \
            early-quadrant early-beatrice $(FLOW_CI_TARGETS)
 
 .PHONY: ci
