@@ -161,3 +161,12 @@ padding counted where the stage has no layout yet.
      - 20,731
      -
      - 547,187
+   * - `rule-report-1 <rule-report-1.rst>`_
+     - both
+     - rule report on the routed partition and the placed top
+     -
+     -
+     -
+     -
+     -
+     -
