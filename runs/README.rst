@@ -170,3 +170,12 @@ padding counted where the stage has no layout yet.
      -
      -
      -
+   * - `flat-timing-1 <flat-timing-1.rst>`_
+     - both, flat
+     - routed partition with the placed top (estimates)
+     - -0.27 (estimate)
+     -
+     - -0.68 (ideal clocks)
+     -
+     -
+     -
