@@ -45,7 +45,7 @@ set_output_delay {*}$pix_edge -max $outside $result_outputs
 set_output_delay {*}$pix_edge -min 0.0 $result_outputs
 
 # Edge exchange with the neighbouring quadrants
-set edge_inputs [get_ports {edge_row_* edge_col_* edge_diag_*}]
+set edge_inputs [get_ports {edge_in_*}]
 set_input_delay {*}$pix_edge -max $outside $edge_inputs
 set_input_delay {*}$pix_edge -min 0.0 $edge_inputs
 set edge_outputs [get_ports {edge_out_*}]
@@ -61,10 +61,10 @@ set_output_delay {*}$pix_edge -max $outside $solver_outputs
 set_output_delay {*}$pix_edge -min 0.0 $solver_outputs
 
 # Configuration bus
-set config_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set config_inputs [get_ports {cfg_in_*}]
 set_input_delay {*}$pix_edge -max $outside $config_inputs
 set_input_delay {*}$pix_edge -min 0.0 $config_inputs
-set config_outputs [get_ports {cfg_ack cfg_rdata*}]
+set config_outputs [get_ports {cfg_out_*}]
 set_output_delay {*}$pix_edge -max $outside $config_outputs
 set_output_delay {*}$pix_edge -min 0.0 $config_outputs
 

@@ -36,9 +36,9 @@ set_output_delay {*}$pix_edge -min 0.0 [get_ports {scan_out*}]
 # Functional ports keep their functional budgets, so that no port is left without a delay
 set_input_delay {*}$pix_edge -max 3.0 [get_ports pix_rst_n]
 set_input_delay {*}$pix_edge -min 0.0 [get_ports pix_rst_n]
-set functional_inputs [get_ports {in_* edge_row_* edge_col_* edge_diag_* gain_valid gain[*] cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set functional_inputs [get_ports {in_* edge_in_* gain_valid gain[*] cfg_in_*}]
 set_input_delay {*}$pix_edge -max 5.5 $functional_inputs
 set_input_delay {*}$pix_edge -min 0.0 $functional_inputs
-set functional_outputs [get_ports {res_* edge_out_* sum_* cfg_ack cfg_rdata*}]
+set functional_outputs [get_ports {res_* edge_out_* sum_* cfg_out_*}]
 set_output_delay {*}$pix_edge -max 5.5 $functional_outputs
 set_output_delay {*}$pix_edge -min 0.0 $functional_outputs

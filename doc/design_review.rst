@@ -160,6 +160,55 @@ Second review
        recorded by a flop without reset and answered with ERROR
      - ``+test=bus``
 
+Review of the narrowed buses
+----------------------------
+
+The top's placements overflowed global routing, and the fix changed the partition's ports. The
+change was reviewed like the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The top placed from a fresh synthesis (run beatrice-place-4) overflows global routing by 20,731
+       tracks on 9,294 gcell edges (1.2%), almost all in the 38.4 um channel between the partition
+       columns, where about 190 edge-exchange and configuration wires pass between the rows on 96
+       usable tracks
+     - high
+     - Point-to-point links that carry only what the receiver uses. A partition sends 46 edge wires,
+       each to one neighbour, instead of a 36-bit word to all three, and takes 46 instead of 108. Its
+       configuration link has 17 wires in and 9 out instead of 47 (46 shared by all four) and 33
+     - Open: global route of the top placed with the new partition pins. Function: ``+test=gains``,
+       ``+test=bus``, unit testbenches of ``quadrant`` and ``cfg_bridge``
+   * - N2
+     - Without a beat index a receiver must count the edge words. A 511-beat or 513-beat stream passed
+       on to a partition would shift every later row-0 or column-0 pixel of the neighbour by one
+     - medium
+     - The counts restart at every ``in_frame_sync``, and the top's framing passes exactly 512 beats
+       after each one, so every neighbour sends exactly 16 row and 32 column words a frame
+     - ``+test=framing`` (511-beat and 513-beat frames, early ``frame_sync``, lagging stream)
+   * - N3
+     - A fabric reset while the bridge sends a three-word map write: if the bridge stopped sending at
+       the clear, the quadrant would keep part of a request and never answer, and the bridge would wait
+       for that answer for ever
+     - high
+     - An issued request is always sent whole, and a cycle without ``cfg_in_valid`` ends a request at
+       the quadrant
+     - ``cfg_bridge`` unit testbench (fabric reset one pixel cycle before a map write is issued, with
+       the quadrant models counting cut requests); ``+test=bus``
+   * - N4
+     - The corner pixel in four nibbles arrives 4 cycles later. With its neighbour 10 cycles behind, the
+       last nibble is usable 16 cycles after our beat 0 and needed 27 cycles after it
+     - low
+     - None needed, 11 cycles of margin remain (row words 12, column words 0 as before)
+     - ``quadrant`` unit testbench, a frame with every neighbour 10 cycles behind a stream without gaps
+
 Changes made since the plan
 ---------------------------
 
@@ -181,3 +230,11 @@ against the requirements.
    * - No forced map access
      - With the framing in the top, the map port is free within 512 cycles in every case, so the forced
        access of L3 is unreachable logic and is left out
+   * - Each partition sends its row 0, column 0 and corner pixel on a link of its own to the neighbour
+       that uses it, without a beat index
+     - Review finding N1. The receiver counts the words from ``in_frame_sync``. The partition's edge
+       ports are now ``edge_out_*`` and ``edge_in_*``
+   * - Each partition has its own configuration link from the bridge, which carries a request 16 bits
+       a cycle and its answer a byte a cycle
+     - Review finding N1. No configuration net is shared by two partitions. A read takes 4 pixel cycles
+       more and a write 3, and the top's ports and registers behave as before

@@ -223,7 +223,8 @@ Every access to the pixel domain passes the configuration bridge, which holds on
 A map access waits for a cycle in which the lane reads no pixel. The top passes a quadrant at most 512
 beats a frame and at least 40 idle cycles between frames, and beats with no frame open never reach the
 quadrants, so a lane reads its map on at most 512 cycles in a row. An access therefore waits at most
-512 pixel cycles, plus the crossing, even with a stream whose valid is stuck high.
+512 pixel cycles, plus the crossing and the configuration link, even with a stream whose valid is
+stuck high.
 
 Fabric-domain reset
 ~~~~~~~~~~~~~~~~~~~
@@ -495,15 +496,25 @@ inputs are captured in flops before any logic, and all outputs come from flops.
      - 
      - Dwell sums of one beat, even column in [23:0]; 512 beats in the last frame of a dwell only,
        ``res_last`` on beat 511
-   * - ``edge_out_valid``, ``edge_out_beat[8:0]``, ``edge_out_count[25:0]``
+   * - ``edge_out_row_valid``, ``edge_out_row_count[25:0]``
      - out
      - 
-     - Every beat's index and counts (even in [12:0]), for the neighbours
-   * - ``edge_row_*``, ``edge_col_*``, ``edge_diag_*`` (``valid``, ``beat[8:0]``, ``count[25:0]``)
+     - Counts of beats 0 to 15 (row 0, even column in [12:0]), to the quadrant across the horizontal
+       centre line
+   * - ``edge_out_col_valid``, ``edge_out_col_count[12:0]``
+     - out
+     - 
+     - Count of the even pixel of each row's first beat (column 0), to the quadrant across the
+       vertical centre line
+   * - ``edge_out_diag_valid``, ``edge_out_diag_data[3:0]``
+     - out
+     - 
+     - Count of the corner pixel (beat 0, even column) in four nibbles, low first, to the diagonal
+       quadrant
+   * - ``edge_in_row_*``, ``edge_in_col_*``, ``edge_in_diag_*``
      - in
      - 
-     - ``edge_out`` of the quadrant across the horizontal centre line, the vertical centre line, and the
-       diagonal
+     - The matching ``edge_out`` words of those three neighbours
    * - ``sum_valid``, ``sum_count[25:0]``, ``sum_charge[25:0]``, ``sum_pixels[10:0]``
      - out
      - 
@@ -512,19 +523,59 @@ inputs are captured in flops before any logic, and all outputs come from flops.
      - in
      - 
      - New quadrant gain, u2.14
-   * - ``cfg_req``, ``cfg_write``, ``cfg_addr[12:0]``, ``cfg_wdata[31:0]``
+   * - ``cfg_in_valid``, ``cfg_in_data[15:0]``
      - in
      - 
-     - One-cycle request; one request at a time
-   * - ``cfg_ack``, ``cfg_rdata[31:0]``
+     - Configuration request, a word a cycle
+   * - ``cfg_out_valid``, ``cfg_out_data[7:0]``
      - out
      - 
-     - One-cycle acknowledge, with read data
+     - Answer to the request, a byte a cycle
    * - ``scan_en``, ``scan_mode``, ``scan_in[1:0]``, ``scan_out[1:0]``
      - 
      - 
      - Scan; chains stitched in the layout
 
-``cfg_addr[12]`` = 0 selects quadrant register ``cfg_addr[5:0]``. ``cfg_addr[12]`` = 1 selects a map
-half: ``cfg_addr[10]`` lane, ``cfg_addr[9:1]`` word, ``cfg_addr[0]`` half. A write to a map half changes
-only those 32 bits of the 64-bit word.
+Edge exchange
+~~~~~~~~~~~~~
+
+Each link joins two partitions point to point, and a word is valid in the cycle that its valid bit is
+high. A partition sends 16 row words, 32 column words and 4 corner nibbles in every frame. A row or
+column word leaves one cycle after the partition's input register took its beat, and the corner
+nibbles leave in the four cycles from then. The words carry no beat index. The receiver counts them
+from its own ``in_frame_sync``, which all four partitions get in the same cycle, so the n-th row word of
+a frame is the pair of beat n and the n-th column word belongs to row n. This holds because every
+partition receives exactly 512 beats after each ``in_frame_sync`` and the last of them at least 40
+cycles before the next one. The corner nibbles follow each other without a gap, and the receiver keeps
+the last four that it received. A neighbour's beat may trail ours by at most 10 cycles at the ports,
+and the window timing in the specification gives the margin that each link has.
+
+Configuration link
+~~~~~~~~~~~~~~~~~~
+
+The bridge sends one request at a time on ``cfg_in_*`` and waits for its answer on ``cfg_out_*``
+before it sends the next. The words of a request and the bytes of an answer are valid in consecutive
+cycles, and the first cycle without ``cfg_in_valid`` ends a request, so a request cut by a reset leaves
+nothing behind. Every whole request is answered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Request
+   * - 0
+     - ``{write, 2'b00, addr[12:0]}``
+   * - 1
+     - Write data [15:0] (writes only)
+   * - 2
+     - Write data [31:16] (writes only)
+
+A write is answered with one byte (0) and a read with four bytes of read data, low byte first. A
+register access is answered three cycles after its last request word is at the port, and a map access
+once its lane has had a free map cycle. The bridge counts the answer bytes to find the end of an
+answer. Compared with the one-cycle request and answer of the first version, the link adds 4 pixel
+cycles to a read and 3 to a write.
+
+``addr[12]`` = 0 selects quadrant register ``addr[5:0]``. ``addr[12]`` = 1 selects a map half:
+``addr[10]`` lane, ``addr[9:1]`` word, ``addr[0]`` half. A write to a map half changes only those 32
+bits of the 64-bit word.

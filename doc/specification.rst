@@ -243,6 +243,10 @@ pins (review finding B4):
      - 5,997
      - 543,161
 
+With the narrowed partition links (see Partition links), the same synthesis gives 29,869 instances,
+6,746 flops and 726,602 um2 for ``quadrant``, and 15,635 instances, 6,062 flops and 546,682 um2 for
+``beatrice``. Both are within 1% of the table, so the sizes derived below still hold.
+
 ``LANES`` stays at 2: the partition's 29,772 instances lie nearer the plan's 25,000 than the roughly
 19,000 of one lane, and one lane would halve the frame rate below the 222,000 frames a second that
 the requirements ask for. The partition holds 60% more flops than the plan's 4,200. The line buffer
@@ -259,8 +263,10 @@ Beatrice-HPC floorplan derives each size from the memory channels' wire counts, 
 rows the cells need and the Metal5 tracks that the top's buses need over the corridors. The outline
 joins the limits at RTL freeze. The Metal5 tracks of each corridor and channel, against the signals
 that cross it, are counted in the floorplan's Track counts. The channel between the partition columns
-carries about 190 signals of the edge exchange and the configuration bus on 96 usable tracks, which
-is where the top's global route still overflows (1.2% of its tracks).
+carried about 190 signals of the edge exchange and the configuration bus on 96 usable tracks, and the
+top's global route overflowed there (1.2% of its tracks, run beatrice-place-4). Both buses have since
+been narrowed to point-to-point links (see Partition links below), and the top has not yet been placed
+with the new partition pins.
 
 At 7 mm2 the padded cells would have to fill the 3.69 mm2 that the macros leave to about 98%, before
 any channel or corridor, so no utilization makes this RTL fit there.
@@ -292,9 +298,11 @@ synchronizer may last only two pixel cycles (15.6 ns, less than a fabric period)
 pixel side's ready flag, which the pixel reset clears and which stays low until the fabric side has
 seen it low. So a reset of one domain never changes a flop of the other
 domain asynchronously, and a request from before a reset is never acted on or acknowledged after it.
-On the pixel side, the bridge routes an access to ``pix_regs`` or to one or all quadrants. An access
-already issued to a quadrant when the clear comes is allowed to finish, and its acknowledge is
-discarded before the bridge reports idle.
+On the pixel side, the bridge passes an access to ``pix_regs`` directly, or sends it 16 bits a
+cycle to one or all quadrants, each over its own link, and counts the bytes of their answers. An
+access already issued to a quadrant when the clear comes is still sent whole and allowed to finish,
+and its answer is discarded before the bridge reports idle. If the bridge stopped sending at the
+clear, the quadrant would never answer and the bridge would wait for ever.
 
 ``pix_regs`` (pixel clock) holds the pixel-side registers, counters and manual gains.
 
@@ -318,14 +326,92 @@ gap. Without gaps in the stream, every pixel's window is emitted exactly 17 beat
 the pixel arrived, 29 cycles in all, and the frame's last window leaves within 32 cycles of its last
 beat. The frame's flags travel with its windows.
 
-``line_buffer`` keeps two rows of counts of both lanes in flops, and the neighbours' row 0 and column 0
-as they arrive over the edge exchange. ``rate_estimator`` (one a lane) sums the 3x3 neighbourhood.
+``frame_ctrl`` also sends the edge words that the neighbours need, and ``line_buffer`` keeps two rows
+of counts of both lanes in flops, and the neighbours' row 0, column 0 and corner pixel as they arrive
+over the edge links. ``rate_estimator`` (one a lane) sums the 3x3 neighbourhood.
 
 ``lane`` holds the pipeline below, with its map memory and dwell memory behind the wrappers
-``map_mem`` and ``dwell_mem``. ``window_sums`` adds both lanes' window taps. ``quad_config`` decodes
-the configuration bus, holds the shadow and active settings and the status, and waits for a free map
-cycle for each map access. The plan's forced access after 576 cycles is not built: with the framing in
-the top, a lane reads its map on at most 512 cycles in a row, so the force could never act.
+``map_mem`` and ``dwell_mem``. ``window_sums`` adds both lanes' window taps. ``quad_config`` takes its
+requests from the configuration link a word a cycle and answers on it a byte a cycle. It holds the
+shadow and active settings and the status, and waits for a free map cycle for each map access. The
+plan's forced access after 576 cycles is not built: with the framing in the top, a lane reads its map
+on at most 512 cycles in a row, so the force could never act.
+
+Partition links
+~~~~~~~~~~~~~~~
+
+The top joins each partition to its neighbours and to the bridge only by point-to-point links, and
+every link carries only what its receiver uses. The first version broadcast each partition's 36-bit
+edge word (valid, beat index and both counts of every beat) to all three neighbours, although the
+column and corner neighbours use one count of a few beats, and shared one 47-wire configuration
+request among all four partitions. These are the wires that the top routes for each partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - First version
+     - Now
+   * - Edge exchange out
+     - 36, each to three partitions
+     - 46 (row 27, column 14, corner 5), each to one partition
+   * - Edge exchange in
+     - 108
+     - 46
+   * - Configuration request
+     - 47, of which 46 are shared by all four partitions
+     - 17
+   * - Configuration answer
+     - 33
+     - 9
+
+A row-0 beat comes 16 times a frame, a column-0 pixel once a row and the corner pixel once a frame.
+The row and column links are as wide as their words, because their words can come in consecutive
+cycles and are needed soon after. The corner pixel goes out in four nibbles, since it is needed only
+once a frame and long after it arrives. A configuration access comes at most once in several pixel
+cycles, because each one crosses a two-flop synchronizer from the 50 MHz fabric clock. A 16-bit
+request that takes one word for a read and three for a write, with an 8-bit answer, therefore costs
+the bus little: 4 pixel cycles more for a read and 3 for a write, where a register read already takes
+about 10 fabric cycles. Loading all 8,192 map halves over the bus, one posted write after another,
+takes 1.86 ms, against 1.54 ms with the first version's one-cycle request. An 8-bit request would
+save 8 more wires, but the same load would take 2.05 ms.
+
+No edge word carries a position. The receiver counts the row and column words from its own
+``in_frame_sync``, which all four partitions receive in the same cycle. This is sound because the
+top's framing gives every partition exactly 512 beats after each ``in_frame_sync``, whatever the
+streams do: a frame cut short is completed, beats past the 512th are dropped, and a lagging stream
+gets zero beats. Each neighbour then sends exactly 16 row words and 32 column words in every frame,
+and all of them before the next ``in_frame_sync``. A count that went wrong anyway would spoil only the
+rest of its frame, because the next ``in_frame_sync`` restarts it.
+
+The margins follow from the window timing. Our beat k enters the input register in cycle a(k), the
+neighbour's beat k in cycle n(k), with n(k) at most a(k) + 10, and the window of beat b is issued in
+cycle a(b + 17) + 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Usable from
+     - Needed in
+     - Margin (cycles)
+   * - Row word of pair p
+     - n(p) + 3
+     - a(p + 15) + 10, because the window two beats earlier reads one window ahead
+     - 12
+   * - Column word of the row below
+     - n + 2, from the input register
+     - The cycle after the window's issue
+     - 0
+   * - Corner pixel, last nibble
+     - n(0) + 6
+     - a(17) + 10
+     - 11
+
+The column link keeps the timing of the first version, which already took that word from the input
+register in the cycle that it arrives. The partition's unit testbench runs a frame with every
+neighbour 10 cycles behind a stream without gaps. With the trail of one link raised past its margin,
+the same bench finds wrong rates in the windows that use it.
 
 Lane pipeline
 ~~~~~~~~~~~~~

@@ -1,11 +1,12 @@
 // Carries one configuration access at a time from the fabric clock to the
 // pixel clock, by a four-phase request and acknowledge with held data. The
-// pixel side routes the access to pix_regs, to one quadrant or to all four,
-// and acknowledges once every addressed unit has. Each side clears itself
-// synchronously when it sees the other domain's reset. The pixel side
-// synchronizes the fabric reset itself, and the fabric side synchronizes
-// the pixel side's ready flag, which the pixel reset clears and which stays
-// low until the fabric side has seen it low.
+// pixel side routes the access to pix_regs, or sends it 16 bits a cycle
+// to one quadrant or to all four over each quadrant's own link, and
+// acknowledges once every addressed unit has answered. Each side clears
+// itself synchronously when it sees the other domain's reset. The pixel
+// side synchronizes the fabric reset itself, and the fabric side
+// synchronizes the pixel side's ready flag, which the pixel reset clears
+// and which stays low until the fabric side has seen it low.
 
 module cfg_bridge (
   // Fabric side
@@ -31,12 +32,10 @@ module cfg_bridge (
   output logic [31:0]  reg_wdata,
   input  logic         reg_ack,
   input  logic [31:0]  reg_rdata,
-  output logic [3:0]   cfg_req,
-  output logic         cfg_write,
-  output logic [12:0]  cfg_addr,
-  output logic [31:0]  cfg_wdata,
-  input  logic [3:0]   cfg_ack,
-  input  logic [127:0] cfg_rdata
+  output logic [3:0]       link_valid,
+  output logic [3:0][15:0] link_data,
+  input  logic [3:0]       answer_valid,
+  input  logic [3:0][7:0]  answer_data
 );
 
   // Crossing flops, one driver each
@@ -171,24 +170,41 @@ module cfg_bridge (
 
   pix_state_t  state;
   logic [4:0]  outstanding;
+  logic [3:0]  answering;
+  logic [1:0]  answer_bytes;
+  logic [3:0]  cfg_ack;
   logic [4:0]  acks;
   logic [4:0]  remaining;
   logic        issue;
-  logic        read_capture;
-  logic [31:0] read_value;
+  logic        cfg_write;
+  logic [12:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic [7:0]  answer_byte;
 
+  // A quadrant answers a write with one byte and a read with four. Only
+  // one unit is addressed by a read, so one byte counter serves all four.
+  assign answering = answer_valid & outstanding[3:0];
+  assign cfg_ack = answering & {4{cfg_write || answer_bytes == 2'd3}};
   assign acks = {reg_ack, cfg_ack};
   assign remaining = outstanding & ~acks;
   assign issue = (state == PIX_IDLE) && fab_up_sync && req_sync;
-  assign read_capture = (state == PIX_BUSY) && !cfg_write && (acks & outstanding) != 5'd0;
 
-  // Only one unit is addressed by a read
   always_comb begin
-    read_value = (reg_ack && outstanding[4]) ? reg_rdata : 32'd0;
+    answer_byte = 8'd0;
     for (int q = 0; q < 4; q++) begin
-      if (cfg_ack[q] && outstanding[q]) begin
-        read_value = read_value | cfg_rdata[32*q +: 32];
+      if (answering[q]) begin
+        answer_byte = answer_byte | answer_data[q];
       end
+    end
+  end
+
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      answer_bytes <= 2'd0;
+    end else if (issue) begin
+      answer_bytes <= 2'd0;
+    end else if (answering != 4'd0) begin
+      answer_bytes <= answer_bytes + 2'd1;
     end
   end
 
@@ -250,16 +266,14 @@ module cfg_bridge (
     end
   end
 
-  // Unit requests, one cycle long
+  // Access held on the pixel side, and the pix_regs request
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
-      cfg_req <= '0;
       reg_req <= 1'b0;
       cfg_write <= 1'b0;
       cfg_addr <= '0;
       cfg_wdata <= '0;
     end else begin
-      cfg_req <= issue ? targets[3:0] : 4'd0;
       reg_req <= issue && targets[4];
       if (issue) begin
         cfg_write <= request_write;
@@ -273,11 +287,68 @@ module cfg_bridge (
   assign reg_index = cfg_addr[5:0];
   assign reg_wdata = cfg_wdata;
 
+  // Quadrant links
+  // A read is one word and a write three. The first word is loaded from
+  // the held request in the issue cycle, like the access registers above,
+  // to save a cycle. The data words go out even after a fabric reset
+  // clears the access, because the quadrant will answer it and PIX_FLUSH
+  // waits for that answer.
+  logic        sending;
+  logic [3:0]  send_targets;
+  logic        send_high;
+  logic [15:0] first_word;
+  logic [15:0] data_word;
+
+  assign first_word = {request_write, 2'd0, unit_addr};
+  assign data_word = send_high ? cfg_wdata[31:16] : cfg_wdata[15:0];
+
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      sending <= 1'b0;
+      send_targets <= 4'd0;
+      send_high <= 1'b0;
+    end else if (issue) begin
+      sending <= request_write && targets[3:0] != 4'd0;
+      send_targets <= targets[3:0];
+      send_high <= 1'b0;
+    end else if (sending) begin
+      sending <= !send_high;
+      send_high <= 1'b1;
+    end
+  end
+
+  // One set of flops for each quadrant, so that no net is shared by two
+  // partitions
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      link_valid <= 4'd0;
+      link_data <= '0;
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        if (issue && targets[q]) begin
+          link_valid[q] <= 1'b1;
+          link_data[q] <= first_word;
+        end else if (sending && send_targets[q]) begin
+          link_valid[q] <= 1'b1;
+          link_data[q] <= data_word;
+        end else begin
+          link_valid[q] <= 1'b0;
+          link_data[q] <= 16'd0;
+        end
+      end
+    end
+  end
+
   // Read data is held without reset, so a pixel reset between the
-  // acknowledge and its sample on the fabric side cannot change it.
+  // acknowledge and its sample on the fabric side cannot change it. A
+  // quadrant's bytes shift in low byte first.
   always_ff @(posedge pix_clk) begin
-    if (read_capture) begin
-      pix_rdata <= read_value;
+    if (state == PIX_BUSY && !cfg_write) begin
+      if (reg_ack && outstanding[4]) begin
+        pix_rdata <= reg_rdata;
+      end else if (answering != 4'd0) begin
+        pix_rdata <= {answer_byte, pix_rdata[31:8]};
+      end
     end
   end
 

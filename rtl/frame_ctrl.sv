@@ -1,8 +1,9 @@
 // Beat counting, window timing and frame flags of one quadrant.
-// Accepted beats go out to the neighbours and into a ten-stage delay line, whose output shifts the
-// line buffer. When beat b + 17 leaves the delay line we issue the window of beat b, which reaches W0
-// two cycles later, 12 cycles after beat b + 17 was registered at the input. After beat 511 the last
-// 17 windows are issued one a cycle, as if the beats had gone on without gaps.
+// Accepted beats go into a ten-stage delay line, whose output shifts the line buffer, and the edge
+// pixels that the neighbours need leave from its first stage. When beat b + 17 leaves the delay line
+// we issue the window of beat b, which reaches W0 two cycles later, 12 cycles after beat b + 17 was
+// registered at the input. After beat 511 the last 17 windows are issued one a cycle, as if the beats
+// had gone on without gaps.
 module frame_ctrl (
   input  logic        pix_clk,
   input  logic        pix_rst_n,
@@ -14,9 +15,12 @@ module frame_ctrl (
   input  logic        beat_valid,
   input  logic        beat_fill,
   input  logic [57:0] beat_data,
-  output logic        edge_out_valid,
-  output logic [8:0]  edge_out_beat,
-  output logic [25:0] edge_out_count,
+  output logic        edge_out_row_valid,
+  output logic [25:0] edge_out_row_count,
+  output logic        edge_out_col_valid,
+  output logic [12:0] edge_out_col_count,
+  output logic        edge_out_diag_valid,
+  output logic [3:0]  edge_out_diag_data,
   output logic        shift_enable,
   output logic [57:0] shift_data,
   output logic [8:0]  next_beat,
@@ -94,12 +98,54 @@ module frame_ctrl (
     for (int stage = 2; stage <= DELAY; stage++) begin
       delay_data[stage] <= delay_data[stage-1];
     end
-    edge_out_beat <= beat_count;
   end
 
-  // The first stage is also the edge output register
-  assign edge_out_valid = delay_valid[1];
-  assign edge_out_count = {delay_data[1][57:45], delay_data[1][28:16]};
+  // Edge pixels for the neighbours
+  // The row and column words are driven from the delay line's first stage, and only their valids are
+  // flops of their own. The receivers count the valids from frame_sync to know the position.
+  logic        row_zero;
+  logic        column_zero;
+  logic        corner;
+  logic [1:0]  corner_left;
+  logic [15:0] corner_shift;
+
+  assign row_zero = beat_count[8:4] == 5'd0;
+  assign column_zero = beat_count[3:0] == 4'd0;
+  assign corner = row_zero & column_zero;
+
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      edge_out_row_valid <= 1'b0;
+      edge_out_col_valid <= 1'b0;
+      edge_out_diag_valid <= 1'b0;
+      corner_left <= 2'd0;
+    end else begin
+      edge_out_row_valid <= accept & row_zero;
+      edge_out_col_valid <= accept & column_zero;
+      if (accept & corner) begin
+        edge_out_diag_valid <= 1'b1;
+        corner_left <= 2'd3;
+      end else begin
+        edge_out_diag_valid <= corner_left != 2'd0;
+        corner_left <= corner_left - {1'b0, corner_left != 2'd0};
+      end
+    end
+  end
+
+  assign edge_out_row_count = {delay_data[1][57:45], delay_data[1][28:16]};
+  assign edge_out_col_count = delay_data[1][28:16];
+
+  // The corner pixel goes out a nibble a cycle, low nibble first. The neighbour needs it once a frame
+  // and, with the longest trail, still 11 cycles after the last nibble arrives.
+  always_ff @(posedge pix_clk) begin
+    if (accept & corner) begin
+      corner_shift <= {3'd0, pixels[28:16]};
+    end else begin
+      corner_shift <= {4'd0, corner_shift[15:4]};
+    end
+  end
+
+  assign edge_out_diag_data = corner_shift[3:0];
 
   // Window issue
   // The frame before is flushed 27 cycles after its last beat, well ahead of the next frame_sync.

@@ -1,24 +1,23 @@
 // Counts and charges of the recent beats, and the neighbours' edge pixels, for the rate windows.
 // The shift register moves on with every beat from the delay line and every flush cycle, so the
 // window of beat b always finds beat b + 17 at the input and beats b + 16 down to b - 17 at fixed
-// entries. The neighbours' row 0, column 0 and corner pixel are stored by beat index as they arrive
-// and stand in for the missing row or column on the inner edges. Past the outer edge the edge pixel
-// is repeated.
+// entries. The neighbours' row 0, column 0 and corner pixel stand in for the missing row or column on
+// the inner edges, and past the outer edge the edge pixel is repeated. The neighbours send no
+// position, so we count their row and column words from frame_sync.
 module line_buffer (
   input  logic                  pix_clk,
+  input  logic                  pix_rst_n,
   input  logic                  scan_mode,
+  input  logic                  frame_sync,
   input  logic                  shift_enable,
   input  logic [57:0]           shift_data,
   input  logic [8:0]            next_beat,
   input  logic                  edge_row_valid,
-  input  logic [8:0]            edge_row_beat,
   input  logic [25:0]           edge_row_count,
   input  logic                  edge_col_valid,
-  input  logic [8:0]            edge_col_beat,
   input  logic [12:0]           edge_col_count,
   input  logic                  edge_diag_valid,
-  input  logic [8:0]            edge_diag_beat,
-  input  logic [12:0]           edge_diag_count,
+  input  logic [3:0]            edge_diag_data,
   output logic [2:0][2:0][12:0] even_window,
   output logic [2:0][2:0][12:0] odd_window,
   output logic [12:0]           even_late,
@@ -56,6 +55,25 @@ module line_buffer (
     oldest <= older[32][25:13];
   end
 
+  // Positions of the neighbours' next row and column words
+  // Every quadrant gets exactly 512 beats after each frame_sync, so the neighbours send exactly 16 row
+  // words and 32 column words a frame, all after our frame_sync and before the next.
+  logic [3:0] row_pair;
+  logic [4:0] column_row;
+
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      row_pair <= 4'd0;
+      column_row <= 5'd0;
+    end else if (frame_sync) begin
+      row_pair <= 4'd0;
+      column_row <= 5'd0;
+    end else begin
+      row_pair <= row_pair + {3'd0, edge_row_valid};
+      column_row <= column_row + {4'd0, edge_col_valid};
+    end
+  end
+
   // Neighbours' row 0
   logic [15:0][25:0] row_across;
 
@@ -65,7 +83,7 @@ module line_buffer (
 
     clock_gate u_gate (
       .clk       (pix_clk),
-      .enable    (edge_row_valid & (edge_row_beat == 9'(pair))),
+      .enable    (edge_row_valid & (row_pair == 4'(pair))),
       .scan_mode (scan_mode),
       .gclk      (row_clk)
     );
@@ -87,7 +105,7 @@ module line_buffer (
 
     clock_gate u_gate (
       .clk       (pix_clk),
-      .enable    (edge_col_valid & (edge_col_beat[3:0] == 4'd0) & (edge_col_beat[5:4] == 2'(slot))),
+      .enable    (edge_col_valid & (column_row[1:0] == 2'(slot))),
       .scan_mode (scan_mode),
       .gclk      (column_clk)
     );
@@ -99,20 +117,23 @@ module line_buffer (
     assign column_across[slot] = count;
   end
 
-  // Diagonal neighbour
+  // Diagonal neighbour, four nibbles low first
   logic        corner_clk;
+  logic [15:0] corner_shift;
   logic [12:0] corner_across;
 
   clock_gate u_corner_gate (
     .clk       (pix_clk),
-    .enable    (edge_diag_valid & (edge_diag_beat == 9'd0)),
+    .enable    (edge_diag_valid),
     .scan_mode (scan_mode),
     .gclk      (corner_clk)
   );
 
   always_ff @(posedge corner_clk) begin
-    corner_across <= edge_diag_count;
+    corner_shift <= {edge_diag_data, corner_shift[15:4]};
   end
+
+  assign corner_across = corner_shift[12:0];
 
   // Window position
   // The position and the neighbours' row 0 are taken one cycle ahead, from the index that the next
@@ -204,15 +225,15 @@ module line_buffer (
   // in the second stage and taken from the input register when it arrives in that very cycle, which
   // lets the neighbour's stream trail ours by up to 10 cycles.
   logic       late_left;
-  logic [8:0] below_beat;
+  logic [4:0] below_row;
   logic       arriving;
 
   always_ff @(posedge pix_clk) begin
     late_left <= left;
-    below_beat <= {bottom ? row : row + 5'd1, 4'd0};
+    below_row <= bottom ? row : row + 5'd1;
   end
 
-  assign arriving = edge_col_valid & (edge_col_beat == below_beat);
+  assign arriving = edge_col_valid & (column_row == below_row);
 
   always_comb begin
     if (!late_left) begin
@@ -220,7 +241,7 @@ module line_buffer (
     end else if (arriving) begin
       even_late = edge_col_count;
     end else begin
-      even_late = column_across[below_beat[5:4]];
+      even_late = column_across[below_row[1:0]];
     end
   end
 

@@ -1,19 +1,18 @@
 // Configuration port of the quadrant: shadow and active settings, status registers and map accesses.
-// A register access is answered in the next cycle. A map access holds map_req to its lane until the
-// lane acknowledges, which it does after a cycle with no pixel read. A commit copies the whole shadow
-// set into the active set at once.
+// A request comes in 16 bits a cycle and is decoded once its last word is in. A register access is
+// answered in the next cycle, and a map access holds map_req to its lane until the lane acknowledges,
+// which it does after a cycle with no pixel read. The answer goes back a byte a cycle, and a commit
+// copies the whole shadow set into the active set at once.
 module quad_config #(
   parameter int LANES = 2
 ) (
   input  logic                   pix_clk,
   input  logic                   pix_rst_n,
   input  logic                   scan_mode,
-  input  logic                   cfg_req,
-  input  logic                   cfg_write,
-  input  logic [12:0]            cfg_addr,
-  input  logic [31:0]            cfg_wdata,
-  output logic                   cfg_ack,
-  output logic [31:0]            cfg_rdata,
+  input  logic                   cfg_in_valid,
+  input  logic [15:0]            cfg_in_data,
+  output logic                   cfg_out_valid,
+  output logic [7:0]             cfg_out_data,
   input  logic                   commit_load,
   output logic [255:0]           set_w0,
   output logic [255:0]           set_slope,
@@ -42,6 +41,45 @@ module quad_config #(
   localparam logic [5:0] SHIFTS = 6'd18;
   localparam logic [5:0] QSTAT = 6'd32;
   localparam logic [5:0] SAT_COUNT = 6'd33;
+
+  // Request words
+  // Word 0 holds the write flag in bit 15 and the address in bits 12 to 0. A write follows with two
+  // data words, low half first. A gap in the valid ends a request, so a word lost to a reset cannot
+  // shift the next one.
+  logic [1:0]  word_position;
+  logic        request_end;
+  logic        cfg_req;
+  logic        cfg_write;
+  logic [12:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+
+  assign request_end = cfg_in_valid & (((word_position == 2'd0) & ~cfg_in_data[15])
+                                     | (word_position == 2'd2));
+
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      word_position <= 2'd0;
+      cfg_req <= 1'b0;
+    end else begin
+      cfg_req <= request_end;
+      if (!cfg_in_valid || request_end) begin
+        word_position <= 2'd0;
+      end else begin
+        word_position <= word_position + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge pix_clk) begin
+    if (cfg_in_valid) begin
+      if (word_position == 2'd0) begin
+        cfg_write <= cfg_in_data[15];
+        cfg_addr <= cfg_in_data[12:0];
+      end else begin
+        cfg_wdata <= {cfg_in_data, cfg_wdata[31:16]};
+      end
+    end
+  end
 
   // Request decode
   // Address bit 11 selects nothing in either space.
@@ -277,19 +315,33 @@ module quad_config #(
     end
   end
 
-  // Acknowledge
+  // Answer
+  // A write is answered with one byte and a read with four, low byte first.
+  logic [1:0]  answer_left;
+  logic [31:0] answer;
+
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
-      cfg_ack <= 1'b0;
-      cfg_rdata <= 32'd0;
-    end else begin
-      cfg_ack <= register_access | map_done;
-      if (register_access) begin
-        cfg_rdata <= cfg_write ? 32'd0 : read_data;
-      end else if (map_done) begin
-        cfg_rdata <= map_write ? 32'd0 : map_read;
+      cfg_out_valid <= 1'b0;
+      answer_left <= 2'd0;
+      answer <= 32'd0;
+    end else if (register_access | map_done) begin
+      cfg_out_valid <= 1'b1;
+      answer_left <= cfg_write ? 2'd0 : 2'd3;
+      if (cfg_write) begin
+        answer <= 32'd0;
+      end else if (register_access) begin
+        answer <= read_data;
+      end else begin
+        answer <= map_read;
       end
+    end else begin
+      cfg_out_valid <= answer_left != 2'd0;
+      answer_left <= answer_left - {1'b0, answer_left != 2'd0};
+      answer <= {8'd0, answer[31:8]};
     end
   end
+
+  assign cfg_out_data = answer[7:0];
 
 endmodule

@@ -15,30 +15,28 @@ module quadrant #(
   output logic        res_valid,
   output logic        res_last,
   output logic [47:0] res_data,
-  output logic        edge_out_valid,
-  output logic [8:0]  edge_out_beat,
-  output logic [25:0] edge_out_count,
-  input  logic        edge_row_valid,
-  input  logic [8:0]  edge_row_beat,
-  input  logic [25:0] edge_row_count,
-  input  logic        edge_col_valid,
-  input  logic [8:0]  edge_col_beat,
-  input  logic [25:0] edge_col_count,
-  input  logic        edge_diag_valid,
-  input  logic [8:0]  edge_diag_beat,
-  input  logic [25:0] edge_diag_count,
+  output logic        edge_out_row_valid,
+  output logic [25:0] edge_out_row_count,
+  output logic        edge_out_col_valid,
+  output logic [12:0] edge_out_col_count,
+  output logic        edge_out_diag_valid,
+  output logic [3:0]  edge_out_diag_data,
+  input  logic        edge_in_row_valid,
+  input  logic [25:0] edge_in_row_count,
+  input  logic        edge_in_col_valid,
+  input  logic [12:0] edge_in_col_count,
+  input  logic        edge_in_diag_valid,
+  input  logic [3:0]  edge_in_diag_data,
   output logic        sum_valid,
   output logic [25:0] sum_count,
   output logic [25:0] sum_charge,
   output logic [10:0] sum_pixels,
   input  logic        gain_valid,
   input  logic [15:0] gain,
-  input  logic        cfg_req,
-  input  logic        cfg_write,
-  input  logic [12:0] cfg_addr,
-  input  logic [31:0] cfg_wdata,
-  output logic        cfg_ack,
-  output logic [31:0] cfg_rdata,
+  input  logic        cfg_in_valid,
+  input  logic [15:0] cfg_in_data,
+  output logic        cfg_out_valid,
+  output logic [7:0]  cfg_out_data,
   input  logic        scan_en,
   input  logic        scan_mode,
   input  logic [1:0]  scan_in,
@@ -61,20 +59,15 @@ module quadrant #(
   logic        beat_fill_q;
   logic [57:0] beat_data_q;
   logic        edge_row_valid_q;
-  logic [8:0]  edge_row_beat_q;
   logic [25:0] edge_row_count_q;
   logic        edge_col_valid_q;
-  logic [8:0]  edge_col_beat_q;
   logic [12:0] edge_col_count_q;
   logic        edge_diag_valid_q;
-  logic [8:0]  edge_diag_beat_q;
-  logic [12:0] edge_diag_count_q;
+  logic [3:0]  edge_diag_data_q;
   logic        gain_valid_q;
   logic [15:0] gain_q;
-  logic        cfg_req_q;
-  logic        cfg_write_q;
-  logic [12:0] cfg_addr_q;
-  logic [31:0] cfg_wdata_q;
+  logic        cfg_valid_q;
+  logic [15:0] cfg_data_q;
 
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
@@ -84,19 +77,18 @@ module quadrant #(
       edge_col_valid_q <= 1'b0;
       edge_diag_valid_q <= 1'b0;
       gain_valid_q <= 1'b0;
-      cfg_req_q <= 1'b0;
+      cfg_valid_q <= 1'b0;
     end else begin
       frame_sync_q <= in_frame_sync;
       beat_valid_q <= in_valid;
-      edge_row_valid_q <= edge_row_valid;
-      edge_col_valid_q <= edge_col_valid;
-      edge_diag_valid_q <= edge_diag_valid;
+      edge_row_valid_q <= edge_in_row_valid;
+      edge_col_valid_q <= edge_in_col_valid;
+      edge_diag_valid_q <= edge_in_diag_valid;
       gain_valid_q <= gain_valid;
-      cfg_req_q <= cfg_req;
+      cfg_valid_q <= cfg_in_valid;
     end
   end
 
-  // Only the even pixel of the column and corner neighbours is used, so only that one is registered.
   always_ff @(posedge pix_clk) begin
     frame_first_q <= in_frame_first;
     frame_last_q <= in_frame_last;
@@ -104,16 +96,11 @@ module quadrant #(
     frame_commit_q <= in_frame_commit;
     beat_fill_q <= in_fill;
     beat_data_q <= in_data;
-    edge_row_beat_q <= edge_row_beat;
-    edge_row_count_q <= edge_row_count;
-    edge_col_beat_q <= edge_col_beat;
-    edge_col_count_q <= edge_col_count[12:0];
-    edge_diag_beat_q <= edge_diag_beat;
-    edge_diag_count_q <= edge_diag_count[12:0];
+    edge_row_count_q <= edge_in_row_count;
+    edge_col_count_q <= edge_in_col_count;
+    edge_diag_data_q <= edge_in_diag_data;
     gain_q <= gain;
-    cfg_write_q <= cfg_write;
-    cfg_addr_q <= cfg_addr;
-    cfg_wdata_q <= cfg_wdata;
+    cfg_data_q <= cfg_in_data;
   end
 
   // Framing and windows
@@ -140,9 +127,12 @@ module quadrant #(
     .beat_valid     (beat_valid_q),
     .beat_fill      (beat_fill_q),
     .beat_data      (beat_data_q),
-    .edge_out_valid (edge_out_valid),
-    .edge_out_beat  (edge_out_beat),
-    .edge_out_count (edge_out_count),
+    .edge_out_row_valid  (edge_out_row_valid),
+    .edge_out_row_count  (edge_out_row_count),
+    .edge_out_col_valid  (edge_out_col_valid),
+    .edge_out_col_count  (edge_out_col_count),
+    .edge_out_diag_valid (edge_out_diag_valid),
+    .edge_out_diag_data  (edge_out_diag_data),
     .shift_enable   (shift_enable),
     .shift_data     (shift_data),
     .next_beat      (next_beat),
@@ -165,19 +155,18 @@ module quadrant #(
 
   line_buffer u_line_buffer (
     .pix_clk         (pix_clk),
+    .pix_rst_n       (pix_rst_n),
     .scan_mode       (scan_mode),
+    .frame_sync      (frame_sync_q),
     .shift_enable    (shift_enable),
     .shift_data      (shift_data),
     .next_beat       (next_beat),
     .edge_row_valid  (edge_row_valid_q),
-    .edge_row_beat   (edge_row_beat_q),
     .edge_row_count  (edge_row_count_q),
     .edge_col_valid  (edge_col_valid_q),
-    .edge_col_beat   (edge_col_beat_q),
     .edge_col_count  (edge_col_count_q),
     .edge_diag_valid (edge_diag_valid_q),
-    .edge_diag_beat  (edge_diag_beat_q),
-    .edge_diag_count (edge_diag_count_q),
+    .edge_diag_data  (edge_diag_data_q),
     .even_window     (even_window),
     .odd_window      (odd_window),
     .even_late       (even_late),
@@ -227,12 +216,10 @@ module quadrant #(
     .pix_clk        (pix_clk),
     .pix_rst_n      (pix_rst_n),
     .scan_mode      (scan_mode),
-    .cfg_req        (cfg_req_q),
-    .cfg_write      (cfg_write_q),
-    .cfg_addr       (cfg_addr_q),
-    .cfg_wdata      (cfg_wdata_q),
-    .cfg_ack        (cfg_ack),
-    .cfg_rdata      (cfg_rdata),
+    .cfg_in_valid   (cfg_valid_q),
+    .cfg_in_data    (cfg_data_q),
+    .cfg_out_valid  (cfg_out_valid),
+    .cfg_out_data   (cfg_out_data),
     .commit_load    (commit_load),
     .set_w0         (set_w0),
     .set_slope      (set_slope),
@@ -372,9 +359,9 @@ module quadrant #(
   // Inputs and lane outputs that nothing here reads
   logic unused_bits;
 
-  assign unused_bits = ^{scan_en, scan_in, edge_col_count[25:13], edge_diag_count[25:13],
-                         lane_res_valid[LANES-1:1], lane_res_last[LANES-1:1], tap_valid[LANES-1:1],
-                         tap_frame_first[LANES-1:1], tap_frame_last[LANES-1:1], tap_hold[LANES-1:1],
+  assign unused_bits = ^{scan_en, scan_in, lane_res_valid[LANES-1:1], lane_res_last[LANES-1:1],
+                         tap_valid[LANES-1:1], tap_frame_first[LANES-1:1], tap_frame_last[LANES-1:1],
+                         tap_hold[LANES-1:1],
                          tap_c_corr[0][5:0], tap_c_corr[1][5:0], tap_q_cal[0][5:0], tap_q_cal[1][5:0]};
 
 endmodule

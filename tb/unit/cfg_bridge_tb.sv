@@ -52,15 +52,13 @@ module cfg_bridge_tb;
   logic [31:0] reg_wdata;
   logic        reg_ack;
   logic [31:0] reg_rdata;
-  logic [3:0]  cfg_req;
-  logic        cfg_write;
-  logic [12:0] cfg_addr;
-  logic [31:0] cfg_wdata;
-  logic [3:0]  cfg_ack;
-  logic [127:0] cfg_rdata;
+  logic [3:0]      link_valid;
+  logic [3:0][15:0] link_data;
+  logic [3:0]      answer_valid;
+  logic [3:0][7:0] answer_data;
 
   ahb_slave u_slave (
-    .clk (fab_clk), .rst_n (fab_rst_sync_n),
+    .clk (fab_clk), .rst_n (fab_rst_sync_n), .rst_pin_n (fab_rst_n),
     .ahb_hsel (hsel), .ahb_haddr (haddr), .ahb_htrans (htrans), .ahb_hwrite (hwrite),
     .ahb_hsize (hsize), .ahb_hwdata (hwdata), .ahb_hready (hready),
     .ahb_hreadyout (hreadyout), .ahb_hresp (hresp), .ahb_hrdata (hrdata),
@@ -77,8 +75,7 @@ module cfg_bridge_tb;
     .pix_clk (pix_clk), .pix_rst_n (pix_rst_sync_n),
     .reg_req (reg_req), .reg_write (reg_write), .reg_index (reg_index), .reg_wdata (reg_wdata),
     .reg_ack (reg_ack), .reg_rdata (reg_rdata),
-    .cfg_req (cfg_req), .cfg_write (cfg_write), .cfg_addr (cfg_addr), .cfg_wdata (cfg_wdata),
-    .cfg_ack (cfg_ack), .cfg_rdata (cfg_rdata)
+    .link_valid (link_valid), .link_data (link_data), .answer_valid (answer_valid), .answer_data (answer_data)
   );
 
   // Checks
@@ -117,14 +114,22 @@ module cfg_bridge_tb;
     end
   end
 
-  // Quadrant models: one request at a time, acknowledged after delay[q]
-  // cycles. Register words live in a small table and map halves in another.
+  // Quadrant models: a request comes 16 bits a cycle (the write flag in
+  // bit 15 over the address, then two data words of a write, low half
+  // first, with no gap), one at a time. It is answered delay[q] cycles
+  // after its last word, with one byte for a write and four for a read,
+  // low first. Register words live in a small table and map halves in
+  // another.
   int          delay [4] = '{4, 4, 4, 4};
   int          countdown [4];
   logic        busy [4];
+  int          position [4];
+  logic [15:0] received [4][3];
   logic        held_write [4];
   logic [12:0] held_addr [4];
   logic [31:0] held_wdata [4];
+  int          answer_left [4];
+  logic [31:0] answer_word [4];
   logic [31:0] quad_registers [4][64];
   logic [31:0] quad_map [4][int];
   int          quad_writes [4];
@@ -134,25 +139,49 @@ module cfg_bridge_tb;
     always_ff @(posedge pix_clk or negedge pix_rst_sync_n) begin
       if (!pix_rst_sync_n) begin
         busy[q] <= 1'b0;
-        cfg_ack[q] <= 1'b0;
-        cfg_rdata[32*q +: 32] <= '0;
+        position[q] <= 0;
+        answer_left[q] <= 0;
+        answer_valid[q] <= 1'b0;
+        answer_data[q] <= '0;
       end else begin
-        cfg_ack[q] <= 1'b0;
-        if (cfg_req[q]) begin
-          if (busy[q]) begin
+        // Request bytes
+        if (link_valid[q]) begin
+          received[q][position[q]] = link_data[q];
+          if (busy[q] || position[q] > 2) begin
             protocol_errors <= protocol_errors + 1;
           end
-          busy[q] <= 1'b1;
-          countdown[q] <= delay[q];
-          held_write[q] <= cfg_write;
-          held_addr[q] <= cfg_addr;
-          held_wdata[q] <= cfg_wdata;
-        end else if (busy[q] && countdown[q] > 1) begin
+          if ((position[q] == 0 && !link_data[q][15]) || position[q] == 2) begin
+            busy[q] <= 1'b1;
+            countdown[q] <= delay[q];
+            held_write[q] <= received[q][0][15];
+            held_addr[q] <= received[q][0][12:0];
+            held_wdata[q] <= {received[q][2], received[q][1]};
+            position[q] <= 0;
+          end else begin
+            position[q] <= position[q] + 1;
+          end
+        end else begin
+          if (position[q] != 0) begin
+            protocol_errors <= protocol_errors + 1;
+          end
+          position[q] <= 0;
+        end
+
+        // Answer bytes
+        answer_valid[q] <= answer_left[q] > 0;
+        answer_data[q] <= answer_word[q][7:0];
+        if (answer_left[q] > 0) begin
+          answer_left[q] <= answer_left[q] - 1;
+          answer_word[q] <= answer_word[q] >> 8;
+        end
+
+        if (busy[q] && !link_valid[q] && countdown[q] > 1) begin
           countdown[q] <= countdown[q] - 1;
-        end else if (busy[q]) begin
+        end else if (busy[q] && !link_valid[q]) begin
           busy[q] <= 1'b0;
-          cfg_ack[q] <= 1'b1;
+          answer_left[q] <= held_write[q] ? 1 : 4;
           if (held_write[q]) begin
+            answer_word[q] <= 32'h0;
             quad_writes[q] <= quad_writes[q] + 1;
             if (held_addr[q][12]) begin
               quad_map[q][int'(held_addr[q][10:0])] <= held_wdata[q];
@@ -160,10 +189,10 @@ module cfg_bridge_tb;
               quad_registers[q][held_addr[q][5:0]] <= held_wdata[q];
             end
           end else if (held_addr[q][12]) begin
-            cfg_rdata[32*q +: 32] <= quad_map[q].exists(int'(held_addr[q][10:0]))
-                                   ? quad_map[q][int'(held_addr[q][10:0])] : 32'hDEAD_0000;
+            answer_word[q] <= quad_map[q].exists(int'(held_addr[q][10:0]))
+                            ? quad_map[q][int'(held_addr[q][10:0])] : 32'hDEAD_0000;
           end else begin
-            cfg_rdata[32*q +: 32] <= quad_registers[q][held_addr[q][5:0]];
+            answer_word[q] <= quad_registers[q][held_addr[q][5:0]];
           end
         end
       end
@@ -474,6 +503,33 @@ module cfg_bridge_tb;
     read_word(16'h0158, data, error, waits);
     check(!error && data == 32'hBBB, "access works after the fabric reset");
 
+    // Fabric reset one pixel cycle before the pixel side issues a map
+    // write, so that its clear comes while the data words are on the link:
+    // the bridge still sends the whole request and the quadrant finishes it
+    delay[2] = 20;
+    wait_bridge_idle();
+    writes_before = quad_writes[2];
+    fork
+      write_word(16'hC008, 32'hBEEF_0002, error, waits);
+      begin
+        @(posedge u_bridge.u_req_sync.meta);
+        fab_rst_n = 1'b0;
+      end
+    join
+    check(!error, "the map write was posted before the fabric reset");
+    wait_fab(3);
+    fab_rst_n = 1'b1;
+    wait_bridge_idle();
+    check(quad_writes[2] == writes_before + 1 && quad_map[2].exists(11'h002)
+          && quad_map[2][11'h002] == 32'hBEEF_0002,
+          "a map write on the link when the fabric reset came finished in the quadrant");
+    delay[2] = 4;
+    read_word(16'h0004, data, error, waits);
+    write_word(16'h0004, 32'h4, error, waits);
+    write_word(16'h015C, 32'h0000_0DDD, error, waits);
+    read_word(16'h015C, data, error, waits);
+    check(!error && data == 32'hDDD, "access works after a fabric reset in mid-request");
+
     // Fabric reset with no access in flight, then an access in the first
     // cycle after release
     fab_rst_n <= 1'b0;
@@ -485,7 +541,7 @@ module cfg_bridge_tb;
     read_word(16'h0158, data, error, waits);
     check(!error && data == 32'hBBB, "pixel settings survive a fabric reset");
 
-    check(protocol_errors == 0, "no quadrant got a second request while busy");
+    check(protocol_errors == 0, "no quadrant got a second request while busy, or a request cut short");
 
     $display("cfg_bridge_tb: %0d passed, %0d failed", passed, failed);
     if (failed == 0) begin

@@ -16,30 +16,28 @@ module quadrant_tb;
   logic        res_valid;
   logic        res_last;
   logic [47:0] res_data;
-  logic        edge_out_valid;
-  logic [8:0]  edge_out_beat;
-  logic [25:0] edge_out_count;
-  logic        edge_row_valid = 1'b0;
-  logic [8:0]  edge_row_beat = 9'd0;
-  logic [25:0] edge_row_count = 26'd0;
-  logic        edge_col_valid = 1'b0;
-  logic [8:0]  edge_col_beat = 9'd0;
-  logic [25:0] edge_col_count = 26'd0;
-  logic        edge_diag_valid = 1'b0;
-  logic [8:0]  edge_diag_beat = 9'd0;
-  logic [25:0] edge_diag_count = 26'd0;
+  logic        edge_out_row_valid;
+  logic [25:0] edge_out_row_count;
+  logic        edge_out_col_valid;
+  logic [12:0] edge_out_col_count;
+  logic        edge_out_diag_valid;
+  logic [3:0]  edge_out_diag_data;
+  logic        edge_in_row_valid = 1'b0;
+  logic [25:0] edge_in_row_count = 26'd0;
+  logic        edge_in_col_valid = 1'b0;
+  logic [12:0] edge_in_col_count = 13'd0;
+  logic        edge_in_diag_valid = 1'b0;
+  logic [3:0]  edge_in_diag_data = 4'd0;
   logic        sum_valid;
   logic [25:0] sum_count;
   logic [25:0] sum_charge;
   logic [10:0] sum_pixels;
   logic        gain_valid = 1'b0;
   logic [15:0] gain = 16'd0;
-  logic        cfg_req = 1'b0;
-  logic        cfg_write = 1'b0;
-  logic [12:0] cfg_addr = 13'd0;
-  logic [31:0] cfg_wdata = 32'd0;
-  logic        cfg_ack;
-  logic [31:0] cfg_rdata;
+  logic        cfg_in_valid = 1'b0;
+  logic [15:0] cfg_in_data = 16'd0;
+  logic        cfg_out_valid;
+  logic [7:0]  cfg_out_data;
   logic        scan_en = 1'b0;
   logic        scan_mode = 1'b0;
   logic [1:0]  scan_in = 2'b00;
@@ -51,12 +49,10 @@ module quadrant_tb;
 
   // A second configuration block on its own, for the status registers and for a map access that
   // waits longer than the quadrant's windows ever let it.
-  logic        solo_req = 1'b0;
-  logic        solo_write = 1'b0;
-  logic [12:0] solo_addr = 13'd0;
-  logic [31:0] solo_wdata = 32'd0;
-  logic        solo_ack;
-  logic [31:0] solo_rdata;
+  logic        solo_in_valid = 1'b0;
+  logic [15:0] solo_in_data = 16'd0;
+  logic        solo_out_valid;
+  logic [7:0]  solo_out_data;
   logic        solo_commit = 1'b0;
   logic [1:0]  solo_map_req;
   logic [1:0]  solo_map_ack = 2'b00;
@@ -79,12 +75,10 @@ module quadrant_tb;
     .pix_clk        (pix_clk),
     .pix_rst_n      (pix_rst_n),
     .scan_mode      (1'b0),
-    .cfg_req        (solo_req),
-    .cfg_write      (solo_write),
-    .cfg_addr       (solo_addr),
-    .cfg_wdata      (solo_wdata),
-    .cfg_ack        (solo_ack),
-    .cfg_rdata      (solo_rdata),
+    .cfg_in_valid   (solo_in_valid),
+    .cfg_in_data    (solo_in_data),
+    .cfg_out_valid  (solo_out_valid),
+    .cfg_out_data   (solo_out_data),
     .commit_load    (solo_commit),
     .set_w0         (solo_w0),
     .set_slope      (solo_slope),
@@ -144,6 +138,18 @@ module quadrant_tb;
             13'(count_map[detector_row(quadrant, row)][detector_column(quadrant, column)])};
   endfunction
 
+  function automatic logic [12:0] even_count(input int quadrant, input int beat);
+    logic [25:0] counts;
+    counts = beat_counts(quadrant, beat);
+    return counts[12:0];
+  endfunction
+
+  function automatic logic [3:0] corner_nibble_of(input int quadrant, input int nibble);
+    logic [15:0] corner;
+    corner = {3'd0, even_count(quadrant, 0)};
+    return corner[4 * nibble +: 4];
+  endfunction
+
   function automatic int clamp(input int value);
     return (value < 0) ? 0 : (value > 63) ? 63 : value;
   endfunction
@@ -174,6 +180,9 @@ module quadrant_tb;
   } frame_plan_t;
 
   int       beat_cycle[512];
+  int       edge_rows_seen = 0;
+  int       edge_columns_seen = 0;
+  int       edge_nibbles_seen = 0;
   bit       beat_fill[512];
   logic     frame_running = 1'b0;
   int       next_window = 0;
@@ -194,7 +203,7 @@ module quadrant_tb;
     int own_beat[int];
     int row_beat[int];
     int column_beat[int];
-    int corner_beat[int];
+    int corner_nibble[int];
     int slot;
     int last_slot;
 
@@ -221,9 +230,17 @@ module quadrant_tb;
         charge_map[32 + beat / 16][32 + 2 * (beat % 16)] = 0;
         charge_map[32 + beat / 16][33 + 2 * (beat % 16)] = 0;
       end
-      row_beat[slot + 2 + plan.row_skew] = beat;
-      column_beat[slot + 2 + plan.column_skew] = beat;
-      corner_beat[slot + 2 + plan.corner_skew] = beat;
+      if (beat < 16) begin
+        row_beat[slot + 2 + plan.row_skew] = beat;
+      end
+      if (beat % 16 == 0) begin
+        column_beat[slot + 2 + plan.column_skew] = beat;
+      end
+      if (beat == 0) begin
+        for (int nibble = 0; nibble < 4; nibble++) begin
+          corner_nibble[slot + 2 + plan.corner_skew + nibble] = nibble;
+        end
+      end
       slot++;
     end
     last_slot = beat_slot[511] + plan.idle_after;
@@ -241,6 +258,9 @@ module quadrant_tb;
     end
     next_window = 0;
     frame_running = 1'b1;
+    edge_rows_seen = 0;
+    edge_columns_seen = 0;
+    edge_nibbles_seen = 0;
     for (int step = 1; step < last_slot; step++) begin
       @(negedge pix_clk);
       in_frame_sync = 1'b0;
@@ -260,27 +280,31 @@ module quadrant_tb;
           end
         end
       end
-      edge_row_valid = row_beat.exists(step);
-      edge_row_beat = edge_row_valid ? 9'(row_beat[step]) : 9'($urandom);
-      edge_row_count = edge_row_valid ? beat_counts(1, row_beat[step]) : 26'($urandom);
-      edge_col_valid = column_beat.exists(step);
-      edge_col_beat = edge_col_valid ? 9'(column_beat[step]) : 9'($urandom);
-      edge_col_count = edge_col_valid ? beat_counts(2, column_beat[step]) : 26'($urandom);
-      edge_diag_valid = corner_beat.exists(step);
-      edge_diag_beat = edge_diag_valid ? 9'(corner_beat[step]) : 9'($urandom);
-      edge_diag_count = edge_diag_valid ? beat_counts(0, corner_beat[step]) : 26'($urandom);
+      edge_in_row_valid = row_beat.exists(step);
+      edge_in_row_count = edge_in_row_valid ? beat_counts(1, row_beat[step]) : 26'($urandom);
+      edge_in_col_valid = column_beat.exists(step);
+      edge_in_col_count = edge_in_col_valid ? even_count(2, column_beat[step]) : 13'($urandom);
+      edge_in_diag_valid = corner_nibble.exists(step);
+      edge_in_diag_data = edge_in_diag_valid ? corner_nibble_of(0, corner_nibble[step]) : 4'($urandom);
+    end
+    if (edge_rows_seen != 16 || edge_columns_seen != 32 || edge_nibbles_seen != 4) begin
+      fail($sformatf("edge words sent in the frame: %0d row, %0d column, %0d corner nibbles",
+                     edge_rows_seen, edge_columns_seen, edge_nibbles_seen));
     end
   endtask
 
   // No control output is unknown once reset has acted, nor any data that is marked valid
   always @(negedge pix_clk) begin
-    if (pix_rst_n && $isunknown({res_valid, res_last, edge_out_valid, sum_valid, cfg_ack, scan_out, dut.w0_valid})) begin
+    if (pix_rst_n && $isunknown({res_valid, res_last, edge_out_row_valid, edge_out_col_valid,
+                                 edge_out_diag_valid, sum_valid, cfg_out_valid, scan_out, dut.w0_valid})) begin
       fail("unknown control output");
     end
     if ((dut.w0_valid && $isunknown({dut.w0_beat, dut.w0_rate, dut.w0_count, dut.w0_charge})) ||
-        (edge_out_valid && $isunknown({edge_out_beat, edge_out_count})) ||
+        (edge_out_row_valid && $isunknown(edge_out_row_count)) ||
+        (edge_out_col_valid && $isunknown(edge_out_col_count)) ||
+        (edge_out_diag_valid && $isunknown(edge_out_diag_data)) ||
         (sum_valid && $isunknown({sum_count, sum_charge, sum_pixels})) ||
-        (res_valid && $isunknown(res_data)) || (cfg_ack && $isunknown(cfg_rdata))) begin
+        (res_valid && $isunknown(res_data)) || (cfg_out_valid && $isunknown(cfg_out_data))) begin
       fail("unknown data");
     end
   end
@@ -320,15 +344,32 @@ module quadrant_tb;
     end
   end
 
-  // Edge output: every beat one cycle after the input register, zero where filled
+  // Edge outputs, one cycle after the input register took the beat, zero where filled: the row words
+  // of beats 0 to 15, the column word of each row's first beat, and the corner in four nibbles
   always @(negedge pix_clk) begin
-    if (edge_out_valid) begin
-      if (!frame_running || cycle != beat_cycle[edge_out_beat] + 1) begin
-        fail($sformatf("edge output of beat %0d at cycle %0d", edge_out_beat, cycle));
+    if (edge_out_row_valid) begin
+      if (!frame_running || edge_rows_seen > 15 || cycle != beat_cycle[edge_rows_seen] + 1) begin
+        fail($sformatf("row word %0d at cycle %0d", edge_rows_seen, cycle));
+      end else if (edge_out_row_count != beat_counts(3, edge_rows_seen)) begin
+        fail($sformatf("row word counts of beat %0d", edge_rows_seen));
       end
-      if (edge_out_count != beat_counts(3, int'(edge_out_beat))) begin
-        fail($sformatf("edge output counts of beat %0d", edge_out_beat));
+      edge_rows_seen++;
+    end
+    if (edge_out_col_valid) begin
+      if (!frame_running || edge_columns_seen > 31 || cycle != beat_cycle[16 * edge_columns_seen] + 1) begin
+        fail($sformatf("column word %0d at cycle %0d", edge_columns_seen, cycle));
+      end else if (edge_out_col_count != even_count(3, 16 * edge_columns_seen)) begin
+        fail($sformatf("column word count of row %0d", edge_columns_seen));
       end
+      edge_columns_seen++;
+    end
+    if (edge_out_diag_valid) begin
+      if (!frame_running || edge_nibbles_seen > 3 || cycle != beat_cycle[0] + 1 + edge_nibbles_seen) begin
+        fail($sformatf("corner nibble %0d at cycle %0d", edge_nibbles_seen, cycle));
+      end else if (edge_out_diag_data != corner_nibble_of(3, edge_nibbles_seen)) begin
+        fail($sformatf("corner nibble %0d", edge_nibbles_seen));
+      end
+      edge_nibbles_seen++;
     end
   end
 
@@ -410,32 +451,53 @@ module quadrant_tb;
   end
 
   // Configuration accesses
+  // A request is a word with the write flag in bit 15 over the address, then for a write two data
+  // words, low half first. A write takes effect WRITE_CYCLES after its first word is driven.
+  localparam int WRITE_CYCLES = 3;
+
   task automatic access(input bit solo, input bit write, input logic [12:0] address, input logic [31:0] data,
                         output logic [31:0] read_data, output int wait_cycles);
-    @(negedge pix_clk);
-    if (solo) begin
-      solo_req = 1'b1;
-      solo_write = write;
-      solo_addr = address;
-      solo_wdata = data;
-    end else begin
-      cfg_req = 1'b1;
-      cfg_write = write;
-      cfg_addr = address;
-      cfg_wdata = data;
+    logic [15:0] request[3];
+    int          length;
+    int          answer_bytes;
+
+    request = '{{write, 2'd0, address}, data[15:0], data[31:16]};
+    length = write ? 3 : 1;
+    for (int index = 0; index < length; index++) begin
+      @(negedge pix_clk);
+      if (solo) begin
+        solo_in_valid = 1'b1;
+        solo_in_data = request[index];
+      end else begin
+        cfg_in_valid = 1'b1;
+        cfg_in_data = request[index];
+      end
     end
     @(negedge pix_clk);
-    solo_req = 1'b0;
-    cfg_req = 1'b0;
+    solo_in_valid = 1'b0;
+    cfg_in_valid = 1'b0;
+    solo_in_data = 16'($urandom);
+    cfg_in_data = 16'($urandom);
     wait_cycles = 0;
-    while (!(solo ? solo_ack : cfg_ack) && wait_cycles < 800) begin
+    while (!(solo ? solo_out_valid : cfg_out_valid) && wait_cycles < 800) begin
       @(negedge pix_clk);
       wait_cycles++;
     end
     if (wait_cycles == 800) begin
-      fail($sformatf("no acknowledge for address 0x%04h", address));
+      fail($sformatf("no answer for address 0x%04h", address));
     end
-    read_data = solo ? solo_rdata : cfg_rdata;
+    answer_bytes = write ? 1 : 4;
+    read_data = 32'd0;
+    for (int index = 0; index < answer_bytes; index++) begin
+      if (!(solo ? solo_out_valid : cfg_out_valid)) begin
+        fail($sformatf("answer byte %0d of address 0x%04h missing", index, address));
+      end
+      read_data[8 * index +: 8] = solo ? solo_out_data : cfg_out_data;
+      @(negedge pix_clk);
+    end
+    if (solo ? solo_out_valid : cfg_out_valid) begin
+      fail($sformatf("answer of address 0x%04h too long", address));
+    end
   endtask
 
   task automatic expect_read(input bit solo, input logic [12:0] address, input logic [31:0] expected);
@@ -570,7 +632,7 @@ module quadrant_tb;
     fork
       write(1'b1, 13'd32, 32'hFFFF_FFFF);
       begin
-        @(negedge pix_clk);
+        repeat (WRITE_CYCLES + 1) @(negedge pix_clk);
         solo_qx_sat = 2'b01;
         @(negedge pix_clk);
         solo_qx_sat = 2'b00;
@@ -591,7 +653,7 @@ module quadrant_tb;
     fork
       write(1'b1, 13'd33, 32'd0);
       begin
-        @(negedge pix_clk);
+        repeat (WRITE_CYCLES + 1) @(negedge pix_clk);
         solo_res_sat = 2'b01;
         @(negedge pix_clk);
         solo_res_sat = 2'b00;
@@ -605,6 +667,22 @@ module quadrant_tb;
     expect_read(1'b1, 13'd33, 32'h0000_FFFF);
     write(1'b1, 13'd34, 32'd5);
     expect_read(1'b1, 13'd34, 32'd0);
+
+    // A write cut after its first data word is neither done nor answered
+    @(negedge pix_clk);
+    solo_in_valid = 1'b1;
+    solo_in_data = {1'b1, 2'd0, 13'd16};
+    @(negedge pix_clk);
+    solo_in_data = 16'hBEEF;
+    @(negedge pix_clk);
+    solo_in_valid = 1'b0;
+    repeat (8) begin
+      @(negedge pix_clk);
+      if (solo_out_valid) begin
+        fail("a cut request was answered");
+      end
+    end
+    expect_read(1'b1, 13'd16, 32'd0);
 
     // A commit copies the shadow set
     write(1'b1, 13'd5, 32'h1234_5678);
@@ -677,6 +755,11 @@ module quadrant_tb;
     plan = '{gap_percent: 50, fill_percent: 2, count_limit: 8191, row_skew: -2, column_skew: 7,
              corner_skew: 0, idle_after: 100, hold: 0, commit: 0, send_gain: 1};
     run_frame(plan);
+
+    // Our beats without gaps and every neighbour 10 cycles behind, the least time for the edge words
+    plan = '{gap_percent: 0, fill_percent: 0, count_limit: 8191, row_skew: 10, column_skew: 10,
+             corner_skew: 10, idle_after: 64, hold: 0, commit: 0, send_gain: 1};
+    run_frame(plan);
     frames_done = 1'b1;
   end
 
@@ -687,7 +770,7 @@ module quadrant_tb;
 
     $display("windows %0d, results %0d, sums %0d, longest map wait %0d cycles", windows, results, sums,
              longest_map_wait);
-    if (windows != 5 * 512 || results != 5 * 512 || sums != 5) begin
+    if (windows != 6 * 512 || results != 6 * 512 || sums != 6) begin
       fail("counts of windows, results or sums");
     end
     if (errors == 0) begin
