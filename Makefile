@@ -139,6 +139,23 @@ build/sim/obj/bench: $(TOP_RTL) $(BENCH_FILES) design.json
 	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) --Mdir build/sim/obj -o bench \
 	  $(CELL_MODELS) $(SRAM_MODELS) $(TOP_RTL) $(BENCH_FILES) > build/sim/build.log 2>&1 || { tail -20 build/sim/build.log; exit 1; }
 
+# Unit testbenches, each of one module or the partition
+UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
+
+.PHONY: unit
+unit:
+	@mkdir -p build/unit
+	@passed=0; failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  if tb/unit/run.sh $$bench > build/unit/$$bench.log 2>&1 && grep -q '^BENCH PASS' build/unit/$$bench.log \
+	     && ! grep -q 'BENCH FAIL' build/unit/$$bench.log; then \
+	    passed=$$((passed + 1)); echo "unit $$bench: pass"; \
+	  else \
+	    failed=$$((failed + 1)); echo "unit $$bench: FAIL (build/unit/$$bench.log)"; \
+	  fi; \
+	done; \
+	echo "unit: $$passed passed, $$failed failed"; test $$failed -eq 0
+
 # Four-state check that no control output is unknown after reset
 .PHONY: xcheck
 xcheck:
@@ -173,7 +190,7 @@ FLOW_CI_TARGETS :=
 -include flow/flow.mk
 
 # CI: every step runs, and the last line counts them
-CI_STEPS = lint xcheck function-levels synth-quadrant synth-beatrice equiv-quadrant equiv-beatrice \
+CI_STEPS = lint unit xcheck function-levels synth-quadrant synth-beatrice equiv-quadrant equiv-beatrice \
            early-quadrant early-beatrice $(FLOW_CI_TARGETS)
 
 .PHONY: ci

@@ -461,8 +461,10 @@ module cfg_bridge_tb;
     wait_fab(5);
     fab_rst_n <= 1'b0;
     wait_fab(5);
-    // Address phase during the reset, accepted while another slave holds
-    // HREADY high
+    // Address phase in the first fabric cycle after the reset pin rises,
+    // inside the synchronizer's tail, accepted while another slave holds
+    // HREADY high. Masters are idle while the pin is low.
+    fab_rst_n = 1'b1;
     other_slave = 1'b1;
     hsel = 1'b1;
     htrans = 2'b10;
@@ -473,14 +475,13 @@ module cfg_bridge_tb;
     other_slave = 1'b0;
     hsel = 1'b0;
     htrans = 2'b00;
-    fab_rst_n = 1'b1;
     waits = 0;
     #1;
     while (!hready) begin
       waits++;
       @(negedge fab_clk);
     end
-    check(hresp, "an address phase during the fabric reset ends with ERROR after the release");
+    check(hresp, "an address phase in the fabric reset's tail ends with ERROR");
     @(negedge fab_clk);
     $display("reset-tail transfer held for %0d cycles", waits);
     read_word(16'h0000, data, error, waits);
