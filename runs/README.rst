@@ -179,3 +179,12 @@ padding counted where the stage has no layout yet.
      -
      -
      -
+   * - `scan-shift-1 <scan-shift-1.rst>`_
+     - both
+     - final netlist, scan shift and equivalence with the RTL
+     -
+     -
+     -
+     -
+     -
+     -
