@@ -9,10 +9,12 @@ one address or resource, the outcome is stated in the last section.
 Top-level ports
 ---------------
 
-All ports are synchronous to the clock in the table. Every input is captured in a flop of the top
-before any logic, except ``out_ready``, which drives the output stage's enables within its 3.9 ns
-budget, and the AHB-Lite address-phase inputs, which pass the slave's decode within the 12 ns that the
-8 ns budget leaves. Every output comes from a flop.
+All ports are synchronous to the clock in the table. Every functional input is captured in a flop of
+the top before any logic, except ``out_ready``, which drives the output stage's enables within its
+3.9 ns budget, and the AHB-Lite address-phase inputs, which pass the slave's decode within the 12 ns
+that the 8 ns budget leaves. The scan ports are not: ``scan_en`` and ``scan_mode`` reach the flops'
+scan enables, clock gates and reset bypasses directly, and ``scan_in`` feeds the first flop of its
+chain. Every functional output comes from a flop.
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +457,8 @@ Partition ``quadrant``
 ----------------------
 
 The partition has one clock, ``pix_clk``, and its reset ``pix_rst_n`` is synchronized at the top. All
-inputs are captured in flops before any logic, and all outputs come from flops.
+functional inputs are captured in flops before any logic, and all functional outputs come from flops.
+The scan ports behave as at the top.
 
 .. list-table::
    :header-rows: 1
