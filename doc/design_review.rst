@@ -209,6 +209,76 @@ change was reviewed like the plan.
      - None needed, 11 cycles of margin remain (row words 12, column words 0 as before)
      - ``quadrant`` unit testbench, a frame with every neighbour 10 cycles behind a stream without gaps
 
+Review of the narrowed buses, second pass
+-----------------------------------------
+
+A second pass over the narrowed links worked each case through the RTL as built. None of the five
+failed there, so the RTL is unchanged. Each case now has a test, and the rule that the RTL already
+follows is stated in the specification or the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A posted write of 0x1234_5678 to quadrant 2, lane 0, word 7, half 0, with ``fab_rst_n`` falling
+       between words 1 and 2 on the link: if the fabric-side hold flops were cleared at once and word 2
+       built from them, the half would become 0x0000_5678 with OKAY
+     - medium
+     - None needed. The hold flops have no reset and only the request flag is cleared, word 0 is sent
+       from them in the cycle that the pixel side takes the request, and words 1 and 2 from the pixel
+       side's own copy. Stated under ``cfg_bridge`` in the specification and under Fabric-domain reset
+       in the interface
+     - ``cfg_bridge_tb``, ``fab_rst_n`` asserted at 11 half-cycle steps from 2 pixel cycles before to
+       3 after the issue: the half holds the posted value in the 10 trials that issued the write and the
+       old value in the one that did not
+   * - M2
+     - Stream 0 eight cycles ahead of stream 1: the word of row y + 2 is already in quadrant 1's input
+       register when the window of pixel (y, 0) reads rows y - 1 to y + 1. A receiver of three words,
+       or one that took the newest word from the input register, would give wrong column-0 neighbours
+       in rows 1 to 30
+     - medium
+     - None needed. The receiver keeps four words by row count and takes the input register only for
+       row y + 1. The lead bound, 12 cycles of margin at a lead of 10, is added to the margin table
+     - ``quadrant_tb``, a frame with every neighbour 10 cycles ahead of a stream without gaps, every
+       rate checked against the detector
+   * - M3
+     - ``SAT_COUNT`` at 0x00FF: an answer whose byte 0 is taken in one cycle and byte 1 after the
+       counter stepped to 0x0101 reads 0x01FF, a value that the counter never held. A map read answered from
+       the capture flops could mix two words in the same way
+     - low
+     - None needed. ``quad_config`` copies the 32 bits into its answer register in one cycle and sends
+       the bytes from that copy. Stated in the interface under Configuration link
+     - ``config_link_tb``, 400 reads of ``SAT_COUNT`` through the bridge while it counts (27 of them
+       across a carry into the high byte), and 64 map reads while the capture flops change every cycle
+   * - M4
+     - The map-load figures, 1.54 ms and 1.86 ms for 8,192 writes, are 24.06 and 29.06 pixel cycles a
+       posted write, so the link costs 5 cycles a write on the bus and not the stated 3
+     - low
+     - Text corrected. The 3 cycles hold from issue to acknowledge in the bridge (9 against 6), and the
+       handshake's crossings turn them into 5 to 6 pixel cycles a write on the bus. The specification
+       gives the measured periods under Partition links
+     - ``top_config_tb``, 8,192 map halves written back to back: 1.863 ms, 227.4 ns a write. The same
+       bench on the RTL before the narrowed links, without its link monitor, gave 1.538 ms
+   * - M5
+     - Stream 3 eight cycles late and a commit pending: if each quadrant loaded its shadow set at its
+       own first pixel, a broadcast ``WEIGHT`` write that lands between quadrant 0's first pixel and
+       quadrant 3's would leave them on different tables for the whole dwell
+     - medium
+     - None needed. All four quadrants receive ``in_frame_sync`` in the same cycle and load their
+       active sets two cycles later, and the bridge sends a broadcast write on all four links in the
+       same cycle. The interface said "at that frame's first pixel" and now states the load cycle
+     - ``top_config_tb``, 64 commit frames with stream 3 eight cycles late, the frame start moved one
+       cycle a step so that the write reaches the quadrants from 11 cycles before to 52 cycles after
+       ``in_frame_sync``. Every output frame uses one table in all four quadrants. A write that reaches
+       quadrant 0 three or more cycles before ``in_frame_sync`` joins the commit, and a later one never
+       does
+
 Changes made since the plan
 ---------------------------
 
@@ -236,5 +306,6 @@ against the requirements.
        ports are now ``edge_out_*`` and ``edge_in_*``
    * - Each partition has its own configuration link from the bridge, which carries a request 16 bits
        a cycle and its answer a byte a cycle
-     - Review finding N1. No configuration net is shared by two partitions. A read takes 4 pixel cycles
-       more and a write 3, and the top's ports and registers behave as before
+     - Review finding N1. No configuration net is shared by two partitions. In the bridge a read takes
+       4 pixel cycles more and a write 3, which makes back-to-back posted writes 5 to 6 pixel cycles
+       slower on the bus (finding M4). The top's ports and registers behave as before

@@ -239,8 +239,11 @@ phase simply waits for the release instead. Masters must be idle while ``fab_rst
 AMBA asks a slave to drive HREADYOUT high during reset; this slave drives it low, so that no transfer
 completes while it cannot act on it. The
 fabric reset clears the fabric-side registers and both sides of the bridge. An access that the pixel
-side has already passed to a quadrant is allowed to finish there, and its acknowledge is discarded. The
-pixel domain keeps running, with its settings unchanged.
+side has already passed to a quadrant is allowed to finish there, with exactly the address and data
+that were posted, and its acknowledge is discarded. A posted write that the pixel side has not yet
+taken is lost, and its target keeps the old value. So a map half written around a fabric reset holds
+either the posted value or its old one, never a mix of the two. The pixel domain keeps running, with
+its settings unchanged.
 
 Pixel-domain reset
 ~~~~~~~~~~~~~~~~~~
@@ -404,10 +407,13 @@ Commit of settings
 ~~~~~~~~~~~~~~~~~~
 
 Shadow settings are the quadrant registers 0 to 18 and ``DWELL``. Writing them changes nothing that is
-running. Writing 1 to ``COMMIT`` makes a commit pending. The top gives the commit to the next frame that
-starts a dwell period and marks that frame to all four quadrants. Each quadrant loads its whole shadow
-set into the active set at that frame's first pixel, and the top loads ``DWELL`` at the same frame. So
-the four quadrants always change settings at the same frame, and a table that is half written never
+running. Writing 1 to ``COMMIT`` makes a commit pending. The top gives the commit to the next frame
+that starts a dwell period and marks that frame to all four quadrants. All four quadrants load their
+whole shadow sets into their active sets in one cycle, two pixel cycles after that frame's
+``in_frame_sync`` reaches them, and the top loads ``DWELL`` at the same frame. Because
+``in_frame_sync`` reaches every quadrant in the same cycle, the load never depends on the skew of the
+streams, and it comes before the first pixel of even the latest stream. So the four quadrants always
+change settings at the same frame and take the same values, and a table that is half written never
 takes effect. The ``DWELL`` value that is loaded already decides whether that frame is also the last of
 its dwell. After a pixel reset the active and shadow sets both hold the reset values.
 
@@ -427,8 +433,10 @@ Requests that meet
    * - Map write to the word of a pixel that is in the pipeline
      - The pixel keeps the word that it read
    * - Settings written mid-frame or mid-dwell
-     - Only the shadow changes. The active set changes at the first pixel of the next dwell after a
-       commit
+     - Only the shadow changes. The active set changes at the start of the next dwell after a commit
+   * - Broadcast shadow write that reaches the quadrants while the commit frame starts
+     - The write is taken into the active sets of all four quadrants or of none. Writes that come
+       before the ``COMMIT`` write in bus order are always taken
    * - ``COMMIT`` written again while pending
      - Stays pending, one commit
    * - ``MANUAL_GAIN`` written mid-frame
@@ -492,8 +500,8 @@ The scan ports behave as at the top.
      - 
      - A beat; with ``in_fill`` its pixels are zero whatever ``in_data`` holds. Exactly 512 beats
        follow each ``in_frame_sync``, with at least 40 cycles between the last of them and the next
-       ``in_frame_sync``. A neighbour's beat may trail ours by at most 10 cycles at these ports, so the
-       top wires the edge exchange without registers
+       ``in_frame_sync``. A neighbour's beat may trail or lead ours by at most 10 cycles at these ports,
+       so the top wires the edge exchange without registers
    * - ``res_valid``, ``res_last``, ``res_data[47:0]``
      - out
      - 
@@ -550,8 +558,10 @@ from its own ``in_frame_sync``, which all four partitions get in the same cycle,
 a frame is the pair of beat n and the n-th column word belongs to row n. This holds because every
 partition receives exactly 512 beats after each ``in_frame_sync`` and the last of them at least 40
 cycles before the next one. The corner nibbles follow each other without a gap, and the receiver keeps
-the last four that it received. A neighbour's beat may trail ours by at most 10 cycles at the ports,
-and the window timing in the specification gives the margin that each link has.
+the last four that it received. The receiver keeps the last four column words, because with the
+neighbour ahead a fourth word can arrive before a window has read the three that it needs. A
+neighbour's beat may trail or lead ours by at most 10 cycles at the ports, and the window timing in
+the specification gives the margin that each link has in both cases.
 
 Configuration link
 ~~~~~~~~~~~~~~~~~~
@@ -576,8 +586,13 @@ nothing behind. Every whole request is answered.
 A write is answered with one byte (0) and a read with four bytes of read data, low byte first. A
 register access is answered three cycles after its last request word is at the port, and a map access
 once its lane has had a free map cycle. The bridge counts the answer bytes to find the end of an
-answer. Compared with the one-cycle request and answer of the first version, the link adds 4 pixel
-cycles to a read and 3 to a write.
+answer. The 32 bits of a read are taken in one cycle, a register's in the cycle of its decode and a
+map half's in the cycle that the lane delivers it, and the four bytes are sent from that copy. So a
+counter that is read while it counts returns a value that it held, never the low byte of one value
+with the high byte of the next (``SAT_COUNT`` at 0x00FF stepping to 0x0100 reads as one of the two,
+never 0x01FF). Compared with the one-cycle request and answer of the first version, the link adds 4
+pixel cycles to a read and 3 to a write between issue and acknowledge in the bridge. The bus sees
+more than that, as the specification shows under Partition links.
 
 ``addr[12]`` = 0 selects quadrant register ``addr[5:0]``. ``addr[12]`` = 1 selects a map half:
 ``addr[10]`` lane, ``addr[9:1]`` word, ``addr[0]`` half. A write to a map half changes only those 32

@@ -282,9 +282,13 @@ page. It forwards accepted beats, inserts zero beats, drops excess beats and dro
 every quadrant the same ``in_frame_sync`` with the flags ``first``, ``last``, ``hold`` and ``commit``.
 It keeps the active dwell count and the dwell position, gives a pending commit to the next frame that
 starts a dwell, and tells the solver which streams were broken in each frame, and ``out_buffer``
-whether each dwell was bad. The data path from the port flops to the quadrants has two flop stages, and
-the control path uses only the registered valid bits, so the data never passes through logic in the
-top.
+whether each dwell was bad. The commit travels with ``in_frame_sync``, which every quadrant receives in
+the same cycle whatever the skew of the streams, and each quadrant loads its active set from it two
+cycles later. A quadrant must not load at its own first pixel instead: with stream 3 eight cycles late,
+a broadcast weight write that lands between quadrant 0's first pixel and quadrant 3's would leave the
+two on different tables for the whole dwell. The data path from the port flops to the quadrants has two
+flop stages, and the control path uses only the registered valid bits, so the data never passes through
+logic in the top.
 
 ``ahb_slave`` (fabric clock) decodes the bus, holds ``ID`` and ``BRIDGE``, and passes every other access
 to ``cfg_bridge``.
@@ -303,6 +307,15 @@ cycle to one or all quadrants, each over its own link, and counts the bytes of t
 access already issued to a quadrant when the clear comes is still sent whole and allowed to finish,
 and its answer is discarded before the bridge reports idle. If the bridge stopped sending at the
 clear, the quadrant would never answer and the bridge would wait for ever.
+
+What is sent must also survive the clear. The fabric side holds the write flag, address and data of
+an access in flops without reset, and the fabric reset clears only its request flag. In the cycle
+that the pixel side takes a request, it sends word 0 from those held flops and copies the write flag,
+address and data into flops of its own, and words 1 and 2 come from that copy. The held flops change
+only when the fabric side starts a new access, which it cannot do before the pixel side has seen the
+reset and become ready again. So a fabric reset never changes crossing data at a pixel sampling
+edge. If the held flops were cleared at once instead, a write of 0x1234_5678 whose reset fell between
+words 1 and 2 would reach the quadrant as 0x0000_5678, with OKAY on the bus.
 
 ``pix_regs`` (pixel clock) holds the pixel-side registers, counters and manual gains.
 
@@ -370,11 +383,44 @@ The row and column links are as wide as their words, because their words can com
 cycles and are needed soon after. The corner pixel goes out in four nibbles, since it is needed only
 once a frame and long after it arrives. A configuration access comes at most once in several pixel
 cycles, because each one crosses a two-flop synchronizer from the 50 MHz fabric clock. A 16-bit
-request that takes one word for a read and three for a write, with an 8-bit answer, therefore costs
-the bus little: 4 pixel cycles more for a read and 3 for a write, where a register read already takes
-about 10 fabric cycles. Loading all 8,192 map halves over the bus, one posted write after another,
-takes 1.86 ms, against 1.54 ms with the first version's one-cycle request. An 8-bit request would
-save 8 more wires, but the same load would take 2.05 ms.
+request takes one word for a read and three for a write, with an 8-bit answer. In the bridge, from
+issue to acknowledge, that is 4 pixel cycles more for a read and 3 for a write (a posted map write
+with its lane idle takes 9 cycles instead of 6).
+
+The bus pays more than those 3 cycles for a write. Back-to-back posted writes are paced by the
+four-phase handshake, whose four crossings each end on an edge of the other clock, and the 23.4 ns
+that the link adds to the acknowledge also moves the later steps of the handshake onto later fabric
+edges. We measured the map load in a unit testbench of the top, with every half written as soon as
+the bus lets the master post it and no frames running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clocks
+     - Request
+     - Period of a posted write
+     - 8,192 map halves
+   * - 128 MHz and exactly 50 MHz
+     - First version, one cycle
+     - 187.8 ns (24.0 pixel cycles, 9.39 fabric cycles)
+     - 1.54 ms
+   * - 128 MHz and exactly 50 MHz
+     - 16 bits a cycle
+     - 227.4 ns (29.1 pixel cycles, 11.37 fabric cycles)
+     - 1.86 ms
+   * - 128 MHz and 49.8 MHz
+     - First version, one cycle
+     - 187.1 ns (24.0 pixel cycles)
+     - 1.53 ms
+   * - 128 MHz and 49.8 MHz
+     - 16 bits a cycle
+     - 233.2 ns (29.9 pixel cycles)
+     - 1.91 ms
+
+So the 16-bit link costs 5 to 6 pixel cycles, about two fabric cycles, for each posted write on the
+bus. With exactly 50 MHz the two clocks run in a fixed phase pattern that repeats every 500 ns, and the
+second row is the figure that we quote. An 8-bit request would save 8 more wires but add at least 3
+more pixel cycles to every write, which we did not measure on the bus.
 
 No edge word carries a position. The receiver counts the row and column words from its own
 ``in_frame_sync``, which all four partitions receive in the same cycle. This is sound because the
@@ -385,8 +431,9 @@ and all of them before the next ``in_frame_sync``. A count that went wrong anywa
 rest of its frame, because the next ``in_frame_sync`` restarts it.
 
 The margins follow from the window timing. Our beat k enters the input register in cycle a(k), the
-neighbour's beat k in cycle n(k), with n(k) at most a(k) + 10, and the window of beat b is issued in
-cycle a(b + 17) + 10.
+neighbour's beat k in cycle n(k), with n(k) from a(k) - 10 to a(k) + 10, and the window of beat b is
+issued in cycle a(b + 17) + 10. A trailing neighbour limits how early a word can be used, and a leading
+one how long a stored word must stay.
 
 .. list-table::
    :header-rows: 1
@@ -407,11 +454,22 @@ cycle a(b + 17) + 10.
      - n(0) + 6
      - a(17) + 10
      - 11
+   * - Column word of the row above, kept while the neighbour leads
+     - Held until n(16y + 48) + 2, when the word of row y + 3 takes its place
+     - a(16y + 17) + 11, the last read of that word
+     - 12
 
 The column link keeps the timing of the first version, which already took that word from the input
-register in the cycle that it arrives. The partition's unit testbench runs a frame with every
-neighbour 10 cycles behind a stream without gaps. With the trail of one link raised past its margin,
-the same bench finds wrong rates in the windows that use it.
+register in the cycle that it arrives. With the neighbour ahead, more column words are live at once.
+Take quadrant 1 with quadrant 0 eight cycles ahead and no gaps: the window of pixel (y, 0) is issued in
+a(16y + 17) + 10 and reads the words of rows y - 1, y and y + 1 one cycle later, while the word of row
+y + 2 (beat 16y + 32) is already in the input register at n(16y + 32) + 2 = a(16y + 17) + 9. So the
+receiver keeps four words, indexed by the row count modulo 4, and takes the input register only for the
+word that it counts as row y + 1. The word of row y + 3 is the first that could overwrite a word still
+needed, and even at a lead of 10 it arrives 12 cycles after that word's last read. The partition's unit
+testbench runs a frame with every neighbour 10 cycles behind a stream without gaps, and another with
+every neighbour 10 cycles ahead. With the trail of one link raised past its margin, the same bench
+finds wrong rates in the windows that use it.
 
 Lane pipeline
 ~~~~~~~~~~~~~

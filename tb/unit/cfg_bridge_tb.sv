@@ -252,6 +252,80 @@ module cfg_bridge_tb;
     end while (status[1:0] != 2'b00 && tries < 2000);
   endtask
 
+  // Issue of the swept map write: quadrant 2, lane 0, word 7, half 0
+  localparam logic [15:0] SWEPT_ADDRESS = 16'hC038;
+  localparam logic [15:0] SWEPT_FIRST_WORD = 16'h900E;
+  localparam logic [31:0] SWEPT_DATA = 32'h1234_5678;
+
+  realtime issue_edge;
+  bit      swept_issued;
+
+  always @(negedge pix_clk) begin
+    if (link_valid[2] && link_data[2] == SWEPT_FIRST_WORD) begin
+      swept_issued = 1'b1;
+      issue_edge = $realtime - 3.90625;
+    end
+  end
+
+  task automatic align_phase();
+    #(500.0 * ($floor($realtime / 500.0) + 1.0) + 5.0 - $realtime);
+  endtask
+
+  task automatic map_reset_sweep();
+    realtime     reference;
+    realtime     reset_time;
+    logic [31:0] old_data;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic        error;
+    int          waits;
+    int          issued_trials;
+    string       outcome;
+
+    wait_bridge_idle();
+    align_phase();
+    swept_issued = 1'b0;
+    reference = $realtime;
+    write_word(SWEPT_ADDRESS, SWEPT_DATA, error, waits);
+    wait_bridge_idle();
+    check(swept_issued, "the reference map write was issued");
+    reference = issue_edge - reference;
+
+    issued_trials = 0;
+    for (int phase = -4; phase <= 6; phase++) begin
+      old_data = 32'hA000_0000 | 32'(phase + 8);
+      write_word(SWEPT_ADDRESS, old_data, error, waits);
+      wait_bridge_idle();
+      swept_issued = 1'b0;
+
+      // Half-cycle steps, each 1 ns before a rising or a falling pixel edge
+      reset_time = reference + phase * 3.90625 - 1.0;
+      align_phase();
+      fork
+        write_word(SWEPT_ADDRESS, SWEPT_DATA, error, waits);
+        begin
+          #(reset_time);
+          fab_rst_n = 1'b0;
+        end
+      join
+      wait_fab(3);
+      fab_rst_n = 1'b1;
+      wait_bridge_idle();
+      write_word(16'h0004, 32'h4, error, waits);
+
+      expected = swept_issued ? SWEPT_DATA : old_data;
+      issued_trials += swept_issued ? 1 : 0;
+      outcome = swept_issued ? "issued" : "not issued";
+      read_word(SWEPT_ADDRESS, data, error, waits);
+      $display("fabric reset %0.1f pixel cycles from the issue: %s, map half 0x%08h", phase / 2.0, outcome, data);
+      check(!error && data == expected,
+            $sformatf("fabric reset %0.1f pixel cycles from the issue: map half 0x%08h, expected 0x%08h (%s)",
+                      phase / 2.0, data, expected, outcome));
+    end
+    $display("fabric reset around a map write: issued in %0d of 11 trials", issued_trials);
+    check(issued_trials > 0 && issued_trials < 11, "the sweep has trials on both sides of the issue");
+  endtask
+
   // Watchdog
   initial begin
     #20ms;
@@ -541,6 +615,12 @@ module cfg_bridge_tb;
     wait_bridge_idle();
     read_word(16'h0158, data, error, waits);
     check(!error && data == 32'hBBB, "pixel settings survive a fabric reset");
+
+    // Fabric reset around the issue of a posted map write
+    // Both clocks repeat their phases every 500 ns, so a write started at the same point of that period
+    // is issued at the same pixel edge every time. A reference write finds that edge, and each trial
+    // then pulls fab_rst_n low at its own offset from it, 2 cycles before to 3 cycles after.
+    map_reset_sweep();
 
     check(protocol_errors == 0, "no quadrant got a second request while busy, or a request cut short");
 

@@ -760,6 +760,12 @@ module quadrant_tb;
     plan = '{gap_percent: 0, fill_percent: 0, count_limit: 8191, row_skew: 10, column_skew: 10,
              corner_skew: 10, idle_after: 64, hold: 0, commit: 0, send_gain: 1};
     run_frame(plan);
+
+    // Our beats without gaps and every neighbour 10 cycles ahead. A column word two rows below ours is
+    // then already in the input register when a column-0 window reads its three neighbours.
+    plan = '{gap_percent: 0, fill_percent: 0, count_limit: 8191, row_skew: -10, column_skew: -10,
+             corner_skew: -10, idle_after: 64, hold: 0, commit: 0, send_gain: 1};
+    run_frame(plan);
     frames_done = 1'b1;
   end
 
@@ -770,7 +776,7 @@ module quadrant_tb;
 
     $display("windows %0d, results %0d, sums %0d, longest map wait %0d cycles", windows, results, sums,
              longest_map_wait);
-    if (windows != 6 * 512 || results != 6 * 512 || sums != 6) begin
+    if (windows != 7 * 512 || results != 7 * 512 || sums != 7) begin
       fail("counts of windows, results or sums");
     end
     if (errors == 0) begin

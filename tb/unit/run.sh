@@ -12,6 +12,12 @@ case $bench in
   cfg_bridge_tb)
     sources="rtl/sync_2ff.sv rtl/reset_sync.sv rtl/cfg_bridge.sv rtl/ahb_slave.sv"
     ;;
+  config_link_tb)
+    sources="rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/cfg_bridge.sv rtl/ahb_slave.sv rtl/quad_config.sv"
+    ;;
+  top_config_tb)
+    sources=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+    ;;
   out_buffer_tb)
     sources="rtl/clock_gate.sv rtl/obuf_mem.sv rtl/out_align.sv rtl/out_buffer.sv rtl/out_stage.sv"
     ;;
