@@ -188,3 +188,30 @@ padding counted where the stage has no layout yet.
      -
      -
      -
+   * - `quadrant-route-3 <quadrant-route-3.rst>`_
+     - ``quadrant``
+     - clock trunk on Metal4 and Metal5, detailed route, final views
+     - +0.45
+     - 0
+     - +0.28, +0.11 at fast
+     - 794
+     - 0
+     - 717,695
+   * - `beatrice-route-1 <beatrice-route-1.rst>`_
+     - ``beatrice``
+     - clock tree, detailed route and GDS
+     - +0.45
+     - 0
+     - +0.24, +0.06 at fast
+     - 610
+     - 0
+     - 547,194
+   * - `coverage-1 <coverage-1.rst>`_
+     - both
+     - RTL, coverage and mutant checks
+     -
+     -
+     -
+     -
+     -
+     -

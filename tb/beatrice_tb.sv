@@ -57,8 +57,22 @@ module beatrice_tb;
   logic [31:0]  ahb_hrdata;
   logic [11:0]  scan_out;
 
-  // Single slave, so the bus HREADY is its own HREADYOUT
-  assign ahb_hready = ahb_hreadyout;
+  // Bus HREADY and response. Normally the slave is alone on the bus and HREADY is its own
+  // HREADYOUT. With shared_bus set, a default slave answers every transfer that does not select
+  // ours, as an interconnect with more slaves would, so HREADY can be high while our HREADYOUT is
+  // still low after a fabric reset.
+  bit   shared_bus = 1'b0;
+  logic data_phase_ours = 1'b0;
+  logic bus_hresp;
+
+  always @(posedge fab_clk or negedge fab_rst_n)
+    if (!fab_rst_n)
+      data_phase_ours <= 1'b0;
+    else if (ahb_hready)
+      data_phase_ours <= ahb_hsel;
+
+  assign ahb_hready = (shared_bus && !data_phase_ours) ? 1'b1 : ahb_hreadyout;
+  assign bus_hresp  = (shared_bus && !data_phase_ours) ? 1'b0 : ahb_hresp;
 
   beatrice dut (
     .pix_clk       (pix_clk),
@@ -120,8 +134,8 @@ module beatrice_tb;
     .hwrite  (ahb_hwrite),
     .hsize   (ahb_hsize),
     .hwdata  (ahb_hwdata),
-    .hready  (ahb_hreadyout),
-    .hresp   (ahb_hresp),
+    .hready  (ahb_hready),
+    .hresp   (bus_hresp),
     .hrdata  (ahb_hrdata)
   );
 
@@ -422,10 +436,16 @@ module beatrice_tb;
     image.receive(events.sent);
   endtask
 
+  function automatic void apply_map_change(input map_change_t change);
+    if (change.half == 0)
+      model.map[change.q][change.lane][change.word][31:0] = change.value;
+    else
+      model.map[change.q][change.lane][change.word][63:32] = change.value;
+  endfunction
+
   task automatic model_frame(input frame_events_t events);
     logic [191:0] words [512];
     bit           bad;
-    map_change_t  change;
 
     if (!events.accepted)
       return;
@@ -438,13 +458,8 @@ module beatrice_tb;
 
     // A map write lands in the lane's gap before the frame that it reaches, and the bench sees
     // it done within a few tens of cycles after that gap
-    while (map_changes.size() > 0 && map_changes[0].done < events.sync_time + 200.0 * pix_period) begin
-      change = map_changes.pop_front();
-      if (change.half == 0)
-        model.map[change.q][change.lane][change.word][31:0] = change.value;
-      else
-        model.map[change.q][change.lane][change.word][63:32] = change.value;
-    end
+    while (map_changes.size() > 0 && map_changes[0].done < events.sync_time + 200.0 * pix_period)
+      apply_map_change(map_changes.pop_front());
 
     if (verbose)
       $display("frame %0d at %0.1f us: gap %0d, hold %0d, broken %b%b%b%b, dwell position %0d of %0d%s",
@@ -582,10 +597,18 @@ module beatrice_tb;
     start_with_maps(16'h4000);
     dwell_phase();
     commit_phase();
+    limits_phase();
   endtask
 
+  // The stuck frame_sync needs no map, so it runs while the maps load
   task automatic run_framing();
-    start_with_maps(16'h0800);
+    start();
+    fork
+      load_maps(16'h0800, 64, 63, 16'h3FFF, 128);
+      stuck_sync_phase();
+    join
+    $display("maps loaded at %0.1f us", $realtime / 1000.0);
+    stuck_sync_checks();
     program_calibration(1);
     broken_phase();
     backpressure_phase();
@@ -603,7 +626,10 @@ module beatrice_tb;
     load_maps(16'h0800, 64, 63, 16'h3FFF, 128);
     map_traffic_phase();
     stuck_stream_phase();
+    map_readback_phase();
     reset_phase();
+    fabric_reset_phase();
+    pixel_reset_phase();
     back_to_back_phase();
   endtask
 
@@ -789,6 +815,70 @@ module beatrice_tb;
     finish_phase("commit");
   endtask
 
+  // Arithmetic at its limits, with streams 2 and 3 leading: rates and f saturated, weights past
+  // 1.0, q_x saturated, and a window charge sum past 26 bits that the solver then divides by
+
+  task automatic limits_phase();
+    frame_plan_t plan = normal_plan(64);
+    logic [15:0] addrs [$];
+    logic [31:0] values [$];
+    int          errors;
+
+    // 32 pixels of each quadrant get the largest gain. With charges near 65,535 their q_x
+    // saturates at a cross gain of 1.1, and they take the frame's charge sum past 2^26.
+    for (int q = 0; q < 4; q++)
+      for (int lane = 0; lane < 2; lane++)
+        for (int n = 0; n < 16; n++) begin
+          int word = 32 * n + 5 * q + 3 * lane;
+          model.map[q][lane][word][63:32] = 32'h0000_FFFF;
+          addrs.push_back(map_addr(q, lane, word, 1));
+          values.push_back(32'h0000_FFFF);
+        end
+    master.write_pipelined(addrs, values, errors);
+    if (errors > 0)
+      fail($sformatf("%0d map writes ended with ERROR", errors));
+    wait_idle();
+
+    // A rate shift of 3 saturates most rates, so segment 15 with its slope goes past 1.0
+    for (int s = 0; s < 16; s++)
+      set_weight(BROADCAST, s, (s % 3 == 0) ? 16'hC000 : 16'h6000, (s % 2 == 1) ? 16'h4000 : 16'hA000);
+    set_window(BROADCAST, 17'd0, 17'h1FFFF);
+    set_shifts(BROADCAST, 2'd3, 4'd0);
+    set_dwell(1);
+    commit();
+
+    // The manual gain of 1.1 saturates q_x in the first frame. The solver then divides by the
+    // saturated charge sum, and the frame after it takes that gain.
+    set_ctrl(1'b0, 0);
+    plan.skew = '{8, 5, 0, 2};
+    while (model.dwell_pos != 0)
+      run_frames(1, CALIBRATED, plan);
+    run_frames(1, BRIGHT, plan);
+
+    // CTRL acts at the next gain update, so it waits until this frame's update is done. That is
+    // at most 90 cycles after the last beat by the gain timing budget.
+    repeat (100)
+      @(posedge pix_clk);
+    set_ctrl(1'b1, 0);
+    run_frames(2, BRIGHT, plan);
+    finish_phase("limits");
+    for (int q = 0; q < 4; q++)
+      if (!model.qx_sat[q] || model.last_sum_charge[q] != 26'h3FF_FFFF)
+        fail($sformatf("the limits stimulus left q_x or the charge sum of quadrant %0d unsaturated", q));
+
+    // QSTAT clears with a 1, SAT_COUNT with any write
+    for (int q = 0; q < 4; q++) begin
+      write_reg(quadrant_addr(q, QSTAT), 32'd1);
+      write_reg(quadrant_addr(q, SAT_COUNT), 32'hFFFF_FFFF);
+      model.qx_sat[q]    = 1'b0;
+      model.sat_count[q] = 0;
+    end
+    for (int q = 0; q < 4; q++) begin
+      check_reg(quadrant_addr(q, QSTAT), 32'd0, $sformatf("QSTAT of quadrant %0d once cleared", q));
+      check_reg(quadrant_addr(q, SAT_COUNT), 32'd0, $sformatf("SAT_COUNT of quadrant %0d once written", q));
+    end
+  endtask
+
   // Gains at the minimum gap, with 0 and 8 cycles of skew (review O5)
 
   task automatic gain_gap_phase();
@@ -823,6 +913,47 @@ module beatrice_tb;
 
     run_frames(6, CENTRE, normal_plan(64));
     finish_phase("centre lines");
+  endtask
+
+  // frame_sync stuck high for 65,540 cycles. Its first cycle opens a frame, which is filled in
+  // with zero pixels, and every later cycle is an early frame_sync whose own frame is dropped, so
+  // DROP_COUNT must stop at 0xFFFF. Zero pixels give zero results whatever the map holds, which
+  // lets this run while the maps load.
+  task automatic stuck_sync_phase();
+    frame_events_t events;
+    int            from = driver.edge_count + 3;
+    int            cycles = 65540;
+
+    driver.hold_sync(from, cycles);
+    wait_edge(from);
+    image.zero();
+    events.accepted  = 1'b1;
+    events.hold      = 1'b0;
+    events.broken    = '{1'b1, 1'b1, 1'b1, 1'b1};
+    events.aborted   = 1'b0;
+    events.gap       = driver.FOREVER;
+    events.sent      = '{0, 0, 0, 0};
+    events.sync_time = $realtime;
+    model_frame(events);
+    frames_accepted++;
+    frames_broken++;
+    wait_edge(from + cycles);
+
+    // The last dropped frame never had its beats, so the next frame_sync finds it open
+    previous_cut = 1'b1;
+  endtask
+
+  task automatic stuck_sync_checks();
+    check_reg(DROP_COUNT_ADDR, 32'h0000_FFFF, "DROP_COUNT after frame_sync stuck high");
+    check_reg(FRAME_COUNT_ADDR, 32'd1, "FRAME_COUNT after frame_sync stuck high");
+    check_reg(BROKEN_COUNT_ADDR, 32'd1, "BROKEN_COUNT after frame_sync stuck high");
+    check_reg(STATUS_ADDR, 32'((1 << EARLY_SYNC) | (1 << DROPPED)), "STATUS after frame_sync stuck high");
+    run_frames(1, CALIBRATED, normal_plan(64));
+    check_reg(DROP_COUNT_ADDR, 32'h0000_FFFF, "DROP_COUNT saturated, one dropped frame later");
+    drain();
+    clear_counters();
+    check_reg(DROP_COUNT_ADDR, 32'd0, "DROP_COUNT once written");
+    $display("stuck frame_sync done at %0.1f us", $realtime / 1000.0);
   endtask
 
   // Frames with wrong beat counts, short gaps and an early frame_sync (review L2, second review R1)
@@ -1346,6 +1477,266 @@ module beatrice_tb;
 
     run_frames(4, CALIBRATED, plan);
     finish_phase("resets");
+  endtask
+
+  task automatic check_map(input int q, input int lane, input int word, input int half);
+    logic [63:0] value = model.map[q][lane][word];
+    check_reg(map_addr(q, lane, word, half), half ? value[63:32] : value[31:0],
+              $sformatf("word %0d of the map of quadrant %0d, lane %0d, half %0d", word, q, lane, half));
+  endtask
+
+  // Map words of quadrant 0 read back, with no frame running and then from inside one. Pixel reads
+  // of other words come before each read, so a read that never reaches the memory shows.
+  task automatic map_readback_phase();
+    frame_plan_t  plan = normal_plan(64);
+    frame_request request;
+    int           words [8] = '{5, 130, 260, 390, 77, 200, 333, 450};
+
+    while (map_changes.size() > 0)
+      apply_map_change(map_changes.pop_front());
+    foreach (words[n])
+      check_map(0, n % 2, words[n], (n / 2) % 2);
+
+    request = queue_frame(plan, CALIBRATED);
+    fork
+      wait_frame(request);
+      begin
+        wait_sync(request, 60);
+        check_map(0, 1, 301, 1);
+        check_map(0, 0, 302, 0);
+      end
+    join
+    finish_phase("map read-back");
+  endtask
+
+  // Released at a falling edge of fab_clk, so that an access started there meets the first
+  // rising edge after the release
+  task automatic fabric_reset(input int cycles);
+    @(negedge fab_clk);
+    fab_rst_n = 1'b0;
+    repeat (cycles)
+      @(negedge fab_clk);
+    fab_rst_n = 1'b1;
+  endtask
+
+  // Fabric resets with the bridge idle in mid-frame, on a shared bus, at every point of the
+  // handshake of a posted write, and twice while quadrant 0 still holds a map write
+
+  task automatic fabric_reset_phase();
+    frame_plan_t  plan = normal_plan(64);
+    frame_request request;
+    logic [31:0]  value;
+    logic         error;
+    int           waits;
+    logic [31:0]  held;
+    logic [31:0]  new_word;
+
+    program_calibration(1);
+    run_frames(1, CALIBRATED, plan);
+
+    // Bridge idle, with BRIDGE.error set by an unmapped read, which the reset must clear
+    bus(1'b0, 16'h0300, '0, value, error, waits);
+    request = queue_frame(plan, CALIBRATED);
+    fork
+      wait_frame(request);
+      begin
+        wait_sync(request, 150);
+        fabric_reset(4);
+        master.access_at_edge(1'b0, BRIDGE_ADDR, '0, value, error, waits);
+        if (error || value[2])
+          fail($sformatf("BRIDGE read 0x%08h%s in the first cycle after the fabric reset, expected error clear",
+                         value, error ? " with ERROR" : ""));
+        wait_pixel_side();
+        check_reg(MIN_PIXELS_ADDR, 32'd64, "MIN_PIXELS across the fabric reset");
+        check_reg(quadrant_addr(0, WIN_LO), 32'd3000, "WIN_LO of quadrant 0 across the fabric reset");
+      end
+    join
+    run_frames(1, CALIBRATED, plan);
+
+    // Shared bus: the slave must record an address phase in either of the two cycles after the
+    // release, while it still holds its own HREADYOUT low, and end it with ERROR
+    shared_bus = 1'b1;
+    for (int delay = 0; delay < 2; delay++) begin
+      fabric_reset(3);
+      repeat (delay)
+        @(negedge fab_clk);
+      master.access_at_edge(1'b1, 16'(MANUAL_GAIN_ADDR + 12), 32'h0000_1357, value, error, waits);
+      if (!error)
+        fail($sformatf("a write with its address phase %0d cycles after the fabric reset ended with OKAY", delay));
+      wait_pixel_side();
+      check_reg(16'(MANUAL_GAIN_ADDR + 12), 32'(model.manual_gain[3]), "MANUAL_GAIN 3 after a write refused at the fabric reset");
+    end
+    shared_bus = 1'b0;
+    if (master.short_error)
+      fail("an ERROR response after a fabric reset had no first cycle with hreadyout low");
+
+    // A reset 12 to 212 ns after a posted write. Whether the write is done depends on where the
+    // reset meets it, but the bridge must come back, and the next write and read must be exact.
+    held = 32'd64;
+    for (int trial = 0; trial <= 40; trial++) begin
+      logic [31:0] posted = 32'(100 + trial);
+      @(negedge fab_clk);
+      master.access_at_edge(1'b1, MIN_PIXELS_ADDR, posted, value, error, waits);
+      if (error)
+        fail("a posted write to MIN_PIXELS ended with ERROR");
+      #(12.0 + 5.0 * trial);
+      fab_rst_n = 1'b0;
+      repeat (3)
+        @(negedge fab_clk);
+      fab_rst_n = 1'b1;
+      wait_pixel_side();
+      read_reg(MIN_PIXELS_ADDR, value);
+      if (value !== held && value !== posted)
+        fail($sformatf("MIN_PIXELS reads 0x%08h after a reset %0d ns after a write, expected 0x%08h or 0x%08h",
+                       value, 12 + 5 * trial, held, posted));
+      held = 32'(200 + trial);
+      write_reg(MIN_PIXELS_ADDR, held);
+      check_reg(MIN_PIXELS_ADDR, held, "MIN_PIXELS written after a fabric reset");
+    end
+    write_reg(MIN_PIXELS_ADDR, 32'd64);
+
+    // The map write finishes in the gap, and the read after it waits for it
+    new_word = ~model.map[0][0][77][31:0];
+    request = queue_frame(plan, CALIBRATED);
+    fork
+      wait_frame(request);
+      begin
+        wait_sync(request, 100);
+        bus(1'b1, map_addr(0, 0, 77, 0), new_word, value, error, waits);
+        if (error || waits != 0)
+          fail($sformatf("a posted map write took %0d waits or ERROR", waits));
+        map_changes.push_back('{$realtime + 480.0 * pix_period, 0, 0, 77, 0, new_word});
+        repeat (10)
+          @(negedge fab_clk);
+        for (int reset = 0; reset < 2; reset++) begin
+          fabric_reset(5);
+          master.access_at_edge(1'b1, 16'(MANUAL_GAIN_ADDR + 4), 32'h0000_2468, value, error, waits);
+          if (!error)
+            fail($sformatf("a write in the first cycle after fabric reset %0d ended with OKAY", reset + 1));
+          repeat (12)
+            @(negedge fab_clk);
+        end
+        check_reg(map_addr(0, 0, 77, 0), new_word, "map word written before two fabric resets");
+        check_reg(16'(MANUAL_GAIN_ADDR + 4), 32'(model.manual_gain[1]), "MANUAL_GAIN 1 after two fabric resets");
+        write_reg(BRIDGE_ADDR, 32'h0000_0004);
+      end
+    join
+    run_frames(2, CALIBRATED, plan);
+    finish_phase("fabric resets");
+  endtask
+
+  // Pixel resets in mid-frame, each with an access queued behind a posted map write of quadrant 0,
+  // which the reset must cut: a long one with a read waiting, and a pulse of 2.5 ns with a write
+  // waiting. After the pulse the frame_sync comes at the third edge, the first that counts, while
+  // anything left over from before the reset would still be on its way.
+
+  task automatic pixel_reset_phase();
+    frame_plan_t  plan = normal_plan(64);
+    frame_request request;
+    frame_request next;
+    logic [31:0]  value;
+    logic         error;
+    int           waits;
+    logic [63:0]  old_word;
+    bit           answered;
+    int           release_edge;
+
+    program_calibration(1);
+    run_frames(1, CALIBRATED, plan);
+
+    // Long reset, read waiting
+    old_word = model.map[0][0][420];
+    answered = 1'b0;
+    request  = queue_frame(plan, CALIBRATED);
+    fork
+      wait_frame(request);
+      begin
+        wait_sync(request, 100);
+        bus(1'b1, map_addr(0, 0, 420, 1), ~old_word[63:32], value, error, waits);
+        if (error || waits != 0)
+          fail($sformatf("a posted map write took %0d waits or ERROR", waits));
+        fork
+          begin
+            bus(1'b0, STATUS_ADDR, '0, value, error, waits);
+            if (!error)
+              fail("a read queued behind a posted write ended with OKAY across a pixel reset");
+            answered = 1'b1;
+          end
+        join_none
+        repeat (20)
+          @(negedge fab_clk);
+        if (ahb_hreadyout)
+          fail("the read behind the posted map write was not waiting when the pixel reset came");
+        @(negedge pix_clk);
+        pix_rst_n = 1'b0;
+        driver.abort(driver.edge_count + 1);
+        forget_pixel_state();
+        repeat (16)
+          @(negedge pix_clk);
+        pix_rst_n = 1'b1;
+        @(negedge fab_clk);
+        master.access_at_edge(1'b1, DWELL_ADDR, 32'd3, value, error, waits);
+        if (!error)
+          fail("a write in the first cycle after the pixel reset ended with OKAY");
+      end
+    join
+    if (!request.events.aborted)
+      fail("the frame under the pixel reset was not cut by it");
+    while (!answered)
+      @(negedge fab_clk);
+    wait_pixel_side();
+    check_map(0, 0, 420, 1);
+    check_reg(DWELL_ADDR, 32'd0, "DWELL after a write refused right after the pixel reset");
+    run_frames(2, CALIBRATED, plan);
+    finish_phase("long pixel reset");
+
+    // Pulse, write waiting. Beats stop two edges ahead of it, so that the frame process is idle
+    // and the next frame_sync can be placed at the third edge after the release.
+    program_calibration(1);
+    run_frames(1, CALIBRATED, plan);
+    old_word = model.map[0][1][300];
+    answered = 1'b0;
+    request  = queue_frame(plan, CALIBRATED);
+    wait_sync(request, 100);
+    bus(1'b1, map_addr(0, 1, 300, 0), ~old_word[31:0], value, error, waits);
+    if (error || waits != 0)
+      fail($sformatf("a posted map write took %0d waits or ERROR", waits));
+    fork
+      begin
+        bus(1'b1, 16'(MANUAL_GAIN_ADDR + 4), 32'h0000_2222, value, error, waits);
+        if (!error)
+          fail("a write waiting behind a posted write ended with OKAY across a pixel reset pulse");
+        answered = 1'b1;
+      end
+    join_none
+    wait_sync(request, 300);
+    if (ahb_hreadyout)
+      fail("the write behind the posted map write was not waiting when the pixel reset came");
+    driver.abort(driver.edge_count + 1);
+    repeat (3)
+      @(negedge pix_clk);
+    #0.5;
+    pix_rst_n = 1'b0;
+    forget_pixel_state();
+    driver.started = 1'b0;
+    #2.5;
+    pix_rst_n = 1'b1;
+    release_edge = driver.edge_count;
+    monitor.quiet_edges = 2;
+    next = queue_frame(plan, CALIBRATED);
+    wait_sync(next, 0);
+    if (next.sync_at != release_edge + 3)
+      fail($sformatf("the bench placed the frame_sync %0d edges after the pulse, not 3", next.sync_at - release_edge));
+    if (!request.events.aborted)
+      fail("the frame under the pixel reset pulse was not cut by it");
+    while (!answered)
+      @(negedge fab_clk);
+    wait_pixel_side();
+    check_map(0, 1, 300, 0);
+    check_reg(16'(MANUAL_GAIN_ADDR + 4), 32'h0000_4000, "MANUAL_GAIN 1 after the write refused at the pulse");
+    wait_frame(next);
+    run_frames(2, CALIBRATED, plan);
+    finish_phase("pixel reset pulse");
   endtask
 
   // Posted writes with each address phase inside the data phase of the one before

@@ -87,7 +87,7 @@ package beatrice_tb_pkg;
     real sync_time;
   } frame_events_t;
 
-  typedef enum int {CALIBRATED, ALTERNATING, SATURATING, CENTRE} image_kind_t;
+  typedef enum int {CALIBRATED, ALTERNATING, SATURATING, CENTRE, BRIGHT} image_kind_t;
 
   // Shadow settings as written, and snapshots of them taken once the writes were seen done. A
   // commit loads the shadow as it stands at the committing frame's frame_sync.
@@ -251,6 +251,8 @@ package beatrice_tb_pkg;
             end
             SATURATING:
               count = rng.range(200, 2000);
+            BRIGHT:
+              count = rng.range(0, 8191);
             CENTRE: begin
               count = levels[q] + rng.range(0, 63);
               if (row == 31 || row == 32 || col == 31 || col == 32)
@@ -262,8 +264,20 @@ package beatrice_tb_pkg;
               count = rng.range(300, 5000);
           endcase
           counts[row][col]  = 13'(count);
-          charges[row][col] = (kind == SATURATING) ? 16'(rng.range(59000, 61000)) : charge_for(rng, count, percent);
+          case (kind)
+            SATURATING: charges[row][col] = 16'(rng.range(59000, 61000));
+            BRIGHT:     charges[row][col] = 16'(rng.range(64000, 65535));
+            default:    charges[row][col] = charge_for(rng, count, percent);
+          endcase
         end
+    endfunction
+
+    // All pixels zero, as the quadrants receive a frame that is filled in whole
+    function void zero();
+      foreach (counts[row, col]) begin
+        counts[row][col]  = '0;
+        charges[row][col] = '0;
+      end
     endfunction
 
     // Once the frame is sent, the pixels of beats that never came become the zero pixels of lag

@@ -43,6 +43,10 @@ module output_monitor (
   int frames_finished = 0;
   int valid_since_reset = 0;
 
+  // Edges at which out_valid must be low, for a pixel reset too short for the pin to be seen
+  // low at an edge
+  int           quiet_edges = 0;
+
   bit           armed = 1'b0;
   bit           reset_before = 1'b0;
   bit           stalled = 1'b0;
@@ -189,6 +193,12 @@ module output_monitor (
   endfunction
 
   always @(posedge pix_clk) begin
+    if (quiet_edges > 0) begin
+      if (out_valid)
+        fail("out_valid is high while the pixel domain is still held in reset");
+      quiet_edges--;
+    end
+
     if (!pix_rst_n) begin
       if (reset_before && out_valid)
         fail("out_valid is high during a pixel reset");

@@ -25,6 +25,8 @@ module stream_driver (
   int  stuck_until [4];
   int  last_beat = 0;
   bit  started = 1'b0;
+  int  sync_held_from = FOREVER;
+  int  sync_held_until = FOREVER;
 
   random_source junk = new(77);
 
@@ -49,7 +51,7 @@ module stream_driver (
     edge_count = edge_count + 1;
     at = edge_count + 1;
 
-    frame_sync <= (at == sync_at);
+    frame_sync <= (at == sync_at) || (at >= sync_held_from && at < sync_held_until);
     if (at == sync_at)
       sync_time = $realtime;
 
@@ -72,6 +74,12 @@ module stream_driver (
   // Beats stop from the given edge on, for a reset in mid-frame
   task automatic abort(input int at);
     abort_at = at;
+  endtask
+
+  // frame_sync high in every cycle from the given edge on, as a stuck receiver would drive it
+  task automatic hold_sync(input int from, input int cycles);
+    sync_held_from  = from;
+    sync_held_until = from + cycles;
   endtask
 
   function automatic bit stuck(input int q);
