@@ -150,8 +150,10 @@ whole frames of 512 beats:
      - The frame is dropped whole
      - ``STATUS.short_gap``, ``STATUS.dropped``, ``DROP_COUNT``
 
-A frame is open from its ``frame_sync`` until every stream has 512 beats, inserted zero beats
-included. An excess beat while the frame is open breaks it; a later excess beat finds no frame open and
+Each cycle with ``frame_sync`` high counts as one ``frame_sync``. A frame is open from its ``frame_sync``
+until every stream has 512 beats, inserted zero beats included. This holds for a dropped frame too,
+which is not completed with zero pixels: it stays open until its streams have brought 512 beats each,
+so a ``frame_sync`` before then is early and its frame is dropped as well. An excess beat while the frame is open breaks it; a later excess beat finds no frame open and
 only sets ``STATUS.excess``. The "last beat" includes inserted zero pixels. A dropped frame does not
 count towards the dwell. A frame that is broken in any stream, or that came after a short gap, marks
 its dwell period bad, so the output frame of that dwell ends with ``out_bad``. The solver leaves the gain of each broken quadrant unchanged
@@ -441,6 +443,10 @@ Requests that meet
      - Stays pending, one commit
    * - ``MANUAL_GAIN`` written mid-frame
      - Sent at the quadrant's next gain update, and applied at the first pixel of the frame after that
+   * - ``CTRL``, ``MIN_PIXELS`` or ``MANUAL_GAIN`` written within 90 pixel cycles after a frame's last
+       beat
+     - The order with that frame's gain update is free: the write may or may not act on it, and acts on
+       the next update in any case
    * - Two AHB accesses in a row to the pixel domain
      - The second waits with ``ahb_hreadyout`` low until the first is acknowledged. Accesses are done in
        their bus order
