@@ -48,14 +48,15 @@ foreach line [split [read $drc] "\n"] {
 close $drc
 result drc [expr {$violations == 0}] "$violations violations left by the router"
 
-# Slack on extracted wires, as the route stage reported it
+# Slack on extracted wires, as the route stage reported it: setup at the slow
+# corner, hold at the slow and the fast corner
 set report [read [open $out/route_final_report.txt]]
-foreach {item word} {setup max hold min} {
-  if {![regexp "worst slack $word (\[-0-9.e\]+)" $report -> slack]} {
-    result $item 0 "no worst $word slack in route_final_report.txt"
+foreach {item side corner} {setup setup slow hold hold slow hold-fast hold fast} {
+  if {![regexp "worst $side slack at $corner: (\[-0-9.e\]+) ns" $report -> slack]} {
+    result $item 0 "no worst $side slack at $corner in route_final_report.txt"
     continue
   }
-  result $item [expr {$slack >= 0}] "worst $item slack $slack ns at the slow corner"
+  result $item [expr {$slack >= 0}] "worst $side slack $slack ns at the $corner corner"
 }
 
 puts "check_route $design: [expr {$failures ? "FAIL ($failures)" : "PASS"}]"

@@ -1,10 +1,14 @@
 include = "signoff/quadrant.limits.toml"
 design = "designs/quadrant.json"
 
+# The build folder of the partition; -D layout=FOLDER judges a copy of it
+[vars]
+layout = "build/quadrant"
+
 [files]
-synth = "build/quadrant/synth.v"
-def = "build/quadrant/final.def"
-gds = "build/quadrant/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -45,3 +49,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "window_sums"
+text = ["count_total[26] ? 26'h3FF_FFFF"]
+reason = "the count sum cannot saturate: a tap is c_corr >> 6, at most ((8191 * 0xFFFF) >> 8) >> 6 = 32,763, so the 1024 pixels of a frame sum to at most 33,549,312, half of the 26-bit limit of 67,108,863"

@@ -86,3 +86,10 @@ set edge_pin_layer Metal3
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Clock trunk bands
+# Metal5 bands inside the partition corridor that the clock trunk may use,
+# each from one reserved track to another (y in um, lowest first). The
+# reserved tracks inside stay blocked, so a band holds three trunk tracks in
+# each 1.68 um.
+set trunk_bands {{49.56 56.28} {148.68 155.4}}

@@ -1,18 +1,14 @@
-# Partition abstract and timing view for the top, from the placed partition
+# Partition abstract for the top, from the final database
 source $::env(FLOW_DIR)/common/settings.tcl
 source $::env(FLOW_DIR)/common/procs.tcl
-set_threads
-
-set macro_libs [list $sram_dir/lib/${map_macro}_$slow_corner.lib $sram_dir/lib/${dwell_macro}_$slow_corner.lib]
-open_stage $::env(OUT_DIR)/place.odb $::env(SDC) $macro_libs
-estimate_parasitics -placement
-write_timing_model -library_name quadrant_place_slow $::env(OUT_DIR)/place.slow.lib
+read_db $::env(DB)
 
 # Routing claim of the partition
-# Before routing the partition has few wires of its own, so its abstract is
-# drawn from the layers that it will use: Metal1 to Metal4 everywhere, Metal5
-# outside the corridor. The corridor stays open to the top but for the grid
-# vias, and the keep-outs on the reserved tracks are the top's own as well.
+# The top may cross the partition only on Metal5 inside the corridor, so the
+# abstract blocks Metal1 to Metal4 everywhere and Metal5 outside the corridor,
+# whatever the partition's own wires leave free. Inside the corridor the clock
+# trunk bands are blocked whole, and otherwise only the grid's vias and the
+# keep-outs on the reserved tracks remain.
 foreach obstruction [[block] getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
@@ -23,6 +19,10 @@ foreach layer {Metal1 Metal2 Metal3 Metal4} {
   create_obstruction -layer $layer -region [list 0 0 $width $height]
 }
 create_obstruction -layer Metal5 -region [list 0 $corridor_height $width $height]
+foreach band $trunk_bands {
+  lassign $band low high
+  create_obstruction -layer Metal5 -region [list 0 $low $width $high]
+}
 
 write_abstract_lef -bloat_factor 1 $::env(OUT_DIR)/quadrant.lef
 

@@ -1,13 +1,23 @@
 # Partition clock tree
 source $::env(FLOW_DIR)/common/settings.tcl
 source $::env(FLOW_DIR)/common/procs.tcl
+source $::env(FLOW_DIR)/quadrant/corners.tcl
 set_threads
 
-set macro_libs [list $sram_dir/lib/${map_macro}_$slow_corner.lib $sram_dir/lib/${dwell_macro}_$slow_corner.lib]
-open_stage $::env(OUT_DIR)/place.odb $::env(SDC) $macro_libs
+# Slow and fast are loaded together, so that hold is repaired at both.
+set corners {slow fast}
+open_partition_stage $::env(OUT_DIR)/place.odb $::env(SDC) $corners
 
 apply_placement_rules
 apply_routing_rules
+
+# Port buffers
+# Sign-off wants a buffer between every port that switches and the logic
+# behind it, and the flops of the ports would otherwise take the pins straight.
+# buffer_ports leaves out the clock and the scan controls, which case analysis
+# holds constant.
+buffer_ports
+detailed_placement
 
 # Tree
 # The Liberty fanout limit of 8 binds clock nets too, so no leaf cluster may
@@ -27,8 +37,7 @@ estimate_parasitics -placement
 
 # Repair
 set report $::env(OUT_DIR)/cts_report.txt
-tee -file $report {report_worst_slack -max}
-tee -append -file $report {report_worst_slack -min}
+tee -file $report [list report_corner_slacks $corners]
 repair_timing -setup -skip_pin_swap
 repair_hold
 detailed_placement
@@ -37,16 +46,18 @@ check_placement
 # Reports
 estimate_parasitics -placement
 tee -append -file $report {report_design_area}
-tee -append -file $report {report_worst_slack -max}
+tee -append -file $report [list report_corner_slacks $corners]
 tee -append -file $report {report_tns}
-tee -append -file $report {report_worst_slack -min}
 tee -append -file $report {report_tns -min}
-tee -append -file $report {report_clock_latency}
-tee -append -file $report {report_clock_skew}
-tee -append -file $report {report_clock_skew -hold}
+foreach corner $corners {
+  tee -append -file $report [list report_clock_latency -scenes $corner]
+  tee -append -file $report [list report_clock_skew -scenes $corner]
+}
 tee -append -file $report {report_clock_arrivals}
 tee -append -file $report {report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew}}
-tee -append -file $report {report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1}
+foreach corner $corners {
+  tee -append -file $report [list report_checks -path_delay min -scenes $corner -group_path_count 3 -endpoint_path_count 1]
+}
 tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
 write_db $::env(OUT_DIR)/cts.odb

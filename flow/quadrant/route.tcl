@@ -1,15 +1,19 @@
 # Partition global and detailed routing
 source $::env(FLOW_DIR)/common/settings.tcl
 source $::env(FLOW_DIR)/common/procs.tcl
+source $::env(FLOW_DIR)/common/clock_trunk.tcl
+source $::env(FLOW_DIR)/quadrant/corners.tcl
 set_threads
 
-set macro_libs [list $sram_dir/lib/${map_macro}_$slow_corner.lib $sram_dir/lib/${dwell_macro}_$slow_corner.lib]
+set corners {slow fast}
 set ::clock_tree_built 1
-open_stage $::env(OUT_DIR)/cts.odb $::env(SDC) $macro_libs
+open_partition_stage $::env(OUT_DIR)/trunk.odb $::env(SDC) $corners
 set_propagated_clock [all_clocks]
 
 apply_placement_rules
 apply_routing_rules
+set trunk_nets [clock_trunk_nets]
+lock_clock_trunk $trunk_nets
 
 # Antenna cells at the input pins
 # The abstract of the partition carries no antenna values, so the top's wires
@@ -39,9 +43,8 @@ check_placement
 set report $::env(OUT_DIR)/route_report.txt
 tee -file $report [list global_route -verbose -congestion_report_file $::env(OUT_DIR)/route_congestion.rpt]
 estimate_parasitics -global_routing
-tee -append -file $report {report_worst_slack -max}
+tee -append -file $report [list report_corner_slacks $corners]
 tee -append -file $report {report_tns}
-tee -append -file $report {report_worst_slack -min}
 
 # Repair on global routes
 global_route -start_incremental
@@ -54,9 +57,8 @@ repair_antennas $antenna_diode
 check_placement
 estimate_parasitics -global_routing
 tee -append -file $report {report_design_area}
-tee -append -file $report {report_worst_slack -max}
+tee -append -file $report [list report_corner_slacks $corners]
 tee -append -file $report {report_tns}
-tee -append -file $report {report_worst_slack -min}
 tee -append -file $report {report_tns -min}
 write_db $::env(OUT_DIR)/grt.odb
 
@@ -67,9 +69,28 @@ filler_placement $fill_cells
 check_placement
 
 # Detailed route
-# Creating route.stop in the output folder ends the route early, with the
-# violations left in route_drc.rpt.
+# The trunk nets are marked special for this route, so that the router keeps
+# their wires exactly as the trunk stage left them. When it moves them to make
+# way for other nets, it puts short jogs on Metal3. Only a trunk net that the
+# trunk stage left with a short is routed again here. Creating route.stop in
+# the output folder ends the route early, with the violations left in
+# route_drc.rpt.
+set shorted {}
+foreach {match name} [regexp -all -inline {net:(\S+)} [read [open $::env(OUT_DIR)/trunk_drc.rpt]]] {
+  dict set shorted $name 1
+}
+set held {}
+foreach net $trunk_nets {
+  if {![dict exists $shorted [$net getName]]} {
+    $net setSpecial
+    lappend held $net
+  }
+}
+puts "trunk nets kept as routed: [llength $held] of [llength $trunk_nets]"
 detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -droute_stop_file $::env(OUT_DIR)/route.stop
+foreach net $held {
+  $net clearSpecial
+}
 check_antennas -report_file $::env(OUT_DIR)/route_antennas.rpt
 check_placement
 
@@ -78,15 +99,18 @@ set_extraction_rules_file $rcx_rules
 extract_parasitics -for_timing
 set report $::env(OUT_DIR)/route_final_report.txt
 tee -file $report {report_design_area}
-tee -append -file $report {report_worst_slack -max}
+tee -append -file $report [list report_corner_slacks $corners]
 tee -append -file $report {report_tns}
-tee -append -file $report {report_worst_slack -min}
 tee -append -file $report {report_tns -min}
-tee -append -file $report {report_clock_latency}
-tee -append -file $report {report_clock_skew}
+foreach corner $corners {
+  tee -append -file $report [list report_clock_latency -scenes $corner]
+  tee -append -file $report [list report_clock_skew -scenes $corner]
+}
 tee -append -file $report {report_clock_arrivals}
 tee -append -file $report {report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew}}
-tee -append -file $report {report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1}
+foreach corner $corners {
+  tee -append -file $report [list report_checks -path_delay min -scenes $corner -group_path_count 3 -endpoint_path_count 1]
+}
 tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
 write_db $::env(OUT_DIR)/route.odb

@@ -1,14 +1,17 @@
 # Partition stages, included by flow/flow.mk
 
-.PHONY: place-quadrant cts-quadrant route-quadrant abstract-quadrant check-route-quadrant check-floorplan-quadrant \
-        early-placed-quadrant
+.PHONY: place-quadrant cts-quadrant trunk-quadrant route-quadrant final-quadrant abstract-quadrant \
+        check-route-quadrant check-floorplan-quadrant early-placed-quadrant
 place-quadrant: $(Q)/place.odb
 cts-quadrant: $(Q)/cts.odb
+trunk-quadrant: $(Q)/trunk.odb
 route-quadrant: $(Q)/route.odb
-abstract-quadrant: $(Q)/quadrant.lef
+final-quadrant: $(Q)/final.gds $(Q)/trunk_layers.txt
+abstract-quadrant: $(Q)/quadrant.lef $(Q)/quadrant.slow.lib $(Q)/quadrant.typical.lib $(Q)/quadrant.fast.lib \
+                   $(Q)/quadrant.gds
 
 FLOW_CI_TARGETS += place-quadrant check-floorplan-quadrant early-placed-quadrant \
-                   cts-quadrant route-quadrant check-route-quadrant
+                   cts-quadrant route-quadrant check-route-quadrant final-quadrant
 
 $(Q)/floorplan.odb: $(QUADRANT_NETLIST) $(QUADRANT_SDC) $(FLOW_DIR)/quadrant/floorplan.tcl $(FLOW_COMMON)
 	$(call run_stage,quadrant,floorplan)
@@ -18,12 +21,38 @@ $(Q)/pdn.odb: $(Q)/scan.odb $(FLOW_DIR)/quadrant/pdn.tcl
 	$(call run_stage,quadrant,pdn)
 $(Q)/place.odb $(Q)/place.def &: $(Q)/pdn.odb $(FLOW_DIR)/quadrant/place.tcl
 	$(call run_stage,quadrant,place)
-$(Q)/cts.odb: $(Q)/place.odb $(FLOW_DIR)/quadrant/cts.tcl
+$(Q)/cts.odb: $(Q)/place.odb $(FLOW_DIR)/quadrant/cts.tcl $(FLOW_DIR)/quadrant/corners.tcl
 	$(call run_stage,quadrant,cts)
-$(Q)/route.odb $(Q)/route.def &: $(Q)/cts.odb $(FLOW_DIR)/quadrant/route.tcl
+$(Q)/trunk.odb: $(Q)/cts.odb $(FLOW_DIR)/quadrant/trunk.tcl $(FLOW_DIR)/common/clock_trunk.tcl
+	$(call run_stage,quadrant,trunk)
+$(Q)/route.odb $(Q)/route.def &: $(Q)/trunk.odb $(FLOW_DIR)/quadrant/route.tcl
 	$(call run_stage,quadrant,route)
-$(Q)/quadrant.lef: $(Q)/place.odb $(FLOW_DIR)/quadrant/abstract.tcl
-	$(call run_stage,quadrant,abstract)
+
+# Final database, netlist, parasitics and GDS
+# The GDS merge needs a Python with the klayout module.
+PYTHON_EXE ?= python3
+CORRIDOR_HEIGHT := $(shell awk '$$2 == "corridor_height" {print $$3}' $(FLOW_DIR)/common/settings.tcl)
+$(Q)/final.odb $(Q)/final.def $(Q)/final.v $(Q)/final.spef &: $(Q)/route.odb $(FLOW_DIR)/quadrant/final.tcl
+	$(call run_stage,quadrant,final)
+$(Q)/final.gds: $(Q)/final.def $(FLOW_DIR)/common/gds.py
+	$(PYTHON_EXE) $(FLOW_DIR)/common/gds.py --def $< --out $@ --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF),--lef $(lef)) $(foreach gds,$(CELL_GDS) $(SRAM_GDS),--gds $(gds)) \
+	  > $(@D)/final_gds.log 2>&1 || { tail -20 $(@D)/final_gds.log; rm -f $@; exit 1; }
+	@tail -3 $(@D)/final_gds.log
+$(Q)/trunk_layers.txt: $(Q)/final.def $(FLOW_DIR)/common/trunk_layers.py
+	python3 $(FLOW_DIR)/common/trunk_layers.py $< --corridor $(CORRIDOR_HEIGHT) --list 10 > $@
+	@tail -1 $@
+
+# Views for the top: the abstract, one timing view a corner, each in a session of its own, and the GDS
+QUADRANT_VIEW_SDC := constraints/quadrant.views.sdc
+$(Q)/quadrant.lef: $(Q)/final.odb $(FLOW_DIR)/quadrant/abstract.tcl
+	FLOW_DIR=$(FLOW_DIR) OUT_DIR=$(Q) DB=$< $(PNR) $(FLOW_DIR)/quadrant/abstract.tcl > $(Q)/abstract.log 2>&1 \
+	  || { tail -20 $(Q)/abstract.log; exit 1; }
+$(Q)/quadrant.%.lib: $(Q)/final.odb $(QUADRANT_VIEW_SDC) $(FLOW_DIR)/quadrant/timing_view.tcl $(FLOW_DIR)/quadrant/corners.tcl
+	FLOW_DIR=$(FLOW_DIR) OUT_DIR=$(Q) DB=$< CORNER=$* VIEW_SDC=$(QUADRANT_VIEW_SDC) \
+	  $(PNR) $(FLOW_DIR)/quadrant/timing_view.tcl > $(Q)/view.$*.log 2>&1 || { tail -20 $(Q)/view.$*.log; exit 1; }
+$(Q)/quadrant.gds: $(Q)/final.gds
+	cp $< $@
 
 # No unrouted net, router violation or negative slack that signoff/pending doesn't list
 check-route-quadrant: $(Q)/route.odb
