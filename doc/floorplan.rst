@@ -110,13 +110,58 @@ The flops that capture a memory's read data are placed by the flow in the two ro
 edge, each next to its own pin, and stay fixed. The read leaves less than 1 ns of the period past the
 macro's clock to output, so these wires must not be left to the placer.
 
-The signal pins stand on Metal3 within the corridor. The stream inputs (``in_*``) take the west edge
-from 10 to 196 um, below the dwell memories. The edge exchange and the configuration inputs take the
-east edge from 10 to 120 um, and the results, sums, gains, configuration read data and scan from 120
-to 255 um. Only ``pix_clk`` (x = 746.88 um) and ``pix_rst_n`` (9.6 um east of it) are on the inner
-edge, on Metal4. At the top, a west partition's pins therefore face the corridor of its neighbour,
-which the top's wires cross on Metal5 at the same height. They could not jog up or down over a
-partition, which blocks Metal1 to Metal4 everywhere and Metal5 outside its corridor.
+The signal pins stand on Metal3 within the corridor. Only ``pix_clk`` (x = 746.88 um) and
+``pix_rst_n`` (9.6 um east of it) are on the inner edge, on Metal4. At the top, a west partition's
+east pins face the corridor of its neighbour, which the top's wires cross on Metal5 at the same
+height. They cannot jog up or down over a partition, which blocks Metal1 to Metal4 everywhere and
+Metal5 outside its corridor. So every pin stands on a Metal3 track whose Metal5 track is free, and
+the east pins and the stream pins take different ones. Counted from the start of each 1.68 um
+reserved period, the east pins sit at 0.42 and 1.26 um and the stream pins at 0 um, while the
+reserved track lies at 0.84 um. For example, the east pins start at 10.50 and 11.34 um and the
+stream pins at 10.08 and 11.76 um. A stream of ``u_quad1`` that passes over ``u_quad0`` then never
+meets a wire that leaves an east pin of ``u_quad0`` on the same track.
+
+The east pins are placed in groups, from the inner edge up, each group with outputs and inputs of one
+link alternating bit by bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Place (um from the inner edge)
+     - Reason
+   * - Exchange with the vertical neighbour (``edge_*_row_*``)
+     - 54
+     - 10.50 to 55.02
+     - shortest turn through the channel between the rows
+   * - Results, sums, gains and configuration (``res_*``, ``sum_*``, ``gain*``, ``cfg_*``)
+     - 149
+     - 55.86 to 180.18
+     - these go to the top's band
+   * - Diagonal exchange (``edge_*_diag_*``)
+     - 10
+     - 181.02 to 188.58
+     - turns in the top's corridor
+   * - Horizontal exchange (``edge_*_col_*``)
+     - 28
+     - 189.42 to 212.10
+     - runs straight between the two partitions of a row
+   * - Scan
+     - 6
+     - 212.94 to 217.14
+     -
+
+The stream inputs (``in_*``, 65 pins) take the west edge from 10.08 to 117.60 um, below the dwell
+memories. The exchange with the vertical neighbour comes first because its wires must turn through
+the channel between the rows, and the nearer its pins are to the inner edge, the shorter that turn.
+The horizontal exchange needs no turn at all, so it can stand furthest out.
+
+The partition's two Metal5 bands for its clock trunk (49.56 to 56.28 um and 148.68 to 155.40 um)
+came after this plan, and its abstract closes them to the top. Seven east pins of the vertical
+exchange, nine of the band group and four stream pins stand at those heights, so the top's wires to
+them jog in the channels instead of running straight. The plan should skip those heights when the
+partition is built again.
 
 The corridor is blocked on Metal5 for the partition's own signals, but not for its supplies.
 
@@ -151,14 +196,18 @@ review, B5), and the column pitch of 1532.16 um is 21 strap pitches.
      - 3308.16, 2231.35 and 1896.58
    * - Output buffer, south pairs
      - R0 above MX, twice
-     - 3308.16, 889.31 and 554.54, 334.77 and 0
+     - 3308.16, 892.67 and 557.90, 334.77 and 0
 
 The six buffer macros are found by their master. They stand in facing pairs around 115 um channels
 that run west to east (Design review, B1), with a 40.32 um margin on their west side for the write
-data and addresses and a 55.63 um margin on their east side for the read data, which goes north to the
-output stage by the east pins. The band between the north pair and the south pairs runs from 1109.08
-to 1896.58 um (787.50 um). It contains the channel between the partition rows, the north corridor and
-the upper 97 um of the south corridor. The pair channels keep rows in the same way as the partition's
+data and addresses and a 55.63 um margin on their east side. Each macro holds 32 bits of the output
+word (``out_data`` bits 32m to 32m + 31 in ``g_macro[m]``), and these bits leave by east pins level
+with the channel of their pair, so the read data and the output stage of each slice stay in that
+channel. Only the four control pins of the output port are in the band. The two south pairs stand
+two grid steps (3.36 um) apart, because abutted, the wells at the macros' edges come closer than the
+kit's 1.8 um (rule NW.b1). The band between the north pair and the south pairs runs from 1112.44 to
+1896.58 um (784.14 um). It contains the channel between the partition rows, the north corridor and
+the upper 93.8 um of the south corridor. The pair channels keep rows in the same way as the partition's
 memory channels.
 
 Where the top keeps rows, and for what:
@@ -186,17 +235,22 @@ Where the top keeps rows, and for what:
      - repeaters
    * - Channel between the partition rows
      - all, under a placement blockage
-     - none yet, kept for the trunk of ``pix_clk``
+     - the trunk of ``pix_clk``, and one buffer in front of each partition's clock pin
 
 Global placement runs with the repeater rows blocked, and the two register stages between the
 stream ports and the partitions, with the frame sequencer's flops and the logic in front of them,
 fenced into the west strip. Left free, the placer strings these flops out to the band, and the
-streams then cross the die and come back. After placement the fence and the blockages come off, the
-repair buffers the long wires, and every repeater beside an east partition is moved level with the
-partition pin that its wire comes from, so that the wire crosses the partition straight. The blockage
+streams then cross the die and come back. Streams 0 and 1 are fenced above the middle of the channel
+between the rows and streams 2 and 3 below it, with the frame sequencer in the north part. With one
+fence for all four, the last cells of a stream often stood at the height of that channel, and the
+stream ran east along it and turned into the channel between the columns. After placement the fences
+and the blockages come off, the repair buffers the long wires, and every repeater beside an east
+partition is moved level with the partition pin that its wire comes from, so that the wire crosses
+the partition straight. The channel between the columns is passed twice, because the repair often
+puts two repeaters behind a west partition's pin, and the second must follow the first. The blockage
 over the channel between the rows stays: repeaters that the repair drops over a partition would
-otherwise be legalized into it, and their wires would leave the corridors. A setup repair closes the
-placement.
+otherwise be legalized into it, and their wires would leave the corridors. A setup repair and a
+second alignment close the placement.
 
 .. list-table::
    :header-rows: 1
@@ -206,17 +260,20 @@ placement.
      - Place
    * - ``rx0_*``, ``rx1_*``
      - west
-     - level with the stream pins of ``u_quad0`` (1254.9 to 1440.9 um)
+     - level with the stream pins of ``u_quad0`` (1254.9 to 1362.5 um)
    * - ``rx2_*``, ``rx3_*``
      - west
-     - level with the stream pins of ``u_quad2`` (1010.2 to 1196.2 um)
+     - level with the stream pins of ``u_quad2`` (1088.6 to 1196.2 um)
    * - ``pix_clk``, ``pix_rst_n``
      - west
      - 1225.56 and 1226.40 um, the middle of the channel between the rows
    * - ``frame_sync``
      - north
      - above the west strip
-   * - ``out_*``
+   * - ``out_data`` of each macro pair
+     - east
+     - level with the pair's channel
+   * - ``out_valid``, ``out_last``, ``out_bad``, ``out_ready``
      - east
      - the band
    * - ``scan_*`` of chains 0, 1, 4 and 5
@@ -225,6 +282,11 @@ placement.
    * - ``ahb_*``, ``fab_clk``, ``fab_rst_n``, ``scan_en``, ``scan_mode``, other ``scan_*``
      - north
      - above the corridor and the west margin
+
+The top's pins stand at least two tracks apart. Packed on every Metal3 track at the west edge, the
+stream ports could not all be reached by a via of their own, and the router left shorts between them.
+The narrow strap pair of the west strip stands 10 um off the west edge for the same reason, because
+its via stacks to the rails took the tracks in front of the stream ports.
 
 Manufacturability rules and power grid
 --------------------------------------
@@ -253,7 +315,7 @@ floorplan script computes this offset and refuses an origin off the grid.
      - 0.84 um, pitch 13.44 um, centred midway between reserved tracks, above the corridor
    * - West strip pair (top)
      - TopMetal1
-     - 1.64 um, VDD and VSS at x = 1.02 and 4.30 um
+     - 1.64 um, VDD and VSS at x = 10.82 and 14.10 um
 
 pdngen drops every via that meets an obstruction, so the grid is built first and the keep-outs come
 after it. A via stack from TopMetal1 to a rail lands on Metal5 at the rail's height, and three rails in
@@ -276,8 +338,8 @@ register or macro pin, which are the trunks of the tree to come, are set to Meta
 Track counts
 ------------
 
-The free tracks are counted before the router keeps its share (Metal2 65%, Metal3 50%, Metal4 and
-Metal5 15%).
+The free tracks are counted before the router keeps its share (Metal2 65% in the partition and 50% at
+the top, Metal3 50%, Metal4 and Metal5 15%).
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +367,7 @@ Metal5 15%).
    * - Channel between the partition columns
      - 38.40 wide
      - 80 on Metal2 and 80 on Metal4
-     - about 190 pass between the rows
+     - 54 of the exchange between ``u_quad0`` and ``u_quad2`` and 8 scan wires pass between the rows
    * - Corridor and west margin
      - 120.96 plus 40.32 wide
      - 336 on Metal2 and 336 on Metal4
@@ -313,7 +375,7 @@ Metal5 15%).
    * - East margin
      - 55.63 wide
      - 115 on Metal2 and 115 on Metal4
-     - 128 read data of the south pairs
+     - few, since each slice of the output word leaves level with its pair
    * - Buffer pair channel
      - 115 high
      - 273 on Metal3 and 205 on Metal5
@@ -323,12 +385,14 @@ Metal5 15%).
      - 252 on Metal2 and 252 on Metal4
      - 236 stream pins
 
-The channel between the partition columns is the one region short of tracks. The edge exchange sends
-each partition's 36-bit edge word to the three others, so four 36-bit buses join the partition above
-the channel between the rows to the one below it, and the configuration inputs (47) go to both
-partitions of a column. The buses of the west column can only pass between the rows inside the
-channel between the columns, which the requirements hold to 40 um, or by a detour of 3 mm through the
-corridor. This is where the top's remaining overflow lies.
+The channel between the partition columns is the tightest region. Each link of the edge exchange is
+point to point, and the configuration reaches each partition on a path of its own, so the only wires
+that must pass between the rows inside this channel are the exchange between ``u_quad0`` and
+``u_quad2`` and the scan wires of the west chains. Every other wire of a west partition leaves its pin
+and crosses the east partition straight. The diagonal exchange and the exchange between ``u_quad1``
+and ``u_quad3`` turn in the corridor instead. At the top, Metal2 keeps 50% of its tracks back for
+detailed routing, where the partition keeps 65%, because most of the top's vertical wiring runs in
+the corridor and the margins, which have few rows or none.
 
 Scan
 ----
@@ -377,6 +441,21 @@ to the partition's own signals, so a horizontal trunk wire there can only take M
 the 66 mm of trunk wire do. The rule on clock trunks is therefore not met yet. It would need a band of
 the corridor's Metal5 opened to the clock, or a tree that keeps its buffers above the corridor.
 
+At the top, ``pix_clk`` enters at the middle of the west edge and its trunk runs east along the
+channel between the partition rows, which placement kept empty for it. The clock tree stage lifts
+the blockage over that channel, builds the tree, fixes the tree's buffers that stand in the channel
+and puts the blockage back around them for the repair. The partitions' timing views give their own
+tree as the insertion delay of the clock pin (``max_clock_tree_path``, about 1.5 ns at the slow
+corner), so the tree builder balances the top's flops and memories against the partitions' flops
+and not against their clock pins, which it reaches about 1.5 ns earlier. The balance still left the
+partitions early, their memories most, so one buffer stands in front of each partition's clock pin
+to move the whole partition later. ``fab_clk`` has a small tree of its own in the band. Hold is
+repaired with the slow and the fast corner loaded, after the tree and again on the global routes.
+As in the partition, the trunk is routed in a stage of its own, with every other net held back and
+both routers kept to Metal4 and Metal5. At the top the trunk also takes the wires into the
+partitions' clock pins, because the partition's own tree continues from there. Routed together with
+the other nets, 2.1 mm of the top's 116 mm of trunk had fallen to Metal2 and Metal3.
+
 In the first routing run the map pair and the dwell pair stood back to back. The Metal4 supply pins
 of both masters reach that edge at different x positions, so VDD of one memory touched VSS of the
 other, and these contacts were the 52 violations that detailed routing left. The dwell pair now stands
@@ -385,11 +464,10 @@ one grid step (1.68 um) lower, and the partition routes without violations (run 
 Runs
 ----
 
-The figures are from the placement stage at the slow corner, with 5% derates, clock uncertainty and
-ideal clocks. The top's view of the partition is the timing model of the placed partition, an estimate
-before its clock tree. Overflow is the global router's total with the clock nets left out, and the
-last column is the router's own estimate of the die area that asks for more than detailed routing can
-fill. The records are in ``runs/``.
+The figures are from the routed levels at the slow corner on extracted wires, with hold also at the
+fast corner, 5% derates and clock uncertainty. The top is timed with the partition's routed views.
+Overflow is the global router's total in the routing stage, before detailed routing. The records
+are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -397,26 +475,25 @@ fill. The records are in ``runs/``.
    * - Level
      - Utilization (with padding)
      - WNS (ns)
-     - TNS (ns)
+     - Hold, slow and fast (ns)
      - Overflow
-     - Die above capacity
-   * - ``quadrant``
-     - 69.0%
-     - +0.35
+     - Router violations
+   * - ``quadrant`` (quadrant-route-3)
+     - 69.3%
+     - +0.43
+     - +0.28, +0.10
+     - 1,366 tracks
      - 0
-     - 195 of 797,350 tracks
-     - 0.0%
-   * - ``beatrice``
+   * - ``beatrice`` (beatrice-route-1)
      - 66.6%
-     - +0.25
+     - +0.40
+     - +0.15, +0.03
+     - 977 of 1,664,857 tracks
      - 0
-     - 21,066 of 1,699,988 tracks
-     - 4.6%
 
-The partition meets the routing goal. The top does not yet: its overflow is 1.2% of the tracks, and
-the router's estimate of the area that detailed routing cannot fill is 4.6% of the die, mostly in the
-channel between the partition columns (see Track counts) and at the corner of the corridor and the
-band above the south pairs. Runs of the same floorplan varied between 4.3% and 8.4% by placement
-alone. The floorplan check passed on both levels. Nothing here has been routed, the grid has not been
-analyzed for IR drop, and TopMetal1's minimum density (25%) is not met by the straps alone.
-``make images`` draws each placed level to ``place.png`` beside its DEF.
+Measured flat from the ``pix_clk`` port, the top's flops are clocked between 2.54 and 2.83 ns and
+the partitions' flops between 2.85 and 3.11 ns, so the insertion delay is 3.11 ns and the skew over
+every register and memory clock pin is 0.65 ns. Sign-off's timing group passes on the top (setup
++0.40 ns, hold +0.03 ns), and its static IR drop at the top was 0.16%, with the partitions' power
+taken from their views. The floorplan check passed on both levels. TopMetal1's minimum density (25%)
+is not met by the straps alone. ``make images`` draws each placed level to ``place.png`` beside its DEF.

@@ -200,12 +200,12 @@ padding counted where the stage has no layout yet.
    * - `beatrice-route-1 <beatrice-route-1.rst>`_
      - ``beatrice``
      - clock tree, detailed route and GDS
-     - +0.45
+     - +0.40
      - 0
-     - +0.24, +0.06 at fast
-     - 610
+     - +0.15, +0.03 at fast
+     - 977
      - 0
-     - 547,194
+     - 544,667
    * - `coverage-1 <coverage-1.rst>`_
      - both
      - RTL, coverage and mutant checks

@@ -327,6 +327,26 @@ if {$design eq "quadrant"} {
   result pin-order $order_ok \
     "stream inputs on the west edge, results, sums, configuration and edge exchange on the east edge, all within the corridor"
 
+  # Edge pins under free Metal5 tracks: east pins at 0.42 or 1.26 um into each
+  # reserved period, stream pins at 0, so that the top reaches each straight
+  # across the partition beside it
+  set off_track {}
+  set pitch [um $metal5_pitch]
+  foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || [regexp {^pix_} $name]} {
+      continue
+    }
+    lassign [bterm_centre $bterm] x y
+    set slot [expr {(($y - [$die yMin]) % $period) / double($pitch)}]
+    set wanted [expr {[string match in_* $name] ? {0.0} : {1.0 3.0}}]
+    if {$slot ni $wanted} {
+      lappend off_track $name
+    }
+  }
+  result pin-tracks [expr {![llength $off_track]}] \
+    "[llength $off_track] edge pins off their free Metal5 tracks [lrange $off_track 0 4]"
+
   # Memory column
   set column {}
   foreach master_name [list $map_macro $dwell_macro] {

@@ -48,6 +48,12 @@ modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
+# The kit's extra DRC rules are left out, as a release leaves them out over 10,000 cells. On the
+# 9.9 mm2 top they had not finished after 35 minutes in four sessions of 4 to 10 GB each, which
+# left too little memory for the partition's run beside them.
+[decks]
+extra_rules = false
+
 # Hardened partition, placed four times
 [[macro]]
 name = "quadrant"
@@ -113,3 +119,15 @@ reason = "acknowledge and ready, each a level through a sync_2ff on fab_clk"
 scheme = "qualified"
 from = ["u_cfg_bridge.pix_rdata"]
 reason = "read data held by the pixel side while pix_ack is high, and read after u_ack_sync"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "window_sums"
+text = ["count_total[26] ? 26'h3FF_FFFF"]
+reason = "the count sum cannot saturate: a tap is c_corr >> 6, at most ((8191 * 0xFFFF) >> 8) >> 6 = 32,763, so the 1024 pixels of a frame sum to at most 33,549,312, half of the 26-bit limit of 67,108,863"
+
+# AHB-Lite
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave tells a transfer by HTRANS[1] alone: NONSEQ and SEQ are served alike, and IDLE and BUSY are both answered OKAY with no transfer, so HTRANS[0] is not needed"

@@ -1,10 +1,11 @@
 # Top floorplan: four partitions, the output buffer and the pins
 source $::env(FLOW_DIR)/common/settings.tcl
 source $::env(FLOW_DIR)/common/procs.tcl
+source $::env(FLOW_DIR)/beatrice/stage.tcl
 set_threads
 
 set partition_lef $::env(PARTITION_DIR)/quadrant.lef
-set partition_lib $::env(PARTITION_DIR)/place.slow.lib
+set partition_lib [partition_view slow]
 set macro_lefs [list $sram_dir/lef/$buffer_macro.lef $partition_lef]
 set macro_libs [list $sram_dir/lib/${buffer_macro}_$slow_corner.lib $partition_lib]
 read_kit $macro_lefs $macro_libs
@@ -63,17 +64,20 @@ set buffer_width [to_um [[[lindex $buffers 0] getMaster] getWidth]]
 set buffer_height [to_um [[[lindex $buffers 0] getMaster] getHeight]]
 set buffer_x [expr {$width - $east_strip + $buffer_margin}]
 set pair_height [expr {2 * $buffer_height + $buffer_channel}]
+# The two south pairs stand two grid steps apart. Abutted, the wells at the
+# macros' edges came closer than the kit's 1.8 um (rule NW.b1).
+set pair_gap [expr {2 * $die_grid}]
 set slots [list \
   [expr {$height - $buffer_height}] R0 \
   [expr {$height - $pair_height}] MX \
-  [expr {$pair_height + $buffer_channel + $buffer_height}] R0 \
-  $pair_height MX \
+  [expr {$pair_height + $pair_gap + $buffer_channel + $buffer_height}] R0 \
+  [expr {$pair_height + $pair_gap}] MX \
   [expr {$buffer_height + $buffer_channel}] R0 \
   0 MX]
 foreach inst $buffers {y orient} $slots {
   place_macro_at $inst $buffer_x $y $orient
 }
-set band_low [expr {2 * $pair_height}]
+set band_low [expr {2 * $pair_height + $pair_gap}]
 set band_high [expr {$height - $pair_height}]
 puts [format "top logic band from %.2f to %.2f um (%.2f um)" $band_low $band_high [expr {$band_high - $band_low}]]
 
@@ -137,8 +141,26 @@ place_pin -pin_name pix_rst_n -layer $edge_pin_layer -location [list 0 [expr {$m
   -force_to_die_boundary
 set_io_pin_constraint -region left:[stream_pin_span u_quad0] -pin_names [get_ports {rx0_* rx1_*}]
 set_io_pin_constraint -region left:[stream_pin_span u_quad2] -pin_names [get_ports {rx2_* rx3_*}]
+# The output word is split over the six macros, 32 bits each (out_data bits
+# 32m to 32m + 31 from g_macro[m]). Each slice leaves by pins level with the
+# channel of its macro pair, so that read data and the output stage stay in
+# that channel and never run up the east margin to the band.
+foreach {upper lower} $buffers {
+  set low [expr {round([to_um [[$lower getBBox] yMax]] + 5)}]
+  set high [expr {round([to_um [[$upper getBBox] yMin]] - 5)}]
+  set slice {}
+  foreach inst [list $upper $lower] {
+    if {![regexp {g_macro\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+      error "no macro index in [$inst getName]"
+    }
+    for {set bit [expr {32 * $index}]} {$bit < 32 * $index + 32} {incr bit} {
+      lappend slice "out_data\[$bit\]"
+    }
+  }
+  set_io_pin_constraint -region right:$low-$high -pin_names [get_ports $slice]
+}
 set_io_pin_constraint -region right:[expr {round($band_low + 10)}]-[expr {round($band_high - 10)}] \
-  -pin_names [get_ports {out_*}]
+  -pin_names [get_ports {out_valid out_last out_bad out_ready}]
 # The scan ports of the west partitions' chains stand above the channel
 # between the columns, where those chains leave the partitions.
 set north_low [expr {round($east_x + $part_width)}]
@@ -151,6 +173,7 @@ set_io_pin_constraint -region top:[expr {round($west_x + $part_width + 4)}]-[exp
 set_io_pin_constraint -region top:$north_low-$north_high \
   -pin_names [concat [get_ports {ahb_* fab_clk fab_rst_n scan_en scan_mode}] [get_ports $east_scan]]
 set_io_pin_constraint -region top:4-[expr {round($west_x - 4)}] -pin_names [get_ports frame_sync]
-place_pins -hor_layers $edge_pin_layer -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+# Two tracks between pins, so that each pin can be reached by a via of its own
+place_pins -hor_layers $edge_pin_layer -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
 
 write_db $::env(OUT_DIR)/floorplan.odb

@@ -1,9 +1,10 @@
 # Top power grid
 source $::env(FLOW_DIR)/common/settings.tcl
 source $::env(FLOW_DIR)/common/procs.tcl
+source $::env(FLOW_DIR)/beatrice/stage.tcl
 set_threads
 
-set macro_libs [list $sram_dir/lib/${buffer_macro}_$slow_corner.lib $::env(PARTITION_DIR)/place.slow.lib]
+set macro_libs [list $sram_dir/lib/${buffer_macro}_$slow_corner.lib [partition_view slow]]
 open_stage $::env(OUT_DIR)/scan.odb $::env(SDC) $macro_libs
 
 connect_supplies
@@ -19,10 +20,12 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
   -offset $offset -extend_to_boundary
 # The rows of the west strip lie short of the first strap, so they get a
-# narrow pair of their own.
+# narrow pair of their own. It stands 10 um off the west edge: at the edge its
+# via stacks to the rails took the Metal2 and Metal3 tracks that the stream
+# pins are reached by, and the router left shorts there.
 set narrow 1.64
 add_pdn_stripe -grid core -layer TopMetal1 -width $narrow -spacing $narrow -pitch $strap_pitch \
-  -offset [expr {0.2 + $narrow / 2}] -number_of_straps 1
+  -offset [expr {10.0 + $narrow / 2}] -number_of_straps 1
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Metal5 stripes over the output buffer

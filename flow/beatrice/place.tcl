@@ -1,14 +1,15 @@
 # Top placement with scan stitched by location
 source $::env(FLOW_DIR)/common/settings.tcl
 source $::env(FLOW_DIR)/common/procs.tcl
+source $::env(FLOW_DIR)/beatrice/stage.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 set_threads
 
-set macro_libs [list $sram_dir/lib/${buffer_macro}_$slow_corner.lib $::env(PARTITION_DIR)/place.slow.lib]
+set macro_libs [list $sram_dir/lib/${buffer_macro}_$slow_corner.lib [partition_view slow]]
 open_stage $::env(OUT_DIR)/pdn.odb $::env(SDC) $macro_libs
 
 apply_placement_rules
-apply_routing_rules
+apply_top_routing_rules
 
 # Capture flops at the memory pins
 place_capture_flops [list $buffer_macro]
@@ -18,26 +19,51 @@ place_capture_flops [list $buffer_macro]
 # the frame sequencer that makes their flags (its flops and the logic in front
 # of them), are fenced into the west strip for global placement. Left free,
 # the placer strings these flops out to the east strip, and the streams then
-# cross the die and come back. The fence comes off before the repair, so that
-# repeaters can stand there too.
+# cross the die and come back. Streams 0 and 1 go to the north row and are
+# fenced above the middle of the channel between the rows, streams 2 and 3
+# below it, so that no stream runs along that channel and turns into the
+# channel between the columns. The frame sequencer, which serves all four,
+# stands with the north streams. The fences come off before the repair, so
+# that repeaters can stand there too.
 set west [[[block] findInst u_quad2] getBBox]
 set north [[[block] findInst u_quad0] getBBox]
 set die [[block] getDieArea]
-set region [odb::dbRegion_create [block] west_strip]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [$die xMin] [expr {[$west yMax] - [um $stream_rows]}] [$west xMin] \
-  [expr {[$north yMin] + [um $stream_rows]}]
-set group [odb::dbGroup_create $region stream_registers]
-set flops {}
+set middle_y [expr {([$west yMax] + [$north yMin]) / 2}]
+set stream_width [llength [get_ports rx0_data*]]
+set fences {}
+foreach {side low high} [list north $middle_y [expr {[$north yMin] + [um $stream_rows]}] \
+                              south [expr {[$west yMax] - [um $stream_rows]}] $middle_y] {
+  set region [odb::dbRegion_create [block] stream_$side]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [$die xMin] $low [$west xMin] $high
+  dict set fences $side [list $region [odb::dbGroup_create $region stream_registers_$side]]
+}
+set members {}
 foreach inst [[block] getInsts] {
-  if {[regexp {^(rx_data_q|rx_valid_q|stream_data)\\?\[|^frame_sync_q|^u_frame_seq\.} [$inst getName]]} {
-    lappend flops $inst
+  set name [$inst getName]
+  if {[regexp {^(rx_data_q|stream_data)\\?\[(\d+)} $name -> - bit]} {
+    set stream [expr {$bit / $stream_width}]
+  } elseif {[regexp {^rx_valid_q\\?\[(\d+)} $name -> bit]} {
+    set stream $bit
+  } elseif {[regexp {^frame_sync_q|^u_frame_seq\.} $name]} {
+    set stream 0
+  } else {
+    continue
   }
+  dict lappend members [expr {$stream < 2 ? "north" : "south"}] $inst
 }
-foreach inst [concat $flops [logic_cone $flops]] {
-  $group addInst $inst
+set fenced {}
+dict for {side fence} $fences {
+  lassign $fence region group
+  set flops [dict get $members $side]
+  foreach inst [concat $flops [logic_cone $flops]] {
+    if {![dict exists $fenced $inst]} {
+      $group addInst $inst
+      dict set fenced $inst 1
+    }
+  }
+  puts "stream registers fenced into the $side of the west strip: [llength [$group getInsts]]"
 }
-puts "stream registers fenced into the west strip: [llength [$group getInsts]]"
 
 # Repeater rows stay empty until the repair
 set repeater_blocks [block_repeater_rows]
@@ -57,22 +83,38 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 foreach blockage $repeater_blocks {
   odb::dbBlockage_destroy $blockage
 }
-odb::dbGroup_destroy $group
-odb::dbRegion_destroy $region
+dict for {side fence} $fences {
+  lassign $fence region group
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 estimate_parasitics -placement
-# The functional constraints hold scan_en at 0, and repair leaves a net under
-# case analysis whole. The case is lifted for the repair, so that scan_en gets
-# its buffer tree, and set again for the reports.
-unset_case_analysis [get_ports scan_en]
+
+# Port buffers and repair
+# The functional constraints hold scan_en and scan_mode at 0, and buffer_ports
+# and the repair leave a net under case analysis whole. The case is lifted
+# for them, so that every port gets a buffer of its own and scan_en its
+# buffer tree, and set again for the reports.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+buffer_ports
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Repeaters beside the east partitions
+# A wire over a partition can only run straight on Metal5, so the repeaters
+# in the channel between the columns and in the corridor column stand level
+# with the partition pin at its end. The channel is passed twice, so that a
+# second repeater behind the first follows it.
 set column_channel [list [$west xMax] [$die yMin] [$east xMin] [$die yMax]]
 set corridor_column [list [$east xMax] [$die yMin] [expr {[$east xMax] + [um $corridor_repeaters]}] [$die yMax]]
-set aligned [align_with_pins $column_channel {}]
-set aligned [dict merge $aligned [align_with_pins $corridor_column $aligned]]
-puts "repeaters aligned with partition pins: [dict size $aligned]"
+proc align_repeaters {} {
+  global column_channel corridor_column
+  set aligned [align_with_pins $column_channel {}]
+  set aligned [dict merge $aligned [align_with_pins $column_channel $aligned]]
+  set aligned [dict merge $aligned [align_with_pins $corridor_column $aligned]]
+  puts "cells aligned with partition pins: [dict size $aligned]"
+}
+align_repeaters
 detailed_placement
 
 # Setup repair
@@ -80,6 +122,7 @@ detailed_placement
 # repair after placement buffers them for slew only.
 estimate_parasitics -placement
 repair_timing -setup
+align_repeaters
 detailed_placement
 check_placement
 

@@ -1,12 +1,17 @@
 # Top stages, included by flow/flow.mk
 
-.PHONY: place-beatrice check-floorplan-beatrice early-placed-beatrice
+.PHONY: place-beatrice check-floorplan-beatrice early-placed-beatrice cts-beatrice route-beatrice \
+        check-route-beatrice final-beatrice
 place-beatrice: $(B)/place.odb
+cts-beatrice: $(B)/cts.odb
+route-beatrice: $(B)/route.odb
+final-beatrice: $(B)/final.gds
 
-FLOW_CI_TARGETS += place-beatrice check-floorplan-beatrice early-placed-beatrice
+FLOW_CI_TARGETS += place-beatrice check-floorplan-beatrice early-placed-beatrice \
+                   cts-beatrice route-beatrice check-route-beatrice
 
-$(B)/floorplan.odb: $(BEATRICE_NETLIST) $(BEATRICE_SDC) $(Q)/quadrant.lef $(FLOW_DIR)/beatrice/floorplan.tcl \
-                    $(FLOW_COMMON)
+$(B)/floorplan.odb: $(BEATRICE_NETLIST) $(BEATRICE_SDC) $(Q)/quadrant.lef $(Q)/quadrant.slow.lib \
+                    $(FLOW_DIR)/beatrice/floorplan.tcl $(FLOW_DIR)/beatrice/stage.tcl $(FLOW_COMMON)
 	$(call run_stage,beatrice,floorplan)
 $(B)/scan.odb: $(B)/floorplan.odb $(FLOW_DIR)/beatrice/scan.tcl
 	$(call run_stage,beatrice,scan)
@@ -14,6 +19,31 @@ $(B)/pdn.odb: $(B)/scan.odb $(FLOW_DIR)/beatrice/pdn.tcl
 	$(call run_stage,beatrice,pdn)
 $(B)/place.odb $(B)/place.def &: $(B)/pdn.odb $(FLOW_DIR)/beatrice/place.tcl
 	$(call run_stage,beatrice,place)
+$(B)/cts.odb: $(B)/place.odb $(Q)/quadrant.fast.lib $(FLOW_DIR)/beatrice/cts.tcl
+	$(call run_stage,beatrice,cts)
+$(B)/trunk.odb: $(B)/cts.odb $(FLOW_DIR)/beatrice/trunk.tcl $(FLOW_DIR)/beatrice/stage.tcl \
+                 $(FLOW_DIR)/common/clock_trunk.tcl
+	$(call run_stage,beatrice,trunk)
+$(B)/route.odb $(B)/route.def &: $(B)/trunk.odb $(FLOW_DIR)/beatrice/route.tcl
+	$(call run_stage,beatrice,route)
+
+# Final database, netlist, parasitics and GDS, merged with the partition's GDS
+# and the kit's cells and memories. The merge needs a Python with the klayout
+# module, and the partition's views by their full paths, since the reader
+# looks for the others beside the DEF.
+PYTHON_EXE ?= python3
+$(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.spef &: $(B)/route.odb $(FLOW_DIR)/beatrice/final.tcl
+	$(call run_stage,beatrice,final)
+$(B)/final.gds: $(B)/final.def $(Q)/quadrant.lef $(Q)/quadrant.gds $(FLOW_DIR)/common/gds.py
+	$(PYTHON_EXE) $(FLOW_DIR)/common/gds.py --def $< --out $@ --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(abspath $(Q)/quadrant.lef),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS) $(SRAM_GDS) $(abspath $(Q)/quadrant.gds),--gds $(gds)) \
+	  > $(@D)/final_gds.log 2>&1 || { tail -20 $(@D)/final_gds.log; rm -f $@; exit 1; }
+	@tail -3 $(@D)/final_gds.log
+
+# No unrouted net, router violation or negative slack that signoff/pending doesn't list
+check-route-beatrice: $(B)/route.odb
+	OUT_DIR=$(B) DESIGN=beatrice $(PNR) scripts/check_route.tcl 2>&1 | tee $(B)/check_route.log
 
 # Floorplan and scan targets, held against the placed design
 check-floorplan-beatrice: $(B)/place.odb

@@ -1,0 +1,110 @@
+# Opening of a top stage: timing views by corner, routing rules and clock reports
+
+set corner_libraries {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+# The routed partition's timing views, one for each corner
+proc partition_view {corner} {
+  set view $::env(PARTITION_DIR)/quadrant.$corner.lib
+  if {![file exists $view]} {
+    error "no $corner timing view of the routed partition in $::env(PARTITION_DIR)"
+  }
+  return $view
+}
+
+# Opens a stage with the slow corner alone, or with slow and fast so that
+# repair sees hold at both.
+proc open_top_stage {db_file corners} {
+  global corner_libraries platform_dir sram_dir buffer_macro rc_script
+  define_corners {*}$corners
+  foreach corner $corners {
+    lassign [dict get $corner_libraries $corner] cells sram
+    read_liberty -corner $corner $platform_dir/lib/$cells.lib
+    read_liberty -corner $corner $sram_dir/lib/${buffer_macro}_$sram.lib
+    read_liberty -corner $corner [partition_view $corner]
+  }
+  read_db $db_file
+  read_sdc $::env(SDC)
+  source $rc_script
+}
+
+# The top keeps less of Metal2 back than the partition, 50% in place of 65%.
+# Most of its vertical wiring runs in the corridor and the margins, which have
+# few rows or none, so a reserve for pin access there only takes tracks from
+# the wires. At 65% the first routed floorplan overflowed global routing by
+# 721 tracks, at 50% by 397.
+proc apply_top_routing_rules {} {
+  apply_routing_rules
+  set_global_routing_layer_adjustment Metal2 0.5
+}
+
+# The trunk of the top also takes the wires into the partitions' clock pins,
+# which the partition's tree continues, so that they keep to Metal4 and
+# Metal5 as the rest of the trunk does.
+proc top_trunk_nets {} {
+  set nets [clock_trunk_nets]
+  foreach inst [insts_of_master quadrant] {
+    lappend nets [[$inst findITerm pix_clk] getNet]
+  }
+  return $nets
+}
+
+# Worst slack of one corner over all path groups, and the lines that the
+# route check reads: setup at the slow corner, hold at each loaded corner
+proc worst_slack_at {corner delay} {
+  with_output_to_variable text {report_checks -path_delay $delay -corner $corner -format slack_only}
+  set worst ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\S+\s+(-?[0-9.]+)\s*$} $line -> slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc report_corner_slacks {corners} {
+  puts [format "worst setup slack at slow: %s ns" [worst_slack_at slow max]]
+  foreach corner $corners {
+    puts [format "worst hold slack at %s: %s ns" $corner [worst_slack_at $corner min]]
+  }
+}
+
+# Clock arrival at the top's flops, clock gates, memories and the partitions'
+# clock pins. A partition's own flops follow their pin by the insertion of its
+# tree, which the routed view gives as max_clock_tree_path.
+proc report_top_clock_arrivals {} {
+  global clock_gate_masters
+  foreach clock {pix_clk fab_clk} {
+    set groups {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set inst [[block] findInst [get_full_name [get_property $pin instance]]]
+      set master [$inst getMaster]
+      if {[$master getName] in $clock_gate_masters} {
+        set kind "clock gates"
+      } elseif {![$master isBlock]} {
+        set kind flops
+      } elseif {[$master getName] eq "quadrant"} {
+        set kind partitions
+      } else {
+        set kind memories
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || $arrival eq "INF"} {
+        continue
+      }
+      dict lappend groups $kind $arrival
+    }
+    foreach kind {flops "clock gates" memories partitions} {
+      if {![dict exists $groups $kind]} {
+        continue
+      }
+      set arrivals [lsort -real [dict get $groups $kind]]
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      puts [format "%s arrival at %s (%d pins): min %.3f mean %.3f max %.3f spread %.3f ns" $clock $kind \
+        [llength $arrivals] [lindex $arrivals 0] $mean [lindex $arrivals end] \
+        [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+    }
+  }
+}
