@@ -180,10 +180,28 @@ early: $(LEVELS:%=early-%)
 $(LEVELS:%=early-%): early-%: build/%/synth.v
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $< --out build/signoff-$*-early
 
-# flow/flow.mk adds the layouts as prerequisites of signoff
+# Whole sign-off, outside CI: both levels from the RTL to GDS, the sign-off command at each level into
+# build/signoff/LEVEL (the partition first, because the top's run reads its verdict there), and the
+# project's own checks on the results. Every step runs, and the last line counts them. SIGNOFF_FLAGS
+# can add --record.
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS = final-quadrant abstract-quadrant signoff-quadrant final-beatrice signoff-beatrice \
+                rule-report-quadrant rule-report-beatrice scan-shift-quadrant scan-shift-beatrice \
+                equiv-final-quadrant equiv-final-beatrice flat-timing clock-report check-utilization
+
+.PHONY: signoff-quadrant signoff-beatrice
+signoff-quadrant signoff-beatrice: signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-$*.log
+
 signoff:
-	$(SIGNOFF) run signoff/quadrant.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/beatrice.toml -j $(THREADS)
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step QUADRANT_SIGNOFF=build/signoff/quadrant \
+	       BEATRICE_SIGNOFF=build/signoff/beatrice; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # Physical flow, with its own targets. flow/flow.mk appends the steps that CI runs to FLOW_CI_TARGETS.
 FLOW_CI_TARGETS :=
