@@ -78,19 +78,19 @@ each pair.
    * - Dwell memory, lane 0
      - R0, pins down
      - 0 to 685.49
-     - 493.79 to 713.56
+     - 490.43 to 710.20
    * - Dwell channel
      -
      - 0 to 685.49
-     - 423.79 to 493.79
+     - 420.43 to 490.43
    * - Dwell memory, lane 1
      - MX, pins up
      - 0 to 685.49
-     - 204.02 to 423.79
+     - 200.66 to 420.43
    * - Inner strip
      -
      - 0 to 1493.76
-     - 0 to 204.02
+     - 0 to 200.66
    * - Logic column
      -
      - 784.48 (685.49 beside the dwell pair) to 1493.76
@@ -350,7 +350,7 @@ the top, Metal3 50%, Metal4 and Metal5 15%).
      - Signals
    * - Partition corridor
      - 265.44 high
-     - about 420 on Metal5
+     - about 396 on Metal5, after the 24 of the trunk bands
      - about 355 cross each east partition
    * - Map channel
      - 110 high
@@ -385,6 +385,12 @@ the top, Metal3 50%, Metal4 and Metal5 15%).
      - 252 on Metal2 and 252 on Metal4
      - 236 stream pins
 
+The top loses the two trunk bands over every partition, so a top wire that crosses a partition's
+corridor must keep out of y = 49.56 to 56.28 um and 148.68 to 155.40 um of that partition's R0 frame
+(for a partition placed MX, y0 + 1206.24 - y). The partition's signal pins should keep out of the same
+heights, because the top reaches each of them straight across the neighbouring corridor. The current
+pin plan predates the bands and still puts 20 pins there, whose top wires then jog in the channels.
+
 The channel between the partition columns is the tightest region. Each link of the edge exchange is
 point to point, and the configuration reaches each partition on a path of its own, so the only wires
 that must pass between the rows inside this channel are the exchange between ``u_quad0`` and
@@ -410,36 +416,62 @@ repair after placement.
 Clock tree and routing
 ----------------------
 
-The partition's clock tree is built after placement, from ``pix_clk`` in the middle of the inner
+Every port except ``pix_clk`` and the scan controls gets a buffer of its own before the tree is
+built. The partition's clock tree is built after placement, from ``pix_clk`` in the middle of the inner
 edge. The Liberty fanout limit of 8 binds clock buffers too, so a leaf buffer drives at most 8 sinks,
 and the tree builder is held to 0.3 ns of skew, which leaves the rest of the 0.7 ns target to routing.
 Once the tree stands, the constraints are read again with ``::clock_tree_built`` set, so that the port
-delays follow the mean clock arrival at the flops. After detailed routing the tree looks like this at
-the slow corner:
+delays follow the mean clock arrival at the flops. The clock tree, routing and final stages load the
+slow and the fast corner together, so that hold is repaired at both. Every end is repaired to a hold
+margin of 0.15 ns, and the memories' clock pins carry 0.15 ns of hold uncertainty during the repair.
+
+The trunk of the tree, from the clock pin down to the last buffer level above the flops, must stay on
+Metal4 and Metal5. Over the memory column and the logic above the corridor that is easy, since
+Metal5 is free for horizontal runs there. Inside the corridor Metal5 is closed to the partition, and
+the flops of the inner strip below the dwell memories can only be reached by a horizontal run inside
+the corridor, because the memories block Metal4. So the corridor keeps two bands of Metal5 for the
+trunk:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - y in the R0 frame (um)
+     - Free Metal5 tracks
+   * - Lower
+     - 49.56 to 56.28
+     - 12
+   * - Upper
+     - 148.68 to 155.40
+     - 12
+
+Each band runs from one reserved track to another over the whole width, and the reserved tracks
+inside it stay blocked. The trunk is routed in a stage of its own before every other net, with both
+routers held to Metal4 and Metal5, so that its horizontal runs inside the corridor can only take the
+bands, and the cells on the trunk are fixed for the rest of the flow. A band of four reserved periods
+is what the trunk needs: in the final run it uses at most 6 and 12 of the 12
+tracks of a band at any x. With one band, the Metal4 runs down to the buffers crowded each other, and
+the router's repairs put 0.56 mm of the trunk back on Metal3. The leaf nets, from the last buffer to
+the flops, may use any layer.
+
+After detailed routing the tree looks like this at the slow corner:
 
 .. list-table::
    :header-rows: 1
 
    * - Tree
      - Value
-   * - Buffers
-     - 1,097 in 9 levels
-   * - Clock arrival at the 6,741 flops
-     - 1.40 to 1.57 ns
+   * - Trunk wire
+     - 69.9 mm, all on Metal4 and Metal5 but for 10.6 um of steps at buffer pins
+   * - Clock arrival at the 6,746 flops
+     - 1.62 to 1.85 ns
    * - Clock arrival at the 4 memories
-     - 1.24 to 1.29 ns
+     - 1.50 to 1.58 ns
 
-The memories are clocked about 0.2 ns before the flops. That time goes to the read paths and is
-taken from hold at the memory inputs. So while hold is repaired, the memories' clock pins carry
-0.15 ns of hold uncertainty in place of the clock's 0.05 ns, and every end is repaired to a margin of
-0.15 ns. With less, hold at the fast corner missed by 0.01 ns. Hold is repaired with ``scan_en`` free,
-so that the shift paths get their buffers too.
-
-The trunk nets are held to Metal4 and Metal5 by the clock layer range of ``set_routing_layers``. This
-works over the memory column and the logic above the corridor. Inside the corridor, Metal5 is closed
-to the partition's own signals, so a horizontal trunk wire there can only take Metal3, and 13.0 mm of
-the 66 mm of trunk wire do. The rule on clock trunks is therefore not met yet. It would need a band of
-the corridor's Metal5 opened to the clock, or a tree that keeps its buffers above the corridor.
+The spread at the flops grows from 0.09 ns after the tree to 0.23 ns after routing, because the tree
+is balanced on straight wires and the trunk then detours to the bands. The steps at the buffer pins
+are via stacks that move one to three Metal4 tracks aside where the grid's Metal4 holds the track
+above the pin, under the TopMetal1 strap columns of the corridor.
 
 At the top, ``pix_clk`` enters at the middle of the west edge and its trunk runs east along the
 channel between the partition rows, which placement kept empty for it. The clock tree stage lifts
@@ -458,8 +490,11 @@ the other nets, 2.1 mm of the top's 116 mm of trunk had fallen to Metal2 and Met
 
 In the first routing run the map pair and the dwell pair stood back to back. The Metal4 supply pins
 of both masters reach that edge at different x positions, so VDD of one memory touched VSS of the
-other, and these contacts were the 52 violations that detailed routing left. The dwell pair now stands
-one grid step (1.68 um) lower, and the partition routes without violations (run quadrant-route-2).
+other, and these contacts were the 52 violations that detailed routing left. One grid step (1.68 um)
+between the pairs mended that (run quadrant-route-2), but the kit's DRC then found 160 NW.b1 markers
+there, since the two masters' NWells need 1.8 um of PWell between them (run quadrant-route-3). The
+dwell pair now stands two grid steps (3.36 um) below the map pair, and a DRC run on that layout reads
+no NW.b1 marker.
 
 Runs
 ----

@@ -265,11 +265,39 @@ joins the limits at RTL freeze. The Metal5 tracks of each corridor and channel, 
 that cross it, are counted in the floorplan's Track counts. The channel between the partition columns
 carried about 190 signals of the edge exchange and the configuration bus on 96 usable tracks, and the
 top's global route overflowed there (1.2% of its tracks, run beatrice-place-4). Both buses have since
-been narrowed to point-to-point links (see Partition links below), and the top has not yet been placed
-with the new partition pins.
+been narrowed to point-to-point links (see Partition links below). With them the top's global route
+overflows 977 of 1,664,857 tracks (0.059%) and detailed routing leaves no violation (run
+beatrice-route-1).
 
 At 7 mm2 the padded cells would have to fill the 3.69 mm2 that the macros leave to about 98%, before
 any channel or corridor, so no utilization makes this RTL fit there.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the narrowed partition links. Later RTL changes need a reason from a report, a
+review or a failing test. The outline at freeze follows from 66% utilization as derived above. The
+four partitions' padded cells (4 x 726,602 um2) and the top's (546,682 um2) need 5,231,955 um2 of
+rows at 66%, and with the 3.31 mm2 of macros that is 8.54 mm2 before any channel, corridor or strip.
+The floorplan's channels, corridors, west strip and macro channels bring the die to
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - ``beatrice``
+     - 4049.28
+     - 2451.12
+     - 9,925,271
+   * - ``quadrant``
+     - 1493.76
+     - 1206.24
+     - 1,801,833
+
+which is 1.65:1. The requirements' 7 mm2 stays missed and is listed among the open items.
 
 Units
 -----

@@ -12,36 +12,50 @@ charge gains matched to their counts. The design is built in IHP SG13G2 as two l
 
 ## Status
 
-The design is not signed off. The partition is routed, and the top is placed on a grown outline. The
-figures below come from commit cfa0e9c and the runs named in [runs/](runs/README.rst). Timing is at
-the slow corner (1.08 V, 125 C) with 5% OCV and the clock uncertainty: on extracted wires for the routed
-partition, and with ideal clocks for the placed top.
+The design is not signed off. Both levels are routed to GDS, the RTL is frozen, and each level has had
+a sign-off run: the partition's whole run ended SIGNOFF FAIL on three checks, and the top's runs
+covered every check but DRC and the partition's verdict on its final build. The figures below come
+from layouts built with the scripts of commit 096e17b, but with the partition's memory pairs still one
+grid step apart, and from the runs named in [runs/](runs/README.rst). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the clock
+uncertainty, on extracted wires, with hold also at the fast corner. Commit 096e17b moves the
+partition's dwell pair one more grid step from the map pair to mend its DRC markers; that layout was
+checked by the route check and by sign-off's slack and DRC checks only.
 
 | Target (specification) | Required | Measured | Where | State |
 |---|---|---|---|---|
-| Pixel clock | 7.8125 ns (128 MHz), setup slack >= 0 | +0.49 ns partition (routed), +0.35 ns top (placed) | quadrant-route-2, beatrice-place-4 | met so far; the top is not routed |
-| Fabric clock | 20 ns (50 MHz) | within the top's +0.35 ns | placement | met so far |
-| Hold | >= 0 at slow and fast | partition +0.17 ns slow; +0.012 ns fast in a trial run | quadrant-route-1, -2 | partition only |
+| Pixel clock | 7.8125 ns (128 MHz), setup slack >= 0 | partition +0.50 ns, top +0.40 ns (sign-off); flat +0.40 ns | quadrant-route-3, beatrice-route-1, `make flat-timing` | met |
+| Fabric clock | 20 ns (50 MHz) | within the top's +0.40 ns | beatrice-route-1 | met |
+| Hold | >= 0 at slow and fast | partition +0.32 / +0.10 ns, top +0.15 / +0.03 ns; flat +0.07 / +0.02 ns | quadrant-route-3, beatrice-route-1, `make flat-timing` | met |
+| Scan shift mode (25 MHz) | setup and hold >= 0 | flat setup +0.10 ns, hold +0.07 / +0.02 ns | `make flat-timing` | met |
 | Throughput | 222,000 frames/s | 222,236 frames/s | bench `+test=workload` on RTL | met |
-| Utilization | 66% in partitions and top logic | 69.0% partition, 66.6% top, padding counted | floorplan check | met |
-| Outline | 7 mm2 or less, about 1.6:1 | 9.93 mm2, 4049.28 x 2451.12 um, 1.65:1 | floorplan | **missed**: the padded cells and macros fill 6.94 mm2 of 7 |
-| Channels between partitions | 40 um or less | 38.64 um between rows, 38.40 um between columns | floorplan | met |
-| Pixel clock insertion delay, skew | 5.1 ns, 0.7 ns, flat over both levels | partition alone: 1.42 to 1.60 ns at the flops, 0.17 ns spread | quadrant-route-2 | open: the top has no tree yet |
-| Clock trunks on Metal4 and Metal5 | no trunk wire below Metal4 | 13.0 mm of 66 mm on Metal3 in the partition's corridor | quadrant-route-1 | **not met** |
-| Reserved Metal5 tracks, padding | zero shapes, zero violations | keep-outs and padding hold on both placed levels | floorplan check | open: no rule report on routed databases |
-| Static IR drop | 1.5% a level, 3% together | not measured | | open |
-| Routing | no overflow, no router violation | partition 0 violations; top 20,731 overflowed tracks of 1,699,988 at global route | quadrant-route-2, placement | open at the top |
-| Sign-off lock, design, bench | pass | pass at both levels | `signoff --only lock,design,bench` | met |
-| Mutants | 85% of 30, 70% of 20 | partition 26 of 30 and 17 of 20; top 26 of 30 and 16 of 20 | `signoff --only mutants` | met; the check itself can crash (a `tool:` row in signoff/pending) |
-| Equivalence, synthesized netlist to RTL | proved | proved at both levels | `make equiv-*` | met |
+| Utilization | 66% in partitions and top logic | 72.5% partition, 65.3% top, padding counted | `make check-utilization` | **top 0.7 points short** |
+| Outline | 7 mm2 or less, about 1.6:1 | 9.93 mm2, 4049.28 x 2451.12 um, 1.65:1 | specification, RTL freeze | **missed**: the padded cells and macros fill 6.94 mm2 of 7 |
+| Channels between partitions | 40 um or less | 38.64 um between rows, 38.40 um between columns | `make check-utilization` | met |
+| Pixel clock insertion delay, skew | 5.1 ns, 0.7 ns, flat over both levels | 3.11 ns, 0.65 ns over 32,972 clock pins | `make clock-report` | met |
+| Static IR drop | 1.5% a level, 3% together | partition pass; top 0.16% on the build before the last | quadrant-route-3, beatrice-route-1 | met so far; not run on the top's final build |
+| Routing | no overflow, no router violation | partition 0 violations; top 977 of 1,664,857 tracks at global route, 0 violations, 0 antenna nets | quadrant-route-3, beatrice-route-1 | met |
+| Clock trunks on Metal4 and Metal5 | no trunk wire below Metal4 outside pin access | partition 23.0 um of via steps at buffer pins (of 70 mm), top 22.4 um | `make rule-report-*` | **not met**, small residue |
+| Reserved Metal5 tracks | zero shapes | partition 0; top 172, all the partition abstract's Metal5 obstructions drawn over the reserved tracks | `make rule-report-*` | **not met** at the top |
+| Padding | zero violations | 0 at both levels | `make rule-report-*` | met |
+| Sign-off, partition | SIGNOFF PASS | 27 checks pass; fail: mutants (25 of 30 against 26), drc (NW.b1, since mended), record (no row yet) | quadrant-route-3 | open |
+| Sign-off, top | SIGNOFF PASS | lock, design, size, equivalence, crossings, bench, coverage and the layout group (placement, antenna, grid, routing, macros, power, IR) pass on the build before the last; the timing group passes on the final build; LVS stops at the partition, DRC unfinished, levels wait on the partition | beatrice-route-1 | open |
+| Coverage | 90% of lines and branches | 100% of lines at both levels, branches 99.8% top, 99.5% partition | coverage-1 | met |
+| Mutants | 85% of 30, 70% of 20 | partition 25 of 30 and 18 of 20; top 26 of 30 and 16 of 20 | coverage-1 | **partition one short** |
+| Equivalence with the RTL | proved | synthesized and final netlists at both levels | `make equiv-*`, `make equiv-final-*` | met |
+| Scan chains | every chain shifts | 2 partition chains of 3,373; 12 top chains through the real partitions | `make scan-shift-*` | met |
 
-What is closed: the specification, interface and review table; the reference model; the full RTL at
-both levels; the self-checking testbench; constraints by mode; synthesis; the floorplan, power grid,
-scan stitching and placement of both levels; the partition's clock tree and routing. What is open:
-the outline (missed, see the specification's Size and outline), the clock-trunk layers inside the
-partition's corridor, the top's routability, and from the top's clock tree on: its routing, GDS, the
-partition's views per corner, the full sign-off, the rule report and the project's own flat-timing,
-clock and IR scripts. [signoff/pending](signoff/pending) lists each open item with its figure.
+What is closed: the specification, interface and review table, with a review of the narrowed
+links; the reference model; the full RTL at both levels, frozen; the self-checking testbench and
+eight unit testbenches; constraints by mode; synthesis; both levels from floorplan to GDS with
+partition views per corner; the rule report, flat timing, clock, utilization, scan-shift and
+final-equivalence checks. What is open is listed with its figure in
+[signoff/pending](signoff/pending): the outline, the partition's mutant draw, the rule report's
+residues (trunk via steps, the abstract's obstructions over reserved tracks), the top's utilization,
+the top's DRC and the whole runs that record the figures in `runs/signoff.csv`.
+
+RTL freeze is declared at commit a891c28 with the outline of the specification's RTL freeze section:
+4049.28 x 2451.12 um (9,925,271 um2) for the top and 1493.76 x 1206.24 um for the partition. Later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Documents
 
@@ -60,11 +74,12 @@ place-and-route, simulation and equivalence tools, and which of them runs each s
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lint, sign-off's lock, design and bench checks at both levels, synthesis, equivalence, the early constraint checks, and the flow as far as it goes |
+| `make ci` | The test command: lint, unit testbenches, the four-state check, sign-off's lock, design, bench, coverage and mutant checks at both levels, synthesis, equivalence, the early constraint checks, and both levels through detailed routing with the route gate, scan shift and final equivalence |
 | `make sim` | The top-level testbench's runs on the RTL |
 | `make synth` | Synthesis of both levels into `build/` |
-| `make place-quadrant place-beatrice` | The physical flow through placement |
-| `make signoff` | The whole sign-off run at both levels |
+| `make route-quadrant route-beatrice` | The physical flow through detailed routing |
+| `make final-quadrant abstract-quadrant final-beatrice` | Final databases, netlists, parasitics, GDS and the partition's views (LEF, Liberty per corner) |
+| `make signoff` | Both levels to GDS, the sign-off command at each level, and the project's own checks (rule report, scan shift, final equivalence, flat timing, clock report, utilization) |
 
 `build/` holds every result and is rebuilt from the committed files. Open items and their figures
 stand in [signoff/pending](signoff/pending).
