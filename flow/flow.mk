@@ -43,10 +43,11 @@ $(B)/place.png: $(B)/place.def $(Q)/quadrant.lef $(FLOW_DIR)/common/image.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) DEF=$< IMAGE=$@ EXTRA_LEF=$(Q)/quadrant.lef \
 	  $(OPENROAD) -no_splash -exit $(FLOW_DIR)/common/image.tcl > $(@D)/image.log 2>&1
 
-# The small pictures committed under doc/images, for the README and the floorplan document
+# The small pictures committed under doc/images, for the README and the floorplan document, drawn
+# from each level's final DEF
 .PHONY: doc-images
-doc-images: $(Q)/place.def $(B)/place.def $(Q)/quadrant.lef $(FLOW_DIR)/common/image.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) DEF=$(Q)/place.def IMAGE=doc/images/quadrant-place.png IMAGE_PIXELS=500 \
+doc-images: $(Q)/final.def $(B)/final.def $(Q)/quadrant.lef $(FLOW_DIR)/common/image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) DEF=$(Q)/final.def IMAGE=doc/images/quadrant-final.png IMAGE_PIXELS=500 \
 	  $(OPENROAD) -no_splash -exit $(FLOW_DIR)/common/image.tcl > $(Q)/doc-image.log 2>&1
-	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) DEF=$(B)/place.def IMAGE=doc/images/beatrice-place.png IMAGE_PIXELS=700 \
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) DEF=$(B)/final.def IMAGE=doc/images/beatrice-final.png IMAGE_PIXELS=700 \
 	  EXTRA_LEF=$(Q)/quadrant.lef $(OPENROAD) -no_splash -exit $(FLOW_DIR)/common/image.tcl > $(B)/doc-image.log 2>&1

@@ -1,5 +1,6 @@
 Pictures
 ========
 
-``make doc-images`` draws these from the placed databases, with ``flow/common/image.tcl``. The
-committed ones come from the placement runs beatrice-place-3 and quadrant-place-3 (commit 5195375).
+``make doc-images`` draws these from each level's final DEF, with ``flow/common/image.tcl``. The
+committed ones come from the routed levels of runs quadrant-route-3 (with the memory pairs two grid
+steps apart) and beatrice-route-1, built with the scripts of commit 096e17b.

@@ -1,4 +1,4 @@
-# Picture of a placed level, drawn by OpenROAD from its DEF
+# Picture of a level, drawn by OpenROAD from its DEF
 source $::env(FLOW_DIR)/common/settings.tcl
 read_lef $tech_lef
 read_lef $cell_lef

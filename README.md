@@ -8,7 +8,7 @@ charge gains matched to their counts. The design is built in IHP SG13G2 as two l
 `quadrant` (32x32 pixels, two lanes, four SRAM macros), hardened once and placed four times, and the top
 `beatrice` with the solver, a one-frame output buffer of six SRAM macros, and the AHB-Lite registers.
 
-![The placed top: four partitions, the west strip of stream registers, and the east strip with the output buffer's six macros around the logic band](doc/images/beatrice-place.png)
+![The routed top: four partitions with the wires over their corridors, the west strip of stream registers, and the east strip with the output buffer's six macros around the logic band](doc/images/beatrice-final.png)
 
 ## Status
 
