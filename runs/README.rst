@@ -215,3 +215,12 @@ padding counted where the stage has no layout yet.
      -
      -
      -
+   * - `abstract-strips-1 <abstract-strips-1.rst>`_
+     - ``beatrice``
+     - global route, trial abstract
+     -
+     -
+     -
+     - 11,033
+     -
+     -
