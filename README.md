@@ -14,27 +14,27 @@ charge gains matched to their counts. The design is built in IHP SG13G2 as two l
 
 The design is not signed off. Both levels are routed to GDS, the RTL is frozen, and each level has had
 a sign-off run: the partition's whole run ended SIGNOFF FAIL on three checks, and the top's runs
-covered every check but DRC and the partition's verdict on its final build. The figures below come
-from layouts built with the scripts of commit 096e17b, but with the partition's memory pairs still one
-grid step apart, and from the runs named in [runs/](runs/README.rst). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the clock
-uncertainty, on extracted wires, with hold also at the fast corner. Commit 096e17b moves the
-partition's dwell pair one more grid step from the map pair to mend its DRC markers; that layout was
-checked by the route check and by sign-off's slack and DRC checks only.
+covered every check but DRC and the partition's verdict on its final build. Timing is at the slow
+corner (1.08 V, 125 C) with 5% OCV and the clock uncertainty, on extracted wires, with hold also at the
+fast corner. Sign-off figures come from runs quadrant-route-3 and beatrice-route-1 in
+[runs/](runs/README.rst), whose partition still had its memory pairs one grid step apart. The route
+checks, flat timing, clock, utilization and rule-report figures come from both levels built again
+with the scripts of commit 6e879f1, where the pairs are two steps apart.
 
 | Target (specification) | Required | Measured | Where | State |
 |---|---|---|---|---|
-| Pixel clock | 7.8125 ns (128 MHz), setup slack >= 0 | partition +0.50 ns, top +0.40 ns (sign-off); flat +0.40 ns | quadrant-route-3, beatrice-route-1, `make flat-timing` | met |
+| Pixel clock | 7.8125 ns (128 MHz), setup slack >= 0 | sign-off: partition +0.50 ns, top +0.40 ns; commit 6e879f1: partition +0.19 ns, top +0.53 ns, flat +0.34 ns | quadrant-route-3, beatrice-route-1, `make check-route-* flat-timing` | met |
 | Fabric clock | 20 ns (50 MHz) | within the top's +0.40 ns | beatrice-route-1 | met |
-| Hold | >= 0 at slow and fast | partition +0.32 / +0.10 ns, top +0.15 / +0.03 ns; flat +0.07 / +0.02 ns | quadrant-route-3, beatrice-route-1, `make flat-timing` | met |
-| Scan shift mode (25 MHz) | setup and hold >= 0 | flat setup +0.10 ns, hold +0.07 / +0.02 ns | `make flat-timing` | met |
+| Hold | >= 0 at slow and fast | sign-off: partition +0.32 / +0.10 ns, top +0.15 / +0.03 ns; flat at 6e879f1 +0.23 / +0.06 ns | quadrant-route-3, beatrice-route-1, `make flat-timing` | met |
+| Scan shift mode (25 MHz) | setup and hold >= 0 | each level alone passes; flat at 6e879f1 misses by 0.22 ns on 10 endpoints, the pix_rst_n recovery bound (7.8 ns) through both levels, which passed by 0.10 ns on the build before | `make flat-timing` | **not met** flat |
 | Throughput | 222,000 frames/s | 222,236 frames/s | bench `+test=workload` on RTL | met |
-| Utilization | 66% in partitions and top logic | 72.5% partition, 65.3% top, padding counted | `make check-utilization` | **top 0.7 points short** |
+| Utilization | 66% in partitions and top logic | 72.9% partition, 65.7% top, padding counted | `make check-utilization` | **top 0.3 points short** |
 | Outline | 7 mm2 or less, about 1.6:1 | 9.93 mm2, 4049.28 x 2451.12 um, 1.65:1 | specification, RTL freeze | **missed**: the padded cells and macros fill 6.94 mm2 of 7 |
 | Channels between partitions | 40 um or less | 38.64 um between rows, 38.40 um between columns | `make check-utilization` | met |
-| Pixel clock insertion delay, skew | 5.1 ns, 0.7 ns, flat over both levels | 3.11 ns, 0.65 ns over 32,972 clock pins | `make clock-report` | met |
+| Pixel clock insertion delay, skew | 5.1 ns, 0.7 ns, flat over both levels | 2.67 ns, 0.57 ns over 32,972 clock pins | `make clock-report` | met |
 | Static IR drop | 1.5% a level, 3% together | partition pass; top 0.16% on the build before the last | quadrant-route-3, beatrice-route-1 | met so far; not run on the top's final build |
 | Routing | no overflow, no router violation | partition 0 violations; top 977 of 1,664,857 tracks at global route, 0 violations, 0 antenna nets | quadrant-route-3, beatrice-route-1 | met |
-| Clock trunks on Metal4 and Metal5 | no trunk wire below Metal4 outside pin access | partition 23.0 um of via steps at buffer pins (of 70 mm), top 22.4 um | `make rule-report-*` | **not met**, small residue |
+| Clock trunks on Metal4 and Metal5 | no trunk wire below Metal4 outside pin access | partition 23.0 um of via steps at buffer pins (of 70 mm), top 26.0 um | `make rule-report-*` | **not met**, small residue |
 | Reserved Metal5 tracks | zero shapes | partition 0; top 172, all the partition abstract's Metal5 obstructions drawn over the reserved tracks | `make rule-report-*` | **not met** at the top |
 | Padding | zero violations | 0 at both levels | `make rule-report-*` | met |
 | Sign-off, partition | SIGNOFF PASS | 27 checks pass; fail: mutants (25 of 30 against 26), drc (NW.b1, since mended), record (no row yet) | quadrant-route-3 | open |
@@ -51,6 +51,7 @@ partition views per corner; the rule report, flat timing, clock, utilization, sc
 final-equivalence checks. What is open is listed with its figure in
 [signoff/pending](signoff/pending): the outline, the partition's mutant draw, the rule report's
 residues (trunk via steps, the abstract's obstructions over reserved tracks), the top's utilization,
+the flat shift-mode reset recovery,
 the top's DRC and the whole runs that record the figures in `runs/signoff.csv`.
 
 RTL freeze is declared at commit a891c28 with the outline of the specification's RTL freeze section:
