@@ -224,3 +224,12 @@ padding counted where the stage has no layout yet.
      - 11,033
      -
      -
+   * - `levels-1 <levels-1.rst>`_
+     - both, commit 6e879f1
+     - detailed route of both levels, own checks
+     - +0.19 partition, +0.53 top, +0.34 flat
+     - 0
+     - +0.08 at fast
+     - 940
+     - 0
+     -

@@ -19,7 +19,7 @@ corner (1.08 V, 125 C) with 5% OCV and the clock uncertainty, on extracted wires
 fast corner. Sign-off figures come from runs quadrant-route-3 and beatrice-route-1 in
 [runs/](runs/README.rst), whose partition still had its memory pairs one grid step apart. The route
 checks, flat timing, clock, utilization and rule-report figures come from both levels built again
-with the scripts of commit 6e879f1, where the pairs are two steps apart.
+with the scripts of commit 6e879f1, where the pairs are two steps apart (run levels-1).
 
 | Target (specification) | Required | Measured | Where | State |
 |---|---|---|---|---|
