@@ -50,5 +50,6 @@ check-floorplan-beatrice: $(B)/place.odb
 	FLOW_DIR=$(FLOW_DIR) DESIGN=beatrice DB=$< $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(B)/check_floorplan.log
 
 # Constraint checks of sign-off on the placed DEF
-early-placed-beatrice: $(B)/place.def
+# Sign-off times the partitions by their views at every corner, so all three must exist.
+early-placed-beatrice: $(B)/place.def $(Q)/quadrant.slow.lib $(Q)/quadrant.typical.lib $(Q)/quadrant.fast.lib
 	$(SIGNOFF) run signoff/beatrice.toml -j $(THREADS) --early $< --out build/signoff-beatrice-early-placed
