@@ -4,8 +4,13 @@ Both levels built from one commit, with the own checks
 After the partition's memory pairs moved two grid steps apart (NW.b1), both levels were built again
 from the scripts of commit 6e879f1, the top on the partition's new views, and the project's own checks
 were run on the pair. This is the build that the README's route-check, flat-timing, clock,
-utilization and rule-report figures come from. A sign-off DRC run on the partition checked the new
-gap; the whole sign-off runs are still those of quadrant-route-3 and beatrice-route-1.
+utilization and rule-report figures come from. Sign-off's DRC and slack checks on the partition
+built the same way (``--only drc,slack``) both pass, so the 160 NW.b1 markers are gone::
+
+    PASS  slack        42 of 42 items passed, 174 s
+    PASS  drc          3 of 3 items passed, 1968 s
+
+The whole sign-off runs are still those of quadrant-route-3 and beatrice-route-1.
 
 .. list-table::
    :header-rows: 1
