@@ -51,8 +51,10 @@ partition views per corner; the rule report, flat timing, clock, utilization, sc
 final-equivalence checks. What is open is listed with its figure in
 [signoff/pending](signoff/pending): the outline, the partition's mutant draw, the rule report's
 residues (trunk via steps, the abstract's obstructions over reserved tracks), the top's utilization,
-the flat shift-mode reset recovery,
-the top's DRC and the whole runs that record the figures in `runs/signoff.csv`.
+the flat shift-mode reset recovery, the top's DRC, and the whole runs that record the figures in
+`runs/signoff.csv`. Issue-level weaknesses that are known but not yet listed as misses: one scan
+chain of the top (chain 8) serpentines 24 times across the die for 167 mm of scan wire, and the two
+levels' flow scripts repeat their corner set-up and final stage rather than sharing them.
 
 RTL freeze is declared at commit a891c28 with the outline of the specification's RTL freeze section:
 4049.28 x 2451.12 um (9,925,271 um2) for the top and 1493.76 x 1206.24 um for the partition. Later RTL
