@@ -52,7 +52,7 @@ final-equivalence checks. What is open is listed with its figure in
 [signoff/pending](signoff/pending): the outline, the partition's mutant draw, the rule report's
 residues (trunk via steps, the abstract's obstructions over reserved tracks), the top's utilization,
 the flat shift-mode reset recovery, the top's DRC, and the whole runs that record the figures in
-`runs/signoff.csv`. Issue-level weaknesses that are known but not yet listed as misses: one scan
+`runs/signoff.csv`. Known weaknesses that miss no target: one scan
 chain of the top (chain 8) serpentines 24 times across the die for 167 mm of scan wire, and the two
 levels' flow scripts repeat their corner set-up and final stage rather than sharing them.
 
