@@ -233,3 +233,12 @@ padding counted where the stage has no layout yet.
      - 940
      - 0
      -
+   * - `beatrice-signoff-1 <beatrice-signoff-1.rst>`_
+     - ``beatrice``, commit 6e879f1
+     - sign-off, stopped during DRC
+     - +0.50
+     - 0
+     - +0.05 at fast
+     -
+     -
+     -

@@ -13,8 +13,8 @@ charge gains matched to their counts. The design is built in IHP SG13G2 as two l
 ## Status
 
 The design is not signed off. Both levels are routed to GDS, the RTL is frozen, and each level has had
-a sign-off run: the partition's whole run ended SIGNOFF FAIL on three checks, and the top's runs
-covered every check but DRC and the partition's verdict on its final build. Timing is at the slow
+a sign-off run: the partition's whole run ended SIGNOFF FAIL on three checks, and the top's last run
+passed every check it finished but was stopped during DRC (run beatrice-signoff-1). Timing is at the slow
 corner (1.08 V, 125 C) with 5% OCV and the clock uncertainty, on extracted wires, with hold also at the
 fast corner. Sign-off figures come from runs quadrant-route-3 and beatrice-route-1 in
 [runs/](runs/README.rst), whose partition still had its memory pairs one grid step apart. The route
@@ -38,7 +38,7 @@ with the scripts of commit 6e879f1, where the pairs are two steps apart (run lev
 | Reserved Metal5 tracks | zero shapes | partition 0; top 172, all the partition abstract's Metal5 obstructions drawn over the reserved tracks | `make rule-report-*` | **not met** at the top |
 | Padding | zero violations | 0 at both levels | `make rule-report-*` | met |
 | Sign-off, partition | SIGNOFF PASS | 27 checks pass; fail: mutants (25 of 30 against 26), drc (NW.b1, since mended), record (no row yet) | quadrant-route-3 | open |
-| Sign-off, top | SIGNOFF PASS | lock, design, size, equivalence, crossings, bench, coverage and the layout group (placement, antenna, grid, routing, macros, power, IR) pass on the build before the last; the timing group passes on the final build; LVS stops at the partition, DRC unfinished, levels wait on the partition | beatrice-route-1 | open |
+| Sign-off, top | SIGNOFF PASS | on the levels-1 build, 17 checks pass, among them slack (setup +0.50 ns, hold +0.30 / +0.05 ns in both modes), electrical, routing, antenna, grid, structure, equivalence, crossings, bench and coverage; the run was stopped during DRC, so drc, lvs, gatesim, mutants, power, IR and levels are not judged on it; power and IR passed on the build of beatrice-route-1 | beatrice-signoff-1, beatrice-route-1 | open |
 | Coverage | 90% of lines and branches | 100% of lines at both levels, branches 99.8% top, 99.5% partition | coverage-1 | met |
 | Mutants | 85% of 30, 70% of 20 | partition 25 of 30 and 18 of 20; top 26 of 30 and 16 of 20 | coverage-1 | **partition one short** |
 | Equivalence with the RTL | proved | synthesized and final netlists at both levels | `make equiv-*`, `make equiv-final-*` | met |
