@@ -104,7 +104,8 @@ chain. Every functional output comes from a flop.
      - in
      - 1
      - 
-     - Test mode: clock gates open, reset synchronizers bypassed
+     - Test mode: clock gates open, reset synchronizers bypassed. Not a functional mode, because
+       registers behind the open clock gates load on every edge
    * - ``scan_in[11:0]``, ``scan_out[11:0]``
      - in/out
      - 12
@@ -253,9 +254,10 @@ Pixel-domain reset
 A pixel reset clears the partitions, the solver, the output buffer, the pixel-side registers (to the
 reset values below) and both sides of the bridge. A write that was posted and not yet acknowledged is
 lost, and a read that was waiting ends with ERROR. The fabric side learns of the reset two or three
-fabric cycles after it starts, so a write posted in that time still ends OKAY and is lost too. Beats
-and ``frame_sync`` in the first two ``pix_clk`` cycles after ``pix_rst_n`` rises are ignored, because
-the reset synchronizer still holds the pixel domain. The fabric-side registers keep their values.
+fabric cycles after it starts, so a write posted in that time still ends OKAY and is lost too. In
+functional mode, beats and ``frame_sync`` in the first two ``pix_clk`` cycles after ``pix_rst_n`` rises
+are ignored, because the reset synchronizer still holds the pixel domain. In test mode the reset
+reaches the flops directly. The fabric-side registers keep their values.
 
 Fabric-side registers
 ---------------------

@@ -34,6 +34,13 @@ shifts every chain, and ``scan_mode`` holds the clock gates open and passes the 
 to the flops past their synchronizers. Every flop is a scan flop, and each chain stays in one clock
 domain: two chains in each partition, three for the top's pixel domain and one for its fabric domain.
 
+With ``scan_mode`` high and ``scan_en`` low, a low pulse on ``pix_rst_n`` between two rising edges
+resets every pixel flop at once, and ``out_valid``, ``out_last`` and ``out_bad`` are low without a
+clock edge. ``scan_mode`` must then stay high for two ``pix_clk`` edges while the reset synchronizer
+refills. During those edges the registers behind clock gates load from their inputs, so the quadrant
+settings are written again before frames are sent. The testbench's ``dwell`` run checks this in
+mid-frame and in the cycle in which a quadrant takes a new gain.
+
 ``pix_rst_n`` and ``fab_rst_n`` are active low, asserted asynchronously and released through a
 two-stage synchronizer in their own domain. A reset of one domain alone acts as follows.
 

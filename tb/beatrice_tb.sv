@@ -13,6 +13,7 @@ module beatrice_tb;
   logic fab_clk = 1'b0;
   logic pix_rst_n = 1'b1;
   logic fab_rst_n = 1'b1;
+  logic scan_mode = 1'b0;
 
   // Both resets fall at 1 ns, so that every asynchronous reset sees an edge
   initial begin
@@ -104,7 +105,7 @@ module beatrice_tb;
     .ahb_hresp     (ahb_hresp),
     .ahb_hrdata    (ahb_hrdata),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (12'd0),
     .scan_out      (scan_out)
   );
@@ -598,6 +599,7 @@ module beatrice_tb;
     dwell_phase();
     commit_phase();
     limits_phase();
+    test_mode_phase();
   endtask
 
   // The stuck frame_sync needs no map, so it runs while the maps load
@@ -1737,6 +1739,106 @@ module beatrice_tb;
     wait_frame(next);
     run_frames(2, CALIBRATED, plan);
     finish_phase("pixel reset pulse");
+  endtask
+
+  // Test mode (scan_mode high, scan_en low) passes pix_rst_n straight to every pixel flop, so a
+  // pulse between two rising edges resets them with no edge inside the reset. The outputs must
+  // be at their reset values at once. scan_mode stays high for the two edges that refill the
+  // synchronizer, because dropping it earlier would reset the domain again through it.
+  task automatic test_mode_reset(input string name);
+    @(negedge pix_clk);
+    scan_mode = 1'b1;
+    #0.5;
+    pix_rst_n = 1'b0;
+    #1.0;
+    check_reset_outputs($sformatf("during the test-mode reset %s", name));
+    pix_rst_n = 1'b1;
+    #0.5;
+    check_reset_outputs($sformatf("after the test-mode reset %s", name));
+    monitor.pulse_reset();
+    forget_pixel_state();
+    repeat (2)
+      @(posedge pix_clk);
+    @(negedge pix_clk);
+    scan_mode = 1'b0;
+  endtask
+
+  task automatic check_reset_outputs(input string name);
+    if (out_valid !== 1'b0 || out_last !== 1'b0 || out_bad !== 1'b0)
+      fail($sformatf("outputs %s: out_valid %b, out_last %b, out_bad %b", name, out_valid, out_last, out_bad));
+  endtask
+
+  // After a test-mode reset the block must stay idle and every counter and status must read as
+  // after a fresh reset. The clock gates were open for two edges, so the quadrant registers
+  // behind them are written again before the next frames, which must match the model.
+  task automatic after_test_mode_reset(input string name);
+    repeat (100)
+      @(posedge pix_clk);
+    wait_pixel_side();
+    write_reg(BRIDGE_ADDR, 32'h0000_0004);
+    if (monitor.valid_since_reset != 0)
+      fail($sformatf("out_valid was high in %0d cycles after the test-mode reset %s, before any frame",
+                     monitor.valid_since_reset, name));
+    check_reg(STATUS_ADDR, 32'd0, $sformatf("STATUS after the test-mode reset %s", name));
+    check_reg(FRAME_COUNT_ADDR, 32'd0, $sformatf("FRAME_COUNT after the test-mode reset %s", name));
+    check_reg(OUT_DROP_WORDS_ADDR, 32'd0, $sformatf("OUT_DROP_WORDS after the test-mode reset %s", name));
+    check_reg(CTRL_ADDR, 32'h0000_0400, $sformatf("CTRL after the test-mode reset %s", name));
+    for (int q = 0; q < 4; q++) begin
+      check_reg(16'(GAIN_ADDR + 4 * q), 32'h0000_4000, $sformatf("GAIN %0d after the test-mode reset %s", q, name));
+      check_reg(quadrant_addr(q, QSTAT), 32'd0, $sformatf("QSTAT of quadrant %0d after the test-mode reset %s", q, name));
+      check_reg(quadrant_addr(q, SAT_COUNT), 32'd0,
+                $sformatf("SAT_COUNT of quadrant %0d after the test-mode reset %s", q, name));
+    end
+    program_calibration(1);
+  endtask
+
+  // Test-mode resets: in mid-frame with a word waiting in the output skid and saturated q_x in
+  // the lanes, then in each cycle around quadrant 0 taking a new gain
+  task automatic test_mode_phase();
+    localparam int GAIN_EDGE = 54;
+    frame_plan_t  plan = normal_plan(64);
+    frame_request request;
+
+    // The limits phase left pixel gains of 4 on every 32nd word, where a cross gain of 1.1
+    // saturates q_x of a bright pixel
+    program_calibration(1);
+    set_ctrl(1'b0, 4);
+    for (int q = 0; q < 4; q++)
+      set_manual_gain(q, 16'h4666);
+    run_frames(2, BRIGHT, plan);
+
+    // The reset comes with beat 352 at W8, a word with the large pixel gain in lane 0
+    request = queue_frame(plan, BRIGHT);
+    wait_sync(request, 300);
+    monitor.low_left = 200;
+    wait_sync(request, 389);
+    driver.abort(driver.edge_count + 1);
+    repeat (2)
+      @(posedge pix_clk);
+    if (!monitor.stalled)
+      fail("the output was not stalled when the test-mode reset came");
+    test_mode_reset("in mid-frame");
+    monitor.low_left = 0;
+    wait_frame(request);
+    if (!request.events.aborted)
+      fail("the frame under the test-mode reset was not cut by it");
+    after_test_mode_reset("in mid-frame");
+    run_frames(2, CALIBRATED, plan);
+    finish_phase("test-mode reset in mid-frame");
+
+    // Quadrant 0 holds its new gain in its input register for one cycle, 55 edges after the
+    // last beat. The pulses fall in that cycle and in the one either side.
+    for (int offset = GAIN_EDGE - 1; offset <= GAIN_EDGE + 1; offset++) begin
+      set_manual_gain(0, 16'h4C00);
+      run_frames(1, CALIBRATED, plan);
+      request = queue_frame(plan, CALIBRATED);
+      wait_frame(request);
+      wait_edge(driver.last_beat + offset);
+      test_mode_reset($sformatf("%0d edges after the last beat", offset + 1));
+      after_test_mode_reset($sformatf("%0d edges after the last beat", offset + 1));
+      run_frames(2, CALIBRATED, plan);
+      finish_phase($sformatf("test-mode reset %0d edges after the last beat", offset + 1));
+    end
   endtask
 
   // Posted writes with each address phase inside the data phase of the one before

@@ -100,6 +100,15 @@ module output_monitor (
     stalled = 1'b0;
   endfunction
 
+  // A reset pulse between two edges, which the edge process below cannot see
+  function automatic void pulse_reset();
+    armed             = 1'b1;
+    reset_before      = 1'b0;
+    stalled           = 1'b0;
+    valid_since_reset = 0;
+    words.delete();
+  endfunction
+
   // Once the output is quiet, frames that could be dropped and never came were dropped
   function automatic void settle();
     while (expected.size() > 0 && expected[0].admission == ANY) begin
