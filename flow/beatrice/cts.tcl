@@ -2,6 +2,7 @@
 source $::env(FLOW_DIR)/common/settings.tcl
 source $::env(FLOW_DIR)/common/procs.tcl
 source $::env(FLOW_DIR)/beatrice/stage.tcl
+source $::env(FLOW_DIR)/common/reset_tree.tcl
 set_threads
 
 set corners {slow fast}
@@ -13,19 +14,15 @@ apply_top_routing_rules
 # Placement kept it empty for the trunk of pix_clk, which runs east along it
 # to the partitions' clock pins. It is opened for the tree and closed again
 # for the repair, with the tree's buffers in it fixed.
-set channel_blockage ""
-set channel_box {}
-foreach blockage [[block] getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box dy] < [um 40] && [$box dx] > [um 1000]} {
-    set channel_blockage $blockage
-    set channel_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-if {$channel_blockage eq ""} {
+# The blockage stands in pieces round the reset tree's buffers fixed there.
+set channel_blockages [row_channel_blockages]
+if {![llength $channel_blockages]} {
   error "no blockage over the channel between the partition rows"
 }
-odb::dbBlockage_destroy $channel_blockage
+set channel_box [blockages_box $channel_blockages]
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Tree
 # The partitions' views carry their own tree as max_clock_tree_path, so the
@@ -54,27 +51,14 @@ detailed_placement
 
 # The blockage comes back around the tree's buffers, which stay fixed
 lassign $channel_box x0 y0 x1 y1
-set tree_xs {}
 foreach inst [[block] getInsts] {
   set box [$inst getBBox]
   if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1
       && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
-    lappend tree_xs [list [$box xMin] [$box xMax]]
   }
 }
-set start $x0
-foreach span [lsort -integer -index 0 $tree_xs] {
-  lassign $span left right
-  if {$left - [um 1] > $start} {
-    create_blockage -region [list [to_um $start] [to_um $y0] [to_um [expr {$left - [um 1]}]] [to_um $y1]]
-  }
-  set start [expr {max($start, $right + [um 1])}]
-}
-if {$start < $x1} {
-  create_blockage -region [list [to_um $start] [to_um $y0] [to_um $x1] [to_um $y1]]
-}
-puts "tree cells fixed in the channel between the rows: [llength $tree_xs]"
+puts "tree cells fixed in the channel between the rows: [block_around_cells {*}$channel_box]"
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

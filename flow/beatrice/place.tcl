@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/common/settings.tcl
 source $::env(FLOW_DIR)/common/procs.tcl
 source $::env(FLOW_DIR)/beatrice/stage.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/reset_tree.tcl
 set_threads
 
 set macro_libs [list $sram_dir/lib/${buffer_macro}_$slow_corner.lib [partition_view slow]]
@@ -89,6 +90,92 @@ dict for {side fence} $fences {
   odb::dbRegion_destroy $region
 }
 estimate_parasitics -placement
+
+# Pixel reset synchronizer beside its pin
+# pix_rst_n enters at the middle of the west edge, level with the channel
+# between the rows, where the four partitions' reset pins stand too. Left
+# where the placer put it, the synchronizer stood in the band 3.3 mm east,
+# and in the shift mode the bypassed reset crossed the die twice on its way
+# to the partitions. It moves only after global placement, because fixed at
+# the pin from the start it drew its flops' neighbours along the channel.
+set reset_pin [[[block] findBTerm pix_rst_n] getBBox]
+set reset_x [expr {[$reset_pin xMax] + [um 20]}]
+set reset_y [expr {([$reset_pin yMin] + [$reset_pin yMax]) / 2}]
+foreach inst [lsort -command compare_names [[block] getInsts]] {
+  if {[string match u_pix_reset.* [$inst getName]]} {
+    fix_on_row $inst $reset_x $reset_y
+  }
+}
+
+# Pixel reset tree
+# The synchronizer's output reaches the four partitions' pins through strong
+# buffers in the channel between the rows, the west pair first. The top's own
+# flops stand in three places that the partitions separate: the west strip,
+# the channel between the columns and the east strip with its corridor. Each
+# gets a tree clustered by location, rooted where the channel meets it, so
+# that no tree wire has to cross a partition. Every cell of the tree that
+# lands in the channel is fixed there, since the channel stays blocked for
+# placement, and the tree is kept out of every later repair.
+set bypass [[block] findInst u_pix_reset.u_bypass]
+set reset_net [[$bypass findITerm X] getNet]
+set north_box [[[block] findInst u_quad0] getBBox]
+set south_box [[[block] findInst u_quad2] getBBox]
+set east_box [[[block] findInst u_quad1] getBBox]
+set partition_pins {west {} east {}}
+set loads {strip {} column {} east {}}
+foreach iterm [strip_buffer_tree $reset_net] {
+  set x [lindex [iterm_centre $iterm] 0]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    dict lappend partition_pins [expr {$x < [$east_box xMin] ? "west" : "east"}] $iterm
+  } elseif {$x < [$north_box xMin]} {
+    dict lappend loads strip $iterm
+  } elseif {$x < [$east_box xMin]} {
+    dict lappend loads column $iterm
+  } else {
+    dict lappend loads east $iterm
+  }
+}
+set channel_y [expr {([$south_box yMax] + [$north_box yMin]) / 2}]
+set tree_cells {}
+set east_pin_x [lindex [iterm_centre [lindex [dict get $partition_pins east] 0]] 0]
+set east_branch [add_tree_buffer reset_partitions_east sg13g2_buf_16 [expr {$east_pin_x + [um 20]}] $channel_y \
+  [dict get $partition_pins east]]
+build_buffer_tree [[$east_branch findITerm X] getNet] [dict get $loads east] reset_east \
+  [expr {[$east_box xMax] + [um 30]}] $channel_y
+set west_pin_x [lindex [iterm_centre [lindex [dict get $partition_pins west] 0]] 0]
+set west_branch [add_tree_buffer reset_partitions_west sg13g2_buf_16 [expr {$west_pin_x + [um 20]}] $channel_y \
+  [concat [dict get $partition_pins west] [list [$east_branch findITerm A]]]]
+if {[llength [dict get $loads column]]} {
+  build_buffer_tree [[$west_branch findITerm X] getNet] [dict get $loads column] reset_column \
+    [expr {([$north_box xMax] + [$east_box xMin]) / 2}] $channel_y
+}
+set bypass_box [$bypass getBBox]
+set root_x [expr {[$bypass_box xMax] + [um 10]}]
+set root_y [expr {([$bypass_box yMin] + [$bypass_box yMax]) / 2}]
+set partition_root [add_tree_buffer reset_partitions sg13g2_buf_16 $root_x $root_y [list [$west_branch findITerm A]]]
+[$partition_root findITerm A] connect $reset_net
+if {[llength [dict get $loads strip]]} {
+  build_buffer_tree $reset_net [dict get $loads strip] reset_strip $root_x $root_y
+}
+set fixed 0
+foreach inst $tree_cells {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x > [$north_box xMin] && $x < [$east_box xMax] && $y > [$south_box yMax] && $y < [$north_box yMin]} {
+    fix_on_row $inst $x $y
+    incr fixed
+  }
+}
+puts "reset tree cells fixed in the channel between the rows: $fixed"
+set channel_blockages [row_channel_blockages]
+set channel_box [blockages_box $channel_blockages]
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+block_around_cells {*}$channel_box
+global_connect
+hold_buffer_tree $tree_cells
 
 # Port buffers and repair
 # The functional constraints hold scan_en and scan_mode at 0, and buffer_ports

@@ -2,6 +2,7 @@
 source $::env(FLOW_DIR)/common/settings.tcl
 source $::env(FLOW_DIR)/common/procs.tcl
 source $::env(FLOW_DIR)/beatrice/stage.tcl
+source $::env(FLOW_DIR)/common/reset_tree.tcl
 set_threads
 
 set ::clock_tree_built 1
@@ -28,7 +29,11 @@ set diodes 0
 proc add_diode {net x y name} {
   global diode_master diodes
   set diode [odb::dbInst_create [block] $diode_master $name]
+  # The reset tree's nets are held from repair, and take their diodes too.
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $held
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   incr diodes
@@ -132,6 +137,7 @@ repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental
 
+release_buffer_trees reset_*
 repair_antennas $antenna_diode
 check_placement
 estimate_parasitics -global_routing

@@ -93,3 +93,13 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 # reserved tracks inside stay blocked, so a band holds three trunk tracks in
 # each 1.68 um.
 set trunk_bands {{49.56 56.28} {148.68 155.4}}
+
+# Reset trees
+# Leaves of at most 8 loads, for the Liberty fanout limit. A buffer is sized
+# by the half perimeter (um) of the box round its loads and itself, and a
+# load farther than tree_repeater_distance (um) gets repeaters.
+set tree_fanout 8
+set tree_buffer_pattern {^sg13g2_(buf|dlygate)}
+set tree_buffer_sizes {150 sg13g2_buf_4 500 sg13g2_buf_8 1000000 sg13g2_buf_16}
+set tree_repeater_distance 600
+set tree_repeater sg13g2_buf_16

@@ -2,6 +2,7 @@
 source $::env(FLOW_DIR)/common/settings.tcl
 source $::env(FLOW_DIR)/common/procs.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/reset_tree.tcl
 set_threads
 
 set macro_libs [list $sram_dir/lib/${map_macro}_$slow_corner.lib $sram_dir/lib/${dwell_macro}_$slow_corner.lib]
@@ -26,6 +27,21 @@ foreach blockage $repeater_blocks {
   odb::dbBlockage_destroy $blockage
 }
 estimate_parasitics -placement
+
+# Reset tree
+# Left to the repair, pix_rst_n became chains of small buffers that took
+# 3.6 ns from the pin to the farthest flop at the slow corner. We build it as
+# a tree clustered by location instead, rooted beside the pin, and keep it out
+# of every later repair.
+set reset_port [[block] findBTerm pix_rst_n]
+set reset_net [$reset_port getNet]
+set reset_pin [$reset_port getBBox]
+set tree_cells {}
+build_buffer_tree $reset_net [strip_buffer_tree $reset_net] reset_tree \
+  [expr {([$reset_pin xMin] + [$reset_pin xMax]) / 2}] [expr {[$reset_pin yMax] + [um 5]}]
+global_connect
+hold_buffer_tree $tree_cells
+
 # The functional constraints hold scan_en at 0, and repair leaves a net under
 # case analysis whole. The case is lifted for the repair, so that scan_en gets
 # its buffer tree, and set again for the reports.
