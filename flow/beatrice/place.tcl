@@ -75,12 +75,13 @@ lappend repeater_blocks [create_blockage -region [list $corridor_x [to_um [$die 
 lappend repeater_blocks [create_blockage -region [list [to_um [$west xMax]] [to_um [$die yMin]] \
   [to_um [$east xMin]] [to_um [$die yMax]]]]
 
-# First placement, for the chain order
+# Placement, then scan stitched by location
+# Stitched between the first placement and the timing-driven one, the chains
+# were ordered on positions that the second placement moved by hundreds of
+# microns, so the chains follow the final placement instead.
 global_placement -density $place_density
-stitch_scan_chains {{8 pix_clk} {9 pix_clk} {10 pix_clk} {11 fab_clk}} $::env(OUT_DIR)/scan_chains.txt
-
-# Timing-driven placement
 global_placement -timing_driven -skip_initial_place -density $place_density
+stitch_scan_chains {{8 pix_clk} {9 pix_clk} {10 pix_clk} {11 fab_clk}} $::env(OUT_DIR)/scan_chains.txt
 foreach blockage $repeater_blocks {
   odb::dbBlockage_destroy $blockage
 }

@@ -138,72 +138,351 @@ proc clock_of {inst} {
   return ""
 }
 
-# Orders a group of flops as a loop that leaves from the chain's ports and
-# comes back to them: out along the western half, back along the eastern one.
-proc loop_order {flops start_y} {
-  set xs {}
-  foreach inst $flops {
-    lappend xs [lindex [inst_centre $inst] 0]
-  }
-  set xs [lsort -integer $xs]
-  set median [lindex $xs [expr {[llength $xs] / 2}]]
-  set out {}
-  set back {}
+# Flops of one clock are shared out over its chains in equal counts by their
+# bearing from the chains' ports, so that each chain takes one sector of the
+# die. The sweep starts after the widest empty bearing, so that no sector
+# wraps around the ports.
+proc sweep_groups {flops port count} {
+  lassign $port port_x port_y
+  set bearings {}
   foreach inst $flops {
     lassign [inst_centre $inst] x y
-    if {$x < $median} {
-      lappend out [list $inst $x $y]
-    } else {
-      lappend back [list $inst $x $y]
+    lappend bearings [list $inst [expr {atan2($y - $port_y, $x - $port_x)}]]
+  }
+  set bearings [lsort -real -index 1 $bearings]
+  set total [llength $bearings]
+  set turn [expr {2 * acos(-1)}]
+  set widest -1
+  set start 0
+  for {set k 0} {$k < $total} {incr k} {
+    set next [expr {($k + 1) % $total}]
+    set gap [expr {[lindex $bearings $next 1] - [lindex $bearings $k 1]}]
+    if {$gap <= 0} {
+      set gap [expr {$gap + $turn}]
+    }
+    if {$gap > $widest} {
+      set widest $gap
+      set start $next
     }
   }
-  set band [um 30]
-  set away_from_ports [expr {$start_y > [[[block] getDieArea] yCenter] ? "decreasing" : "increasing"}]
-  set towards_ports [expr {$away_from_ports eq "increasing" ? "decreasing" : "increasing"}]
-  return [concat [serpentine $out $band $away_from_ports] [serpentine $back $band $towards_ports]]
+  set bearings [concat [lrange $bearings $start end] [lrange $bearings 0 [expr {$start - 1}]]]
+
+  set groups {}
+  for {set i 0} {$i < $count} {incr i} {
+    set group {}
+    foreach entry [lrange $bearings [expr {$i * $total / $count}] [expr {($i + 1) * $total / $count - 1}]] {
+      lappend group [lindex $entry 0]
+    }
+    lappend groups $group
+  }
+  return $groups
 }
 
-# The loop is opened between the two neighbours nearest to the scan ports,
-# so that the long hops of a chain that spans the die run from flop to flop
-# and not from a port.
-proc open_loop_at_port {order port} {
-  lassign $port port_x port_y
-  set count [llength $order]
-  set best 0
-  set best_distance {}
-  for {set k 0} {$k < $count} {incr k} {
-    set distance 0
-    foreach inst [list [lindex $order $k] [lindex $order [expr {($k - 1 + $count) % $count}]]] {
-      lassign [inst_centre $inst] x y
-      set distance [expr {$distance + abs($x - $port_x) + abs($y - $port_y)}]
-    }
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best $k
-      set best_distance $distance
-    }
-  }
-  return [concat [lrange $order $best end] [lrange $order 0 [expr {$best - 1}]]]
+# Grid step that puts about the given number of points in a cell
+proc grid_step {xs ys per_cell} {
+  set x_range [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1}]
+  set y_range [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1}]
+  return [expr {max(1, int(sqrt(double($x_range) * $y_range * $per_cell / [llength $xs])))}]
 }
 
-proc serpentine {entries band direction} {
-  set rows {}
-  foreach entry $entries {
-    lassign $entry inst x y
-    dict lappend rows [expr {$y / $band}] [list $inst $x]
+proc point_grid {xs ys step} {
+  set grid [dict create]
+  set i 0
+  foreach x $xs y $ys {
+    dict lappend grid [expr {$x / $step}],[expr {$y / $step}] $i
+    incr i
   }
+  return $grid
+}
+
+# The nearest points of every point, by Manhattan distance, from the grid
+# cells around it
+proc near_points {xs ys count} {
+  set step [grid_step $xs $ys 4]
+  set grid [point_grid $xs $ys $step]
+  set total [llength $xs]
+  set wanted [expr {min($count, $total - 1)}]
+  set near {}
+  for {set i 0} {$i < $total} {incr i} {
+    set x [lindex $xs $i]
+    set y [lindex $ys $i]
+    set cell_x [expr {$x / $step}]
+    set cell_y [expr {$y / $step}]
+    for {set ring 1} {1} {incr ring} {
+      set found {}
+      for {set dx -$ring} {$dx <= $ring} {incr dx} {
+        for {set dy -$ring} {$dy <= $ring} {incr dy} {
+          set key [expr {$cell_x + $dx}],[expr {$cell_y + $dy}]
+          if {![dict exists $grid $key]} {
+            continue
+          }
+          foreach j [dict get $grid $key] {
+            if {$j != $i} {
+              lappend found [list $j [expr {abs($x - [lindex $xs $j]) + abs($y - [lindex $ys $j])}]]
+            }
+          }
+        }
+      }
+      if {[llength $found] >= $wanted} {
+        break
+      }
+    }
+    set points {}
+    foreach entry [lrange [lsort -integer -index 1 $found] 0 [expr {$wanted - 1}]] {
+      lappend points [lindex $entry 0]
+    }
+    lappend near $points
+  }
+  return $near
+}
+
+# Nearest-neighbour tour from point 0. Cells are searched ring by ring until
+# no unsearched cell can hold a nearer point.
+proc nearest_neighbour_tour {xs ys} {
+  set step [grid_step $xs $ys 2]
+  set grid [point_grid $xs $ys $step]
+  set total [llength $xs]
+  set current 0
+  set key [expr {[lindex $xs 0] / $step}],[expr {[lindex $ys 0] / $step}]
+  dict set grid $key [lsearch -all -inline -not -exact -integer [dict get $grid $key] 0]
+  set tour [list 0]
+  while {[llength $tour] < $total} {
+    set x [lindex $xs $current]
+    set y [lindex $ys $current]
+    set cell_x [expr {$x / $step}]
+    set cell_y [expr {$y / $step}]
+    set best -1
+    set best_distance 0
+    for {set ring 0} {1} {incr ring} {
+      for {set dx -$ring} {$dx <= $ring} {incr dx} {
+        for {set dy -$ring} {$dy <= $ring} {incr dy} {
+          if {abs($dx) != $ring && abs($dy) != $ring} {
+            continue
+          }
+          set key [expr {$cell_x + $dx}],[expr {$cell_y + $dy}]
+          if {![dict exists $grid $key]} {
+            continue
+          }
+          foreach j [dict get $grid $key] {
+            set distance [expr {abs($x - [lindex $xs $j]) + abs($y - [lindex $ys $j])}]
+            if {$best < 0 || $distance < $best_distance} {
+              set best $j
+              set best_distance $distance
+            }
+          }
+        }
+      }
+      if {$best >= 0 && $best_distance <= $ring * $step} {
+        break
+      }
+    }
+    set key [expr {[lindex $xs $best] / $step}],[expr {[lindex $ys $best] / $step}]
+    dict set grid $key [lsearch -all -inline -not -exact -integer [dict get $grid $key] $best]
+    lappend tour $best
+    set current $best
+  }
+  return $tour
+}
+
+# 2-opt on a closed tour: two edges are exchanged for the two that join their
+# ends crosswise whenever that is shorter, trying only the near points of each
+# point as new neighbours.
+proc two_opt {xs ys tour near} {
+  set total [llength $tour]
+  if {$total < 4} {
+    return $tour
+  }
+  set position [lrepeat $total 0]
+  set k 0
+  foreach point $tour {
+    lset position $point $k
+    incr k
+  }
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set moves 0
+    for {set a 0} {$a < $total} {incr a} {
+      set i [lindex $position $a]
+      set b [lindex $tour [expr {($i + 1) % $total}]]
+      set ax [lindex $xs $a]
+      set ay [lindex $ys $a]
+      set bx [lindex $xs $b]
+      set by [lindex $ys $b]
+      set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+      foreach c [lindex $near $a] {
+        set j [lindex $position $c]
+        set e [lindex $tour [expr {($j + 1) % $total}]]
+        if {$c == $b || $e == $a} {
+          continue
+        }
+        set cx [lindex $xs $c]
+        set cy [lindex $ys $c]
+        set ex [lindex $xs $e]
+        set ey [lindex $ys $e]
+        set gain [expr {$ab + abs($cx - $ex) + abs($cy - $ey)
+                        - abs($ax - $cx) - abs($ay - $cy) - abs($bx - $ex) - abs($by - $ey)}]
+        if {$gain <= 0} {
+          continue
+        }
+        set from [expr {($i + 1) % $total}]
+        if {$from <= $j} {
+          set low $from
+          set high $j
+        } else {
+          set low [expr {$j + 1}]
+          set high $i
+        }
+        set tour [lreplace $tour $low $high {*}[lreverse [lrange $tour $low $high]]]
+        for {set k $low} {$k <= $high} {incr k} {
+          lset position [lindex $tour $k] $k
+        }
+        incr moves
+        break
+      }
+    }
+    if {!$moves} {
+      break
+    }
+  }
+  return $tour
+}
+
+# Or-opt on a closed tour: a run of one to three points is moved, either way
+# round, between a near point and its successor whenever that is shorter.
+proc or_opt {xs ys tour near} {
+  set total [llength $tour]
+  if {$total < 8} {
+    return $tour
+  }
+  set position [lrepeat $total 0]
+  set k 0
+  foreach point $tour {
+    lset position $point $k
+    incr k
+  }
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set moves 0
+    for {set i 1} {$i < $total - 3} {incr i} {
+      foreach run {1 2 3} {
+        set last_index [expr {$i + $run - 1}]
+        if {$last_index + 1 >= $total} {
+          break
+        }
+        set first [lindex $tour $i]
+        set last [lindex $tour $last_index]
+        set before [lindex $tour [expr {$i - 1}]]
+        set after [lindex $tour [expr {$last_index + 1}]]
+        set fx [lindex $xs $first]
+        set fy [lindex $ys $first]
+        set lx [lindex $xs $last]
+        set ly [lindex $ys $last]
+        set px [lindex $xs $before]
+        set py [lindex $ys $before]
+        set nx [lindex $xs $after]
+        set ny [lindex $ys $after]
+        set saved [expr {abs($px - $fx) + abs($py - $fy) + abs($lx - $nx) + abs($ly - $ny)
+                         - abs($px - $nx) - abs($py - $ny)}]
+        if {$saved <= 0} {
+          continue
+        }
+        set best_gain 0
+        set best_c -1
+        set best_reversed 0
+        foreach c [concat [lindex $near $first] [lindex $near $last]] {
+          set j [lindex $position $c]
+          if {$j >= $i - 1 && $j <= $last_index} {
+            continue
+          }
+          set e [lindex $tour [expr {($j + 1) % $total}]]
+          set cx [lindex $xs $c]
+          set cy [lindex $ys $c]
+          set ex [lindex $xs $e]
+          set ey [lindex $ys $e]
+          set ce [expr {abs($cx - $ex) + abs($cy - $ey)}]
+          set forward [expr {abs($cx - $fx) + abs($cy - $fy) + abs($lx - $ex) + abs($ly - $ey) - $ce}]
+          set backward [expr {abs($cx - $lx) + abs($cy - $ly) + abs($fx - $ex) + abs($fy - $ey) - $ce}]
+          if {$saved - $forward > $best_gain} {
+            set best_gain [expr {$saved - $forward}]
+            set best_c $c
+            set best_reversed 0
+          }
+          if {$saved - $backward > $best_gain} {
+            set best_gain [expr {$saved - $backward}]
+            set best_c $c
+            set best_reversed 1
+          }
+        }
+        if {$best_c < 0} {
+          continue
+        }
+        set segment [lrange $tour $i $last_index]
+        if {$best_reversed} {
+          set segment [lreverse $segment]
+        }
+        set tour [lreplace $tour $i $last_index]
+        set j [lsearch -exact -integer $tour $best_c]
+        set tour [linsert $tour [expr {$j + 1}] {*}$segment]
+        set low [expr {min($i, $j + 1)}]
+        set high [expr {max($last_index, $j + $run)}]
+        for {set k $low} {$k <= $high} {incr k} {
+          lset position [lindex $tour $k] $k
+        }
+        incr moves
+        break
+      }
+    }
+    if {!$moves} {
+      break
+    }
+  }
+  return $tour
+}
+
+# Orders a group of flops as a short loop that leaves the port and comes back
+# to it. The tour starts by nearest neighbour and is shortened by 2-opt and
+# Or-opt. The port is its point 0 and is left out of the order.
+proc short_loop {flops port} {
+  set xs [list [lindex $port 0]]
+  set ys [list [lindex $port 1]]
+  foreach inst $flops {
+    lassign [inst_centre $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set tour [nearest_neighbour_tour $xs $ys]
+  set near [near_points $xs $ys 10]
+  set tour [two_opt $xs $ys $tour $near]
+  set tour [two_opt $xs $ys [or_opt $xs $ys $tour $near] $near]
+  set k [lsearch -exact -integer $tour 0]
   set order {}
-  set flip 0
-  foreach key [lsort -integer -$direction [dict keys $rows]] {
-    set row [lsort -integer -index 1 [dict get $rows $key]]
-    if {$flip} {
-      set row [lreverse $row]
-    }
-    foreach item $row {
-      lappend order [lindex $item 0]
-    }
-    set flip [expr {!$flip}]
+  foreach point [concat [lrange $tour [expr {$k + 1}] end] [lrange $tour 0 [expr {$k - 1}]]] {
+    lappend order [lindex $flops [expr {$point - 1}]]
   }
   return $order
+}
+
+# Scan wire of a chain, estimated as the Manhattan distance from port to flop,
+# flop to flop and back to the port
+proc chain_length {order port} {
+  lassign $port x y
+  set length 0
+  foreach inst $order {
+    lassign [inst_centre $inst] next_x next_y
+    set length [expr {$length + abs($next_x - $x) + abs($next_y - $y)}]
+    set x $next_x
+    set y $next_y
+  }
+  return [expr {$length + abs([lindex $port 0] - $x) + abs([lindex $port 1] - $y)}]
+}
+
+proc port_centre {names} {
+  set x 0
+  set y 0
+  foreach name $names {
+    lassign [bterm_centre [[block] findBTerm $name]] port_x port_y
+    incr x $port_x
+    incr y $port_y
+  }
+  return [list [expr {$x / [llength $names]}] [expr {$y / [llength $names]}]]
 }
 
 proc connect_scan_in {port_name inst} {
@@ -264,7 +543,8 @@ proc remove_if_dangling {net} {
 }
 
 # Each chain is given as {index clock}. The flops of one clock are shared out
-# over its chains by position, west to east.
+# over its chains by sector around their ports, and each chain is a short loop
+# through its sector.
 proc stitch_scan_chains {chains report_file} {
   global scan_data_pin
   set by_clock {}
@@ -277,28 +557,25 @@ proc stitch_scan_chains {chains report_file} {
   set stitched 0
   foreach clock [dict keys $by_clock] {
     set indexes {}
+    set port_names {}
     foreach chain $chains {
       lassign $chain index chain_clock
       if {$chain_clock eq $clock} {
         lappend indexes $index
+        lappend port_names "scan_in\[$index\]" "scan_out\[$index\]"
       }
     }
     if {![llength $indexes]} {
       close $out
       error "no chain for the flops of clock '$clock'"
     }
-    set flops [lsort -command compare_x [dict get $by_clock $clock]]
-    set count [llength $indexes]
-    set total [llength $flops]
+    set flops [dict get $by_clock $clock]
     set avoid [synchronizer_first_stages $flops]
-    for {set i 0} {$i < $count} {incr i} {
-      set index [lindex $indexes $i]
-      set first [expr {$i * $total / $count}]
-      set last [expr {($i + 1) * $total / $count - 1}]
-      set group [lrange $flops $first $last]
-      set port [bterm_centre [[block] findBTerm "scan_in\[$index\]"]]
-      set order [open_loop_at_port [loop_order $group [lindex $port 1]] $port]
-      set order [end_on_ordinary_flop $order $avoid]
+    set groups [sweep_groups $flops [port_centre $port_names] [llength $indexes]]
+
+    foreach index $indexes group $groups {
+      set port [port_centre [list "scan_in\[$index\]" "scan_out\[$index\]"]]
+      set order [end_on_ordinary_flop [short_loop $group $port] $avoid]
       connect_scan_in "scan_in\[$index\]" [lindex $order 0]
       for {set k 1} {$k < [llength $order]} {incr k} {
         set previous [lindex $order [expr {$k - 1}]]
@@ -311,7 +588,8 @@ proc stitch_scan_chains {chains report_file} {
       foreach inst $order {
         puts $out "  [$inst getName]"
       }
-      puts "scan chain $index ($clock): [llength $order] flops"
+      puts [format "scan chain %d (%s): %d flops, %.1f mm estimated" $index $clock [llength $order] \
+        [expr {[to_um [chain_length $order $port]] / 1000}]]
       incr stitched [llength $order]
     }
   }
@@ -319,14 +597,16 @@ proc stitch_scan_chains {chains report_file} {
   return $stitched
 }
 
-proc compare_x {a b} {
-  return [expr {[lindex [inst_centre $a] 0] - [lindex [inst_centre $b] 0]}]
-}
-
+# A loop can be shifted either way, so a chain whose last flop is the first
+# stage of a synchronizer is turned round. Only when both ends are such stages
+# does the last trade places with the nearest ordinary flop before it.
 proc end_on_ordinary_flop {order avoid} {
   set last [lindex $order end]
   if {[$last getName] ni $avoid} {
     return $order
+  }
+  if {[[lindex $order 0] getName] ni $avoid} {
+    return [lreverse $order]
   }
   for {set k [expr {[llength $order] - 2}]} {$k >= 0} {incr k -1} {
     set candidate [lindex $order $k]

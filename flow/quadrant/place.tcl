@@ -17,12 +17,13 @@ place_capture_flops [list $map_macro $dwell_macro]
 # Repeater rows of the channels stay empty until the repair
 set repeater_blocks [block_repeater_rows]
 
-# First placement, for the chain order
+# Placement, then scan stitched by location
+# Stitched between the first placement and the timing-driven one, the chains
+# were ordered on positions that the second placement moved by hundreds of
+# microns, so the chains follow the final placement instead.
 global_placement -density $place_density
-stitch_scan_chains {{0 pix_clk} {1 pix_clk}} $::env(OUT_DIR)/scan_chains.txt
-
-# Timing-driven placement
 global_placement -timing_driven -skip_initial_place -density $place_density
+stitch_scan_chains {{0 pix_clk} {1 pix_clk}} $::env(OUT_DIR)/scan_chains.txt
 foreach blockage $repeater_blocks {
   odb::dbBlockage_destroy $blockage
 }
