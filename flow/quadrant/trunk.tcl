@@ -7,6 +7,17 @@ set_threads
 read_db $::env(OUT_DIR)/cts.odb
 apply_routing_rules
 
+# Trunk pins clear of the grid's Metal4
+# In the corridor the grid joins four rails at a time with a Metal4 strap
+# 1.84 um wide. A trunk buffer placed under one had no Metal4 track over its
+# pin, and the router stepped aside on Metal3 by 1.44 um.
+set trunk_nets [clock_trunk_nets]
+apply_placement_rules
+align_trunk_stubs $trunk_nets $corridor_height
+open_trunk_pins $trunk_nets
+detailed_placement
+check_placement
+
 # Trunk bands
 # The corridor is closed on Metal5 to the partition's own wiring, and the
 # trunk may not use Metal3, so its horizontal runs there get bands of Metal5.
@@ -38,7 +49,6 @@ if {$opened != 1} {
 # corridor the bands are the one way across. A short that this can leave at
 # a crowded pin is mended by the routing stage, which routes that net again,
 # so the iterations are capped.
-set trunk_nets [clock_trunk_nets]
 set trunk_ids {}
 foreach net $trunk_nets {
   dict set trunk_ids [$net getId] 1
@@ -56,6 +66,7 @@ puts "trunk nets: [llength $trunk_nets], other nets held back: [llength $held]"
 set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
 global_route -critical_nets_percentage 0 -verbose -congestion_report_file $::env(OUT_DIR)/trunk_congestion.rpt
 detailed_route -no_timing -droute_end_iter 16 -output_drc $::env(OUT_DIR)/trunk_drc.rpt
+finish_trunk $trunk_nets $::env(OUT_DIR)/trunk_drc.rpt 3
 
 foreach net $held {
   $net clearSpecial
