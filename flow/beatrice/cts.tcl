@@ -49,6 +49,34 @@ foreach inst [insts_of_master quadrant] {
 }
 detailed_placement
 
+# The same buffer made the flat skew 0.72 ns on a later build, whose tree
+# reached the partitions 0.2 ns later. So the delay stays only where it
+# narrows the flat spread, estimated from the top's own sinks and the
+# partition's arrivals behind its pin, as its final report gives them.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set inside [partition_clock_arrivals $::env(PARTITION_DIR)/final_report.txt]
+set top_sinks [top_clock_arrival_range pix_clk]
+set delay_buffers {}
+foreach inst [insts_of_master quadrant] {
+  set driver [[[$inst findITerm pix_clk] getNet] getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_buf_1"} {
+    error "no delay buffer in front of [$inst getName]/pix_clk"
+  }
+  lappend delay_buffers [[$driver getInst] getName]
+}
+set spread_with [flat_clock_spread $top_sinks $inside \
+  [lmap name $delay_buffers {get_property [get_pins $name/X] arrival_max_rise}]]
+set spread_without [flat_clock_spread $top_sinks $inside \
+  [lmap name $delay_buffers {get_property [get_pins $name/A] arrival_max_rise}]]
+puts [format "estimated flat pix_clk spread: %.3f ns with the partition clock delay, %.3f ns without" \
+  $spread_with $spread_without]
+if {$spread_without < $spread_with} {
+  remove_buffers {*}$delay_buffers
+  detailed_placement
+  puts "partition clock delay removed"
+}
+
 # The blockage comes back around the tree's buffers, which stay fixed
 lassign $channel_box x0 y0 x1 y1
 foreach inst [[block] getInsts] {

@@ -108,3 +108,50 @@ proc report_top_clock_arrivals {} {
     }
   }
 }
+
+# Earliest and latest arrival of a clock at the top's own flops and memories
+proc top_clock_arrival_range {clock} {
+  global clock_gate_masters
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set master [[[block] findInst [get_full_name [get_property $pin instance]]] getMaster]
+    if {[$master getName] eq "quadrant" || [$master getName] in $clock_gate_masters} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no arrival of $clock at the top's registers"
+  }
+  set arrivals [lsort -real $arrivals]
+  return [list [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
+# The partition's clock arrivals behind its pin, {flops min max} and
+# {macros min max}, from the lines that its final report prints
+proc partition_clock_arrivals {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set arrivals {}
+  foreach kind {flops macros} {
+    if {![regexp "clock arrival at $kind \\(\\d+ pins\\): min (\\S+) mean \\S+ max (\\S+)" $text -> low high]} {
+      error "$report gives no clock arrival at $kind"
+    }
+    dict set arrivals $kind [list $low $high]
+  }
+  return $arrivals
+}
+
+# Flat spread of a clock from the top's sinks and the partitions' pins
+proc flat_clock_spread {top_sinks inside pin_arrivals} {
+  lassign $top_sinks low high
+  foreach pin $pin_arrivals {
+    set low [expr {min($low, $pin + [lindex [dict get $inside macros] 0], $pin + [lindex [dict get $inside flops] 0])}]
+    set high [expr {max($high, $pin + [lindex [dict get $inside macros] 1], $pin + [lindex [dict get $inside flops] 1])}]
+  }
+  return [expr {$high - $low}]
+}

@@ -19,7 +19,7 @@ $(B)/pdn.odb: $(B)/scan.odb $(FLOW_DIR)/beatrice/pdn.tcl
 	$(call run_stage,beatrice,pdn)
 $(B)/place.odb $(B)/place.def &: $(B)/pdn.odb $(FLOW_DIR)/beatrice/place.tcl
 	$(call run_stage,beatrice,place)
-$(B)/cts.odb: $(B)/place.odb $(Q)/quadrant.fast.lib $(FLOW_DIR)/beatrice/cts.tcl
+$(B)/cts.odb: $(B)/place.odb $(Q)/quadrant.fast.lib $(Q)/final_report.txt $(FLOW_DIR)/beatrice/cts.tcl
 	$(call run_stage,beatrice,cts)
 $(B)/trunk.odb: $(B)/cts.odb $(FLOW_DIR)/beatrice/trunk.tcl $(FLOW_DIR)/beatrice/stage.tcl \
                  $(FLOW_DIR)/common/clock_trunk.tcl

@@ -32,7 +32,7 @@ $(Q)/route.odb $(Q)/route.def &: $(Q)/trunk.odb $(FLOW_DIR)/quadrant/route.tcl
 # The GDS merge needs a Python with the klayout module.
 PYTHON_EXE ?= python3
 CORRIDOR_HEIGHT := $(shell awk '$$2 == "corridor_height" {print $$3}' $(FLOW_DIR)/common/settings.tcl)
-$(Q)/final.odb $(Q)/final.def $(Q)/final.v $(Q)/final.spef &: $(Q)/route.odb $(FLOW_DIR)/quadrant/final.tcl
+$(Q)/final.odb $(Q)/final.def $(Q)/final.v $(Q)/final.spef $(Q)/final_report.txt &: $(Q)/route.odb $(FLOW_DIR)/quadrant/final.tcl
 	$(call run_stage,quadrant,final)
 $(Q)/final.gds: $(Q)/final.def $(FLOW_DIR)/common/gds.py
 	$(PYTHON_EXE) $(FLOW_DIR)/common/gds.py --def $< --out $@ --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
@@ -45,7 +45,7 @@ $(Q)/trunk_layers.txt: $(Q)/final.def $(FLOW_DIR)/common/trunk_layers.py
 
 # Views for the top: the abstract, one timing view a corner, each in a session of its own, and the GDS
 QUADRANT_VIEW_SDC := constraints/quadrant.views.sdc
-$(Q)/quadrant.lef: $(Q)/final.odb $(FLOW_DIR)/quadrant/abstract.tcl
+$(Q)/quadrant.lef: $(Q)/final.odb $(FLOW_DIR)/quadrant/abstract.tcl $(FLOW_DIR)/common/lef_strips.py
 	FLOW_DIR=$(FLOW_DIR) OUT_DIR=$(Q) DB=$< $(PNR) $(FLOW_DIR)/quadrant/abstract.tcl > $(Q)/abstract.log 2>&1 \
 	  || { tail -20 $(Q)/abstract.log; exit 1; }
 $(Q)/quadrant.%.lib: $(Q)/final.odb $(QUADRANT_VIEW_SDC) $(FLOW_DIR)/quadrant/timing_view.tcl $(FLOW_DIR)/quadrant/corners.tcl
