@@ -158,7 +158,7 @@ the channel between the rows, and the nearer its pins are to the inner edge, the
 The horizontal exchange needs no turn at all, so it can stand furthest out.
 
 The partition's two Metal5 bands for its clock trunk (49.56 to 56.28 um and 148.68 to 155.40 um)
-came after this plan, and its abstract closes them to the top. Seven east pins of the vertical
+came after this plan, and its abstract closes them to the top, except on the reserved tracks. Seven east pins of the vertical
 exchange, nine of the band group and four stream pins stand at those heights, so the top's wires to
 them jog in the channels instead of running straight. The plan should skip those heights when the
 partition is built again.
@@ -297,6 +297,12 @@ both levels. A partition placed MX at origin y0 maps its local track y to y0 + 1
 reserved tracks fall on the top's when y0 is 2 x 0.84 - 1206.24 modulo 1.68, which is 0. The top's
 floorplan script computes this offset and refuses an origin off the grid.
 
+The partition's abstract blocks Metal1 to Metal4 whole, and Metal5 outside the corridor and over the
+trunk bands. Each Metal5 obstruction is then cut at every reserved track, 0.315 um to each side (half
+the keep-out and the layer's spacing), so that the reserved tracks stay open through the partitions
+for the integration above the top. The abstract's script first checks that no Metal5 shape of the
+routed partition (wires, vias, straps and pins) lies in a cut, and stops if one does.
+
 .. list-table::
    :header-rows: 1
 
@@ -404,14 +410,30 @@ Scan
 ----
 
 Every flop is replaced by its scan twin (``sg13g2_dfrbpq_1`` by ``sg13g2_sdfrbpq_1`` and so on)
-after the floorplan and before the grid. After a first global placement the flops of each clock are
-shared out over its chains by position, west to east, and each chain is ordered as a loop. The loop is
-opened between the two neighbours nearest to the chain's ports, so that a chain that spans the die
-has its long hops from flop to flop and not from a port. The partition has chains 0 and 1
-(``pix_clk``). The top has chains 8, 9 and 10 (``pix_clk``) and 11 (``fab_clk``), and chains 0 to 7
-pass to the partitions. No chain ends on the first stage of a synchronizer, which is a flop whose D
-comes from a tie cell or from a flop of another clock. ``scan_en`` is buffered into a tree by the
-repair after placement.
+after the floorplan and before the grid. Once the timing-driven global placement is done, the flops
+of each clock are shared out over its chains by their angle from the chain's ports, so that each
+chain takes one sector of the die, and each chain is ordered as a short tour out of its ports and back
+(nearest neighbour first, then shortened by 2-opt and Or-opt). Chains of one clock are equal within
+one flop. The partition has chains 0 and 1 (``pix_clk``). The top has chains 8, 9 and 10
+(``pix_clk``) and 11 (``fab_clk``), and chains 0 to 7 pass to the partitions. No chain ends on the
+first stage of a synchronizer, which is a flop whose D comes from a tie cell or from a flop of another
+clock, and a chain that would is reversed. ``scan_en`` is buffered into a tree by the repair after
+placement.
+
+Reset trees
+-----------
+
+``pix_rst_n`` is built as a buffer tree at both levels, because in the shift mode ``scan_mode``
+passes it straight from the top's pin to every pixel flop within the 7.8 ns bound on asynchronous
+inputs. After global placement the net's buffers are removed, its loads are split by position into
+groups of at most 8, and a buffer is placed at the centre of each group, level by level
+(``sg13g2_buf_4`` up to 150 um of span, ``sg13g2_buf_8`` up to 500 um, ``sg13g2_buf_16`` beyond,
+with ``sg13g2_buf_16`` repeaters every 600 um). The tree is then held from repair, which had strung
+the partition's 1,589 loads into chains of ``sg13g2_buf_1``. In the partition the tree has 301
+buffers in four levels, rooted at the pin. At the top the reset synchronizer is fixed beside the pin
+on the west edge, a chain of ``sg13g2_buf_16`` runs along the channel between the partition rows with
+a buffer at each pair of partition pins, and the top's own flops hang off one tree in the west strip
+and one in the east strip, so that no tree wire crosses a partition.
 
 Clock tree and routing
 ----------------------
@@ -469,9 +491,11 @@ After detailed routing the tree looks like this at the slow corner:
      - 1.50 to 1.58 ns
 
 The spread at the flops grows from 0.09 ns after the tree to 0.23 ns after routing, because the tree
-is balanced on straight wires and the trunk then detours to the bands. The steps at the buffer pins
-are via stacks that move one to three Metal4 tracks aside where the grid's Metal4 holds the track
-above the pin, under the TopMetal1 strap columns of the corridor.
+is balanced on straight wires and the trunk then detours to the bands. A trunk buffer whose pin lies
+under a Metal4 strap of the grid has no free Metal4 track above it, and the router then stepped aside
+on Metal3. So the trunk stage moves each such cell along its row until every trunk pin has a free
+Metal4 track, puts a single load in the corridor under its driver's output track, rewrites each
+Metal3 hop between two Via3 as Metal4 where there is room, and routes what remains again on its own.
 
 At the top, ``pix_clk`` enters at the middle of the west edge and its trunk runs east along the
 channel between the partition rows, which placement kept empty for it. The clock tree stage lifts
@@ -479,9 +503,11 @@ the blockage over that channel, builds the tree, fixes the tree's buffers that s
 and puts the blockage back around them for the repair. The partitions' timing views give their own
 tree as the insertion delay of the clock pin (``max_clock_tree_path``, about 1.5 ns at the slow
 corner), so the tree builder balances the top's flops and memories against the partitions' flops
-and not against their clock pins, which it reaches about 1.5 ns earlier. The balance still left the
-partitions early, their memories most, so one buffer stands in front of each partition's clock pin
-to move the whole partition later. ``fab_clk`` has a small tree of its own in the band. Hold is
+and not against their clock pins, which it reaches about 1.5 ns earlier. On some builds the balance
+still left the partitions early, their memories most, and on others late. So the stage puts one
+``sg13g2_buf_1`` in front of each partition's clock pin, estimates the flat spread of ``pix_clk``
+from the top's own sinks and the partition's arrivals behind its pin (from its final report) with
+and without it, and keeps the buffers only where the spread is narrower with them. ``fab_clk`` has a small tree of its own in the band. Hold is
 repaired with the slow and the fast corner loaded, after the tree and again on the global routes.
 As in the partition, the trunk is routed in a stage of its own, with every other net held back and
 both routers kept to Metal4 and Metal5. At the top the trunk also takes the wires into the

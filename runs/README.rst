@@ -242,3 +242,57 @@ padding counted where the stage has no layout yet.
      -
      -
      -
+   * - `mutants-2 <mutants-2.rst>`_
+     - both
+     - RTL, test-mode reset phase in the bench
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `reset-tree-1 <reset-tree-1.rst>`_
+     - both
+     - reset trees, detailed route
+     - +0.41 partition, +0.53 top, +0.161 flat
+     - 0
+     - +0.11 at fast
+     - 996
+     - 0
+     -
+   * - `trunk-steps-1 <trunk-steps-1.rst>`_
+     - both
+     - trunk stage with pin clearance, detailed route
+     - +0.41 partition, +0.49 top
+     - 0
+     - +0.04 at fast
+     - 516
+     - 0
+     -
+   * - `abstract-strips-2 <abstract-strips-2.rst>`_
+     - ``beatrice``
+     - strip abstract, detailed route
+     - +0.40
+     - 0
+     - +0.05 at fast
+     - 1,008
+     - 0
+     -
+   * - `scan-chains-1 <scan-chains-1.rst>`_
+     - ``beatrice``
+     - chains by sector and tour, detailed route
+     - +0.46
+     - 0
+     - +0.01 at fast
+     - 1,010
+     - 0
+     -
+   * - `levels-2 <levels-2.rst>`_
+     - both, commit ad8e910
+     - detailed route of both levels, own checks
+     - +0.47 partition, +0.43 top, +0.429 flat
+     - 0
+     - +0.045 flat at fast
+     - 917
+     - 0
+     -
