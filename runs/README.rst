@@ -296,3 +296,12 @@ padding counted where the stage has no layout yet.
      - 917
      - 0
      -
+   * - `eco-1 <eco-1.rst>`_
+     - ``beatrice``, build of ad8e910
+     - ECO on the routed database, partial sign-off
+     - +0.42
+     - 0
+     - +0.09 at fast
+     -
+     - 0
+     -

@@ -1,7 +1,8 @@
 # Holds a routed level to no unrouted net, no router violation and no negative slack
 set design $::env(DESIGN)
 set out $::env(OUT_DIR)
-read_db $out/route.odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "route"}]
+read_db $out/$stage.odb
 
 set pending {}
 if {[file exists signoff/pending]} {
@@ -39,7 +40,7 @@ result unrouted [expr {$unrouted == 0}] "$unrouted signal nets with two or more 
 
 # Router violations
 set violations 0
-set drc [open $out/route_drc.rpt]
+set drc [open $out/${stage}_drc.rpt]
 foreach line [split [read $drc] "\n"] {
   if {[string match "violation type:*" $line]} {
     incr violations

@@ -6,7 +6,7 @@ set_threads
 
 set corners {slow fast}
 set ::clock_tree_built 1
-open_top_stage $::env(OUT_DIR)/route.odb $corners
+open_top_stage $::env(OUT_DIR)/eco.odb $corners
 set_propagated_clock [all_clocks]
 
 # Database and netlist

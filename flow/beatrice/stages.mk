@@ -1,14 +1,14 @@
 # Top stages, included by flow/flow.mk
 
 .PHONY: place-beatrice check-floorplan-beatrice early-placed-beatrice cts-beatrice route-beatrice \
-        check-route-beatrice final-beatrice
+        check-route-beatrice check-eco-beatrice final-beatrice
 place-beatrice: $(B)/place.odb
 cts-beatrice: $(B)/cts.odb
 route-beatrice: $(B)/route.odb
 final-beatrice: $(B)/final.gds
 
 FLOW_CI_TARGETS += place-beatrice check-floorplan-beatrice early-placed-beatrice \
-                   cts-beatrice route-beatrice check-route-beatrice
+                   cts-beatrice route-beatrice check-route-beatrice check-eco-beatrice
 
 $(B)/floorplan.odb: $(BEATRICE_NETLIST) $(BEATRICE_SDC) $(Q)/quadrant.lef $(Q)/quadrant.slow.lib \
                     $(FLOW_DIR)/beatrice/floorplan.tcl $(FLOW_DIR)/beatrice/stage.tcl $(FLOW_COMMON)
@@ -32,7 +32,11 @@ $(B)/route.odb $(B)/route.def &: $(B)/trunk.odb $(FLOW_DIR)/beatrice/route.tcl
 # module, and the partition's views by their full paths, since the reader
 # looks for the others beside the DEF.
 PYTHON_EXE ?= python3
-$(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.spef &: $(B)/route.odb $(FLOW_DIR)/beatrice/final.tcl
+# Port buffers and slew mended on the routed database
+$(B)/eco.odb: $(B)/route.odb $(FLOW_DIR)/beatrice/eco.tcl
+	$(call run_stage,beatrice,eco)
+
+$(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.spef &: $(B)/eco.odb $(FLOW_DIR)/beatrice/final.tcl
 	$(call run_stage,beatrice,final)
 $(B)/final.gds: $(B)/final.def $(Q)/quadrant.lef $(Q)/quadrant.gds $(FLOW_DIR)/common/gds.py
 	$(PYTHON_EXE) $(FLOW_DIR)/common/gds.py --def $< --out $@ --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
@@ -44,6 +48,8 @@ $(B)/final.gds: $(B)/final.def $(Q)/quadrant.lef $(Q)/quadrant.gds $(FLOW_DIR)/c
 # No unrouted net, router violation or negative slack that signoff/pending doesn't list
 check-route-beatrice: $(B)/route.odb
 	OUT_DIR=$(B) DESIGN=beatrice $(PNR) scripts/check_route.tcl 2>&1 | tee $(B)/check_route.log
+check-eco-beatrice: $(B)/eco.odb
+	OUT_DIR=$(B) DESIGN=beatrice STAGE=eco $(PNR) scripts/check_route.tcl 2>&1 | tee $(B)/check_eco.log
 
 # Floorplan and scan targets, held against the placed design
 check-floorplan-beatrice: $(B)/place.odb

@@ -1,0 +1,225 @@
+# Top ECO on the routed database: port buffers and slew
+source $::env(FLOW_DIR)/common/settings.tcl
+source $::env(FLOW_DIR)/common/procs.tcl
+source $::env(FLOW_DIR)/beatrice/stage.tcl
+set_threads
+
+set ::clock_tree_built 1
+set corners {slow fast}
+open_top_stage $::env(OUT_DIR)/route.odb $corners
+set_propagated_clock [all_clocks]
+apply_placement_rules
+apply_top_routing_rules
+
+# Wires as routed
+set_extraction_rules_file $rcx_rules
+extract_parasitics -for_timing
+
+# Nets before the edits, by their pins and the places of their cells
+proc net_shapes {} {
+  set shapes {}
+  foreach net [[block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]]
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+set before [net_shapes]
+set masters {}
+foreach inst [[block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Port buffers
+# The reset synchronizer is fixed beside the pix_rst_n pin after global
+# placement, and the port kept no buffer of its own. Every input other than a
+# clock that reaches a cell other than a buffer or delay cell (a resized port
+# buffer) gets one beside its pin.
+set port_buffers 0
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {pix_clk fab_clk}} {
+    continue
+  }
+  set loads {}
+  set direct 0
+  foreach iterm [$net getITerms] {
+    lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isCore] && ![regexp {^sg13g2_(buf|dlygate)} [$master getName]]
+        && [$master getName] ne $antenna_diode} {
+      set direct 1
+    }
+  }
+  if {!$direct} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set die [[block] getDieArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$die xMin] + [um 8]), [$die xMax] - [um 8])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$die yMin] + [um 8]), [$die yMax] - [um 8])}]
+  set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list [to_um $x] [to_um $y]] \
+    -buffer_name ${name}_port_buffer -net_name ${name}_port_buffered
+  incr port_buffers
+}
+puts "port buffers added: $port_buffers"
+
+# Clock slew at the registers
+# Sign-off holds the clock's slew at the registers to 150 ps at the typical
+# corner, which is about 225 ps at the slow one. Leaves whose flops the
+# placement spread apart reached 273 ps there, so the driver of each leaf
+# over 200 ps at the slow corner takes the next larger buffer.
+set leaf_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# A larger leaf driver loads the net above it, so its neighbours are checked
+# again, for at most four rounds.
+set resized {}
+for {set round 1} {$round <= 4} {incr round} {
+  set leaf_drivers {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] > 0.2} {
+      set inst [[block] findInst [get_full_name [get_property $pin instance]]]
+      set driver [[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict set leaf_drivers [[$driver getInst] getName] 1
+      }
+    }
+  }
+  if {![dict size $leaf_drivers]} {
+    break
+  }
+  # The buffer above a leaf then drives a larger load, and takes one size more
+  # too, once.
+  foreach name [dict keys $leaf_drivers] {
+    set above [[[[block] findInst $name] findITerm A] getNet]
+    set parent [$above getFirstOutput]
+    if {$parent ne "NULL" && ![dict exists $resized [[$parent getInst] getName]]} {
+      dict set leaf_drivers [[$parent getInst] getName] 1
+    }
+  }
+  foreach name [dict keys $leaf_drivers] {
+    set inst [[block] findInst $name]
+    set size [lsearch -exact $leaf_sizes [[$inst getMaster] getName]]
+    if {$size >= 0 && $size < [llength $leaf_sizes] - 1} {
+      replace_cell $name [lindex $leaf_sizes [expr {$size + 1}]]
+      dict set resized $name 1
+    }
+  }
+  extract_parasitics -for_timing
+}
+puts "clock leaf drivers made larger: [dict size $resized], leaves still over 200 ps: [dict size $leaf_drivers]"
+
+# Slew below the tie cells
+# Synthesis gives one tie cell to many flops' unused set and reset pins, and
+# the repair spread each such net over the die with chains of buffers. Timing
+# treats these nets as constants and shows no slew on them, but sign-off
+# reads 2.5 ns at the end of 1.6 mm (0.35 pF) driven by sg13g2_buf_1. Each
+# buffer below a tie cell is sized for the routed length of its net, at most
+# 750 um (about 0.15 pF) a unit of drive, which keeps the slow corner's slew
+# near 1 ns.
+proc routed_length {net} {
+  set wire [$net getWire]
+  return [expr {$wire eq "NULL" ? 0 : [to_um [$wire getLength]]}]
+}
+set tie_buffers {}
+set nets {}
+foreach inst [[block] getInsts] {
+  if {[regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+}
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName]]
+        && [[$inst findITerm X] getNet] ne "NULL"} {
+      lappend tie_buffers $inst
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+}
+set upsized 0
+foreach inst $tie_buffers {
+  set units [expr {int(ceil([routed_length [[$inst findITerm X] getNet]] / 750.0))}]
+  regexp {_(\d+)$} [[$inst getMaster] getName] -> drive
+  if {$units > $drive} {
+    set size [expr {$units <= 2 ? 2 : ($units <= 4 ? 4 : ($units <= 8 ? 8 : 16))}]
+    replace_cell [$inst getName] sg13g2_buf_$size
+    incr upsized
+  }
+}
+puts "buffers below tie cells: [llength $tie_buffers], made larger: $upsized"
+
+# Only new and resized cells move, so that no flop is pushed away from its
+# clock leaf
+set locked {}
+set freed {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  set same [expr {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]}]
+  if {$same && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } elseif {!$same && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    lappend freed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $freed {
+  $inst setPlacementStatus FIRM
+}
+check_placement
+
+# Wires of every net whose pins changed or whose cells moved are routed again
+set after [net_shapes]
+set rerouted 0
+foreach net [[block] getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "nets routed again: $rerouted"
+global_route -end_incremental
+filler_placement $fill_cells
+check_placement
+global_connect
+
+detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt
+set antennas [check_antennas -report_file $::env(OUT_DIR)/eco_antennas.rpt]
+if {$antennas > 0} {
+  repair_antennas $antenna_diode
+  check_placement
+  detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt
+  set antennas [check_antennas -report_file $::env(OUT_DIR)/eco_antennas.rpt]
+}
+puts "eco: $antennas nets over the antenna ratio"
+write_db $::env(OUT_DIR)/eco.odb
+
+# Reports on extracted wires
+extract_parasitics -for_timing
+set report $::env(OUT_DIR)/eco_report.txt
+tee -file $report {report_design_area}
+tee -append -file $report [list report_corner_slacks $corners]
+tee -append -file $report {report_top_clock_arrivals}
+tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
