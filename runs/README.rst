@@ -1,7 +1,9 @@
 Runs
 ====
 
-Each run that decided something has its own record beside this table. Slack is in ns at the slow
+Each run that decided something has its own record beside this table. ``signoff.csv`` holds the main
+figures of the last whole sign-off run of each level, written by the sign-off command's ``--record``
+option and read back by its record check. Slack is in ns at the slow
 corner, and area is the standard-cell area of one copy of the level in um2, with scan flops and
 padding counted where the stage has no layout yet.
 
