@@ -86,17 +86,23 @@ First review
      - high
      - South partitions mirrored (MX); the top's logic in a band between one macro pair above and two
        below
-     - Global route of the placed top, overflow beside the macros
+     - Global route of the placed top, overflow beside the macros: 917 of 1,665,827 tracks at the
+       route stage, the largest shares beside the east strip's macros and at the channel mouths, and
+       0 violations after detailed routing (run levels-2)
    * - B2
      - The partitions reached the west edge, so no top cell could buffer the 238 west ports
      - high
      - A strip of top area about 10 um wide along the west edge
-     - Electrical items of the top's timing sign-off; the floorplan check on pin sides
+     - Electrical items of the top's timing sign-off; the floorplan check on pin sides. The whole run
+       on ad8e910 found ``pix_rst_n`` without a port buffer after the reset synchronizer moved beside
+       its pin, which the ECO stage mends, 19 of 19 items (runs beatrice-signoff-2, eco-1)
    * - B3
      - TopVia1 pads landed on reserved Metal5 tracks above one rail in four
      - high
      - Such stacks land between reserved tracks and step to the rail on Metal4
-     - The partition grid with reserved tracks blocked; check_power_grid and the rule report
+     - The partition grid with reserved tracks blocked; check_power_grid and the rule report: sign-off's
+       grid check passes at both levels, and the rule report finds 0 shapes on reserved tracks at
+       both (runs quadrant-signoff-1, beatrice-signoff-2, levels-2)
    * - B4
      - 4,200 padded scan flops and 21,000 other cells need 72 to 75% of the partition's free area, not
        66%
@@ -108,7 +114,9 @@ First review
        the top's by 1.12 um
      - high
      - Partitions 1023.12 um (609 x 1.68) and channels 38.64 um (23 x 1.68); MX origin offset computed
-     - Floorplan check on origins and heights; the rule report on the merged top
+     - Floorplan check on origins and heights; the rule report on the merged top, 0 shapes on 1,459
+       reserved tracks with the partition abstract cut at each of them (runs abstract-strips-2,
+       levels-2)
 
 Second review
 -------------
