@@ -484,11 +484,11 @@ After detailed routing the tree looks like this at the slow corner:
    * - Tree
      - Value
    * - Trunk wire
-     - 69.9 mm, all on Metal4 and Metal5 but for 10.6 um of steps at buffer pins
+     - 72.7 mm, all on Metal4 and Metal5 outside pin access
    * - Clock arrival at the 6,746 flops
-     - 1.62 to 1.85 ns
-   * - Clock arrival at the 4 memories
-     - 1.50 to 1.58 ns
+     - 1.64 to 1.88 ns
+   * - Clock arrival at the memories' 6 clock pins
+     - 1.47 to 1.50 ns
 
 The spread at the flops grows from 0.09 ns after the tree to 0.23 ns after routing, because the tree
 is balanced on straight wires and the trunk then detours to the bands. A trunk buffer whose pin lies
@@ -539,22 +539,24 @@ are in ``runs/``.
      - Hold, slow and fast (ns)
      - Overflow
      - Router violations
-   * - ``quadrant`` (quadrant-route-3)
-     - 69.3%
-     - +0.43
-     - +0.28, +0.10
-     - 1,366 tracks
+   * - ``quadrant`` (levels-2)
+     - 72.7%
+     - +0.47
+     - +0.33, +0.08
+     - 1,040 tracks
      - 0
-   * - ``beatrice`` (beatrice-route-1)
-     - 66.6%
-     - +0.40
-     - +0.15, +0.03
-     - 977 of 1,664,857 tracks
+   * - ``beatrice`` (levels-2)
+     - 65.8%
+     - +0.43
+     - +0.26, +0.08
+     - 917 of 1,665,827 tracks
      - 0
 
-Measured flat from the ``pix_clk`` port, the top's flops are clocked between 2.54 and 2.83 ns and
-the partitions' flops between 2.85 and 3.11 ns, so the insertion delay is 3.11 ns and the skew over
-every register and memory clock pin is 0.65 ns. Sign-off's timing group passes on the top (setup
-+0.40 ns, hold +0.03 ns), and its static IR drop at the top was 0.16%, with the partitions' power
-taken from their views. The floorplan check passed on both levels. TopMetal1's minimum density (25%)
-is not met by the straps alone. ``make images`` draws each placed level to ``place.png`` beside its DEF.
+Measured flat from the ``pix_clk`` port, the top's flops are clocked between 2.55 and 2.84 ns and
+the partitions' flops between 2.43 and 2.74 ns, with the east partitions' memories earliest at
+2.27 ns, so the insertion delay is 2.84 ns and the skew over every register and memory clock pin is
+0.57 ns. The whole sign-off runs on this build pass timing at both levels (partition setup +0.50 ns,
+hold +0.08 ns, runs quadrant-signoff-1 and beatrice-signoff-2), and their static IR drop passes, with
+the partitions' power at the top taken from their views. The floorplan check passed on both levels.
+TopMetal1's minimum density (25%) is not met by the straps alone. ``make images`` draws each placed
+level to ``place.png`` beside its DEF.
