@@ -307,3 +307,21 @@ padding counted where the stage has no layout yet.
      -
      - 0
      -
+   * - `quadrant-signoff-1 <quadrant-signoff-1.rst>`_
+     - ``quadrant``, build of ad8e910
+     - whole sign-off, 29 checks pass, record failed
+     - +0.499
+     - 0
+     - +0.080 at fast
+     -
+     - 0
+     - 720,687
+   * - `beatrice-signoff-2 <beatrice-signoff-2.rst>`_
+     - ``beatrice``, build of ad8e910
+     - whole sign-off, 25 checks pass
+     - +0.423
+     - 0
+     - +0.098 at fast
+     -
+     - open
+     - 590,112

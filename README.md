@@ -12,49 +12,54 @@ charge gains matched to their counts. The design is built in IHP SG13G2 as two l
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS, the RTL is frozen, and each level has had
-a sign-off run: the partition's whole run ended SIGNOFF FAIL on three checks, and the top's last run
-passed every check it finished but was stopped during DRC (run beatrice-signoff-1). Timing is at the slow
-corner (1.08 V, 125 C) with 5% OCV and the clock uncertainty, on extracted wires, with hold also at the
-fast corner. Sign-off figures come from runs quadrant-route-3 and beatrice-route-1 in
-[runs/](runs/README.rst), whose partition still had its memory pairs one grid step apart. The route
-checks, flat timing, clock, utilization and rule-report figures come from both levels built again
-with the scripts of commit 6e879f1, where the pairs are two steps apart (run levels-1).
+The design is not signed off. Both levels are routed to GDS from the scripts of commit ad8e910, the RTL
+is frozen, and each level has had a whole sign-off run on that build. The partition's run passed every
+check that applies but record, whose pending row its own figures made stale (run quadrant-signoff-1);
+the row is gone and the run is being repeated. The top's run ended SIGNOFF FAIL with 25 checks passed, electrical, clocks and record failed, and
+drc, lvs and levels open (run beatrice-signoff-2).
+Its two misses, electrical and clock slew, are mended by an ECO stage on the routed database added at
+commit b971c47, whose build passes those checks and five more when run alone (run eco-1); the top has
+no whole run on that build yet. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the clock
+uncertainty, on extracted wires, with hold also at the fast corner. The route checks, flat timing,
+clock, utilization and rule-report figures come from the same build of ad8e910 (run levels-2). All
+runs are in [runs/](runs/README.rst).
 
 | Target (specification) | Required | Measured | Where | State |
 |---|---|---|---|---|
-| Pixel clock | 7.8125 ns (128 MHz), setup slack >= 0 | sign-off: partition +0.50 ns, top +0.40 ns; commit 6e879f1: partition +0.19 ns, top +0.53 ns, flat +0.34 ns | quadrant-route-3, beatrice-route-1, `make check-route-* flat-timing` | met |
-| Fabric clock | 20 ns (50 MHz) | within the top's +0.40 ns | beatrice-route-1 | met |
-| Hold | >= 0 at slow and fast | sign-off: partition +0.32 / +0.10 ns, top +0.15 / +0.03 ns; flat at 6e879f1 +0.23 / +0.06 ns | quadrant-route-3, beatrice-route-1, `make flat-timing` | met |
-| Scan shift mode (25 MHz) | setup and hold >= 0 | each level alone passes; flat at 6e879f1 misses by 0.22 ns on 10 endpoints, the pix_rst_n recovery bound (7.8 ns) through both levels, which passed by 0.10 ns on the build before | `make flat-timing` | **not met** flat |
+| Pixel clock | 7.8125 ns (128 MHz), setup slack >= 0 | sign-off: partition +0.499 ns, top +0.423 ns, top after the ECO +0.423 ns; flat +0.429 ns | quadrant-signoff-1, beatrice-signoff-2, eco-1, levels-2 | met |
+| Fabric clock | 20 ns (50 MHz) | within the top's slack | beatrice-signoff-2 | met |
+| Hold | >= 0 at slow and fast | sign-off: partition +0.080 ns (fast), top +0.098 ns (fast), after the ECO +0.094 ns; flat +0.223 / +0.045 ns | quadrant-signoff-1, beatrice-signoff-2, eco-1, levels-2 | met |
+| Scan shift mode (25 MHz) | setup and hold >= 0 | flat +2.238 ns setup (the pix_rst_n recovery bound of 7.8 ns, now through reset trees), +0.223 / +0.045 ns hold | `make flat-timing`, levels-2 | met |
 | Throughput | 222,000 frames/s | 222,236 frames/s | bench `+test=workload` on RTL | met |
-| Utilization | 66% in partitions and top logic | 72.9% partition, 65.7% top, padding counted | `make check-utilization` | **top 0.3 points short** |
+| Utilization | 66% in partitions and top logic | 72.7% partition, 65.8% top, padding counted | `make check-utilization`, levels-2 | **top 0.2 points short** |
 | Outline | 7 mm2 or less, about 1.6:1 | 9.93 mm2, 4049.28 x 2451.12 um, 1.65:1 | specification, RTL freeze | **missed**: the padded cells and macros fill 6.94 mm2 of 7 |
 | Channels between partitions | 40 um or less | 38.64 um between rows, 38.40 um between columns | `make check-utilization` | met |
-| Pixel clock insertion delay, skew | 5.1 ns, 0.7 ns, flat over both levels | 2.67 ns, 0.57 ns over 32,972 clock pins | `make clock-report` | met |
-| Static IR drop | 1.5% a level, 3% together | partition pass; top 0.16% on the build before the last | quadrant-route-3, beatrice-route-1 | met so far; not run on the top's final build |
-| Routing | no overflow, no router violation | partition 0 violations; top 977 of 1,664,857 tracks at global route, 0 violations, 0 antenna nets | quadrant-route-3, beatrice-route-1 | met |
-| Clock trunks on Metal4 and Metal5 | no trunk wire below Metal4 outside pin access | partition 23.0 um of via steps at buffer pins (of 70 mm), top 26.0 um | `make rule-report-*` | **not met**, small residue |
-| Reserved Metal5 tracks | zero shapes | partition 0; top 172, all the partition abstract's Metal5 obstructions drawn over the reserved tracks | `make rule-report-*` | **not met** at the top |
+| Pixel clock insertion delay, skew | 5.1 ns, 0.7 ns, flat over both levels | 2.84 ns, 0.57 ns over 32,972 clock pins | `make clock-report`, levels-2 | met |
+| Static IR drop | 1.5% a level, 3% together | partition and top pass sign-off's ir check | quadrant-signoff-1, beatrice-signoff-2 | met |
+| Routing | no overflow, no router violation | partition and top 0 violations, 0 antenna nets; top 917 of 1,665,827 tracks at global route | levels-2, eco-1 | met |
+| Clock trunks on Metal4 and Metal5 | no trunk wire below Metal4 outside pin access | 0 shapes at both levels (72.7 mm of partition trunk) | `make rule-report-*`, levels-2 | met |
+| Reserved Metal5 tracks | zero shapes | 0 at both levels, with the partition abstract's Metal5 obstructions cut at each reserved track | `make rule-report-*`, levels-2 | met |
 | Padding | zero violations | 0 at both levels | `make rule-report-*` | met |
-| Sign-off, partition | SIGNOFF PASS | 27 checks pass; fail: mutants (25 of 30 against 26), drc (NW.b1, since mended), record (no row yet) | quadrant-route-3 | open |
-| Sign-off, top | SIGNOFF PASS | on the levels-1 build, 17 checks pass, among them slack (setup +0.50 ns, hold +0.30 / +0.05 ns in both modes), electrical, routing, antenna, grid, structure, equivalence, crossings, bench and coverage; the run was stopped during DRC, so drc, lvs, gatesim, mutants, power, IR and levels are not judged on it; power and IR passed on the build of beatrice-route-1 | beatrice-signoff-1, beatrice-route-1 | open |
-| Coverage | 90% of lines and branches | 100% of lines at both levels, branches 99.8% top, 99.5% partition | coverage-1 | met |
-| Mutants | 85% of 30, 70% of 20 | partition 25 of 30 and 18 of 20; top 26 of 30 and 16 of 20 | coverage-1 | **partition one short** |
-| Equivalence with the RTL | proved | synthesized and final netlists at both levels | `make equiv-*`, `make equiv-final-*` | met |
+| Sign-off, partition | SIGNOFF PASS | 29 checks pass, among them drc, lvs, slack, electrical, gatesim and mutants; record failed on its stale pending row, since removed | quadrant-signoff-1 | open until the repeated run |
+| Sign-off, top | SIGNOFF PASS | 25 checks pass, among them slack, power, IR, gatesim, mutants, coverage, equivalence, crossings and macros. Failed: electrical (a tie tree's buffer driving 1.6 mm, and pix_rst_n without a port buffer) and clocks (three leaves at 183 ps against 150 ps), which pass after the ECO (eco-1), and record, on its stale pending row, since removed. Open: drc (8,192 off-grid markers, every one on pin boxes of the kit's map memory inside the partitions, which the top's deck read flat), and lvs inside the partition and levels, because the partition's run had not passed when the top's run started | beatrice-signoff-2, eco-1 | open |
+| Coverage | 90% of lines and branches | 100% of lines at both levels, branches 99.8% top | quadrant-signoff-1, beatrice-signoff-2 | met |
+| Mutants | 85% of 30, 70% of 20 | partition 26 of 30 and 19 of 20; top 26 of 30 and 17 of 20 | quadrant-signoff-1, beatrice-signoff-2 | met |
+| Equivalence with the RTL | proved | synthesized and final netlists at both levels, the top's after the ECO | `make equiv-*`, `make equiv-final-*` | met |
 | Scan chains | every chain shifts | 2 partition chains of 3,373; 12 top chains through the real partitions | `make scan-shift-*` | met |
 
 What is closed: the specification, interface and review table, with a review of the narrowed
 links; the reference model; the full RTL at both levels, frozen; the self-checking testbench and
 eight unit testbenches; constraints by mode; synthesis; both levels from floorplan to GDS with
-partition views per corner; the rule report, flat timing, clock, utilization, scan-shift and
-final-equivalence checks. What is open is listed with its figure in
-[signoff/pending](signoff/pending): the outline, the partition's mutant draw, the rule report's
-residues (trunk via steps, the abstract's obstructions over reserved tracks), the top's utilization,
-the flat shift-mode reset recovery, the top's DRC, and the whole runs that record the figures in
-`runs/signoff.csv`. Known weaknesses that miss no target: one scan
-chain of the top (chain 8) serpentines 24 times across the die for 167 mm of scan wire, and the two
-levels' flow scripts repeat their corner set-up and final stage rather than sharing them.
+partition views per corner, reset trees, clock trunks on Metal4 and Metal5, and scan chains stitched
+by location; the ECO stage of the top; the rule report, flat timing, clock, utilization, scan-shift
+and final-equivalence checks. What is open is listed with its figure in
+[signoff/pending](signoff/pending). Known weaknesses that miss no target: the top's global routing
+overflow moves by thousands of tracks with small changes of placement (from about 900 to 5,900 in
+the builds of levels-2), most of it where the channel between the partition rows opens into the east
+strip and where the two channels cross; synthesis gives one tie cell to many flops' unused reset pins,
+so the top carries 1,016 buffers below tie cells across the die; some partition pins stand at the
+heights of the partition's trunk bands, so the top's wires to them jog; and the two levels' flow
+scripts repeat their corner set-up and final stage rather than sharing them.
 
 RTL freeze is declared at commit a891c28 with the outline of the specification's RTL freeze section:
 4049.28 x 2451.12 um (9,925,271 um2) for the top and 1493.76 x 1206.24 um for the partition. Later RTL
