@@ -325,3 +325,30 @@ padding counted where the stage has no layout yet.
      -
      - open
      - 590,112
+   * - `quadrant-signoff-2 <quadrant-signoff-2.rst>`_
+     - ``quadrant``, build of ad8e910
+     - whole sign-off, SIGNOFF PASS
+     - +0.499
+     - 0
+     - +0.080 at fast
+     -
+     - 0
+     - 720,687
+   * - `beatrice-signoff-3 <beatrice-signoff-3.rst>`_
+     - ``beatrice``, build of b971c47
+     - whole sign-off, stopped; drc, lvs and levels alone
+     - +0.423
+     - 0
+     - +0.094 at fast
+     -
+     - 0
+     -
+   * - `beatrice-signoff-4 <beatrice-signoff-4.rst>`_
+     - ``beatrice``, build of b971c47
+     - whole sign-off, 30 checks pass, record failed
+     - +0.423
+     - 0
+     - +0.094 at fast
+     -
+     - 0
+     - 590,260
