@@ -56,3 +56,22 @@ configuration that points at that build) all pass:
 
 The whole run of the top on the ECO's build has not been made; drc, lvs, gatesim, power, ir and
 levels were not run on it.
+
+The project's own checks on the top after the ECO, built in ``build/`` from commit b971c47 with the
+partition of ad8e910 (``make flat-timing clock-report check-utilization rule-report-quadrant
+rule-report-beatrice``)::
+
+    flat-timing func slow setup: WNS +0.430 ns, TNS 0.000 ns, 0 endpoints below 0.000 ns: pass
+    flat-timing func fast hold: WNS +0.041 ns, TNS 0.000 ns, 0 endpoints below 0.000 ns: pass
+    flat-timing shift slow setup: WNS +2.238 ns, TNS 0.000 ns, 0 endpoints below 0.000 ns: pass
+    clock-report pix_clk insertion: 2.847 ns over 32972 pins, limit 5.100 ns: pass
+    clock-report pix_clk skew: 0.568 ns over 32972 pins, limit 0.700 ns: pass
+    check-utilization beatrice utilization: 65.8% with padding ... limit 66.0% or more: FAIL
+    FAIL  rules-beatrice-trunk: 51 shapes of 374 trunk nets below Metal4 outside pin access
+          (Metal1 0.0 um, Metal2 40.1 um, Metal3 30.1 um)
+    pass  rules-beatrice-reserved: 0 Metal5 shapes on 1459 reserved tracks of 0.21 um every 1.68 um
+
+The trunk shapes are on five nets in the west strip (53.5 um of them on ``clknet_13_6__f_pix_clk``),
+the inputs of the clock buffers that the ECO resized. Their wires were removed and routed again with
+the other changed nets on every layer, where the trunk stage routes trunk nets alone on Metal4 and
+Metal5. The ECO has to do the same; until then the miss stands in signoff/pending.
