@@ -352,3 +352,12 @@ padding counted where the stage has no layout yet.
      -
      - 0
      - 590,260
+   * - `beatrice-signoff-5 <beatrice-signoff-5.rst>`_
+     - ``beatrice``, build of b971c47
+     - whole sign-off, SIGNOFF PASS
+     - +0.423
+     - 0
+     - +0.094 at fast
+     -
+     - 0
+     - 590,260

@@ -6,19 +6,19 @@ beatrice,bench_status_read_most_waits,201
 beatrice,bench_steady_end_ns,1.97556e+06
 beatrice,bench_steady_start_ns,1.86757e+06
 beatrice,bench_stuck_map_read_waits,105
-beatrice,cell_area_um2,590112
+beatrice,cell_area_um2,590259
 beatrice,core_area_um2,9.90316e+06
 beatrice,die_area_um2,9.92527e+06
 beatrice,excepted_endpoints,3864
 beatrice,exceptions,20
-beatrice,hold_slack_ns,0.097907
+beatrice,hold_slack_ns,0.093506
 beatrice,max_delays_ns,7.8
 beatrice,period_ns,7.8125
-beatrice,power_mw,20.471
-beatrice,setup_slack_ns,0.42261
+beatrice,power_mw,163.533
+beatrice,setup_slack_ns,0.422731
 beatrice,synth_cells,15635
 beatrice,timed_endpoints,29932
-beatrice,wire_length_um,3.41562e+06
+beatrice,wire_length_um,3.41383e+06
 quadrant,bench_frames_per_second,222236
 quadrant,bench_map_write_mean_waits,42
 quadrant,bench_map_write_most_waits,204

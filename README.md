@@ -12,12 +12,14 @@ charge gains matched to their counts. The design is built in IHP SG13G2 as two l
 
 ## Status
 
-RUN5_LEAD Both levels are routed to GDS, the RTL is frozen, and the figures below come
+Both levels pass the sign-off command, each with SIGNOFF PASS, and three targets of the specification
+are still missed, so the design is not ready for release. Both levels are routed to GDS, the RTL is frozen, and the figures below come
 from the partition built with the scripts of commit ad8e910 and the top built with those of commit
 b971c47, which adds an ECO stage on the top's routed database to the same layout. The partition's whole
-sign-off run ended SIGNOFF PASS with 30 checks passed (run quadrant-signoff-2). RUN5_TOP Two targets
-of the specification stay missed whatever the sign-off command says: the outline (9.93 mm2 against
-7 mm2) and the top's utilization (65.8% against 66%). Timing is at the slow corner (1.08 V, 125 C) with
+sign-off run ended SIGNOFF PASS with 30 checks passed (run quadrant-signoff-2). The top's whole run on the ECO's build ended SIGNOFF PASS with 30 checks passed, its figures recorded in
+`runs/signoff.csv` (run beatrice-signoff-5). The missed targets are the outline (9.93 mm2 against
+7 mm2), the top's utilization (65.8% against 66%) and the trunk layer rule at the top after the ECO
+(51 shapes on Metal2 and Metal3). The command checks none of them. Timing is at the slow corner (1.08 V, 125 C) with
 5% OCV and the clock uncertainty, on extracted wires, with hold also at the fast corner. The route
 checks come from the build of ad8e910 before the ECO (run levels-2), and the flat timing, clock,
 utilization and rule-report figures from both, before and after the ECO (runs levels-2 and eco-1). All runs are in
@@ -25,24 +27,24 @@ utilization and rule-report figures from both, before and after the ECO (runs le
 
 | Target (specification) | Required | Measured | Where | State |
 |---|---|---|---|---|
-| Pixel clock | 7.8125 ns (128 MHz), setup slack >= 0 | sign-off: partition +0.499 ns, top +0.423 ns; flat +0.430 ns after the ECO | quadrant-signoff-2, RUN5_RUN, levels-2 | met |
-| Fabric clock | 20 ns (50 MHz) | within the top's slack | RUN5_RUN | met |
-| Hold | >= 0 at slow and fast | sign-off: partition +0.080 ns, top +0.094 ns at the fast corner; flat +0.212 / +0.041 ns after the ECO | quadrant-signoff-2, RUN5_RUN, levels-2 | met |
+| Pixel clock | 7.8125 ns (128 MHz), setup slack >= 0 | sign-off: partition +0.499 ns, top +0.423 ns; flat +0.430 ns after the ECO | quadrant-signoff-2, beatrice-signoff-5, levels-2 | met |
+| Fabric clock | 20 ns (50 MHz) | within the top's slack | beatrice-signoff-5 | met |
+| Hold | >= 0 at slow and fast | sign-off: partition +0.080 ns, top +0.094 ns at the fast corner; flat +0.212 / +0.041 ns after the ECO | quadrant-signoff-2, beatrice-signoff-5, levels-2 | met |
 | Scan shift mode (25 MHz) | setup and hold >= 0 | flat +2.238 ns setup (the pix_rst_n recovery bound of 7.8 ns, now through reset trees), +0.212 / +0.041 ns hold after the ECO | `make flat-timing`, levels-2, eco-1 | met |
 | Throughput | 222,000 frames/s | 222,236 frames/s | bench `+test=workload` on RTL | met |
 | Utilization | 66% in partitions and top logic | 72.7% partition, 65.8% top, padding counted | `make check-utilization`, levels-2, eco-1 | **top 0.2 points short** |
 | Outline | 7 mm2 or less, about 1.6:1 | 9.93 mm2, 4049.28 x 2451.12 um, 1.65:1 | specification, RTL freeze | **missed**: the padded cells and macros fill 6.94 mm2 of 7 |
 | Channels between partitions | 40 um or less | 38.64 um between rows, 38.40 um between columns | `make check-utilization` | met |
 | Pixel clock insertion delay, skew | 5.1 ns, 0.7 ns, flat over both levels | 2.85 ns, 0.57 ns over 32,972 clock pins after the ECO | `make clock-report`, eco-1 | met |
-| Static IR drop | 1.5% a level, 3% together | partition and top pass sign-off's ir check | quadrant-signoff-2, RUN5_RUN | met |
-| Routing | no overflow, no router violation | partition and top 0 violations, 0 antenna nets; top 917 of 1,665,827 tracks at global route | levels-2, eco-1, RUN5_RUN | met |
+| Static IR drop | 1.5% a level, 3% together | partition and top pass sign-off's ir check | quadrant-signoff-2, beatrice-signoff-5 | met |
+| Routing | no overflow, no router violation | partition and top 0 violations, 0 antenna nets; top 917 of 1,665,827 tracks at global route | levels-2, eco-1, beatrice-signoff-5 | met |
 | Clock trunks on Metal4 and Metal5 | no trunk wire below Metal4 outside pin access | partition 0 shapes (72.7 mm of trunk); top 0 before the ECO, and 51 shapes (70.2 um on Metal2 and Metal3) after it, on five trunk nets that the ECO routed again with the other nets | `make rule-report-*`, levels-2, eco-1 | **not met** at the top after the ECO |
 | Reserved Metal5 tracks | zero shapes | 0 at both levels, with the partition abstract's Metal5 obstructions cut at each reserved track | `make rule-report-*`, levels-2 | met |
 | Padding | zero violations | 0 at both levels | `make rule-report-*` | met |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, among them drc, lvs, slack, electrical, gatesim, mutants and record | quadrant-signoff-2 | met |
-| Sign-off, top | SIGNOFF PASS | RUN5_ROW | RUN5_RUN, beatrice-signoff-2 and -4 | RUN5_STATE |
-| Coverage | 90% of lines and branches | 100% of lines at both levels, branches 99.8% top | quadrant-signoff-2, RUN5_RUN | met |
-| Mutants | 85% of 30, 70% of 20 | partition 26 of 30 and 19 of 20; top 26 of 30 and 17 of 20 | quadrant-signoff-2, RUN5_RUN | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, among them drc and lvs with the partitions as signed-off black boxes, levels, slack, electrical, clocks, power (163.5 mW with the partitions), IR, gatesim, mutants and record | beatrice-signoff-5, beatrice-signoff-2 and -4 | met |
+| Coverage | 90% of lines and branches | 100% of lines at both levels, branches 99.8% top | quadrant-signoff-2, beatrice-signoff-5 | met |
+| Mutants | 85% of 30, 70% of 20 | partition 26 of 30 and 19 of 20; top 26 of 30 and 17 of 20 | quadrant-signoff-2, beatrice-signoff-5 | met |
 | Equivalence with the RTL | proved | synthesized and final netlists at both levels, the top's after the ECO | `make equiv-*`, `make equiv-final-*` | met |
 | Scan chains | every chain shifts | 2 partition chains of 3,373; 12 top chains through the real partitions | `make scan-shift-*` | met |
 
