@@ -42,7 +42,7 @@ utilization and rule-report figures from both, before and after the ECO (runs le
 | Reserved Metal5 tracks | zero shapes | 0 at both levels, with the partition abstract's Metal5 obstructions cut at each reserved track | `make rule-report-*`, levels-2 | met |
 | Padding | zero violations | 0 at both levels | `make rule-report-*` | met |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, among them drc, lvs, slack, electrical, gatesim, mutants and record | quadrant-signoff-2 | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, among them drc and lvs with the partitions as signed-off black boxes, levels, slack, electrical, clocks, power (163.5 mW with the partitions), IR, gatesim, mutants and record | beatrice-signoff-5, beatrice-signoff-2 and -4 | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, among them drc and lvs with the partitions as signed-off black boxes, levels, slack, electrical, clocks, power (163.5 mW with the partitions), IR, gatesim and mutants; record wrote the figures (N/A) | beatrice-signoff-5, beatrice-signoff-2 and -4 | met |
 | Coverage | 90% of lines and branches | 100% of lines at both levels, branches 99.8% top | quadrant-signoff-2, beatrice-signoff-5 | met |
 | Mutants | 85% of 30, 70% of 20 | partition 26 of 30 and 19 of 20; top 26 of 30 and 17 of 20 | quadrant-signoff-2, beatrice-signoff-5 | met |
 | Equivalence with the RTL | proved | synthesized and final netlists at both levels, the top's after the ECO | `make equiv-*`, `make equiv-final-*` | met |
