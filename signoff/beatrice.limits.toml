@@ -77,3 +77,7 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_frames_per_second"
 min = 222000
+
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
