@@ -1,9 +1,6 @@
 # Opening of a top stage: timing views by corner, routing rules and clock reports
 
-set corner_libraries {
-  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
-  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
-}
+source $::env(FLOW_DIR)/common/corners.tcl
 
 # The routed partition's timing views, one for each corner
 proc partition_view {corner} {
@@ -17,17 +14,8 @@ proc partition_view {corner} {
 # Opens a stage with the slow corner alone, or with slow and fast so that
 # repair sees hold at both.
 proc open_top_stage {db_file corners} {
-  global corner_libraries platform_dir sram_dir buffer_macro rc_script
-  define_corners {*}$corners
-  foreach corner $corners {
-    lassign [dict get $corner_libraries $corner] cells sram
-    read_liberty -corner $corner $platform_dir/lib/$cells.lib
-    read_liberty -corner $corner $sram_dir/lib/${buffer_macro}_$sram.lib
-    read_liberty -corner $corner [partition_view $corner]
-  }
-  read_db $db_file
-  read_sdc $::env(SDC)
-  source $rc_script
+  global buffer_macro
+  open_stage $db_file $::env(SDC) $corners [list $buffer_macro] partition_view
 }
 
 # The top keeps less of Metal2 back than the partition, 50% in place of 65%.
@@ -49,26 +37,6 @@ proc top_trunk_nets {} {
     lappend nets [[$inst findITerm pix_clk] getNet]
   }
   return $nets
-}
-
-# Worst slack of one corner over all path groups, and the lines that the
-# route check reads: setup at the slow corner, hold at each loaded corner
-proc worst_slack_at {corner delay} {
-  with_output_to_variable text {report_checks -path_delay $delay -corner $corner -format slack_only}
-  set worst ""
-  foreach line [split $text "\n"] {
-    if {[regexp {^\S+\s+(-?[0-9.]+)\s*$} $line -> slack] && ($worst eq "" || $slack < $worst)} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-proc report_corner_slacks {corners} {
-  puts [format "worst setup slack at slow: %s ns" [worst_slack_at slow max]]
-  foreach corner $corners {
-    puts [format "worst hold slack at %s: %s ns" $corner [worst_slack_at $corner min]]
-  }
 }
 
 # Clock arrival at the top's flops, clock gates, memories and the partitions'

@@ -11,7 +11,7 @@ FLOW_CI_TARGETS += place-beatrice check-floorplan-beatrice early-placed-beatrice
                    cts-beatrice route-beatrice check-route-beatrice check-eco-beatrice
 
 $(B)/floorplan.odb: $(BEATRICE_NETLIST) $(BEATRICE_SDC) $(Q)/quadrant.lef $(Q)/quadrant.slow.lib \
-                    $(FLOW_DIR)/beatrice/floorplan.tcl $(FLOW_DIR)/beatrice/stage.tcl $(FLOW_COMMON)
+                    $(FLOW_DIR)/beatrice/floorplan.tcl $(FLOW_DIR)/beatrice/stage.tcl $(FLOW_DIR)/common/corners.tcl $(FLOW_COMMON)
 	$(call run_stage,beatrice,floorplan)
 $(B)/scan.odb: $(B)/floorplan.odb $(FLOW_DIR)/beatrice/scan.tcl
 	$(call run_stage,beatrice,scan)
@@ -21,7 +21,7 @@ $(B)/place.odb $(B)/place.def &: $(B)/pdn.odb $(FLOW_DIR)/beatrice/place.tcl
 	$(call run_stage,beatrice,place)
 $(B)/cts.odb: $(B)/place.odb $(Q)/quadrant.fast.lib $(Q)/final_report.txt $(FLOW_DIR)/beatrice/cts.tcl
 	$(call run_stage,beatrice,cts)
-$(B)/trunk.odb: $(B)/cts.odb $(FLOW_DIR)/beatrice/trunk.tcl $(FLOW_DIR)/beatrice/stage.tcl \
+$(B)/trunk.odb: $(B)/cts.odb $(FLOW_DIR)/beatrice/trunk.tcl $(FLOW_DIR)/beatrice/stage.tcl $(FLOW_DIR)/common/corners.tcl \
                  $(FLOW_DIR)/common/clock_trunk.tcl
 	$(call run_stage,beatrice,trunk)
 $(B)/route.odb $(B)/route.def &: $(B)/trunk.odb $(FLOW_DIR)/beatrice/route.tcl
@@ -36,7 +36,8 @@ PYTHON_EXE ?= python3
 $(B)/eco.odb: $(B)/route.odb $(FLOW_DIR)/beatrice/eco.tcl
 	$(call run_stage,beatrice,eco)
 
-$(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.spef &: $(B)/eco.odb $(FLOW_DIR)/beatrice/final.tcl
+$(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.spef &: $(B)/eco.odb $(FLOW_DIR)/beatrice/final.tcl \
+    $(FLOW_DIR)/common/final.tcl
 	$(call run_stage,beatrice,final)
 $(B)/final.gds: $(B)/final.def $(Q)/quadrant.lef $(Q)/quadrant.gds $(FLOW_DIR)/common/gds.py
 	$(PYTHON_EXE) $(FLOW_DIR)/common/gds.py --def $< --out $@ --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \

@@ -2,6 +2,7 @@
 source $::env(FLOW_DIR)/common/settings.tcl
 source $::env(FLOW_DIR)/common/procs.tcl
 source $::env(FLOW_DIR)/quadrant/corners.tcl
+source $::env(FLOW_DIR)/common/final.tcl
 set_threads
 
 set corners {slow fast}
@@ -9,29 +10,13 @@ set ::clock_tree_built 1
 open_partition_stage $::env(OUT_DIR)/route.odb $::env(SDC) $corners
 set_propagated_clock [all_clocks]
 
-# Database and netlist
-# Extraction drops the router's patches, so the layout is written before it.
-# Fill cells are left out of the netlist, since they have no pins.
-write_db $::env(OUT_DIR)/final.odb
-write_def $::env(OUT_DIR)/final.def
-write_verilog -remove_cells $fill_cells $::env(OUT_DIR)/final.v
-
-# Parasitics
-# The reports below time the SPEF as written, read back.
-set_extraction_rules_file $rcx_rules
-extract_parasitics
-write_spef $::env(OUT_DIR)/final.spef
-read_spef $::env(OUT_DIR)/final.spef
-
-# Reports
-set report $::env(OUT_DIR)/final_report.txt
-tee -file $report {report_design_area}
-tee -append -file $report [list report_corner_slacks $corners]
-tee -append -file $report {report_tns}
-tee -append -file $report {report_tns -min}
-foreach corner $corners {
-  tee -append -file $report [list report_clock_latency -scenes $corner]
-  tee -append -file $report [list report_clock_skew -scenes $corner]
+# Latency and skew by corner, then the arrivals that the top's tree reads
+proc partition_clock_report {corners} {
+  foreach corner $corners {
+    report_clock_latency -scenes $corner
+    report_clock_skew -scenes $corner
+  }
+  report_clock_arrivals
 }
-tee -append -file $report {report_clock_arrivals}
-tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+write_final $corners [list partition_clock_report $corners]

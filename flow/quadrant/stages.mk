@@ -21,7 +21,7 @@ $(Q)/pdn.odb: $(Q)/scan.odb $(FLOW_DIR)/quadrant/pdn.tcl
 	$(call run_stage,quadrant,pdn)
 $(Q)/place.odb $(Q)/place.def &: $(Q)/pdn.odb $(FLOW_DIR)/quadrant/place.tcl
 	$(call run_stage,quadrant,place)
-$(Q)/cts.odb: $(Q)/place.odb $(FLOW_DIR)/quadrant/cts.tcl $(FLOW_DIR)/quadrant/corners.tcl
+$(Q)/cts.odb: $(Q)/place.odb $(FLOW_DIR)/quadrant/cts.tcl $(FLOW_DIR)/quadrant/corners.tcl $(FLOW_DIR)/common/corners.tcl
 	$(call run_stage,quadrant,cts)
 $(Q)/trunk.odb: $(Q)/cts.odb $(FLOW_DIR)/quadrant/trunk.tcl $(FLOW_DIR)/common/clock_trunk.tcl
 	$(call run_stage,quadrant,trunk)
@@ -32,7 +32,8 @@ $(Q)/route.odb $(Q)/route.def &: $(Q)/trunk.odb $(FLOW_DIR)/quadrant/route.tcl
 # The GDS merge needs a Python with the klayout module.
 PYTHON_EXE ?= python3
 CORRIDOR_HEIGHT := $(shell awk '$$2 == "corridor_height" {print $$3}' $(FLOW_DIR)/common/settings.tcl)
-$(Q)/final.odb $(Q)/final.def $(Q)/final.v $(Q)/final.spef $(Q)/final_report.txt &: $(Q)/route.odb $(FLOW_DIR)/quadrant/final.tcl
+$(Q)/final.odb $(Q)/final.def $(Q)/final.v $(Q)/final.spef $(Q)/final_report.txt &: $(Q)/route.odb $(FLOW_DIR)/quadrant/final.tcl \
+    $(FLOW_DIR)/common/final.tcl $(FLOW_DIR)/common/corners.tcl
 	$(call run_stage,quadrant,final)
 $(Q)/final.gds: $(Q)/final.def $(FLOW_DIR)/common/gds.py
 	$(PYTHON_EXE) $(FLOW_DIR)/common/gds.py --def $< --out $@ --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
@@ -48,7 +49,7 @@ QUADRANT_VIEW_SDC := constraints/quadrant.views.sdc
 $(Q)/quadrant.lef: $(Q)/final.odb $(FLOW_DIR)/quadrant/abstract.tcl $(FLOW_DIR)/common/lef_strips.py
 	FLOW_DIR=$(FLOW_DIR) OUT_DIR=$(Q) DB=$< $(PNR) $(FLOW_DIR)/quadrant/abstract.tcl > $(Q)/abstract.log 2>&1 \
 	  || { tail -20 $(Q)/abstract.log; exit 1; }
-$(Q)/quadrant.%.lib: $(Q)/final.odb $(QUADRANT_VIEW_SDC) $(FLOW_DIR)/quadrant/timing_view.tcl $(FLOW_DIR)/quadrant/corners.tcl
+$(Q)/quadrant.%.lib: $(Q)/final.odb $(QUADRANT_VIEW_SDC) $(FLOW_DIR)/quadrant/timing_view.tcl $(FLOW_DIR)/quadrant/corners.tcl $(FLOW_DIR)/common/corners.tcl
 	FLOW_DIR=$(FLOW_DIR) OUT_DIR=$(Q) DB=$< CORNER=$* VIEW_SDC=$(QUADRANT_VIEW_SDC) \
 	  $(PNR) $(FLOW_DIR)/quadrant/timing_view.tcl > $(Q)/view.$*.log 2>&1 || { tail -20 $(Q)/view.$*.log; exit 1; }
 $(Q)/quadrant.gds: $(Q)/final.gds
