@@ -215,9 +215,10 @@ CI_STEPS = lint unit xcheck function-levels synth-quadrant synth-beatrice equiv-
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
+	  echo "=== $$step"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	  echo "=== $$step took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
