@@ -207,20 +207,35 @@ signoff:
 FLOW_CI_TARGETS :=
 -include flow/flow.mk
 
-# CI: every step runs, and the last line counts them
-CI_STEPS = lint unit xcheck function-levels synth-quadrant synth-beatrice equiv-quadrant equiv-beatrice \
-           early-quadrant early-beatrice $(FLOW_CI_TARGETS)
+# CI: every step runs, and the last line counts them. The mutant checks take about 20 minutes, so they run
+# beside the build lane rather than ahead of it, and their lane's log is printed when both are done.
+CI_FUNCTION_STEPS = function-levels
+CI_BUILD_STEPS = lint unit xcheck synth-quadrant synth-beatrice equiv-quadrant equiv-beatrice \
+                 early-quadrant early-beatrice $(FLOW_CI_TARGETS)
 
-.PHONY: ci
+.PHONY: ci ci-lane
 ci:
+	@mkdir -p build/ci; rm -f build/ci/*.count; \
+	$(MAKE) --no-print-directory ci-lane LANE=function STEPS="$(CI_FUNCTION_STEPS)" > build/ci/function.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-lane LANE=build STEPS="$(CI_BUILD_STEPS)"; \
+	wait; cat build/ci/function.log; \
+	passed=0; failed=0; \
+	for lane in function build; do \
+	  if [ -f build/ci/$$lane.count ]; then read lane_passed lane_failed < build/ci/$$lane.count; \
+	  else lane_passed=0; lane_failed=1; echo "=== lane $$lane did not finish"; fi; \
+	  passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-lane:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(STEPS); do \
 	  echo "=== $$step"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
 	  echo "=== $$step took $$(( $$(date +%s) - start )) s"; \
 	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	echo "$$passed $$failed" > build/ci/$(LANE).count
 
 .PHONY: versions clean
 versions:
