@@ -252,41 +252,200 @@ pins (review finding B4):
 
 With the narrowed partition links (see Partition links), the same synthesis gives 29,869 instances,
 6,746 flops and 726,602 um2 for ``quadrant``, and 15,635 instances, 6,062 flops and 546,682 um2 for
-``beatrice``. Both are within 1% of the table, so the sizes derived below still hold.
+``beatrice``.
 
-``LANES`` stays at 2: the partition's 29,772 instances lie nearer the plan's 25,000 than the roughly
+Planned size
+~~~~~~~~~~~~
+
+The requirements estimate 25,000 instances a partition and 18,000 in the top. The partition came out
+19% larger and the top 13% smaller, and the flop reductions below take a little off both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Requirements' estimate
+     - Synthesized
+     - Planned (estimate)
+     - Sign-off ``cells``
+   * - ``quadrant``
+     - 25,000
+     - 29,869
+     - 29,600
+     - 50,000
+   * - ``beatrice``
+     - 18,000
+     - 15,635
+     - 14,200
+     - 36,000
+   * - Whole design
+     - 118,000
+     - 135,111
+     - 132,600
+     -
+
+The planned figures are the size we build to. The ``cells`` figures of the sign-off limits are twice
+each level's estimate and act only as a ceiling, because sign-off fails a synthesis of more than 1.5
+times that figure.
+
+``LANES`` stays at 2. The partition's 29,869 instances lie nearer the plan's 25,000 than the roughly
 19,000 of one lane, and one lane would halve the frame rate below the 222,000 frames a second that
-the requirements ask for. The partition holds 60% more flops than the plan's 4,200. The line buffer
-keeps the charges of the 17 beats plus 12 cycles of window lag as well as the counts (2,057 flops),
-the settings are held twice, as shadow and active sets (1,104 flops), and the lanes carry their
-operands through 13 stages (1,187 flops each).
+the requirements ask for.
 
-At 66% utilization the cells and macros need 8.5 mm2, against the plan's 7 mm2. Inside 7 mm2 the
-cells alone, with their padding, fill 6.94 mm2 of it together with the 3.31 mm2 of macros, so no
-floorplan places there. The outline therefore grows, and the 7 mm2 target is missed. The die keeps
-the plan's structure and about 1.6:1, with the partitions and the top's logic area at about 69% and
-67%. It is 4049.28 x 2451.12 um (9.93 mm2, 1.65:1), with partitions of 1493.76 x 1206.24 um. The
-Beatrice-HPC floorplan derives each size from the memory channels' wire counts, the strap pitch, the
-rows the cells need and the Metal5 tracks that the top's buses need over the corridors. The outline
-joins the limits at RTL freeze. The Metal5 tracks of each corridor and channel, against the signals
-that cross it, are counted in the floorplan's Track counts. The channel between the partition columns
-carried about 190 signals of the edge exchange and the configuration bus on 96 usable tracks, and the
-top's global route overflowed there (1.2% of its tracks, run beatrice-place-4). Both buses have since
-been narrowed to point-to-point links (see Partition links below). With them the top's global route
-overflows 977 of 1,664,857 tracks (0.059%) and detailed routing leaves no violation (run
-beatrice-route-1).
+Flops
+~~~~~
 
-At 7 mm2 the padded cells would have to fill the 3.69 mm2 that the macros leave to about 98%, before
-any channel or corridor, so no utilization makes this RTL fit there.
+A flop with its scan twin and padding takes 70.8 um2, so every flop taken out of the partition saves
+283 um2 over the die. The partition has 60% more flops than the plan's 4,200, and the top's
+``out_align`` holds more than half of the top's. The changed plan removes the flops that carry
+nothing a later stage needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops (synth-1)
+     - Planned
+     - Change
+   * - ``lane`` (two)
+     - 2,374
+     - 2,138
+     - beat counters and frame flags, see Lane pipeline
+   * - ``quad_config``
+     - 1,199
+     - 1,156
+     - no copy of a map request, see Partition
+   * - ``line_buffer``
+     - 2,057
+     - 2,057
+     -
+   * - ``frame_ctrl``
+     - 655
+     - 655
+     -
+   * - Port registers, ``window_sums``, ``rate_estimator``
+     - 456
+     - 456
+     -
+   * - ``quadrant``
+     - 6,741
+     - 6,462
+     - 19,750 um2 less a partition
+   * - ``out_align``
+     - 3,323
+     - 2,165
+     - FIFOs 10 deep, see Top
+   * - Rest of ``beatrice``
+     - 2,674
+     - 2,674
+     -
+   * - ``beatrice``
+     - 5,997
+     - 4,839
+     - 81,990 um2 less
+
+Over the die that is 2,274 flops and 0.161 mm2 of padded cells. The other large units keep their
+flops, for these reasons:
+
+- ``line_buffer`` holds 2,057 bits where two rows of counts are 832. The rest is the charges of the
+  beats between arrival and window (28 entries of 32 bits, counting the delay line in ``frame_ctrl``)
+  and the neighbours' row 0, column 0 and corner pixel (484 bits). A charge cannot be used before the
+  rate of its window is known. A neighbour could send its row 0 again when we need it, but its stream
+  may trail or lead ours by 10 cycles. A word sent early enough for a trailing neighbour then arrives
+  up to 20 cycles early for a leading one, and the receiver still has to hold the whole row of 16
+  words.
+- ``frame_ctrl`` is mostly its ten-stage delay line (580 flops), which lets a neighbour trail by 10
+  cycles. Streams aligned in the top would remove it, and ``out_align``'s FIFOs with it, about 1,900
+  flops more than this plan. But that puts 2,320 flops of alignment buffer at the west edge, where the
+  west strip's rows hold at most about 900 padded flops at 66%, and it changes the partition's skew rule and
+  the timing of every edge link. It needs a floorplan change and its own review.
+- ``quad_config`` keeps its shadow and active sets (552 bits each). Settings can differ per quadrant
+  (quadrant registers at 0x0400 + 0x100 q), so shadows in the top would need four sets, the same 2,208
+  flops. Their commit would also send 35 words over each configuration link, which does not fit the
+  30 cycles between an accepted ``in_frame_sync`` and the first window of that frame at W0.
+
+Outline
+~~~~~~~
+
+The requirements' 7 mm2 at about 1.6:1 gives a die of 3346.56 x 2091.60 um (1245 reserved periods
+high and 6972 sites wide, 7.00 mm2, 1.60:1). Keeping the structure of the Beatrice-HPC floorplan,
+it divides as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Size (um)
+     - How it follows
+   * - Partition height
+     - 1026.48
+     - (2091.60 - 38.64) / 2, which is 611 x 1.68
+   * - Strips from west to east
+     - 120.96, 1128.96, 38.40, 1128.96, 147.84, 781.44
+     - west strip, partition, column channel, partition, corridor, east strip
+   * - Partition width
+     - 1128.96
+     - 16 strap pitches of 72.96 less the column channel, and the 26.88 um left over widens the
+       corridor
+   * - Memory column
+     - 784.48 x 1005.58
+     - 2 x 191.34 + 110 (map pair), 3.36, 2 x 219.77 + 70 (dwell pair)
+   * - Partition rows
+     - 449,100 um2
+     - 1,158,855 um2 of outline less the 709,717 um2 that the macros, their channels and keep-outs
+       take in the present partition
+   * - Top band
+     - 781.44 x 424.62
+     - die height less the three macro pairs (3 x 554.54 + 3.36)
+   * - Top rows
+     - about 686,000 um2
+     - the band, the west margin of the macros, the west strip's register rows, the repeater columns
+       and the channel between the partition rows
+
+The memory column then leaves only 20.90 um beneath it, so the streams could no longer enter the
+partition below the dwell pair. Even ignoring that, the rows hold far less than the cells need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rows at 7 mm2 (um2)
+     - Cells that fit at 66% (um2)
+     - Cells that fit at 72.7% (um2)
+     - Cells placed now (um2)
+     - Cells planned (um2)
+   * - ``quadrant``
+     - 449,100
+     - 296,400
+     - 326,500
+     - 753,600
+     - 733,850
+   * - ``beatrice``
+     - 686,000
+     - 452,800
+     - 498,700
+     - 661,004
+     - 579,020
+   * - Whole design
+     - 2,482,400
+     - 1,638,400
+     - 1,804,700
+     - 3,675,400
+     - 3,514,420
+
+The partition routes today at 72.7% (run levels-2). At that density 7 mm2 holds 1.80 mm2 of padded
+cells, about half of the 3.51 mm2 that the changed plan leaves, and the partition alone would
+fill its rows to 163%. One lane would leave about 462,000 um2 of cells a partition, still 103% of its
+rows, and would halve the frame rate. So the 7 mm2 outline stays missed with this architecture. The
+changed plan makes the rows of a rebuilt partition about 2.6% smaller at the present 69% placement
+density, which is worth about 0.15 mm2 of die.
 
 RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at the narrowed partition links. Later RTL changes need a reason from a report, a
-review or a failing test. The outline at freeze follows from 66% utilization as derived above. The
-four partitions' padded cells (4 x 726,602 um2) and the top's (546,682 um2) need 5,231,955 um2 of
-rows at 66%, and with the 3.31 mm2 of macros that is 8.54 mm2 before any channel, corridor or strip.
-The floorplan's channels, corridors, west strip and macro channels bring the die to
+review or a failing test, and the flop reductions above have theirs in the flop table of run synth-1.
+The outline stays as built until the partition is built again:
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +463,14 @@ The floorplan's channels, corridors, west strip and macro channels bring the die
      - 1206.24
      - 1,801,833
 
-which is 1.65:1. The requirements' 7 mm2 stays missed and is listed among the open items.
+This is 9.93 mm2 at 1.65:1. The Beatrice-HPC floorplan derives each size from the memory channels'
+wire counts, the strap pitch, the rows that the cells need and the Metal5 tracks that the top's buses
+need over the corridors, and counts those tracks in its Track counts. The channel between the
+partition columns carried about 190 signals of the edge exchange and the configuration bus on 96
+usable tracks, and the top's global route overflowed there (1.2% of its tracks, run beatrice-place-4).
+With the point-to-point links of Partition links the top's global route overflows 977 of 1,664,857
+tracks (0.059%) and detailed routing leaves no violation (run beatrice-route-1). The requirements'
+7 mm2 stays missed and is listed among the open items.
 
 Units
 -----
@@ -357,8 +523,19 @@ words 1 and 2 would reach the quadrant as 0x0000_5678, with OKAY on the bus.
 ``gain_solver`` (pixel clock) has one radix-4 divider (two quotient bits a cycle) and the loop filters.
 It queues the four quadrants' sums in arrival order and serves one at a time.
 
-``out_align`` has a 16-deep FIFO for each quadrant's results and emits a 192-bit word when all four hold
-one. ``out_buffer`` is a 512-word FIFO in six two-port macros with four frame records (last address and
+``out_align`` keeps a FIFO of 10 results for each quadrant and emits a 192-bit word in the first
+cycle in which all four hold one. A full FIFO still takes a write in a cycle in which a word leaves,
+because the write then lands in the entry being read out. The depth follows from the skew of the
+results. Every quadrant sends result k at the same lag after its beat k + 17 reached it (after beat 511
+for the last 17 results), and the top's framing gives every quadrant its beat k at most 9 cycles after
+the earliest one (8 under the stream rules, 9 where a lag fill steps in). So take quadrant 0 writing
+result k in cycle t and quadrant 3 in cycle t + 9, with no gaps. Quadrant 0 writes results k to k + 9
+in cycles t to t + 9. Quadrant 3's FIFO holds a result from cycle t + 10, and in that cycle word k
+leaves while quadrant 0 writes result k + 10 into its FIFO of 10. From then on it stays at 10, and
+gaps only lower it. A FIFO that took no write when full would need 11 entries. ``STATUS.align_overflow``
+stays as a check, and no stream that the top has framed can set it.
+
+``out_buffer`` is a 512-word FIFO in six two-port macros with four frame records (last address and
 bad flag). ``out_stage`` is a two-entry skid buffer that drives the output ports from flops.
 
 ``reset_sync`` (two stages, bypassed by ``scan_mode``), ``clock_gate`` (a latch-based gate held open
@@ -382,6 +559,10 @@ over the edge links. ``rate_estimator`` (one a lane) sums the 3x3 neighbourhood.
 ``map_mem`` and ``dwell_mem``. ``window_sums`` adds both lanes' window taps. ``quad_config`` takes its
 requests from the configuration link a word a cycle and answers on it a byte a cycle. It holds the
 shadow and active settings and the status, and waits for a free map cycle for each map access. The
+lane takes a map access straight from the request's write flag, address and data, with no copy of
+its own. These cannot change while the access waits, because the bridge sends the next request only
+after the answer, and it finishes sending a request that a fabric reset cuts. A pixel reset clears
+``map_req`` and the lane together. The
 plan's forced access after 576 cycles is not built: with the framing in the top, a lane reads its map
 on at most 512 cycles in a row, so the force could never act.
 
@@ -561,6 +742,22 @@ The map address cannot be registered at W0, because the arbitration between pixe
 accesses needs a multiplexer ahead of the flop at the memory. That moves everything behind the map read
 by one stage from the plan's table, and the difference of ``v`` needs a stage of its own. The gain
 budget counts both of its ends at the tap, so the move leaves its margin unchanged.
+
+Each lane carries a field only to the last stage that uses it. The beat number goes to the map
+address at W0 and no further. The dwell memory's read address at W9 and its write address at W12 come
+from a 9-bit counter at each of those stages, which restarts at the frame's first pixel and counts
+valid pixels, and ``res_last`` is the write counter at 511. This gives the same addresses, because
+``frame_ctrl`` issues exactly 512 windows a frame in beat order. The flags ``dwell_first``,
+``dwell_last`` and ``hold`` are the same for every pixel of a frame, so each lane loads them into one
+register each when the frame's first pixel is at W0 instead of carrying them. The frame before has
+left W13 by then: its last window leaves W0 within 32 cycles of its last beat, and the next frame's
+first window comes at least 30 cycles after an ``in_frame_sync`` that is at least 40 cycles after that
+beat, so at least 38 cycles pass at W0. A pixel reset clears the counters with the rest of the lane.
+This takes 118 flops out of each lane and keeps its ports and stage numbers.
+
+Issuing the map read with the window, two cycles before W0, would save another 106 flops a lane (the
+count, charge, rate and flags of W2 and W3). It would move every later stage and the map arbitration
+by two cycles, and we keep the stage numbers for now.
 
 The dwell memory's two ports never meet on one address, because a pixel comes back only after a whole
 frame.
