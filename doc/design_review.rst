@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice from the requirements and the plan alone. Each row below is a case that
-broke the plan as first written, with the fix that the specification now carries and the test or run
+The plan was reviewed twice from the requirements and the plan alone, and its changed version with
+fewer flops once more. Each row below is a case that broke the plan as first written, with the fix that the specification now carries and the test or run
 that covers it. Bench runs are named by their ``+test`` plusarg. Severity is high where data or framing
 is lost for good, medium where it is lost for a bounded time or a bus stalls, and low where only a
 margin shrinks.
@@ -317,3 +317,188 @@ against the requirements.
      - Review finding N1. No configuration net is shared by two partitions. In the bridge a read takes
        4 pixel cycles more and a write 3, which makes back-to-back posted writes 5 to 6 pixel cycles
        slower on the bus (finding M4). The top's ports and registers behave as before
+
+Third review
+------------
+
+The flop reductions in the specification (Size and outline, the ``out_align`` and ``quad_config``
+paragraphs, and the counters and frame flags of Lane pipeline) were reviewed from the requirements,
+the specification and the interface alone, before their RTL changes. Cycles are counted at the
+partition's input register. L is the cycle of a frame's last beat there, s that of the next
+``in_frame_sync``, and a(k) that of beat k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The changed lane carries the beat number only to W0 and gives counters to W9 and W12 alone. The
+       W7 tap still needs the frame's first pixel, where the quadrant gain is taken, and its last,
+       which closes the window sums and starts the 53-cycle gain budget. The plan gives it neither,
+       so a lane built from the text takes no gain and sends no sums. The restart event is not named
+       either. Restarting on ``in_frame_sync`` fails at a 40-cycle gap, because s = L + 40 finds the
+       last pixels of the frame before between W8 and W13, and they would be written to words 0 to 4
+     - high
+     - A third 9-bit counter at W7. All three restart when a valid pixel of beat 0 is at W0, the cycle
+       in which the frame flags load and W1 to W13 are empty, and each counts valid pixels at its own
+       stage. A stage's first pixel is then a valid pixel at count 0, and W7's last is count 511.
+       Neither ``in_frame_sync`` nor a map access of word 0 restarts them. The lane saves 109 flops
+       instead of 118
+     - ``+test=gains`` with gaps inside every frame (the RTL's gain assertion at every frame start).
+       To be added to ``+test=dwell``: a map read of word 0 in a gap inside a dwell frame
+   * - T2
+     - A frame whose ``frame_sync`` comes 40 cycles after the last beat can start a dwell and take a
+       commit. With the specification's bound of 32 cycles for the last window, the frame before
+       reads the weight table at W9 in L + 41 and the active set loads at s + 2 = L + 42, one cycle
+       later. Gain timing counts the same lag as 29 cycles, so with 32 its margin is 9, not 12
+     - low
+     - One figure for the last window's lag, used in Partition, Gain timing and Lane pipeline. From
+       the Partition text it is 29 (the window of beat 494 twelve cycles after beat 511, then one a
+       cycle). State that W9 is the last stage that reads an active setting, so the load comes at
+       least 4 cycles after the last read at a 40-cycle gap and 28 at 64
+     - To be added to ``+test=dwell``: a commit frame 40 cycles after a dwell-1 frame, with a new
+       weight table and window, and the frame before checked word for word against the model
+   * - T3
+     - ``frame_sync`` high for two cycles, then a whole frame, then ``frame_sync`` 40 cycles after its
+       last beat. The first frame is completed with 512 zero beats while the second, dropped, takes
+       the real beats. If the completion starts one cycle later than the dropped frame's first beat
+       could come, its last zero beat reaches the partitions after the dropped frame's last beat, and
+       the partitions see 39 cycles before the next ``in_frame_sync``, below their port rule of 40
+     - low
+     - ``frame_seq`` measures the gap of every ``frame_sync`` from the last beat that it passed to the
+       partitions, inserted zero beats included, and the completion of a cut frame starts in the
+       cycle after the early ``frame_sync``
+     - To be added to ``+test=framing``: this sequence, with a testbench assertion of at least 40
+       cycles from the last beat to ``in_frame_sync`` at the partition ports
+   * - T4
+     - Stream 3 exactly 9 cycles behind the others for a whole frame. The interface's prose fills a
+       stream more than 8 cycles behind, but its formula first fills at 10, because at 9 the stream
+       has a beat of its own in the cycle that the rule looks at. No zero beat is inserted and
+       neither ``lag_fill`` nor the broken flag is set, while ``out_align`` holds 10 results with no
+       entry to spare. The ``out_align`` paragraph repeats the prose (8 under the stream rules)
+     - low
+     - Write the rule as the formula acts, a stream more than 9 cycles behind. The top's bound on the
+       skew of beat k at the partitions is then 9 in every case, and the partition's port rule keeps
+       its 10
+     - To be added to ``+test=framing``: stream 0 nine cycles ahead of the others without gaps in a
+       dwell-1 frame (no ``lag_fill``, no ``align_overflow``, every word paired), then ten ahead (one
+       zero beat, ``lag_fill``)
+   * - T5
+     - Test-mode reset in mid-frame. In the two edges with the gates open every register behind a
+       clock gate loads its input, and the plan rewrites only the settings afterwards. A counter or
+       pointer whose enable is in its gate steps twice. The lane's dwell counters would stand at 2,
+       and without T1's restart every later result would go to word k + 2 with ``res_last`` on beat
+       509. ``out_align``'s write pointers stepped the same way would put two stray words ahead of the
+       next output frame
+     - medium
+     - Only data registers that are written before they are read sit behind clock gates (settings,
+       FIFO and line-buffer entries, capture registers). Counters, pointers, valid bits, state and the
+       lane's frame flags take their enables in logic. The lane's counters also recover at the next
+       beat 0 at W0 (T1)
+     - ``+test=dwell``, the test-mode reset in mid-frame extended to the first whole output frame after
+       it: 512 words, ``out_last`` on word 511, values as the model
+   * - T6
+     - Fabric reset while a map write waits for its lane in mid-frame. The lane reads the request with
+       no copy, so the bridge stays busy until the quadrant answers, up to 512 pixel cycles plus the
+       link after the clear (about 4.2 us, 210 fabric cycles). The reset has cleared ``BRIDGE.busy``,
+       so software that polls it sees 0, and every pixel-domain access in that time ends with ERROR.
+       The interface says only "in the first cycles"
+     - low
+     - The interface gives the bound: ERROR until the bridge is idle, at most 4.2 us after
+       ``fab_rst_n`` rises. ``BRIDGE.busy`` reads 1 while the pixel side finishes an access issued
+       before the reset
+     - To be added to ``+test=bus``: this case, an access every fabric cycle after the release until
+       the first OKAY, and the half read back with the posted value
+   * - T7
+     - Pixel reset with results in ``out_align`` and an output frame half sent. The reset list names
+       the output buffer but not ``out_align`` or ``out_stage``, and the interface does not say what
+       the packer sees. FIFO pointers that kept their values would pair stale results with the next
+       frame's for good
+     - low
+     - Name ``out_align`` and ``out_stage`` in the pixel reset. The interface states that an output
+       frame cut by a pixel reset ends without ``out_last`` and that the first word after the reset
+       starts a new output frame
+     - To be added to ``+test=framing``: this reset, then one whole output frame checked
+   * - T8
+     - ``COMMIT`` written in the cycle in which ``frame_seq`` accepts the ``frame_sync`` of a frame
+       that starts a dwell. With a dwell of 256 frames the two possible outcomes lie 256 frames apart,
+       and Requests that meet gives neither
+     - low
+     - Add the row: the commit is pending from the cycle after the write, so it goes to the next frame
+       that starts a dwell, and ``COMMIT`` reads 1 until then
+     - To be added to ``top_config_tb``: the ``COMMIT`` write moved one cycle a step across that
+       ``frame_sync``
+   * - T9
+     - The Flops table starts from the first synthesis (6,741 and 5,997 flops) and Planned size from
+       the narrowed one (6,746 and 6,062), so the planned 4,839 flops of ``beatrice`` miss the 65
+       that the narrowed links added. The 0.15 mm2 of die does not follow from the figures given.
+       The partitions' rows shrink by 4 x 19,750 / 0.69 = 114,000 um2, about 0.24 mm2 with the top's
+       81,990 um2 at 67%
+     - low
+     - Start the Flops table from the narrowed synthesis (``beatrice`` 6,062 planned as 4,904) and
+       derive the die saving from the rows, or leave it out
+     - Flop count per unit in the run record of the next synthesis, against the table
+
+These cases were worked through the changed plan and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 38 22
+
+   * - Case
+     - Cycle count
+     - Covered by
+   * - Commit at a 64-cycle gap, ``frame_sync`` at L + 64 and beat 0 at L + 65
+     - The active set loads at s + 2 = L + 66. The last pixel of the frame before reads it at W9 in L + 38, and the
+       new frame first reads it at W3 in a(17) + 13 = L + 95 or later, 28 and 29 cycles away. A stream
+       9 cycles late only moves its first read later
+     - ``+test=dwell``
+   * - Frame flags loaded at W0, at a 40-cycle gap, with gaps inside either frame, and for a frame
+       completed by the top
+     - The frame before leaves W13 by L + 45, and the next frame's first window reaches W0 at
+       a(17) + 10, at least s + 28 = L + 68, so 23 cycles separate them. Gaps only add, and a completed
+       frame has 512 beats and ends as any other
+     - ``+test=framing``, ``+test=dwell``
+   * - Dwell counters against the beat of every window
+     - ``frame_ctrl`` issues exactly 512 windows a frame in beat order and a pixel always wins the map
+       port, so the count of valid pixels at W9 and W12 equals the beat at every window
+     - ``+test=dwell``, ``+test=framing``
+   * - Edge exchange with every neighbour 8, 9 and 10 cycles behind
+     - Row word margin 14, 13 and 12 cycles, column word of the row below 2, 1 and 0, last corner nibble
+       13, 12 and 11. A neighbour's last column word (beat 496) is in by a(496) + 12, long before the
+       next ``in_frame_sync``
+     - ``quadrant_tb`` (10 behind), ``+test=framing`` (T4, 8 and 9)
+   * - Edge exchange with every neighbour 8, 9 and 10 cycles ahead
+     - The word of row y + 3 replaces that of row y - 1 14, 13 and 12 cycles after its last read
+     - ``quadrant_tb`` (10 ahead)
+   * - ``out_align`` at the skew bound, with gaps on one stream only, the flush of the last 17 results
+       and a frame cut by an early ``frame_sync``
+     - The lag fill keeps beat k of every stream within 9 cycles of the earliest, and so result k,
+       including the last 17, which follow beat 511 one a cycle. A FIFO then holds at most the results
+       written in the last 10 cycles, and its eleventh write comes only in the cycle in which word k
+       leaves. An early ``frame_sync`` completes all short streams one beat a cycle in parallel, which
+       keeps their difference of at most 9 beats. ``out_buffer`` never stalls ``out_align``
+     - ``+test=framing`` (T4)
+   * - Pixel reset while a map read waits
+     - ``map_req``, the lane and both sides of the bridge clear in the same cycle, the read ends with
+       ERROR, and the request fields that the lane reads without a copy are unused until the next
+       request
+     - ``+test=bus``
+   * - Fabric reset in the middle of a configuration request
+     - The pixel side sends words 1 and 2 from its own copy and stays busy until the answer, so the
+       fields that the lane reads stay fixed for the whole wait of up to 512 cycles (T6 for the bus)
+     - ``cfg_bridge_tb``, ``+test=bus``
+   * - Pixel reset in mid-frame with the alignment FIFOs partly full
+     - Every pixel flop clears, the first frame after the release starts a dwell, and the lane's
+       counters start at 0 (T7 for the output port)
+     - ``+test=framing``
+   * - Test-mode reset, ``scan_mode`` high
+     - The reset reaches the flops at once and the outputs fall without an edge. The synchronizer is
+       full after two edges, so ``scan_mode`` can fall without a second reset. The lane's frame flags
+       reload at the next beat 0 at W0 (T5 for gated counters)
+     - ``+test=dwell``
