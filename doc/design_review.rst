@@ -409,9 +409,11 @@ partition's input register. L is the cycle of a frame's last beat there, s that 
        so software that polls it sees 0, and every pixel-domain access in that time ends with ERROR.
        The interface says only "in the first cycles"
      - low
-     - The interface gives the bound: ERROR until the bridge is idle, at most 4.2 us after
-       ``fab_rst_n`` rises. ``BRIDGE.busy`` reads 1 while the pixel side finishes an access issued
-       before the reset
+     - The interface states what the bridge does: an access ends with ERROR while
+       ``BRIDGE.pix_reset`` reads 1 (five or six fabric cycles after the release in the unit
+       testbench), and after that waits with ``HREADYOUT`` low until the bridge is idle, at most
+       4.2 us after ``fab_rst_n`` rises. ``BRIDGE.busy`` reads 1 while the pixel side finishes an
+       access issued before the reset
      - To be added to ``+test=bus``: this case, an access every fabric cycle after the release until
        the first OKAY, and the half read back with the posted value
    * - T7

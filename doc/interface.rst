@@ -136,7 +136,7 @@ whole frames of 512 beats:
    * - A beat after the 512th of its stream, or a beat with no frame open
      - Dropped
      - ``STATUS.excess``; the frame is broken if it is still open
-   * - A stream more than 8 cycles behind the leading stream: in a cycle t without a beat of its own,
+   * - A stream more than 9 cycles behind the leading stream: in a cycle t without a beat of its own,
        its beats up to and including t are fewer than the leading stream's up to and including t - 9
      - A zero pixel pair is inserted in each such cycle that has no beat of its own
      - ``STATUS.lag_fill``, frame broken
@@ -144,21 +144,27 @@ whole frames of 512 beats:
      - The short streams are completed with zero pixels, one beat a cycle, and the frame that this
        ``frame_sync`` announces is dropped whole in all quadrants
      - ``STATUS.early_sync``, ``STATUS.dropped``, frame broken, ``DROP_COUNT``
-   * - ``frame_sync`` 40 to 63 cycles after the last beat of the frame before
+   * - ``frame_sync`` 40 to 63 cycles after the last beat passed to the quadrants or taken by a
+       dropped frame
      - The frame is processed with the quadrant gains of the frame before
      - ``STATUS.short_gap``
-   * - ``frame_sync`` fewer than 40 cycles after the last beat of the frame before
+   * - ``frame_sync`` fewer than 40 cycles after the last beat passed to the quadrants or taken by a
+       dropped frame
      - The frame is dropped whole
      - ``STATUS.short_gap``, ``STATUS.dropped``, ``DROP_COUNT``
 
-Each cycle with ``frame_sync`` high counts as one ``frame_sync``. A frame is open from its ``frame_sync``
-until every stream has 512 beats, inserted zero beats included. This holds for a dropped frame too,
-which is not completed with zero pixels: it stays open until its streams have brought 512 beats each,
-so a ``frame_sync`` before then is early and its frame is dropped as well. An excess beat while the frame is open breaks it; a later excess beat finds no frame open and
-only sets ``STATUS.excess``. The "last beat" includes inserted zero pixels. A dropped frame does not
-count towards the dwell. A frame that is broken in any stream, or that came after a short gap, marks
-its dwell period bad, so the output frame of that dwell ends with ``out_bad``. The solver leaves the gain of each broken quadrant unchanged
-for that frame.
+Each cycle with ``frame_sync`` high counts as one ``frame_sync``. A frame is open from its
+``frame_sync`` until every stream has 512 beats, inserted zero beats included. This holds for a dropped
+frame too, which is not completed with zero pixels: it stays open until its streams have brought 512
+beats each, so a ``frame_sync`` before then is early and its frame is dropped as well. An excess beat
+while the frame is open breaks it; a later excess beat finds no frame open and only sets
+``STATUS.excess``. A stream 9 cycles behind the leading stream gets no zero beat and sets no flag,
+although it breaks the skew rule. The beats passed to the quadrants include inserted zero beats, and a
+dropped frame takes the real beats of its streams, so both a cut frame's last zero beat and a dropped
+frame's last beat count for the gap. The completion of a cut frame starts in the cycle after the early
+``frame_sync``. A dropped frame does not count towards the dwell. A frame that is broken in any stream,
+or that came after a short gap, marks its dwell period bad, so the output frame of that dwell ends with
+``out_bad``. The solver leaves the gain of each broken quadrant unchanged for that frame.
 
 While ``pix_rst_n`` is low, and until the pixel domain leaves its reset, beats and ``frame_sync`` are
 ignored and ``out_valid`` is low. The first frame after a reset is the one announced by the first
@@ -240,24 +246,37 @@ is recorded by a flop that the reset pin itself clears, not its synchronizer, an
 its data phase ends with ERROR. Where the bus takes ``ahb_hready`` from this slave alone, the address
 phase simply waits for the release instead. Masters must be idle while ``fab_rst_n`` is low. Note that
 AMBA asks a slave to drive HREADYOUT high during reset; this slave drives it low, so that no transfer
-completes while it cannot act on it. The
-fabric reset clears the fabric-side registers and both sides of the bridge. An access that the pixel
-side has already passed to a quadrant is allowed to finish there, with exactly the address and data
-that were posted, and its acknowledge is discarded. A posted write that the pixel side has not yet
-taken is lost, and its target keeps the old value. So a map half written around a fabric reset holds
-either the posted value or its old one, never a mix of the two. The pixel domain keeps running, with
-its settings unchanged.
+completes while it cannot act on it.
+
+The fabric reset clears the fabric-side registers and both sides of the bridge. An access that the
+pixel side has already passed to a quadrant is allowed to finish there, with exactly the address and
+data that were posted, and its acknowledge is discarded. A posted write that the pixel side has not
+yet taken is lost, and its target keeps the old value. So a map half written around a fabric reset
+holds either the posted value or its old one, never a mix of the two. The pixel domain keeps running,
+with its settings unchanged.
+
+After the release, ``BRIDGE.pix_reset`` reads 1 until the fabric side has seen the pixel side ready
+again, and every access to the pixel domain in that time ends with ERROR. The last address phase to
+get ERROR is the one at the fifth or sixth ``fab_clk`` edge after ``fab_rst_n`` rises, depending on the
+phase of the two clocks, or at the ninth at the latest where synchronizers resolve late. If a quadrant
+is still finishing an access from before the reset, ``BRIDGE.busy`` then reads 1 until the quadrant
+has answered, at most 4.2 us after ``fab_rst_n`` rises (a map access that waits 512 pixel cycles for
+its lane, plus the link and the crossing). An access to the pixel domain in that time waits with
+``ahb_hreadyout`` low until the bridge is idle and then completes as usual.
 
 Pixel-domain reset
 ~~~~~~~~~~~~~~~~~~
 
-A pixel reset clears the partitions, the solver, the output buffer, the pixel-side registers (to the
-reset values below) and both sides of the bridge. A write that was posted and not yet acknowledged is
-lost, and a read that was waiting ends with ERROR. The fabric side learns of the reset two or three
-fabric cycles after it starts, so a write posted in that time still ends OKAY and is lost too. In
-functional mode, beats and ``frame_sync`` in the first two ``pix_clk`` cycles after ``pix_rst_n`` rises
-are ignored, because the reset synchronizer still holds the pixel domain. In test mode the reset
-reaches the flops directly. The fabric-side registers keep their values.
+A pixel reset clears the partitions, the solver, the output path (``out_align``, the output buffer and
+``out_stage``), the pixel-side registers (to the reset values below) and both sides of the bridge.
+``out_valid`` falls with the reset, so an output frame cut by a pixel reset ends without ``out_last``,
+and its words that were not yet sent are lost. The first word after the reset starts a new output
+frame. A write that was posted and not yet acknowledged is lost, and a read that was waiting ends with
+ERROR. The fabric side learns of the reset two or three fabric cycles after it starts, so a write
+posted in that time still ends OKAY and is lost too. In functional mode, beats and ``frame_sync`` in
+the first two ``pix_clk`` cycles after ``pix_rst_n`` rises are ignored, because the reset synchronizer
+still holds the pixel domain. In test mode the reset reaches the flops directly. The fabric-side
+registers keep their values.
 
 Fabric-side registers
 ---------------------
@@ -279,8 +298,9 @@ Fabric-side registers
      - ``BRIDGE``
      - [0] RO ``busy``, [1] RO ``pix_reset``, [2] W1C ``error``
      - 0
-     - ``busy``: an access is pending. ``pix_reset``: the pixel domain is in reset or the bridge has not
-       recovered from it. ``error``: an access ended with ERROR since it was last cleared
+     - ``busy``: an access is pending. ``pix_reset``: the pixel domain is in reset, or the bridge has
+       not yet recovered from a reset of either domain. ``error``: an access ended with ERROR since it
+       was last cleared
 
 Pixel-side registers
 --------------------
@@ -443,6 +463,11 @@ Requests that meet
        before the ``COMMIT`` write in bus order are always taken
    * - ``COMMIT`` written again while pending
      - Stays pending, one commit
+   * - ``COMMIT`` write taken by the pixel-side registers in the cycle in which ``frame_seq`` accepts
+       the ``frame_sync`` of a frame that starts a dwell, or in the cycle before
+     - The commit is pending from the cycle after the write, and only a ``frame_sync`` accepted two or
+       more cycles after the write takes it. So it goes to the next frame that starts a dwell, and
+       ``COMMIT`` reads 1 until then. A commit that was already pending goes to this frame
    * - ``MANUAL_GAIN`` written mid-frame
      - Sent at the quadrant's next gain update, and applied at the first pixel of the frame after that
    * - ``CTRL``, ``MIN_PIXELS`` or ``MANUAL_GAIN`` written within 90 pixel cycles after a frame's last
@@ -456,8 +481,11 @@ Requests that meet
      - Done in all four quadrants before the bridge is idle
    * - Any pixel-domain access during a pixel reset
      - ERROR, nothing changes
-   * - Access to the pixel domain in the first cycles after ``fab_rst_n`` rises
+   * - Access to the pixel domain after ``fab_rst_n`` rises, while ``BRIDGE.pix_reset`` reads 1
      - ERROR, nothing changes
+   * - Access to the pixel domain while a quadrant finishes an access issued before a fabric reset
+     - Waits with ``ahb_hreadyout`` low until the bridge is idle, at most 4.2 us after ``fab_rst_n``
+       rises, then completes. ``BRIDGE.busy`` reads 1 until then
    * - Commit taken in the same cycle as a shadow write
      - The active set takes the shadow as it was before the write; the write stays in the shadow
    * - Counter cleared and incremented in one cycle

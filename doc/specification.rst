@@ -37,17 +37,21 @@ domain: two chains in each partition, three for the top's pixel domain and one f
 With ``scan_mode`` high and ``scan_en`` low, a low pulse on ``pix_rst_n`` between two rising edges
 resets every pixel flop at once, and ``out_valid``, ``out_last`` and ``out_bad`` are low without a
 clock edge. ``scan_mode`` must then stay high for two ``pix_clk`` edges while the reset synchronizer
-refills. During those edges the registers behind clock gates load from their inputs, so the quadrant
-settings are written again before frames are sent. The testbench's ``dwell`` run checks this in
+refills. During those edges every register behind a clock gate loads its input. So only data
+registers that are written before they are read sit behind clock gates (settings, FIFO and
+line-buffer entries, capture registers). Counters, pointers, valid bits, state and the lane's frame
+flags take their enables in logic, so those edges change them only as any functional cycle would. The
+quadrant settings must be written again before frames are sent. The testbench's ``dwell`` run checks this in
 mid-frame and in the cycle in which a quadrant takes a new gain.
 
 ``pix_rst_n`` and ``fab_rst_n`` are active low, asserted asynchronously and released through a
 two-stage synchronizer in their own domain. A reset of one domain alone acts as follows.
 
-- Pixel reset: the partitions, ``frame_seq``, the solver, the output buffer and the pixel-side
-  registers return to their reset values, and both sides of the bridge are cleared. ``out_valid`` is
-  low, beats and ``frame_sync`` are ignored, and every AHB access to the pixel domain ends with ERROR
-  until the bridge has recovered. The fabric-side registers and the fabric clock's logic run on.
+- Pixel reset: the partitions, ``frame_seq``, the solver, ``out_align``, the output buffer,
+  ``out_stage`` and the pixel-side registers return to their reset values, and both sides of the bridge
+  are cleared. ``out_valid`` is low, beats and ``frame_sync`` are ignored, and every AHB access to the
+  pixel domain ends with ERROR until the bridge has recovered. The fabric-side registers and the fabric
+  clock's logic run on.
 - Fabric reset: the AHB slave, the fabric-side registers and both sides of the bridge are cleared, and
   the slave holds ``ahb_hreadyout`` low until its own reset ends. An access that the pixel side has
   already passed to a quadrant finishes there, and its acknowledge is discarded. The pixel domain keeps
@@ -218,11 +222,12 @@ The budget, counted in pixel cycles from the moment that a quadrant's last pixel
 The solver as built takes 12 cycles for one quadrant and takes a new quadrant every 9 cycles, so four
 sums that arrive together leave at 12, 21, 30 and 39 cycles, 9 cycles inside the budget above.
 
-The next frame's first pixel passes the tap at least 65 cycles after the last one did, because the window
-lag is the same for every pixel and at least 64 idle cycles separate the frames. The margin is 12
-cycles. A quadrant whose stream is s cycles late also starts its next frame s cycles later, so skew
-only adds to the margin. An assertion in the RTL checks at every frame start that a gain update has
-arrived since the last pixel of the frame before, unless the frame is marked ``hold``.
+The next frame's first pixel passes the tap at least 65 cycles after the last one did, because a
+frame's first window comes at least 29 cycles after its first beat and its last window 29 cycles after
+its last beat, and at least 64 idle cycles separate the frames. The margin is 12 cycles. A quadrant
+whose stream is s cycles late also starts its next frame s cycles later, so skew only adds to the
+margin. An assertion in the RTL checks at every frame start that a gain update has arrived since the
+last pixel of the frame before, unless the frame is marked ``hold``.
 
 Size and outline
 ----------------
@@ -276,12 +281,12 @@ The requirements estimate 25,000 instances a partition and 18,000 in the top. Th
    * - ``beatrice``
      - 18,000
      - 15,635
-     - 14,200
+     - 14,480
      - 36,000
    * - Whole design
      - 118,000
      - 135,111
-     - 132,600
+     - 132,880
      -
 
 The planned figures are the size we build to. The ``cells`` figures of the sign-off limits are twice
@@ -298,56 +303,57 @@ Flops
 A flop with its scan twin and padding takes 70.8 um2, so every flop taken out of the partition saves
 283 um2 over the die. The partition has 60% more flops than the plan's 4,200, and the top's
 ``out_align`` holds more than half of the top's. The changed plan removes the flops that carry
-nothing a later stage needs:
+nothing a later stage needs. The counts per unit are taken from the synthesis with the narrowed
+partition links:
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Flops (synth-1)
+     - Flops (synthesized)
      - Planned
      - Change
    * - ``lane`` (two)
      - 2,374
-     - 2,138
-     - beat counters and frame flags, see Lane pipeline
+     - 2,156
+     - beat number and frame flags, see Lane pipeline
    * - ``quad_config``
-     - 1,199
-     - 1,156
+     - 1,249
+     - 1,206
      - no copy of a map request, see Partition
    * - ``line_buffer``
-     - 2,057
-     - 2,057
+     - 2,065
+     - 2,065
      -
    * - ``frame_ctrl``
-     - 655
-     - 655
+     - 667
+     - 667
      -
    * - Port registers, ``window_sums``, ``rate_estimator``
-     - 456
-     - 456
+     - 391
+     - 391
      -
    * - ``quadrant``
-     - 6,741
-     - 6,462
-     - 19,750 um2 less a partition
+     - 6,746
+     - 6,485
+     - 18,480 um2 less a partition
    * - ``out_align``
      - 3,323
      - 2,165
      - FIFOs 10 deep, see Top
    * - Rest of ``beatrice``
-     - 2,674
-     - 2,674
+     - 2,739
+     - 2,739
      -
    * - ``beatrice``
-     - 5,997
-     - 4,839
+     - 6,062
+     - 4,904
      - 81,990 um2 less
 
-Over the die that is 2,274 flops and 0.161 mm2 of padded cells. The other large units keep their
+Over the die that is 2,202 flops and 0.156 mm2 of padded cells. The other large units keep their
 flops, for these reasons:
 
-- ``line_buffer`` holds 2,057 bits where two rows of counts are 832. The rest is the charges of the
+- ``line_buffer`` holds 2,065 bits where two rows of counts are 832. The rest is the charges of the
   beats between arrival and window (28 entries of 32 bits, counting the delay line in ``frame_ctrl``)
   and the neighbours' row 0, column 0 and corner pixel (484 bits). A charge cannot be used before the
   rate of its window is known. A neighbour could send its row 0 again when we need it, but its stream
@@ -419,7 +425,7 @@ partition below the dwell pair. Even ignoring that, the rows hold far less than 
      - 296,400
      - 326,500
      - 753,600
-     - 733,850
+     - 735,120
    * - ``beatrice``
      - 686,000
      - 452,800
@@ -431,14 +437,15 @@ partition below the dwell pair. Even ignoring that, the rows hold far less than 
      - 1,638,400
      - 1,804,700
      - 3,675,400
-     - 3,514,420
+     - 3,519,500
 
 The partition routes today at 72.7% (run levels-2). At that density 7 mm2 holds 1.80 mm2 of padded
-cells, about half of the 3.51 mm2 that the changed plan leaves, and the partition alone would
-fill its rows to 163%. One lane would leave about 462,000 um2 of cells a partition, still 103% of its
-rows, and would halve the frame rate. So the 7 mm2 outline stays missed with this architecture. The
-changed plan makes the rows of a rebuilt partition about 2.6% smaller at the present 69% placement
-density, which is worth about 0.15 mm2 of die.
+cells, about half of the 3.52 mm2 that the changed plan leaves, and the partition alone would
+fill its rows to 164%. One lane would leave about 463,000 um2 of cells a partition, still 103% of its
+rows, and would halve the frame rate. So the 7 mm2 outline stays missed with this architecture. At
+the present 69% placement density of the partition, the changed plan takes 4 x 18,480 / 0.69 =
+107,100 um2 off the rows of the four partitions, and at the top's 67% another 81,990 / 0.67 =
+122,400 um2, so a rebuilt die would be about 0.23 mm2 smaller.
 
 RTL freeze
 ~~~~~~~~~~
@@ -481,6 +488,13 @@ Top
 ``frame_seq`` (pixel clock) counts the beats of each stream and applies the rules of the interface
 page. It forwards accepted beats, inserts zero beats, drops excess beats and dropped frames, and sends
 every quadrant the same ``in_frame_sync`` with the flags ``first``, ``last``, ``hold`` and ``commit``.
+It measures the gap of each ``frame_sync`` from the last beat that it passed to the quadrants,
+inserted zero beats included, or that a stream brought to a dropped frame. When a ``frame_sync``
+comes early, the completion of the cut frame starts in the next cycle, one zero beat a cycle on every
+short stream. Take ``frame_sync`` high for two cycles and then a whole frame: the first frame is
+completed with zero beats while the second, dropped, takes the real beats, and the next
+``frame_sync`` is measured from whichever of the two ends later. So the quadrants always see at least
+40 cycles between their last beat and the next ``in_frame_sync``.
 It keeps the active dwell count and the dwell position, gives a pending commit to the next frame that
 starts a dwell, and tells the solver which streams were broken in each frame, and ``out_buffer``
 whether each dwell was bad. The commit travels with ``in_frame_sync``, which every quadrant receives in
@@ -523,17 +537,17 @@ words 1 and 2 would reach the quadrant as 0x0000_5678, with OKAY on the bus.
 ``gain_solver`` (pixel clock) has one radix-4 divider (two quotient bits a cycle) and the loop filters.
 It queues the four quadrants' sums in arrival order and serves one at a time.
 
-``out_align`` keeps a FIFO of 10 results for each quadrant and emits a 192-bit word in the first
-cycle in which all four hold one. A full FIFO still takes a write in a cycle in which a word leaves,
-because the write then lands in the entry being read out. The depth follows from the skew of the
-results. Every quadrant sends result k at the same lag after its beat k + 17 reached it (after beat 511
-for the last 17 results), and the top's framing gives every quadrant its beat k at most 9 cycles after
-the earliest one (8 under the stream rules, 9 where a lag fill steps in). So take quadrant 0 writing
-result k in cycle t and quadrant 3 in cycle t + 9, with no gaps. Quadrant 0 writes results k to k + 9
-in cycles t to t + 9. Quadrant 3's FIFO holds a result from cycle t + 10, and in that cycle word k
-leaves while quadrant 0 writes result k + 10 into its FIFO of 10. From then on it stays at 10, and
-gaps only lower it. A FIFO that took no write when full would need 11 entries. ``STATUS.align_overflow``
-stays as a check, and no stream that the top has framed can set it.
+``out_align`` keeps a FIFO of 10 results for each quadrant and emits a 192-bit word in the first cycle
+in which all four hold one. A full FIFO still takes a write in a cycle in which a word leaves, because
+the write then lands in the entry being read out. The depth follows from the skew of the results. Every
+quadrant sends result k at the same lag after its beat k + 17 reached it (after beat 511 for the last
+17 results), and the top's framing gives every quadrant its beat k at most 9 cycles after the earliest
+one (9 in every case, since the fill acts only on a stream more than 9 cycles behind). So take quadrant
+0 writing result k in cycle t and quadrant 3 in cycle t + 9, with no gaps. Quadrant 0 writes results k
+to k + 9 in cycles t to t + 9. Quadrant 3's FIFO holds a result from cycle t + 10, and in that cycle
+word k leaves while quadrant 0 writes result k + 10 into its FIFO of 10. From then on it stays at 10,
+and gaps only lower it. A FIFO that took no write when full would need 11 entries.
+``STATUS.align_overflow`` stays as a check, and no stream that the top has framed can set it.
 
 ``out_buffer`` is a 512-word FIFO in six two-port macros with four frame records (last address and
 bad flag). ``out_stage`` is a two-entry skid buffer that drives the output ports from flops.
@@ -548,8 +562,9 @@ Partition
 one row and one beat later has arrived, 12 cycles after that beat, so that the neighbours' edge data has
 arrived too. After the last beat it emits the remaining windows of the frame one a cycle into the idle
 gap. Without gaps in the stream, every pixel's window is emitted exactly 17 beats plus 12 cycles after
-the pixel arrived, 29 cycles in all, and the frame's last window leaves within 32 cycles of its last
-beat. The frame's flags travel with its windows.
+the pixel arrived, 29 cycles in all. The frame's last window also comes 29 cycles after its last
+beat, whatever the gaps, because the window of beat 494 comes 12 cycles after beat 511 and the last 17
+follow it one a cycle. The frame's flags travel with its windows.
 
 ``frame_ctrl`` also sends the edge words that the neighbours need, and ``line_buffer`` keeps two rows
 of counts of both lanes in flops, and the neighbours' row 0, column 0 and corner pixel as they arrive
@@ -744,16 +759,29 @@ by one stage from the plan's table, and the difference of ``v`` needs a stage of
 budget counts both of its ends at the tap, so the move leaves its margin unchanged.
 
 Each lane carries a field only to the last stage that uses it. The beat number goes to the map
-address at W0 and no further. The dwell memory's read address at W9 and its write address at W12 come
-from a 9-bit counter at each of those stages, which restarts at the frame's first pixel and counts
-valid pixels, and ``res_last`` is the write counter at 511. This gives the same addresses, because
-``frame_ctrl`` issues exactly 512 windows a frame in beat order. The flags ``dwell_first``,
-``dwell_last`` and ``hold`` are the same for every pixel of a frame, so each lane loads them into one
-register each when the frame's first pixel is at W0 instead of carrying them. The frame before has
-left W13 by then: its last window leaves W0 within 32 cycles of its last beat, and the next frame's
-first window comes at least 30 cycles after an ``in_frame_sync`` that is at least 40 cycles after that
-beat, so at least 38 cycles pass at W0. A pixel reset clears the counters with the rest of the lane.
-This takes 118 flops out of each lane and keeps its ports and stage numbers.
+address at W0 and no further. Three later stages need the pixel's place in the frame, and each takes
+it from a 9-bit counter of the valid pixels at that stage: the window-sum tap at W7, the dwell
+memory's read address at W9 and its write address at W12. A stage's first pixel is the valid pixel at
+count 0. W7 takes the quadrant gain there unless the frame is marked ``hold``, and W7's count 511
+closes ``window_sums``. ``res_last`` is the write counter at 511. The counts equal the beat numbers,
+because ``frame_ctrl`` issues exactly 512 windows a frame in beat order and a pixel always wins the
+map port.
+
+All three counters restart when a valid pixel of beat 0 is at W0. In the same cycle the lane loads
+the flags ``dwell_first``, ``dwell_last`` and ``hold`` into one register each, since they are the
+same for every pixel of a frame. W1 to W13 are empty in that cycle. The last window of the frame
+before reaches W0 29 cycles after its last beat and leaves W13 13 cycles later, while the first window
+of the next frame reaches W0 at least 30 cycles after an ``in_frame_sync`` that comes at least 40
+cycles after that beat. Neither ``in_frame_sync`` nor a map access restarts the counters, because at
+a 40-cycle gap ``in_frame_sync`` arrives while the last pixels of the frame before are still in the
+lane, and a map access of word 0 can come in a gap inside a frame. A pixel reset clears the counters
+with the rest of the lane, and after a test-mode reset they recover at the next beat 0 at W0. This
+takes 109 flops out of each lane and keeps its ports and stage numbers.
+
+W9 is the last stage that reads an active setting (the weight table). For a frame whose last beat
+enters the partition's input register in cycle L, the last read is at W9 in L + 38. A commit loads the
+active set two cycles after ``in_frame_sync``, so the load comes at least 4 cycles after the last read
+at a 40-cycle gap and 28 cycles after it at a 64-cycle gap.
 
 Issuing the map read with the window, two cycles before W0, would save another 106 flops a lane (the
 count, charge, rate and flags of W2 and W3). It would move every later stage and the map arbitration
