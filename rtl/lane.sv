@@ -2,13 +2,13 @@
 // the dwell. We read the map word at W0 and have it back at W3, split every wide multiply
 // into partial products and their sum in the next stage, tap the window sums at W7 and
 // send a dwell's last results at W13. A map access from the configuration waits for a
-// cycle without a pixel.
+// cycle without a pixel. The frame's flags are loaded once at its first pixel, and the later
+// stages number their pixels with counters instead of carrying the beat.
 module lane (
   input  logic         pix_clk,
   input  logic         pix_rst_n,
   input  logic         w0_valid,
   input  logic         w0_frame_first,
-  input  logic         w0_frame_last,
   input  logic         w0_dwell_first,
   input  logic         w0_dwell_last,
   input  logic         w0_hold,          // keep the quadrant gain of the frame before
@@ -23,7 +23,7 @@ module lane (
   input  logic [1:0]   set_rate_shift,
   input  logic [3:0]   set_tau_shift,
   input  logic [15:0]  gain_pending,
-  input  logic         map_req,
+  input  logic         map_req,          // write flag, half, address and data held until map_ack
   input  logic         map_write,
   input  logic         map_half,         // 1: bits 63:32
   input  logic [8:0]   map_addr,
@@ -93,31 +93,35 @@ module lane (
     .read_data  (map_word)
   );
 
+  // Frame flags
+  // Every pixel of a frame has the same dwell and hold flags, so we keep one copy a frame. It loads
+  // when the frame's first pixel is at W0, by which time the frame before has left W13.
+  logic frame_start;
+  logic dwell_first;
+  logic dwell_last;
+  logic hold;
+
+  assign frame_start = w0_valid & w0_frame_first;
+
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      dwell_first <= 1'b0;
+      dwell_last <= 1'b0;
+      hold <= 1'b0;
+    end else if (frame_start) begin
+      dwell_first <= w0_dwell_first;
+      dwell_last <= w0_dwell_last;
+      hold <= w0_hold;
+    end
+  end
+
   // W1 to W3, map read in flight
   logic        valid_w1;
   logic        valid_w2;
   logic        valid_w3;
-  logic        frame_first_w1;
-  logic        frame_first_w2;
-  logic        frame_first_w3;
-  logic        frame_last_w1;
-  logic        frame_last_w2;
-  logic        frame_last_w3;
-  logic        dwell_first_w1;
-  logic        dwell_first_w2;
-  logic        dwell_first_w3;
-  logic        dwell_last_w1;
-  logic        dwell_last_w2;
-  logic        dwell_last_w3;
-  logic        hold_w1;
-  logic        hold_w2;
-  logic        hold_w3;
   logic        in_range_w1;
   logic        in_range_w2;
   logic        in_range_w3;
-  logic [8:0]  beat_w1;
-  logic [8:0]  beat_w2;
-  logic [8:0]  beat_w3;
   logic [12:0] count_w1;
   logic [12:0] count_w2;
   logic [12:0] count_w3;
@@ -133,40 +137,10 @@ module lane (
       valid_w1 <= 1'b0;
       valid_w2 <= 1'b0;
       valid_w3 <= 1'b0;
-      frame_first_w1 <= 1'b0;
-      frame_first_w2 <= 1'b0;
-      frame_first_w3 <= 1'b0;
-      frame_last_w1 <= 1'b0;
-      frame_last_w2 <= 1'b0;
-      frame_last_w3 <= 1'b0;
-      dwell_first_w1 <= 1'b0;
-      dwell_first_w2 <= 1'b0;
-      dwell_first_w3 <= 1'b0;
-      dwell_last_w1 <= 1'b0;
-      dwell_last_w2 <= 1'b0;
-      dwell_last_w3 <= 1'b0;
-      hold_w1 <= 1'b0;
-      hold_w2 <= 1'b0;
-      hold_w3 <= 1'b0;
     end else begin
       valid_w1 <= w0_valid;
       valid_w2 <= valid_w1;
       valid_w3 <= valid_w2;
-      frame_first_w1 <= w0_frame_first;
-      frame_first_w2 <= frame_first_w1;
-      frame_first_w3 <= frame_first_w2;
-      frame_last_w1 <= w0_frame_last;
-      frame_last_w2 <= frame_last_w1;
-      frame_last_w3 <= frame_last_w2;
-      dwell_first_w1 <= w0_dwell_first;
-      dwell_first_w2 <= dwell_first_w1;
-      dwell_first_w3 <= dwell_first_w2;
-      dwell_last_w1 <= w0_dwell_last;
-      dwell_last_w2 <= dwell_last_w1;
-      dwell_last_w3 <= dwell_last_w2;
-      hold_w1 <= w0_hold;
-      hold_w2 <= hold_w1;
-      hold_w3 <= hold_w2;
     end
   end
 
@@ -174,9 +148,6 @@ module lane (
     in_range_w1 <= (w0_rate >= set_win_lo) & (w0_rate <= set_win_hi);
     in_range_w2 <= in_range_w1;
     in_range_w3 <= in_range_w2;
-    beat_w1 <= w0_beat;
-    beat_w2 <= beat_w1;
-    beat_w3 <= beat_w2;
     count_w1 <= w0_count;
     count_w2 <= count_w1;
     count_w3 <= count_w2;
@@ -201,13 +172,7 @@ module lane (
   logic [16:0] charge_difference;
   logic [19:0] rate_shifted;
   logic        valid_w4;
-  logic        frame_first_w4;
-  logic        frame_last_w4;
-  logic        dwell_first_w4;
-  logic        dwell_last_w4;
-  logic        hold_w4;
   logic        in_window_w4;
-  logic [8:0]  beat_w4;
   logic [12:0] count_w4;
   logic [15:0] q0_w4;
   logic [15:0] pixel_gain_w4;
@@ -230,19 +195,9 @@ module lane (
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       valid_w4 <= 1'b0;
-      frame_first_w4 <= 1'b0;
-      frame_last_w4 <= 1'b0;
-      dwell_first_w4 <= 1'b0;
-      dwell_last_w4 <= 1'b0;
-      hold_w4 <= 1'b0;
       in_window_w4 <= 1'b0;
     end else begin
       valid_w4 <= valid_w3;
-      frame_first_w4 <= frame_first_w3;
-      frame_last_w4 <= frame_last_w3;
-      dwell_first_w4 <= dwell_first_w3;
-      dwell_last_w4 <= dwell_last_w3;
-      hold_w4 <= hold_w3;
       in_window_w4 <= valid_w3 & in_range_w3 & ~masked;
     end
   end
@@ -250,7 +205,6 @@ module lane (
   // A masked pixel enters the arithmetic with zero count and charge. Its c_corr,
   // q_cal, q_x and v then all come out as 0, and no mask bit has to travel further.
   always_ff @(posedge pix_clk) begin
-    beat_w4 <= beat_w3;
     count_w4 <= masked ? 13'd0 : count_w3;
     q0_w4 <= (masked | charge_difference[16]) ? 16'd0 : charge_difference[15:0];
     pixel_gain_w4 <= pixel_gain;
@@ -270,13 +224,7 @@ module lane (
   logic [21:0] f_sum;
   logic [23:0] q_gain_high;
   logic        valid_w5;
-  logic        frame_first_w5;
-  logic        frame_last_w5;
-  logic        dwell_first_w5;
-  logic        dwell_last_w5;
-  logic        hold_w5;
   logic        in_window_w5;
-  logic [8:0]  beat_w5;
   logic [12:0] count_w5;
   logic [15:0] f_w5;
   logic [15:0] q_cal_low_w5;
@@ -295,25 +243,14 @@ module lane (
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       valid_w5 <= 1'b0;
-      frame_first_w5 <= 1'b0;
-      frame_last_w5 <= 1'b0;
-      dwell_first_w5 <= 1'b0;
-      dwell_last_w5 <= 1'b0;
-      hold_w5 <= 1'b0;
       in_window_w5 <= 1'b0;
     end else begin
       valid_w5 <= valid_w4;
-      frame_first_w5 <= frame_first_w4;
-      frame_last_w5 <= frame_last_w4;
-      dwell_first_w5 <= dwell_first_w4;
-      dwell_last_w5 <= dwell_last_w4;
-      hold_w5 <= hold_w4;
       in_window_w5 <= in_window_w4;
     end
   end
 
   always_ff @(posedge pix_clk) begin
-    beat_w5 <= beat_w4;
     count_w5 <= count_w4;
     f_w5 <= (f_sum[21:16] != 6'd0) ? 16'hFFFF : f_sum[15:0];
     q_cal_low_w5 <= q_gain_low[23:8];
@@ -328,13 +265,7 @@ module lane (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [20:0] count_f_high;
   logic        valid_w6;
-  logic        frame_first_w6;
-  logic        frame_last_w6;
-  logic        dwell_first_w6;
-  logic        dwell_last_w6;
-  logic        hold_w6;
   logic        in_window_w6;
-  logic [8:0]  beat_w6;
   logic [12:0] c_corr_low_w6;
   logic [20:0] c_corr_high_w6;
   logic [23:0] q_cal_w6;
@@ -347,25 +278,14 @@ module lane (
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       valid_w6 <= 1'b0;
-      frame_first_w6 <= 1'b0;
-      frame_last_w6 <= 1'b0;
-      dwell_first_w6 <= 1'b0;
-      dwell_last_w6 <= 1'b0;
-      hold_w6 <= 1'b0;
       in_window_w6 <= 1'b0;
     end else begin
       valid_w6 <= valid_w5;
-      frame_first_w6 <= frame_first_w5;
-      frame_last_w6 <= frame_last_w5;
-      dwell_first_w6 <= dwell_first_w5;
-      dwell_last_w6 <= dwell_last_w5;
-      hold_w6 <= hold_w5;
       in_window_w6 <= in_window_w5;
     end
   end
 
   always_ff @(posedge pix_clk) begin
-    beat_w6 <= beat_w5;
     c_corr_low_w6 <= count_f_low[20:8];
     c_corr_high_w6 <= count_f_high;
     q_cal_w6 <= {8'd0, q_cal_low_w5} + q_cal_high_w5;
@@ -374,9 +294,7 @@ module lane (
   end
 
   // W6 to W7, c_corr and the window-sum tap
-  logic        dwell_first_w7;
-  logic        dwell_last_w7;
-  logic [8:0]  beat_w7;
+  logic [8:0]  tap_pixel;
   logic [20:0] c_corr_w7;
   logic [3:0]  segment_w7;
   logic [7:0]  fraction_w7;
@@ -384,25 +302,14 @@ module lane (
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       tap_valid <= 1'b0;
-      tap_frame_first <= 1'b0;
-      tap_frame_last <= 1'b0;
-      tap_hold <= 1'b0;
       tap_in_window <= 1'b0;
-      dwell_first_w7 <= 1'b0;
-      dwell_last_w7 <= 1'b0;
     end else begin
       tap_valid <= valid_w6;
-      tap_frame_first <= frame_first_w6;
-      tap_frame_last <= frame_last_w6;
-      tap_hold <= hold_w6;
       tap_in_window <= in_window_w6;
-      dwell_first_w7 <= dwell_first_w6;
-      dwell_last_w7 <= dwell_last_w6;
     end
   end
 
   always_ff @(posedge pix_clk) begin
-    beat_w7 <= beat_w6;
     c_corr_w7 <= {8'd0, c_corr_low_w6} + c_corr_high_w6;
     tap_q_cal <= q_cal_w6;
     segment_w7 <= segment_w6;
@@ -410,6 +317,24 @@ module lane (
   end
 
   assign tap_c_corr = {3'b000, c_corr_w7};
+
+  // Pixel number at the tap
+  // This counter and those at W9 and W12 restart at the frame's first pixel at W0, when W1 to W13
+  // are empty, and count the valid pixels that pass their stage. frame_ctrl issues exactly 512
+  // windows a frame in beat order and a pixel always wins the map port, so the count is the beat.
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      tap_pixel <= 9'd0;
+    end else if (frame_start) begin
+      tap_pixel <= 9'd0;
+    end else if (tap_valid) begin
+      tap_pixel <= tap_pixel + 9'd1;
+    end
+  end
+
+  assign tap_frame_first = tap_valid & (tap_pixel == 9'd0);
+  assign tap_frame_last = tap_valid & (tap_pixel == 9'd511);
+  assign tap_hold = hold;
 
   // W7 to W8, quadrant gain, q_x products, weight segment
   logic        gain_take;
@@ -420,10 +345,6 @@ module lane (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] q_x_high;
   logic        valid_w8;
-  logic        frame_last_w8;
-  logic        dwell_first_w8;
-  logic        dwell_last_w8;
-  logic [8:0]  beat_w8;
   logic [20:0] c_corr_w8;
   logic [23:0] q_x_low_w8;
   logic [31:0] q_x_high_w8;
@@ -432,7 +353,7 @@ module lane (
   logic [7:0]  fraction_w8;
 
   // The first pixel of a frame already multiplies by the gain that it loads.
-  assign gain_take = tap_valid & tap_frame_first & ~tap_hold;
+  assign gain_take = tap_frame_first & ~hold;
   assign gain_quadrant = gain_take ? gain_pending : gain_active;
   assign q_x_low = tap_q_cal * gain_quadrant[7:0];
   assign q_x_high = tap_q_cal * gain_quadrant[15:8];
@@ -448,19 +369,12 @@ module lane (
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       valid_w8 <= 1'b0;
-      frame_last_w8 <= 1'b0;
-      dwell_first_w8 <= 1'b0;
-      dwell_last_w8 <= 1'b0;
     end else begin
       valid_w8 <= tap_valid;
-      frame_last_w8 <= tap_frame_last;
-      dwell_first_w8 <= dwell_first_w7;
-      dwell_last_w8 <= dwell_last_w7;
     end
   end
 
   always_ff @(posedge pix_clk) begin
-    beat_w8 <= beat_w7;
     c_corr_w8 <= c_corr_w7;
     q_x_low_w8 <= q_x_low[31:8];
     q_x_high_w8 <= q_x_high;
@@ -477,10 +391,6 @@ module lane (
   logic               q_x_saturated;
   logic signed [25:0] weight_product;
   logic               valid_w9;
-  logic               frame_last_w9;
-  logic               dwell_first_w9;
-  logic               dwell_last_w9;
-  logic [8:0]         beat_w9;
   logic [20:0]        c_corr_w9;
   logic [23:0]        q_x_w9;
   logic [17:0]        weight_w9;
@@ -495,21 +405,14 @@ module lane (
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       valid_w9 <= 1'b0;
-      frame_last_w9 <= 1'b0;
-      dwell_first_w9 <= 1'b0;
-      dwell_last_w9 <= 1'b0;
       qx_sat <= 1'b0;
     end else begin
       valid_w9 <= valid_w8;
-      frame_last_w9 <= frame_last_w8;
-      dwell_first_w9 <= dwell_first_w8;
-      dwell_last_w9 <= dwell_last_w8;
       qx_sat <= valid_w8 & q_x_saturated;
     end
   end
 
   always_ff @(posedge pix_clk) begin
-    beat_w9 <= beat_w8;
     c_corr_w9 <= c_corr_w8;
     q_x_w9 <= q_x_saturated ? 24'hFF_FFFF : q_x_sum[29:6];
     weight_w9 <= weight_sum[25:8];
@@ -518,10 +421,6 @@ module lane (
   // W9 to W10, weight limits and c_corr - q_x
   logic [15:0] weight_limited;
   logic        valid_w10;
-  logic        frame_last_w10;
-  logic        dwell_first_w10;
-  logic        dwell_last_w10;
-  logic [8:0]  beat_w10;
   logic [23:0] q_x_w10;
   logic [24:0] difference_w10;
   logic [15:0] weight_w10;
@@ -539,38 +438,49 @@ module lane (
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       valid_w10 <= 1'b0;
-      frame_last_w10 <= 1'b0;
-      dwell_first_w10 <= 1'b0;
-      dwell_last_w10 <= 1'b0;
     end else begin
       valid_w10 <= valid_w9;
-      frame_last_w10 <= frame_last_w9;
-      dwell_first_w10 <= dwell_first_w9;
-      dwell_last_w10 <= dwell_last_w9;
     end
   end
 
   always_ff @(posedge pix_clk) begin
-    beat_w10 <= beat_w9;
     q_x_w10 <= q_x_w9;
     difference_w10 <= {4'd0, c_corr_w9} - {1'b0, q_x_w9};
     weight_w10 <= weight_limited;
   end
 
   // Dwell memory, read from W9 and written from W12
+  logic [8:0]  read_pixel;
+  logic [8:0]  write_pixel;
   logic [31:0] dwell_word;
   logic [31:0] accumulator;
   logic        valid_w12;
-  logic [8:0]  beat_w12;
+
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      read_pixel <= 9'd0;
+      write_pixel <= 9'd0;
+    end else if (frame_start) begin
+      read_pixel <= 9'd0;
+      write_pixel <= 9'd0;
+    end else begin
+      if (valid_w9) begin
+        read_pixel <= read_pixel + 9'd1;
+      end
+      if (valid_w12) begin
+        write_pixel <= write_pixel + 9'd1;
+      end
+    end
+  end
 
   dwell_mem u_dwell_mem (
     .pix_clk       (pix_clk),
     .pix_rst_n     (pix_rst_n),
-    .read          (valid_w9 & ~dwell_first_w9),
-    .read_address  (beat_w9),
+    .read          (valid_w9 & ~dwell_first),
+    .read_address  (read_pixel),
     .read_data     (dwell_word),
     .write         (valid_w12),
-    .write_address (beat_w12),
+    .write_address (write_pixel),
     .write_data    (accumulator)
   );
 
@@ -582,10 +492,6 @@ module lane (
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [30:0] blend_high;
   logic               valid_w11;
-  logic               frame_last_w11;
-  logic               dwell_first_w11;
-  logic               dwell_last_w11;
-  logic [8:0]         beat_w11;
   logic [30:0]        blend_low_w11;
   logic [30:0]        blend_high_w11;
 
@@ -595,19 +501,12 @@ module lane (
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       valid_w11 <= 1'b0;
-      frame_last_w11 <= 1'b0;
-      dwell_first_w11 <= 1'b0;
-      dwell_last_w11 <= 1'b0;
     end else begin
       valid_w11 <= valid_w10;
-      frame_last_w11 <= frame_last_w10;
-      dwell_first_w11 <= dwell_first_w10;
-      dwell_last_w11 <= dwell_last_w10;
     end
   end
 
   always_ff @(posedge pix_clk) begin
-    beat_w11 <= beat_w10;
     blend_low_w11 <= blend_low[38:8];
     blend_high_w11 <= blend_high;
   end
@@ -616,9 +515,6 @@ module lane (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [30:0] blend_sum;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        frame_last_w12;
-  logic        dwell_first_w12;
-  logic        dwell_last_w12;
   logic [23:0] v_w12;
 
   assign blend_sum = blend_low_w11 + blend_high_w11;
@@ -626,26 +522,19 @@ module lane (
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       valid_w12 <= 1'b0;
-      frame_last_w12 <= 1'b0;
-      dwell_first_w12 <= 1'b0;
-      dwell_last_w12 <= 1'b0;
     end else begin
       valid_w12 <= valid_w11;
-      frame_last_w12 <= frame_last_w11;
-      dwell_first_w12 <= dwell_first_w11;
-      dwell_last_w12 <= dwell_last_w11;
     end
   end
 
   always_ff @(posedge pix_clk) begin
-    beat_w12 <= beat_w11;
     v_w12 <= blend_sum[30:7];
   end
 
   // W12 to W13, accumulate, write back and emit
   logic result_saturated;
 
-  assign accumulator = dwell_first_w12 ? {8'd0, v_w12} : dwell_word + {8'd0, v_w12};
+  assign accumulator = dwell_first ? {8'd0, v_w12} : dwell_word + {8'd0, v_w12};
   assign result_saturated = accumulator[31:30] != 2'b00;
 
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
@@ -654,9 +543,9 @@ module lane (
       res_last <= 1'b0;
       res_sat <= 1'b0;
     end else begin
-      res_valid <= valid_w12 & dwell_last_w12;
-      res_last <= valid_w12 & dwell_last_w12 & frame_last_w12;
-      res_sat <= valid_w12 & dwell_last_w12 & result_saturated;
+      res_valid <= valid_w12 & dwell_last;
+      res_last <= valid_w12 & dwell_last & (write_pixel == 9'd511);
+      res_sat <= valid_w12 & dwell_last & result_saturated;
     end
   end
 

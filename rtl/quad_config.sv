@@ -266,30 +266,15 @@ module quad_config #(
   end
 
   // Map access
-  logic        map_clk;
+  // The lane reads the request's own fields while it waits for a free map cycle. They hold still,
+  // because the bridge sends the next request only after this one is answered.
   logic        map_done;
   logic [31:0] map_read;
 
-  clock_gate u_map_gate (
-    .clk       (pix_clk),
-    .enable    (resetting | map_start),
-    .scan_mode (scan_mode),
-    .gclk      (map_clk)
-  );
-
-  always_ff @(posedge map_clk or negedge pix_rst_n) begin
-    if (!pix_rst_n) begin
-      map_write <= 1'b0;
-      map_half <= 1'b0;
-      map_addr <= 9'd0;
-      map_wdata <= 32'd0;
-    end else begin
-      map_write <= cfg_write;
-      map_half <= cfg_addr[0];
-      map_addr <= cfg_addr[9:1];
-      map_wdata <= cfg_wdata;
-    end
-  end
+  assign map_write = cfg_write;
+  assign map_half = cfg_addr[0];
+  assign map_addr = cfg_addr[9:1];
+  assign map_wdata = cfg_wdata;
 
   always_comb begin
     map_done = 1'b0;

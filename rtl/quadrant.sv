@@ -264,7 +264,6 @@ module quadrant #(
       .pix_rst_n       (pix_rst_n),
       .w0_valid        (w0_valid),
       .w0_frame_first  (w0_frame_first),
-      .w0_frame_last   (w0_frame_last),
       .w0_dwell_first  (w0_dwell_first),
       .w0_dwell_last   (w0_dwell_last),
       .w0_hold         (w0_hold),
@@ -359,7 +358,7 @@ module quadrant #(
   // Inputs and lane outputs that nothing here reads
   logic unused_bits;
 
-  assign unused_bits = ^{scan_en, scan_in, lane_res_valid[LANES-1:1], lane_res_last[LANES-1:1],
+  assign unused_bits = ^{scan_en, scan_in, w0_frame_last, lane_res_valid[LANES-1:1], lane_res_last[LANES-1:1],
                          tap_valid[LANES-1:1], tap_frame_first[LANES-1:1], tap_frame_last[LANES-1:1],
                          tap_hold[LANES-1:1],
                          tap_c_corr[0][5:0], tap_c_corr[1][5:0], tap_q_cal[0][5:0], tap_q_cal[1][5:0]};
