@@ -15,7 +15,7 @@ proc partition_view {corner} {
 # repair sees hold at both.
 proc open_top_stage {db_file corners} {
   global buffer_macro
-  open_stage $db_file $::env(SDC) $corners [list $buffer_macro] partition_view
+  open_corner_stage $db_file $::env(SDC) $corners [list $buffer_macro] partition_view
 }
 
 # The top keeps less of Metal2 back than the partition, 50% in place of 65%.

@@ -9,7 +9,7 @@ set corner_libraries {
 # Cells and memories of each corner, plus any views that the level adds, then
 # the database and its constraints. view_of names a proc that gives the
 # level's own extra views of a corner.
-proc open_stage {db_file sdc_file corners macros {view_of ""}} {
+proc open_corner_stage {db_file sdc_file corners macros {view_of ""}} {
   global corner_libraries platform_dir sram_dir rc_script
   define_corners {*}$corners
   foreach corner $corners {

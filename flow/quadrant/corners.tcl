@@ -3,5 +3,5 @@ source $::env(FLOW_DIR)/common/corners.tcl
 
 proc open_partition_stage {db_file sdc_file corners} {
   global map_macro dwell_macro
-  open_stage $db_file $sdc_file $corners [list $map_macro $dwell_macro]
+  open_corner_stage $db_file $sdc_file $corners [list $map_macro $dwell_macro]
 }
