@@ -361,3 +361,21 @@ padding counted where the stage has no layout yet.
      -
      - 0
      - 590,260
+   * - `eco-2 <eco-2.rst>`_
+     - ``beatrice``, build of ad8e910
+     - ECO with the changed trunk nets routed alone, own checks
+     - +0.43
+     - 0
+     - +0.08 at fast
+     -
+     - 0
+     -
+   * - `tie-cells-1 <tie-cells-1.rst>`_
+     - both, scripts of 563abf3
+     - tie cells by cluster; partition routed, top stopped at global route
+     - +0.35 placed, +0.51 partition routed
+     - 0
+     - +0.07 at fast, partition
+     - 610 and 572 placed, 4,532 top route
+     - 0, partition
+     - 678,450 and 534,363

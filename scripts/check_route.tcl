@@ -49,12 +49,13 @@ foreach line [split [read $drc] "\n"] {
 close $drc
 result drc [expr {$violations == 0}] "$violations violations left by the router"
 
-# Slack on extracted wires, as the route stage reported it: setup at the slow
+# Slack on extracted wires, as the stage reported it: setup at the slow
 # corner, hold at the slow and the fast corner
-set report [read [open $out/route_final_report.txt]]
+set report_name [expr {$stage eq "route" ? "route_final_report.txt" : "${stage}_report.txt"}]
+set report [read [open $out/$report_name]]
 foreach {item side corner} {setup setup slow hold hold slow hold-fast hold fast} {
   if {![regexp "worst $side slack at $corner: (\[-0-9.e\]+) ns" $report -> slack]} {
-    result $item 0 "no worst $side slack at $corner in route_final_report.txt"
+    result $item 0 "no worst $side slack at $corner in $report_name"
     continue
   }
   result $item [expr {$slack >= 0}] "worst $side slack $slack ns at the $corner corner"

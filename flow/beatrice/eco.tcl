@@ -1,6 +1,7 @@
 # Top ECO on the routed database: port buffers and slew
 source $::env(FLOW_DIR)/common/settings.tcl
 source $::env(FLOW_DIR)/common/procs.tcl
+source $::env(FLOW_DIR)/common/clock_trunk.tcl
 source $::env(FLOW_DIR)/beatrice/stage.tcl
 set_threads
 
@@ -178,6 +179,24 @@ foreach inst [[block] getInsts] {
   }
 }
 detailed_placement
+
+# Resized trunk cells clear of the grid's Metal4
+# A larger buffer has its pins elsewhere, and one under a Metal4 strap would
+# leave the trunk route below no straight way up, so such a cell moves along
+# its row as in the trunk stage.
+set trunk_nets [top_trunk_nets]
+set resized_trunk {}
+foreach inst $freed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && $net in $trunk_nets && $net ni $resized_trunk} {
+      lappend resized_trunk $net
+    }
+  }
+}
+if {[open_trunk_pins $resized_trunk]} {
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -188,6 +207,7 @@ check_placement
 
 # Wires of every net whose pins changed or whose cells moved are routed again
 set after [net_shapes]
+set changed_trunk {}
 set rerouted 0
 foreach net [[block] getNets] {
   set name [$net getName]
@@ -196,15 +216,104 @@ foreach net [[block] getNets] {
   }
   if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
     odb::dbWire_destroy [$net getWire]
+    if {$net in $trunk_nets} {
+      lappend changed_trunk $net
+    }
     incr rerouted
   }
 }
-puts "nets routed again: $rerouted"
+
+# Room at the trunk pins
+# The trunk route below keeps to Metal4 and Metal5 and climbs from each pin
+# in a stack of vias, which the wires of other nets over the pin shut in
+# (DRT-0073 at the input of clkbuf_13_6__f_pix_clk). Every other net with
+# wire below Metal4 within 2 um of a pin of a changed trunk net is routed
+# again, after the trunk as in the flow.
+set reach [um 2]
+set pin_boxes {}
+foreach net $changed_trunk {
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pin_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+}
+set lower_layers {Metal1 Metal2 Metal3}
+set iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set cleared 0
+foreach net [[block] getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial] || $net in $trunk_nets} {
+    continue
+  }
+  set near 0
+  $iterator begin $wire
+  while {!$near && [$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layer [[$via getBottomLayer] getName]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    if {$layer ni $lower_layers} {
+      continue
+    }
+    foreach box $pin_boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+        set near 1
+        break
+      }
+    }
+  }
+  if {$near} {
+    odb::dbWire_destroy $wire
+    incr cleared
+    incr rerouted
+  }
+}
+puts "nets routed again: $rerouted, of them on the clock trunk: [llength $changed_trunk], cleared from trunk pins: $cleared"
 global_route -end_incremental
 filler_placement $fill_cells
 check_placement
 global_connect
 
+# Changed trunk nets alone
+# Routed together with the other changed nets, the inputs of the resized
+# clock buffers took 70 um of Metal2 and Metal3 in the west strip. As in the
+# trunk stage, every other net is marked special while they are routed on
+# Metal4 and Metal5, and the trunk's own rounds mend what is left low.
+proc route_trunk_alone {nets report} {
+  global clock_trunk_layers
+  file delete $report
+  set held {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || $net in $nets} {
+      continue
+    }
+    $net setSpecial
+    lappend held $net
+  }
+  set_routing_layers -signal $clock_trunk_layers -clock $clock_trunk_layers
+  detailed_route -no_timing -droute_end_iter 16 -output_drc $report
+  finish_trunk $nets $report 3
+  foreach net $held {
+    $net clearSpecial
+  }
+  apply_top_routing_rules
+}
+route_trunk_alone $changed_trunk $::env(OUT_DIR)/eco_trunk_drc.rpt
+
+# The rest around the trunk
+# The trunk stays an ordinary net for this route. Marked special, it lost its
+# non-default spacing, and new wires ran at the least spacing beside
+# clknet_0_pix_clk, whose wire capacitance went from 0.103 to 0.172 pF, so
+# the tree reached every register 80 ps later. A trunk wire that the router
+# moves below Metal4 instead is routed alone once more.
 detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt
 set antennas [check_antennas -report_file $::env(OUT_DIR)/eco_antennas.rpt]
 if {$antennas > 0} {
@@ -212,6 +321,17 @@ if {$antennas > 0} {
   check_placement
   detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt
   set antennas [check_antennas -report_file $::env(OUT_DIR)/eco_antennas.rpt]
+}
+set moved_trunk [lsort -unique [lmap wire [trunk_low_wires $trunk_nets 1.0] {lindex $wire 0}]]
+puts "trunk nets moved below Metal4 by the route of the rest: [llength $moved_trunk]"
+if {[llength $moved_trunk]} {
+  route_trunk_alone $moved_trunk $::env(OUT_DIR)/eco_trunk_again_drc.rpt
+  set again [open $::env(OUT_DIR)/eco_trunk_again_drc.rpt]
+  set text [read $again]
+  close $again
+  set report [open $::env(OUT_DIR)/eco_drc.rpt a]
+  puts -nonewline $report $text
+  close $report
 }
 puts "eco: $antennas nets over the antenna ratio"
 write_db $::env(OUT_DIR)/eco.odb

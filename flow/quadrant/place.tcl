@@ -15,7 +15,12 @@ apply_routing_rules
 place_capture_flops [list $map_macro $dwell_macro]
 
 # Repeater rows of the channels stay empty until the repair
-set repeater_blocks [block_repeater_rows]
+set blockages [block_repeater_rows]
+
+# The port buffers go in front of the east pins at the clock tree stage, and
+# with logic beside them the corridor's Metal3 there ran out. Global placement
+# keeps the logic off that strip.
+lappend blockages [create_blockage -region [list [expr {$partition_width - 20}] 0 $partition_width $corridor_height]]
 
 # Placement, then scan stitched by location
 # Stitched between the first placement and the timing-driven one, the chains
@@ -24,7 +29,7 @@ set repeater_blocks [block_repeater_rows]
 global_placement -density $place_density
 global_placement -timing_driven -skip_initial_place -density $place_density
 stitch_scan_chains {{0 pix_clk} {1 pix_clk}} $::env(OUT_DIR)/scan_chains.txt
-foreach blockage $repeater_blocks {
+foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
 estimate_parasitics -placement
@@ -50,6 +55,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
+source $::env(FLOW_DIR)/common/tie_cells.tcl; build_tie_cells
 check_placement
 
 # Reports
