@@ -17,14 +17,15 @@ $(B)/scan.odb: $(B)/floorplan.odb $(FLOW_DIR)/beatrice/scan.tcl
 	$(call run_stage,beatrice,scan)
 $(B)/pdn.odb: $(B)/scan.odb $(FLOW_DIR)/beatrice/pdn.tcl
 	$(call run_stage,beatrice,pdn)
-$(B)/place.odb $(B)/place.def &: $(B)/pdn.odb $(FLOW_DIR)/beatrice/place.tcl
+$(B)/place.odb $(B)/place.def &: $(B)/pdn.odb $(FLOW_DIR)/beatrice/place.tcl $(FLOW_DIR)/common/reset_tree.tcl \
+    $(FLOW_DIR)/common/tie_cells.tcl
 	$(call run_stage,beatrice,place)
-$(B)/cts.odb: $(B)/place.odb $(Q)/quadrant.fast.lib $(Q)/final_report.txt $(FLOW_DIR)/beatrice/cts.tcl
+$(B)/cts.odb: $(B)/place.odb $(Q)/quadrant.fast.lib $(Q)/final_report.txt $(FLOW_DIR)/beatrice/cts.tcl $(FLOW_DIR)/beatrice/stage.tcl $(FLOW_DIR)/common/corners.tcl $(FLOW_DIR)/common/reset_tree.tcl
 	$(call run_stage,beatrice,cts)
 $(B)/trunk.odb: $(B)/cts.odb $(FLOW_DIR)/beatrice/trunk.tcl $(FLOW_DIR)/beatrice/stage.tcl $(FLOW_DIR)/common/corners.tcl \
                  $(FLOW_DIR)/common/clock_trunk.tcl
 	$(call run_stage,beatrice,trunk)
-$(B)/route.odb $(B)/route.def &: $(B)/trunk.odb $(FLOW_DIR)/beatrice/route.tcl
+$(B)/route.odb $(B)/route.def &: $(B)/trunk.odb $(FLOW_DIR)/beatrice/route.tcl $(FLOW_DIR)/beatrice/stage.tcl $(FLOW_DIR)/common/reset_tree.tcl
 	$(call run_stage,beatrice,route)
 
 # Final database, netlist, parasitics and GDS, merged with the partition's GDS
@@ -33,7 +34,7 @@ $(B)/route.odb $(B)/route.def &: $(B)/trunk.odb $(FLOW_DIR)/beatrice/route.tcl
 # looks for the others beside the DEF.
 PYTHON_EXE ?= python3
 # Port buffers and slew mended on the routed database
-$(B)/eco.odb: $(B)/route.odb $(FLOW_DIR)/beatrice/eco.tcl
+$(B)/eco.odb: $(B)/route.odb $(FLOW_DIR)/beatrice/eco.tcl $(FLOW_DIR)/beatrice/stage.tcl $(FLOW_DIR)/common/clock_trunk.tcl
 	$(call run_stage,beatrice,eco)
 
 $(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.spef &: $(B)/eco.odb $(FLOW_DIR)/beatrice/final.tcl \

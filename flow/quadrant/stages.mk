@@ -19,13 +19,14 @@ $(Q)/scan.odb: $(Q)/floorplan.odb $(FLOW_DIR)/quadrant/scan.tcl
 	$(call run_stage,quadrant,scan)
 $(Q)/pdn.odb: $(Q)/scan.odb $(FLOW_DIR)/quadrant/pdn.tcl
 	$(call run_stage,quadrant,pdn)
-$(Q)/place.odb $(Q)/place.def &: $(Q)/pdn.odb $(FLOW_DIR)/quadrant/place.tcl
+$(Q)/place.odb $(Q)/place.def &: $(Q)/pdn.odb $(FLOW_DIR)/quadrant/place.tcl $(FLOW_DIR)/common/reset_tree.tcl \
+    $(FLOW_DIR)/common/tie_cells.tcl
 	$(call run_stage,quadrant,place)
 $(Q)/cts.odb: $(Q)/place.odb $(FLOW_DIR)/quadrant/cts.tcl $(FLOW_DIR)/quadrant/corners.tcl $(FLOW_DIR)/common/corners.tcl
 	$(call run_stage,quadrant,cts)
 $(Q)/trunk.odb: $(Q)/cts.odb $(FLOW_DIR)/quadrant/trunk.tcl $(FLOW_DIR)/common/clock_trunk.tcl
 	$(call run_stage,quadrant,trunk)
-$(Q)/route.odb $(Q)/route.def &: $(Q)/trunk.odb $(FLOW_DIR)/quadrant/route.tcl
+$(Q)/route.odb $(Q)/route.def &: $(Q)/trunk.odb $(FLOW_DIR)/quadrant/route.tcl $(FLOW_DIR)/common/clock_trunk.tcl $(FLOW_DIR)/quadrant/corners.tcl $(FLOW_DIR)/common/corners.tcl
 	$(call run_stage,quadrant,route)
 
 # Final database, netlist, parasitics and GDS
