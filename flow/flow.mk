@@ -34,6 +34,7 @@ endef
 include $(FLOW_DIR)/quadrant/stages.mk
 include $(FLOW_DIR)/beatrice/stages.mk
 -include $(wildcard $(FLOW_DIR)/checks/*.mk)
+include $(FLOW_DIR)/handoff.mk
 
 # Pictures, drawn by OpenROAD from the DEF
 $(Q)/place.png: $(Q)/place.def $(FLOW_DIR)/common/image.tcl

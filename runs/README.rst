@@ -379,3 +379,12 @@ padding counted where the stage has no layout yet.
      - 610 and 572 placed, 4,532 top route
      - 0, partition
      - 678,450 and 534,363
+   * - `handoff-1 <handoff-1.rst>`_
+     - both, build of ad8e910 and b971c47
+     - hand-off views and their read-back
+     -
+     -
+     -
+     -
+     -
+     -

@@ -1,0 +1,282 @@
+Beatrice-HPC integration notes
+==============================
+
+Beatrice-HPC is handed to chip integration as one hard block, ``beatrice``, in IHP SG13G2. It holds
+four copies of the hardened partition ``quadrant`` (``u_quad0`` to ``u_quad3``), six two-port SRAM
+macros of the output buffer and the top's own logic, and it is read on the chip as a macro with its
+own LEF, Liberty and GDS. What the block does at its ports and registers is in Beatrice-HPC interface.
+This page tells the integration engineer how to place, supply, clock, constrain and test it.
+
+``make handoff`` builds every view below into ``build/handoff/`` from the final stages of both levels,
+and so builds both levels first in a clean checkout. ``make check-handoff`` reads the views back with
+the tools of chip integration (run record handoff-1). Figures that come from the layout name the run
+that measured them. The outline is due to shrink, so take positions and sizes from the generated pin
+table and the LEF of the hand-off you hold, never from older copies of this page.
+
+Outline
+-------
+
+The block is a rectangle with its origin at the south-west corner of its die. In the build of run
+handoff-1 it is 4049.28 x 2451.12 um (9.93 mm2), the size of the outline at RTL freeze. All vertical
+sizes of the block are multiples of 1.68 um (four Metal5 pitches), so the block must be placed with
+its origin on the chip's Metal5 track grid and its y origin on a multiple of 1.68 um from the chip's
+first Metal5 track, R0 or MX only. Any other placement moves the reserved tracks (see below) off the
+chip's.
+
+The cells at the die edge reach past the outline on two base layers, by 0.29 um on NWell (31/0) and
+0.10 um on pSD (14/0) (run handoff-1). The routing and pin layers stay inside. Keep the neighbours'
+wells at the kit's spacing from the outline plus that overhang.
+
+Pins
+----
+
+Signal pins sit on the west edge (pixel streams, ``pix_clk``, ``pix_rst_n``), the east edge (output
+stream) and the north edge (AHB-Lite, ``fab_clk``, ``fab_rst_n``, frame sync, scan). West and east pins
+are on Metal3, north pins on Metal2 and Metal4, each at least two tracks from the next. Position is the
+pin's centre along its edge, y for the west and east edges and x for the north edge, measured from the
+block's origin. The budgets are those of the block's own constraints (see Constraints). Input and
+output delays count from the mean clock arrival at the block's registers, which the resolved SDC
+names as a reference pin. The table below is generated from the hand-off LEF and SDC by
+``make integration-pins``.
+
+.. include:: integration_pins.rst
+
+Every functional input goes to a buffer next to its pin and is captured in a flop of the top, except
+``out_ready`` and the AHB address phase, which pass some logic first. Every functional output comes
+from a flop through a buffer next to its pin. ``scan_en`` fans out through a buffer tree to every
+partition and flop.
+
+Power
+-----
+
+The supply pins are the block's TopMetal1 straps, ``VDD`` and ``VSS``. TopMetal2 belongs to the chip,
+and the chip's TopMetal2 grid lands on these straps with TopVia2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Layer
+     - Place
+   * - Straps, the supply pins
+     - TopMetal1, vertical
+     - 2.2 um wide every 72.96 um, ``VDD`` from x = 66.24 um and ``VSS`` 36.48 um east of each
+   * - Partition straps
+     - TopMetal1
+     - on the same pitch and phase, carried over the whole height of the block
+   * - West strip pair
+     - TopMetal1
+     - ``VDD`` and ``VSS`` 1.64 um wide at x = 10.82 and 14.10 um
+   * - Grid below
+     - Metal5 and Metal1
+     - the block's own, joined to the straps inside the block
+
+The chip's TopMetal2 should cross every strap, horizontally, at a pitch no coarser than the straps'
+own, so that no strap is fed from one end only. The static IR-drop limit of 3% per rail is shared
+between the block's levels as 1.5% in the partition and 1.5% in the top, and both levels pass
+sign-off's IR check (runs quadrant-signoff-2 and beatrice-signoff-5). The 3% is therefore taken by
+the block, and whatever the chip's grid drops down to the straps comes on top of it and must fit the
+chip's own budget. The top drew 163.5 mW with the
+partitions in sign-off's power check (run beatrice-signoff-5).
+
+TopMetal1 over the block carries only the straps. The LEF does not claim the rest of TopMetal1, so
+that TopVia2 can reach the strap pins, and the chip must keep its own wiring off TopMetal1 over the
+block.
+
+Routing over the block
+----------------------
+
+The block claims Metal1 to Metal5 over its whole outline, except every fourth Metal5 track, which is
+kept free for chip buses. Metal5 tracks lie at y = 0.42 k um from the block's south edge, and the
+reserved ones at y = 0.84 + 1.68 n um (1459 tracks in the build of run handoff-1). The LEF cuts its
+Metal5 obstruction at each reserved track, 0.315 um to each side (half the 0.21 um keep-out and the
+layer's spacing). A chip bus may cross the block on these tracks in the east-west direction, over
+the partitions and the top alike, and on TopMetal2 anywhere. The GDS holds no Metal5 shape on a
+reserved track at either level (run handoff-1).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Insertion as built, slow corner
+     - In the Liberty, slow corner
+   * - ``pix_clk``
+     - west, 1225.56 um
+     - 7.8125 ns (128 MHz), 40 ns in shift
+     - 2.85 ns from the pin to the latest flop, 0.57 ns skew over 32,972 clock pins, flat over both
+       levels (run eco-1)
+     - ``max_clock_tree_path`` 2.64 ns and ``min_clock_tree_path`` 2.04 ns at an ideal edge
+   * - ``fab_clk``
+     - north
+     - 20 ns (50 MHz), 40 ns in shift
+     - 0.573 to 0.577 ns at the top's 110 flops (final report of the top, build of run eco-1)
+     - 0.50 and 0.49 ns at an ideal edge
+
+The two clocks are asynchronous, and the block crosses between them only through its own
+synchronizers. The clock tree ends inside the block, so the chip must balance its own registers that
+talk to the block against the insertion above, not against the pin. The Liberty of each corner gives
+the clock tree paths at that corner, which a timer reads as the latency behind the pin.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a two-stage synchronizer in
+their own domain. Each may be used alone. The timing of a reset pin is bounded by one pixel period
+(7.8 ns, ``set_max_delay``), not by a clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears alone
+     - What keeps running
+   * - ``pix_rst_n``
+     - partitions, solver, output buffer, pixel-side registers (to their reset values) and both
+       sides of the configuration bridge. ``out_valid`` is low, beats and ``frame_sync`` are ignored,
+       and every AHB access to the pixel domain ends with ERROR until the bridge has recovered
+     - the AHB slave and the fabric-side registers
+   * - ``fab_rst_n``
+     - AHB slave, fabric-side registers and both sides of the bridge. ``ahb_hreadyout`` is low until
+       the slave leaves reset
+     - the pixel domain with its settings, and frames pass unchanged
+
+Note that the slave drives ``ahb_hreadyout`` low during its reset, where AMBA asks for high, so that
+no transfer completes while it cannot act on it. The bus fabric must not wait for the block's
+``ahb_hreadyout`` while ``fab_rst_n`` is low.
+
+Scan
+----
+
+Every flop is a scan flop, and each chain stays in one clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Length (flops)
+   * - 0 to 7, two in each partition (quadrant q: 2q and 2q + 1)
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``pix_clk``
+     - 3,373 each
+   * - 8 to 10, the top's pixel domain
+     - ``scan_in[10:8]``, ``scan_out[10:8]``
+     - ``pix_clk``
+     - 1,984 each
+   * - 11, the top's fabric domain
+     - ``scan_in[11]``, ``scan_out[11]``
+     - ``fab_clk``
+     - 110
+
+The lengths are those of the build of run levels-2. The tester drives both clock pins at 40 ns
+(25 MHz). ``scan_mode`` is held high for the whole test, which holds every clock gate open and passes
+the reset pins straight to the flops, so ``pix_rst_n`` and ``fab_rst_n`` must stay high while the
+chains shift and capture. ``scan_en`` high shifts every chain by one bit on each rising clock edge,
+and ``scan_en`` low captures. ``scan_in`` is sampled on the rising edge and ``scan_out`` changes after
+it, with 10 ns each way against the mean clock arrival in the shift mode. A load of the longest chain
+takes 3,373 cycles (135 us). The two domains' chains may shift together, since no chain crosses. In
+functional operation ``scan_mode`` and ``scan_en`` must be tied low, because a register behind an
+open clock gate loads on every edge. ``make scan-shift-beatrice`` runs a shift through every chain on
+the final netlist.
+
+Drivers and loads
+-----------------
+
+The block is timed with every input driven by an ``sg13g2_buf_2`` and every output loaded with 20 fF,
+in both modes (``constraints/beatrice.func.sdc``, ``constraints/beatrice.shift.sdc``, and the port
+entries of ``signoff/beatrice.limits.toml``). A stronger driver or a lighter load only helps. A chip
+wire to a pin that loads an output beyond 20 fF, or an input driven more weakly than an
+``sg13g2_buf_2``, must be timed on the chip with the Liberty views, which hold the arcs over the
+slew and load of their tables.
+
+Constraints
+-----------
+
+Each mode has its own file. The committed files source a helper of the sign-off command that finds
+the register at the mean clock arrival, so the hand-off also carries each mode as the timer resolves
+it on the final layout, with that register named. The timing views are written from a third file
+that has no driving cell and leaves ``scan_en`` and ``scan_mode`` free, so that one view serves both
+modes.
+
+Rule report
+-----------
+
+The manufacturability rules (clock trunks on Metal4 and Metal5 only, padding of scan flops, clock
+gates and cells with five or more signal pins, and free reserved Metal5 tracks) are checked on each
+level's last routed database by ``make rule-report-quadrant`` and ``make rule-report-beatrice``
+(``flow/checks/rules.mk``), which write ``rule_report.rpt`` beside the database. Each rule must read
+zero. On the hand-off build the partition reads zero on all three, and the top reads zero on reserved
+tracks and padding and 51 trunk shapes (70.2 um on Metal2 and Metal3) after its ECO (run eco-1).
+
+Views and their use
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/handoff/``
+     - Contents
+     - Step of chip integration
+   * - ``beatrice.lef``
+     - abstract of the block: outline, pins, supply straps, claims on Metal1 to Metal5 with the
+       reserved tracks cut out
+     - floorplan, placement, power planning and routing
+   * - ``beatrice.slow.lib``, ``.typical.lib``, ``.fast.lib``
+     - timing model of the block at each corner, each written with that corner alone, with its
+       port arcs and clock tree paths
+     - synthesis and timing of the chip
+   * - ``beatrice.gds``
+     - the block merged with the partitions, the kit's cells and the macros, standing alone
+     - GDS merge, DRC and LVS of the chip
+   * - ``beatrice.v``
+     - final netlist of the top, with the partitions as ``quadrant`` and the memories as the
+       kit's masters
+     - LVS, gate-level simulation, flat timing
+   * - ``quadrant.v``, ``quadrant.lef``, ``quadrant.*.lib``, ``quadrant.gds``
+     - the partition as the top uses it
+     - flat timing and hierarchical LVS
+   * - ``*.slow.spef``, ``*.typical.spef``, ``*.fast.spef``
+     - parasitics of each level at each corner
+     - flat timing with the netlists
+   * - ``beatrice.func.sdc``, ``beatrice.shift.sdc``, ``quadrant.*.sdc``
+     - constraints of each mode, resolved on the final layout
+     - timing of the block in the chip's context
+   * - ``constraints/``
+     - the committed constraint files, with the reason of each exception
+     - review of the block's constraints
+   * - ``MANIFEST``
+     - size, sha256 and the commit that built each file, generated
+     - receipt of the hand-off
+
+The SPEF of each corner is the flow's extraction at nominal RC with its capacitance scaled by 1.12
+at the slow corner and 0.88 at the fast one, the factors with which sign-off derives its corners.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Outline against the requirement of 7 mm2
+     - 9.93 mm2 (4049.28 x 2451.12 um); the padded cells and macros alone fill 6.94 mm2
+     - synth-1, specification
+   * - Utilization of the top's logic rows against 66%
+     - 65.8% with padding
+     - levels-2
+   * - Clock trunk below Metal4 at the top after the ECO
+     - 51 shapes, 70.2 um on Metal2 and Metal3, on five ``pix_clk`` trunk nets in the west strip
+     - eco-1
+   * - Partition timing views at nominal RC
+     - the partition's views are extracted at nominal RC at every corner, so the 16 top ports of
+       the partitions' scan chains read up to 104 ps optimistic at the slow corner and 48 ps at the
+       fast corner against flat timing; every other port agrees within 8 ps
+     - handoff-1

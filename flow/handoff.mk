@@ -1,0 +1,146 @@
+# Hand-off views for chip integration, from the final stages of both levels
+# Included by flow/flow.mk after the stages and the checks.
+
+.PHONY: handoff check-handoff integration-pins
+
+HANDOFF_OUT ?= build/handoff
+HANDOFF_CHECKS ?= build/handoff-checks
+H := $(HANDOFF_OUT)
+HANDOFF_DIR := $(FLOW_DIR)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+
+# Sign-off's RC factors by corner, on the flow's extraction at nominal RC
+HANDOFF_RC_slow := $(RC_SCALE_slow)
+HANDOFF_RC_typical := 1.0
+HANDOFF_RC_fast := $(RC_SCALE_fast)
+
+# Kit Liberty by corner, as the levels' timing views read it
+HANDOFF_CELL_LIB_slow := $(FLAT_CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
+HANDOFF_CELL_LIB_typical := $(FLAT_CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib
+HANDOFF_CELL_LIB_fast := $(FLAT_CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
+HANDOFF_SRAM_SUFFIX_slow := slow_1p08V_125C
+HANDOFF_SRAM_SUFFIX_typical := typ_1p20V_25C
+HANDOFF_SRAM_SUFFIX_fast := fast_1p32V_m55C
+handoff_sram_libs = $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_$(HANDOFF_SRAM_SUFFIX_$(1)).lib)
+
+HANDOFF_FILES := \
+  $(foreach level,$(LEVELS),$(H)/$(level).gds $(H)/$(level).lef $(H)/$(level).v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(H)/$(level).$(corner).lib $(H)/$(level).$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(H)/$(level).$(mode).sdc $(H)/constraints/$(level).$(mode).sdc) \
+    $(H)/constraints/$(level).views.sdc)
+
+handoff: $(H)/MANIFEST
+
+# Layouts, each merged with the kit's cells and memories, and the top with the partition's
+$(H)/quadrant.gds: $(Q)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(H)/beatrice.gds: $(B)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Abstracts: the partition's as the top places it, and the top's for the chip
+$(H)/quadrant.lef: $(Q)/quadrant.lef
+	@mkdir -p $(@D)
+	cp $< $@
+$(H)/beatrice.lef: $(B)/final.odb $(HANDOFF_DIR)/abstract.tcl $(FLOW_DIR)/common/lef_strips.py
+	@mkdir -p $(H)/logs
+	FLOW_DIR=$(FLOW_DIR) DB=$< OUT=$@ $(PNR) $(HANDOFF_DIR)/abstract.tcl > $(H)/logs/beatrice.lef.log 2>&1 \
+	  || { tail -20 $(H)/logs/beatrice.lef.log; rm -f $@; exit 1; }
+
+# Final netlists, with the memories and the partitions as instances of their masters
+$(H)/quadrant.v: $(Q)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(H)/beatrice.v: $(B)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Parasitics at each corner
+$(H)/quadrant.%.spef: $(Q)/final.spef $(HANDOFF_DIR)/corner_spef.py
+	@mkdir -p $(@D)
+	python3 $(HANDOFF_DIR)/corner_spef.py $< --scale $(HANDOFF_RC_$*) --out $@
+$(H)/beatrice.%.spef: $(B)/final.spef $(HANDOFF_DIR)/corner_spef.py
+	@mkdir -p $(@D)
+	python3 $(HANDOFF_DIR)/corner_spef.py $< --scale $(HANDOFF_RC_$*) --out $@
+
+# Timing views: the partition's as the top reads them, and the top's, each corner in a session of
+# its own, on that corner's SPEF
+$(H)/quadrant.%.lib: $(Q)/quadrant.%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+$(H)/beatrice.%.lib: $(B)/final.odb $(Q)/quadrant.%.lib $(H)/beatrice.%.spef $(HANDOFF_DIR)/beatrice.views.sdc \
+                     $(HANDOFF_DIR)/timing_view.tcl
+	@mkdir -p $(H)/logs
+	FLOW_DIR=$(FLOW_DIR) DB=$< CORNER=$* PARTITION_VIEW=$(Q)/quadrant.$*.lib SPEF=$(H)/beatrice.$*.spef \
+	  VIEW_SDC=$(HANDOFF_DIR)/beatrice.views.sdc OUT=$@ \
+	  $(PNR) $(HANDOFF_DIR)/timing_view.tcl > $(H)/logs/beatrice.$*.lib.log 2>&1 \
+	  || { tail -20 $(H)/logs/beatrice.$*.lib.log; rm -f $@; exit 1; }
+
+# Constraints: each mode as written in the repository, and as the timer resolves it on the final
+# layout at the slow corner, where the port budgets name the register at the mean clock arrival
+$(H)/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+$(H)/constraints/beatrice.views.sdc: $(HANDOFF_DIR)/beatrice.views.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(H)/quadrant.%.sdc: $(Q)/final.odb $(H)/quadrant.slow.spef constraints/quadrant.%.sdc $(HANDOFF_DIR)/resolved_sdc.tcl
+	@mkdir -p $(H)/logs
+	FLOW_DIR=$(FLOW_DIR) DB=$< SPEF=$(H)/quadrant.slow.spef SDC=constraints/quadrant.$*.sdc \
+	  MACRO_LIBS="$(call handoff_sram_libs,slow)" OUT=$@ \
+	  $(PNR) $(HANDOFF_DIR)/resolved_sdc.tcl > $(H)/logs/$(@F).log 2>&1 || { tail -20 $(H)/logs/$(@F).log; rm -f $@; exit 1; }
+$(H)/beatrice.%.sdc: $(B)/final.odb $(H)/beatrice.slow.spef $(Q)/quadrant.slow.lib constraints/beatrice.%.sdc \
+                     $(HANDOFF_DIR)/resolved_sdc.tcl
+	@mkdir -p $(H)/logs
+	FLOW_DIR=$(FLOW_DIR) DB=$< SPEF=$(H)/beatrice.slow.spef SDC=constraints/beatrice.$*.sdc \
+	  MACRO_LIBS="$(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib $(Q)/quadrant.slow.lib" \
+	  OUT=$@ $(PNR) $(HANDOFF_DIR)/resolved_sdc.tcl > $(H)/logs/$(@F).log 2>&1 || { tail -20 $(H)/logs/$(@F).log; rm -f $@; exit 1; }
+
+# The manifest is written last, over every file above
+$(H)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_DIR)/manifest.py
+	python3 $(HANDOFF_DIR)/manifest.py --folder $(H) --out $@ $(patsubst $(H)/%,%,$(HANDOFF_FILES))
+	@tail -1 $@
+
+# Read-back of the views with the tools of chip integration, and the top's port timing from its views
+# against flat timing. Every step runs, and a failure of any fails the target.
+HANDOFF_TOLERANCE ?= 0.025
+handoff_setting = $(shell awk '$$2 == "$(1)" {print $$3}' $(FLOW_DIR)/common/settings.tcl)
+HANDOFF_TRACKS := --pitch $(call handoff_setting,metal5_pitch) --period $(call handoff_setting,reserved_period) \
+                  --phase $(call handoff_setting,reserved_phase) --width $(call handoff_setting,reserved_width)
+HANDOFF_KIT_LEF := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+handoff_flat_libs = $(HANDOFF_CELL_LIB_$(1)) $(call handoff_sram_libs,$(1))
+
+# $(call handoff_ports,corner)
+handoff_ports = \
+  { MODE=ports CORNER=$(1) LIBERTY="$(call handoff_flat_libs,$(1))" SDC=$(HANDOFF_DIR)/port_check.sdc \
+      TOP_NETLIST=$(H)/beatrice.v TOP_SPEF=$(H)/beatrice.$(1).spef PARTITION_NETLIST=$(H)/quadrant.v \
+      PARTITION_SPEF=$(H)/quadrant.$(1).spef REPORT=$(HANDOFF_CHECKS)/flat_ports.$(1).rpt \
+      PORTS=$(HANDOFF_CHECKS)/flat_ports.$(1).txt \
+      $(PNR) $(HANDOFF_DIR)/flat_ports.tcl > $(HANDOFF_CHECKS)/flat_ports.$(1).log 2>&1 || status=1; \
+    CELL_LIBERTY=$(HANDOFF_CELL_LIB_$(1)) VIEW=$(H)/beatrice.$(1).lib LIBRARY=beatrice_$(1) \
+      WORK=$(HANDOFF_CHECKS) SDC=$(HANDOFF_DIR)/port_check.sdc PORTS=$(HANDOFF_CHECKS)/view_ports.$(1).txt \
+      $(STA) -no_splash -exit $(HANDOFF_DIR)/model_ports.tcl > $(HANDOFF_CHECKS)/view_ports.$(1).log 2>&1 || status=1; \
+    python3 $(HANDOFF_DIR)/compare_ports.py --corner $(1) --tolerance $(HANDOFF_TOLERANCE) --clocks pix_clk fab_clk \
+      --flat $(HANDOFF_CHECKS)/flat_ports.$(1).txt --view $(HANDOFF_CHECKS)/view_ports.$(1).txt || status=1; }
+
+STA ?= sta
+check-handoff: $(H)/MANIFEST
+	@mkdir -p $(HANDOFF_CHECKS)
+	@status=0; \
+	VIEWS=$(H) TOP_DEF=$(B)/final.def KIT_LEF="$(HANDOFF_KIT_LEF)" \
+	  $(OPENROAD) -no_splash -exit $(HANDOFF_DIR)/read_views.tcl > $(HANDOFF_CHECKS)/read_views.log 2>&1 || status=1; \
+	grep -E '^(pass|FAIL|read-views)' $(HANDOFF_CHECKS)/read_views.log || tail -5 $(HANDOFF_CHECKS)/read_views.log; \
+	for level in $(LEVELS); do \
+	  $(PYTHON_EXE) $(HANDOFF_DIR)/check_gds.py --gds $(H)/$$level.gds --lef $(H)/$$level.lef \
+	    --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map $(HANDOFF_TRACKS) || status=1; \
+	done; \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_ports,$(corner));) \
+	exit $$status
+
+# The pin table of the integration notes, generated from the top's abstract and its resolved constraints
+integration-pins: $(H)/beatrice.lef $(H)/beatrice.func.sdc $(H)/beatrice.shift.sdc $(H)/beatrice.slow.lib
+	python3 $(HANDOFF_DIR)/pin_table.py --lef $(H)/beatrice.lef --func $(H)/beatrice.func.sdc \
+	  --shift $(H)/beatrice.shift.sdc --out doc/integration_pins.rst
