@@ -9,9 +9,10 @@ This page tells the integration engineer how to place, supply, clock, constrain 
 
 ``make handoff`` builds every view below into ``build/handoff/`` from the final stages of both levels,
 and so builds both levels first in a clean checkout. ``make check-handoff`` reads the views back with
-the tools of chip integration (run record handoff-1). Figures that come from the layout name the run
-that measured them. The outline is due to shrink, so take positions and sizes from the generated pin
-table and the LEF of the hand-off you hold, never from older copies of this page.
+the tools of chip integration (run records handoff-1 and handoff-2). Figures that come from the
+layout name the run that measured them. The outline is due to shrink, so take positions and sizes
+from the generated pin table and the LEF of the hand-off you hold, never from older copies of this
+page.
 
 Outline
 -------
@@ -110,7 +111,8 @@ Clocks
      - 7.8125 ns (128 MHz), 40 ns in shift
      - 2.85 ns from the pin to the latest flop, 0.57 ns skew over 32,972 clock pins, flat over both
        levels (run eco-1)
-     - ``max_clock_tree_path`` 2.64 ns and ``min_clock_tree_path`` 2.04 ns at an ideal edge
+     - ``max_clock_tree_path`` 2.64 ns and ``min_clock_tree_path`` 2.11 ns at an ideal edge (run
+       handoff-2)
    * - ``fab_clk``
      - north
      - 20 ns (50 MHz), 40 ns in shift
@@ -239,7 +241,7 @@ Views and their use
        kit's masters
      - LVS, gate-level simulation, flat timing
    * - ``quadrant.v``, ``quadrant.lef``, ``quadrant.*.lib``, ``quadrant.gds``
-     - the partition as the top uses it
+     - the partition as the top uses it, with a timing view at each corner
      - flat timing and hierarchical LVS
    * - ``*.slow.spef``, ``*.typical.spef``, ``*.fast.spef``
      - parasitics of each level at each corner
@@ -256,6 +258,8 @@ Views and their use
 
 The SPEF of each corner is the flow's extraction at nominal RC with its capacitance scaled by 1.12
 at the slow corner and 0.88 at the fast one, the factors with which sign-off derives its corners.
+The timing views of both levels are written on the same scaled SPEF of their corner, so a timer that
+reads the block by its views sees the parasitics of flat timing.
 
 Open items
 ----------
@@ -275,8 +279,8 @@ Open items
    * - Clock trunk below Metal4 at the top after the ECO
      - 51 shapes, 70.2 um on Metal2 and Metal3, on five ``pix_clk`` trunk nets in the west strip
      - eco-1
-   * - Partition timing views at nominal RC
-     - the partition's views are extracted at nominal RC at every corner, so the 16 top ports of
-       the partitions' scan chains read up to 104 ps optimistic at the slow corner and 48 ps at the
-       fast corner against flat timing; every other port agrees within 8 ps
-     - handoff-1
+   * - Port timing of ``scan_in[4]`` and ``scan_in[5]`` from the views
+     - the views time the data of these two ports 23 to 34 ps later than flat timing at every
+       corner, beyond the 25 ps tolerance of the read-back, for a cause not yet found. Every other
+       port agrees within 8.5 ps
+     - handoff-2

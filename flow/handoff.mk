@@ -10,11 +10,6 @@ HANDOFF_DIR := $(FLOW_DIR)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
-# Sign-off's RC factors by corner, on the flow's extraction at nominal RC
-HANDOFF_RC_slow := $(RC_SCALE_slow)
-HANDOFF_RC_typical := 1.0
-HANDOFF_RC_fast := $(RC_SCALE_fast)
-
 # Kit Liberty by corner, as the levels' timing views read it
 HANDOFF_CELL_LIB_slow := $(FLAT_CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 HANDOFF_CELL_LIB_typical := $(FLAT_CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -32,72 +27,71 @@ HANDOFF_FILES := \
 
 handoff: $(H)/MANIFEST
 
+# A copy, and a run of the router on one script, which writes its log beside
+# the views and leaves no part of its file on failure
+define handoff_copy
+@mkdir -p $(@D)
+cp $< $@
+endef
+handoff_run = $(PNR) $(1) > $(H)/logs/$(@F).log 2>&1 || { tail -20 $(H)/logs/$(@F).log; rm -f $@; exit 1; }
+
 # Layouts, each merged with the kit's cells and memories, and the top with the partition's
 $(H)/quadrant.gds: $(Q)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+	$(handoff_copy)
 $(H)/beatrice.gds: $(B)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+	$(handoff_copy)
 
 # Abstracts: the partition's as the top places it, and the top's for the chip
 $(H)/quadrant.lef: $(Q)/quadrant.lef
-	@mkdir -p $(@D)
-	cp $< $@
-$(H)/beatrice.lef: $(B)/final.odb $(HANDOFF_DIR)/abstract.tcl $(FLOW_DIR)/common/lef_strips.py
+	$(handoff_copy)
+$(H)/beatrice.lef: $(B)/final.odb $(HANDOFF_DIR)/abstract.tcl $(FLOW_DIR)/common/procs.tcl \
+                   $(FLOW_DIR)/common/lef_strips.py
 	@mkdir -p $(H)/logs
-	FLOW_DIR=$(FLOW_DIR) DB=$< OUT=$@ $(PNR) $(HANDOFF_DIR)/abstract.tcl > $(H)/logs/beatrice.lef.log 2>&1 \
-	  || { tail -20 $(H)/logs/beatrice.lef.log; rm -f $@; exit 1; }
+	FLOW_DIR=$(FLOW_DIR) DB=$< OUT=$@ $(call handoff_run,$(HANDOFF_DIR)/abstract.tcl)
 
 # Final netlists, with the memories and the partitions as instances of their masters
 $(H)/quadrant.v: $(Q)/final.v
-	@mkdir -p $(@D)
-	cp $< $@
+	$(handoff_copy)
 $(H)/beatrice.v: $(B)/final.v
-	@mkdir -p $(@D)
-	cp $< $@
+	$(handoff_copy)
 
-# Parasitics at each corner
-$(H)/quadrant.%.spef: $(Q)/final.spef $(HANDOFF_DIR)/corner_spef.py
+# Parasitics at each corner, the flow's extraction at nominal RC scaled by sign-off's factor of the
+# corner. The typical corner has no factor and stays at nominal RC.
+handoff_corner_spef = python3 $(FLOW_DIR)/common/corner_spef.py $< --scale $(or $(RC_SCALE_$*),1.0) --out $@
+$(H)/quadrant.%.spef: $(Q)/final.spef $(FLOW_DIR)/common/corner_spef.py
 	@mkdir -p $(@D)
-	python3 $(HANDOFF_DIR)/corner_spef.py $< --scale $(HANDOFF_RC_$*) --out $@
-$(H)/beatrice.%.spef: $(B)/final.spef $(HANDOFF_DIR)/corner_spef.py
+	$(handoff_corner_spef)
+$(H)/beatrice.%.spef: $(B)/final.spef $(FLOW_DIR)/common/corner_spef.py
 	@mkdir -p $(@D)
-	python3 $(HANDOFF_DIR)/corner_spef.py $< --scale $(HANDOFF_RC_$*) --out $@
+	$(handoff_corner_spef)
 
 # Timing views: the partition's as the top reads them, and the top's, each corner in a session of
 # its own, on that corner's SPEF
 $(H)/quadrant.%.lib: $(Q)/quadrant.%.lib
-	@mkdir -p $(@D)
-	cp $< $@
+	$(handoff_copy)
 $(H)/beatrice.%.lib: $(B)/final.odb $(Q)/quadrant.%.lib $(H)/beatrice.%.spef $(HANDOFF_DIR)/beatrice.views.sdc \
-                     $(HANDOFF_DIR)/timing_view.tcl
+                     $(HANDOFF_DIR)/timing_view.tcl $(FLOW_DIR)/common/corners.tcl
 	@mkdir -p $(H)/logs
 	FLOW_DIR=$(FLOW_DIR) DB=$< CORNER=$* PARTITION_VIEW=$(Q)/quadrant.$*.lib SPEF=$(H)/beatrice.$*.spef \
-	  VIEW_SDC=$(HANDOFF_DIR)/beatrice.views.sdc OUT=$@ \
-	  $(PNR) $(HANDOFF_DIR)/timing_view.tcl > $(H)/logs/beatrice.$*.lib.log 2>&1 \
-	  || { tail -20 $(H)/logs/beatrice.$*.lib.log; rm -f $@; exit 1; }
+	  VIEW_SDC=$(HANDOFF_DIR)/beatrice.views.sdc OUT=$@ $(call handoff_run,$(HANDOFF_DIR)/timing_view.tcl)
 
 # Constraints: each mode as written in the repository, and as the timer resolves it on the final
 # layout at the slow corner, where the port budgets name the register at the mean clock arrival
 $(H)/constraints/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+	$(handoff_copy)
 $(H)/constraints/beatrice.views.sdc: $(HANDOFF_DIR)/beatrice.views.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+	$(handoff_copy)
 
 $(H)/quadrant.%.sdc: $(Q)/final.odb $(H)/quadrant.slow.spef constraints/quadrant.%.sdc $(HANDOFF_DIR)/resolved_sdc.tcl
 	@mkdir -p $(H)/logs
 	FLOW_DIR=$(FLOW_DIR) DB=$< SPEF=$(H)/quadrant.slow.spef SDC=constraints/quadrant.$*.sdc \
-	  MACRO_LIBS="$(call handoff_sram_libs,slow)" OUT=$@ \
-	  $(PNR) $(HANDOFF_DIR)/resolved_sdc.tcl > $(H)/logs/$(@F).log 2>&1 || { tail -20 $(H)/logs/$(@F).log; rm -f $@; exit 1; }
+	  MACRO_LIBS="$(call handoff_sram_libs,slow)" OUT=$@ $(call handoff_run,$(HANDOFF_DIR)/resolved_sdc.tcl)
 $(H)/beatrice.%.sdc: $(B)/final.odb $(H)/beatrice.slow.spef $(Q)/quadrant.slow.lib constraints/beatrice.%.sdc \
                      $(HANDOFF_DIR)/resolved_sdc.tcl
 	@mkdir -p $(H)/logs
 	FLOW_DIR=$(FLOW_DIR) DB=$< SPEF=$(H)/beatrice.slow.spef SDC=constraints/beatrice.$*.sdc \
 	  MACRO_LIBS="$(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib $(Q)/quadrant.slow.lib" \
-	  OUT=$@ $(PNR) $(HANDOFF_DIR)/resolved_sdc.tcl > $(H)/logs/$(@F).log 2>&1 || { tail -20 $(H)/logs/$(@F).log; rm -f $@; exit 1; }
+	  OUT=$@ $(call handoff_run,$(HANDOFF_DIR)/resolved_sdc.tcl)
 
 # The manifest is written last, over every file above
 $(H)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_DIR)/manifest.py
@@ -141,6 +135,7 @@ check-handoff: $(H)/MANIFEST
 	exit $$status
 
 # The pin table of the integration notes, generated from the top's abstract and its resolved constraints
-integration-pins: $(H)/beatrice.lef $(H)/beatrice.func.sdc $(H)/beatrice.shift.sdc $(H)/beatrice.slow.lib
+integration-pins: $(H)/beatrice.lef $(H)/beatrice.func.sdc $(H)/beatrice.shift.sdc $(H)/beatrice.slow.lib \
+                  $(HANDOFF_DIR)/pin_table.py $(FLOW_DIR)/common/lef.py
 	python3 $(HANDOFF_DIR)/pin_table.py --lef $(H)/beatrice.lef --func $(H)/beatrice.func.sdc \
 	  --shift $(H)/beatrice.shift.sdc --out doc/integration_pins.rst

@@ -388,3 +388,12 @@ padding counted where the stage has no layout yet.
      -
      -
      -
+   * - `handoff-2 <handoff-2.rst>`_
+     - both, build of ad8e910 and b971c47
+     - partition views at each corner's RC, read-back
+     -
+     -
+     -
+     -
+     -
+     -

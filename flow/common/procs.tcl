@@ -644,3 +644,60 @@ proc repair_hold {} {
   unset_path_exceptions -setup -from $scan_enable
   set_case_analysis 0 $scan_enable
 }
+
+# The block's own obstructions give way to claims on whole layers over its
+# outline, for an abstract
+proc claim_outline {layers} {
+  foreach obstruction [[block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set die [[block] getDieArea]
+  foreach layer $layers {
+    create_obstruction -layer $layer -region [list 0 0 [to_um [$die xMax]] [to_um [$die yMax]]]
+  }
+}
+
+# Half the width of the cut that keeps a reserved Metal5 track open in an
+# abstract: the keep-out and the layer's spacing
+proc reserved_cut_half {} {
+  global reserved_width
+  set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+  return [expr {$reserved_width / 2 + [to_um [$metal5 getSpacing]]}]
+}
+
+# Abstract of a block with its routing claims, for the level above. The writer
+# also lists the TopMetal1 straps as obstructions, which would keep the straps
+# above off the block's own strap pins, so only the pins stay on TopMetal1.
+# Each claim on Metal5 is then cut into strips that leave every reserved track
+# open.
+proc write_block_abstract {lef} {
+  global metal5_pitch reserved_period reserved_phase
+  write_abstract_lef -bloat_factor 1 $lef
+
+  set file [open $lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set kept {}
+  set in_obs 0
+  set skip 0
+  foreach line $lines {
+    set word [lindex $line 0]
+    if {$word eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && $word eq "END"} {
+      set in_obs 0
+      set skip 0
+    } elseif {$in_obs && $word eq "LAYER"} {
+      set skip [expr {[lindex $line 1] eq "TopMetal1"}]
+    }
+    if {!$skip} {
+      lappend kept $line
+    }
+  }
+  set file [open $lef w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
+
+  puts [exec python3 $::env(FLOW_DIR)/common/lef_strips.py $lef --layer Metal5 \
+    --pitch $metal5_pitch --period $reserved_period --phase $reserved_phase --cut [reserved_cut_half]]
+}

@@ -4,10 +4,13 @@ Run with the Python that has the klayout module.
 """
 
 import argparse
-import re
+import os
 import sys
 
 import klayout.db as db
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+from lef import read_abstract
 
 
 def read_map(path):
@@ -26,38 +29,6 @@ def read_map(path):
             elif kinds == ["PIN", "LEFPIN"]:
                 pins[name] = (layer, datatype)
     return drawing, pins, labels
-
-
-def read_lef(path):
-    """Macro name, size and {pin: [(layer, box)]} of a one-macro abstract."""
-    name = size = None
-    pins = {}
-    pin = layer = None
-    in_obs = False
-    with open(path) as file:
-        for line in file:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                name = words[1]
-            elif words[0] == "SIZE":
-                size = (float(words[1]), float(words[3]))
-            elif words[0] == "PIN":
-                pin = words[1]
-                pins[pin] = []
-            elif words[0] == "OBS":
-                in_obs = True
-            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
-                pin = None
-            elif words[0] == "END" and in_obs:
-                in_obs = False
-            elif words[0] == "LAYER":
-                layer = words[1]
-            elif words[0] == "RECT" and pin and not in_obs:
-                x0, y0, x1, y1 = (float(word) for word in words[1:5])
-                pins[pin].append((layer, db.DBox(x0, y0, x1, y1)))
-    return name, size, pins
 
 
 def main():
@@ -79,7 +50,9 @@ def main():
         failures += 0 if ok else 1
 
     drawing, pin_layers, label_layers = read_map(options.map)
-    macro, (width, height), lef_pins = read_lef(options.lef)
+    macro, (width, height), pins = read_abstract(options.lef)
+    lef_pins = {name: [(layer, db.DBox(x0, y0, x1, y1)) for layer, x0, y0, x1, y1 in pin["rects"]]
+                for name, pin in pins.items()}
 
     layout = db.Layout()
     layout.read(options.gds)

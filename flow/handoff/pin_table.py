@@ -5,41 +5,15 @@ table reads by interface. The budgets are those of the resolved SDC of each mode
 """
 
 import argparse
+import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+from lef import read_abstract
+
 # Bits of one row stand no further apart than this along their edge (um)
 RUN_GAP = 50.0
-
-
-def read_lef(path):
-    size = None
-    pins = {}
-    pin = layer = None
-    in_obs = False
-    with open(path) as file:
-        for line in file:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "SIZE":
-                size = (float(words[1]), float(words[3]))
-            elif words[0] == "PIN":
-                pin = words[1]
-                pins[pin] = {"direction": None, "use": "SIGNAL", "rects": []}
-            elif words[0] == "OBS":
-                in_obs = True
-            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
-                pin = None
-            elif pin and words[0] == "DIRECTION":
-                pins[pin]["direction"] = words[1].lower()
-            elif pin and words[0] == "USE":
-                pins[pin]["use"] = words[1]
-            elif words[0] == "LAYER":
-                layer = words[1]
-            elif words[0] == "RECT" and pin and not in_obs:
-                pins[pin]["rects"].append((layer, *(float(word) for word in words[1:5])))
-    return size, pins
 
 
 def read_sdc(path):
@@ -96,7 +70,7 @@ def main():
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
-    (width, height), pins = read_lef(options.lef)
+    _, (width, height), pins = read_abstract(options.lef)
     func = read_sdc(options.func)
     shift = read_sdc(options.shift)
 

@@ -23,22 +23,26 @@ foreach level {quadrant beatrice} {
   dict set masters $level $master
 }
 
-# Pins of a master as {name {direction layer box}}, supplies apart
-proc lef_pins {master} {
+# Signal pins of a master's or a block's terminals as {name {direction shapes}}
+proc signal_pins {terms pins_of boxes_of} {
   set pins {}
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} {
+  foreach term $terms {
+    if {[$term getSigType] in {POWER GROUND}} {
       continue
     }
     set shapes {}
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
+    foreach pin [$term $pins_of] {
+      foreach box [$pin $boxes_of] {
         lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
-    dict set pins [$mterm getName] [list [$mterm getIoType] [lsort $shapes]]
+    dict set pins [$term getName] [list [$term getIoType] [lsort $shapes]]
   }
   return $pins
+}
+
+proc lef_pins {master} {
+  return [signal_pins [$master getMTerms] getMPins getGeometry]
 }
 
 # The top's LEF against its final DEF: outline, and every pin's direction,
@@ -52,19 +56,7 @@ result [expr {[$die dx] == [$master getWidth] && [$die dy] == [$master getHeight
     [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}] \
     [expr {[$die dx] / 1000.0}] [expr {[$die dy] / 1000.0}]]
 set lef [lef_pins $master]
-set def {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set shapes {}
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  dict set def [$bterm getName] [list [$bterm getIoType] [lsort $shapes]]
-}
+set def [signal_pins [$block getBTerms] getBPins getBoxes]
 set differ {}
 foreach name [lsort -unique [concat [dict keys $lef] [dict keys $def]]] {
   if {![dict exists $lef $name] || ![dict exists $def $name] || [dict get $lef $name] ne [dict get $def $name]} {

@@ -10,48 +10,15 @@ read_db $::env(DB)
 # trunk bands are blocked whole, and otherwise only the grid's vias remain.
 # The reserved Metal5 tracks are cut out of these claims after the LEF is
 # written.
-foreach obstruction [[block] getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
+claim_outline {Metal1 Metal2 Metal3 Metal4}
 set die [[block] getDieArea]
 set width [to_um [$die xMax]]
 set height [to_um [$die yMax]]
-foreach layer {Metal1 Metal2 Metal3 Metal4} {
-  create_obstruction -layer $layer -region [list 0 0 $width $height]
-}
 create_obstruction -layer Metal5 -region [list 0 $corridor_height $width $height]
 foreach band $trunk_bands {
   lassign $band low high
   create_obstruction -layer Metal5 -region [list 0 $low $width $high]
 }
-
-write_abstract_lef -bloat_factor 1 $::env(OUT_DIR)/quadrant.lef
-
-# The writer also lists the TopMetal1 straps as obstructions, which would keep
-# the top's straps off the partition's strap pins. Only the pins stay.
-set file [open $::env(OUT_DIR)/quadrant.lef]
-set lines [split [read $file] "\n"]
-close $file
-set kept {}
-set in_obs 0
-set skip 0
-foreach line $lines {
-  set word [lindex $line 0]
-  if {$word eq "OBS"} {
-    set in_obs 1
-  } elseif {$in_obs && $word eq "END"} {
-    set in_obs 0
-    set skip 0
-  } elseif {$in_obs && $word eq "LAYER"} {
-    set skip [expr {[lindex $line 1] eq "TopMetal1"}]
-  }
-  if {!$skip} {
-    lappend kept $line
-  }
-}
-set file [open $::env(OUT_DIR)/quadrant.lef w]
-puts -nonewline $file [join $kept "\n"]
-close $file
 
 # Reserved Metal5 tracks
 # Each claim on Metal5 is cut into strips that leave every reserved track
@@ -59,7 +26,7 @@ close $file
 # own Metal5 keeps that spacing from its keep-outs, so the strips still cover
 # all of it, which is checked here on every wire, via and pin of the layout.
 set metal5 [[[ord::get_db] getTech] findLayer Metal5]
-set cut_half [expr {$reserved_width / 2 + [to_um [$metal5 getSpacing]]}]
+set cut_half [reserved_cut_half]
 set half [um $cut_half]
 set tracks [reserved_track_ys]
 set period [um [expr {$metal5_pitch * $reserved_period}]]
@@ -136,5 +103,4 @@ if {$open_shapes} {
   error "$open_shapes Metal5 shapes of the partition lie in the cuts, which the abstract would leave uncovered"
 }
 
-puts [exec python3 $::env(FLOW_DIR)/common/lef_strips.py $::env(OUT_DIR)/quadrant.lef --layer Metal5 \
-  --pitch $metal5_pitch --period $reserved_period --phase $reserved_phase --cut $cut_half]
+write_block_abstract $::env(OUT_DIR)/quadrant.lef

@@ -47,12 +47,19 @@ $(Q)/trunk_layers.txt: $(Q)/final.def $(FLOW_DIR)/common/trunk_layers.py
 
 # Views for the top: the abstract, one timing view a corner, each in a session of its own, and the GDS
 QUADRANT_VIEW_SDC := constraints/quadrant.views.sdc
-$(Q)/quadrant.lef: $(Q)/final.odb $(FLOW_DIR)/quadrant/abstract.tcl $(FLOW_DIR)/common/lef_strips.py
+$(Q)/quadrant.lef: $(Q)/final.odb $(FLOW_DIR)/quadrant/abstract.tcl $(FLOW_DIR)/common/lef_strips.py $(FLOW_DIR)/common/procs.tcl
 	FLOW_DIR=$(FLOW_DIR) OUT_DIR=$(Q) DB=$< $(PNR) $(FLOW_DIR)/quadrant/abstract.tcl > $(Q)/abstract.log 2>&1 \
 	  || { tail -20 $(Q)/abstract.log; exit 1; }
-$(Q)/quadrant.%.lib: $(Q)/final.odb $(QUADRANT_VIEW_SDC) $(FLOW_DIR)/quadrant/timing_view.tcl $(FLOW_DIR)/quadrant/corners.tcl $(FLOW_DIR)/common/corners.tcl
-	FLOW_DIR=$(FLOW_DIR) OUT_DIR=$(Q) DB=$< CORNER=$* VIEW_SDC=$(QUADRANT_VIEW_SDC) \
-	  $(PNR) $(FLOW_DIR)/quadrant/timing_view.tcl > $(Q)/view.$*.log 2>&1 || { tail -20 $(Q)/view.$*.log; exit 1; }
+# Each view times the partition on the final SPEF scaled to its corner's RC, which is written for
+# the session alone. RC_SCALE_* come from the checks, which make reads after this file, so they are
+# taken in the recipe, and the typical corner, which has none, stays at nominal RC.
+$(Q)/quadrant.%.lib: $(Q)/final.odb $(Q)/final.spef $(QUADRANT_VIEW_SDC) $(FLOW_DIR)/quadrant/timing_view.tcl \
+                     $(FLOW_DIR)/quadrant/corners.tcl $(FLOW_DIR)/common/corners.tcl $(FLOW_DIR)/common/corner_spef.py
+	python3 $(FLOW_DIR)/common/corner_spef.py $(Q)/final.spef --scale $(or $(RC_SCALE_$*),1.0) --out $(Q)/view.$*.spef
+	FLOW_DIR=$(FLOW_DIR) OUT_DIR=$(Q) DB=$< CORNER=$* VIEW_SDC=$(QUADRANT_VIEW_SDC) SPEF=$(Q)/view.$*.spef \
+	  $(PNR) $(FLOW_DIR)/quadrant/timing_view.tcl > $(Q)/view.$*.log 2>&1 \
+	  || { tail -20 $(Q)/view.$*.log; rm -f $(Q)/view.$*.spef; exit 1; }
+	rm -f $(Q)/view.$*.spef
 $(Q)/quadrant.gds: $(Q)/final.gds
 	cp $< $@
 

@@ -9,8 +9,10 @@ set_threads
 set corner $::env(CORNER)
 open_partition_stage $::env(DB) $::env(VIEW_SDC) [list $corner]
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $rcx_rules
-extract_parasitics -for_timing
+
+# The final SPEF scaled to this corner's RC, as sign-off and flat timing take
+# it. A fresh extraction here would stay at nominal RC at every corner.
+read_spef $::env(SPEF)
 
 write_timing_model -library_name quadrant_$corner $::env(OUT_DIR)/quadrant.$corner.lib
 report_clock_latency
