@@ -397,3 +397,21 @@ padding counted where the stage has no layout yet.
      -
      -
      -
+   * - `quadrant-compact-1 <quadrant-compact-1.rst>`_
+     - ``quadrant``, 1493.76 x 1186.08 um
+     - outline from the cell area, detailed route, views and own checks
+     - +0.382 (sign-off)
+     - 0
+     - +0.073 at fast (sign-off)
+     - 15
+     - 0
+     - 710,214
+   * - `quadrant-compact-2 <quadrant-compact-2.rst>`_
+     - ``quadrant``, 1493.76 x 1164.24 um
+     - trunk stage mended, smaller channels, detailed route, views and own checks
+     - +0.38
+     - 0
+     - +0.09 at fast
+     - 13 placed, 20 route
+     - 0
+     - 693,319

@@ -309,7 +309,7 @@ proc inst_box {inst} {
 if {$design eq "quadrant"} {
 
   # Pins on the west, east and inner edges
-  check_pin_sides {in_* west pix_clk south pix_rst_n south * east}
+  check_pin_sides {in_* west pix_clk south pix_rst_n south edge_*_row_* south * east}
   set middle [expr {[to_um [$die xMax]] / 2.0}]
   lassign [bterm_centre [[block] findBTerm pix_clk]] clock_x
   result clock-pin [expr {abs([to_um $clock_x] - $middle) < 20}] \
@@ -325,7 +325,7 @@ if {$design eq "quadrant"} {
     }
   }
   result pin-order $order_ok \
-    "stream inputs on the west edge, results, sums, configuration and edge exchange on the east edge, all within the corridor"
+    "stream inputs on the west edge, vertical exchange on the inner edge, the other signal pins on the east edge, all within the corridor"
 
   # Edge pins under free Metal5 tracks: east pins at 0.42 or 1.26 um into each
   # reserved period, stream pins at 0, so that the top reaches each straight
@@ -334,7 +334,7 @@ if {$design eq "quadrant"} {
   set pitch [um $metal5_pitch]
   foreach bterm [[block] getBTerms] {
     set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND} || [regexp {^pix_} $name]} {
+    if {[$bterm getSigType] in {POWER GROUND} || [regexp {^pix_|^edge_.*_row_} $name]} {
       continue
     }
     lassign [bterm_centre $bterm] x y
@@ -347,6 +347,23 @@ if {$design eq "quadrant"} {
   result pin-tracks [expr {![llength $off_track]}] \
     "[llength $off_track] edge pins off their free Metal5 tracks [lrange $off_track 0 4]"
 
+  # Edge pins clear of the trunk bands, which the top may not cross
+  set in_band {}
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [regexp {^pix_|^edge_.*_row_} [$bterm getName]]} {
+      continue
+    }
+    lassign [bterm_centre $bterm] x y
+    foreach band $trunk_bands {
+      lassign $band low high
+      if {$y > [um $low] && $y < [um $high]} {
+        lappend in_band [$bterm getName]
+      }
+    }
+  }
+  result pin-bands [expr {![llength $in_band]}] \
+    "[llength $in_band] edge pins inside the trunk bands $trunk_bands [lrange $in_band 0 4]"
+
   # Memory column
   set column {}
   foreach master_name [list $map_macro $dwell_macro] {
@@ -355,7 +372,7 @@ if {$design eq "quadrant"} {
     }
   }
   set column [lsort -real -decreasing -index 1 $column]
-  set expected {R0 MX R0 MX}
+  set expected {MY R180 R0 MX}
   set masters [list $map_macro $map_macro $dwell_macro $dwell_macro]
   set ok [expr {[llength $column] == 4}]
   set text {}

@@ -95,10 +95,12 @@ proc pin_shapes {iterm dx} {
 
 # A pin is open when a Metal4 track crosses one of its shapes and no supply
 # shape or obstruction on Metal4 comes within clearance of that track beside
-# the pin, so that the router can stack its vias straight up to Metal4.
-proc pin_open {shapes columns column_width origin pitch clearance} {
+# the pin, so that the router can stack its vias straight up to Metal4. The
+# open tracks are given as {x y0 y1}, with the span of the shape.
+proc open_tracks {shapes columns column_width origin pitch clearance} {
   set inset [um 0.1]
   set reach [um 1.0]
+  set tracks {}
   foreach shape $shapes {
     lassign $shape x0 y0 x1 y1
     set first [expr {($x0 + $inset - $origin + $pitch - 1) / $pitch}]
@@ -118,11 +120,131 @@ proc pin_open {shapes columns column_width origin pitch clearance} {
         }
       }
       if {$clear} {
-        return 1
+        lappend tracks [list $x $y0 $y1]
       }
     }
   }
+  return $tracks
+}
+
+proc pin_open {shapes columns column_width origin pitch clearance} {
+  expr {[llength [open_tracks $shapes $columns $column_width $origin $pitch $clearance]] > 0}
+}
+
+# Grid Metal4 and the Metal4 tracks, as {columns column_width origin pitch clearance}
+proc trunk_track_grid {} {
+  global site_width
+  set column_width [um 10]
+  set grid [[block] findTrackGrid [[[ord::get_db] getTech] findLayer Metal4]]
+  set origin 0
+  set pitch [um $site_width]
+  if {$grid ne "NULL" && [$grid getNumGridPatternsX] > 0} {
+    lassign [$grid getGridPatternX 0] origin count pitch
+  }
+  return [list [metal4_blockers $column_width] $column_width $origin $pitch [um 0.45]]
+}
+
+# Trunk pins of standard cells, by cell
+proc trunk_pins_by_cell {trunk_nets} {
+  set trunk_pins {}
+  foreach net $trunk_nets {
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        dict lappend trunk_pins [$iterm getInst] $iterm
+      }
+    }
+  }
+  return $trunk_pins
+}
+
+# Left and right end of the row that holds a cell. Rows beside a memory start
+# or end at its halo, well inside the core.
+proc row_limits {box} {
+  foreach row [[block] getRows] {
+    set span [$row getBBox]
+    if {[$span yMin] == [$box yMin] && [$span xMin] <= [$box xMin] && [$span xMax] >= [$box xMax]} {
+      return [list [$span xMin] [$span xMax]]
+    }
+  }
+  set core [[block] getCoreArea]
+  return [list [$core xMin] [$core xMax]]
+}
+
+# Metal4 tracks held by trunk pins and stubs, as x -> list of {y0 y1 net owner}
+# The track that a trunk pin stacks up to is held against every other trunk
+# net for a row above and below the pin. Two clock gates in adjacent rows
+# with their outputs on one track left the lower gate's net no way up but
+# through the upper gate's via stack, and the two nets stayed shorted.
+proc track_taken {claims x y0 y1 net owners reach} {
+  if {![dict exists $claims $x]} {
+    return 0
+  }
+  foreach claim [dict get $claims $x] {
+    lassign $claim claim_y0 claim_y1 claim_net owner
+    if {$claim_net eq $net || $owner in $owners} {
+      continue
+    }
+    if {$y0 - $reach < $claim_y1 && $y1 + $reach > $claim_y0} {
+      return 1
+    }
+  }
   return 0
+}
+
+# Open track of a pin that no other trunk net holds, nearest x = near if
+# given, as {x y0 y1}, or empty
+proc free_track {iterm dx owners claims grid reach {near ""}} {
+  lassign $grid columns column_width origin pitch clearance
+  set best ""
+  foreach track [open_tracks [pin_shapes $iterm $dx] $columns $column_width $origin $pitch $clearance] {
+    lassign $track x y0 y1
+    if {[track_taken $claims $x $y0 $y1 [$iterm getNet] $owners $reach]} {
+      continue
+    }
+    if {$near eq ""} {
+      return $track
+    }
+    if {$best eq "" || abs($x - $near) < abs([lindex $best 0] - $near)} {
+      set best $track
+    }
+  }
+  return $best
+}
+
+# Free tracks of a cell's trunk pins, one a pin, empty where a pin has none
+proc cell_tracks {iterms dx claims grid reach} {
+  lmap iterm $iterms {free_track $iterm $dx $iterms $claims $grid $reach}
+}
+
+proc add_claims {claims iterms tracks} {
+  foreach iterm $iterms track $tracks {
+    if {$track ne ""} {
+      lassign $track x y0 y1
+      dict lappend claims $x [list $y0 $y1 [$iterm getNet] $iterm]
+    }
+  }
+  return $claims
+}
+
+proc release_claims {claims owners} {
+  dict for {x held} $claims {
+    set kept {}
+    foreach claim $held {
+      if {[lindex $claim 3] ni $owners} {
+        lappend kept $claim
+      }
+    }
+    dict set claims $x $kept
+  }
+  return $claims
+}
+
+proc trunk_claims {trunk_pins grid reach} {
+  set claims {}
+  dict for {inst iterms} $trunk_pins {
+    set claims [add_claims $claims $iterms [cell_tracks $iterms 0 $claims $grid $reach]]
+  }
+  return $claims
 }
 
 # Boxes of the cells that the legalizer may not move, by row
@@ -142,114 +264,120 @@ proc fixed_cells_by_row {} {
   return $rows
 }
 
-# A trunk cell whose pin sits under a Metal4 supply shape moves along its row
-# by the fewest sites that open every trunk pin it has. It is then held FIRM,
-# and the legalizer moves the cells it now overlaps.
-proc open_trunk_pins {trunk_nets} {
-  global site_width padding_sites
-  set column_width [um 10]
-  set columns [metal4_blockers $column_width]
-  set grid [[block] findTrackGrid [[[ord::get_db] getTech] findLayer Metal4]]
-  set origin 0
-  set pitch [um $site_width]
-  if {$grid ne "NULL" && [$grid getNumGridPatternsX] > 0} {
-    lassign [$grid getGridPatternX 0] origin count pitch
-  }
-  set clearance [um 0.45]
-  set site [um $site_width]
-  set gap [um [expr {$padding_sites * $site_width}]]
-  set core [[block] getCoreArea]
-
-  set trunk_pins {}
-  foreach net $trunk_nets {
-    foreach iterm [$net getITerms] {
-      if {![[[$iterm getInst] getMaster] isBlock]} {
-        dict lappend trunk_pins [$iterm getInst] $iterm
-      }
+# Fixed cells of a cell's row, less the cell itself where an earlier move
+# already made it FIRM
+proc row_neighbours {rows inst} {
+  set box [$inst getBBox]
+  set neighbours [expr {[dict exists $rows [$box yMin]] ? [dict get $rows [$box yMin]] : {}}]
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    set own [lsearch -exact $neighbours [list [$box xMin] [$box xMax]]]
+    if {$own >= 0} {
+      set neighbours [lreplace $neighbours $own $own]
     }
   }
+  return $neighbours
+}
+
+# A shift by dx keeps the cell on its row, clear of the fixed cells by the
+# padding and off the memories
+proc shift_fits {inst dx neighbours macros gap} {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] + $dx}]
+  set x1 [expr {[$box xMax] + $dx}]
+  lassign [row_limits $box] left right
+  if {$x0 < $left || $x1 > $right} {
+    return 0
+  }
+  foreach span $neighbours {
+    lassign $span span_left span_right
+    if {$x0 - $gap < $span_right && $x1 + $gap > $span_left} {
+      return 0
+    }
+  }
+  foreach macro $macros {
+    lassign $macro mx0 my0 mx1 my1
+    if {$x0 < $mx1 && $x1 > $mx0 && [$box yMin] < $my1 && [$box yMax] > $my0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc shift_cell {inst dx} {
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $dx}] $y
+  $inst setPlacementStatus FIRM
+}
+
+# A trunk cell with a pin under a Metal4 supply shape, or on a track that
+# another trunk net's pin holds, moves along its row by the fewest sites that
+# give every trunk pin it has a track of its own. It is then held FIRM, and
+# the legalizer moves the cells it now overlaps.
+proc open_trunk_pins {trunk_nets} {
+  global site_width padding_sites row_height
+  set grid [trunk_track_grid]
+  set reach [um $row_height]
+  set site [um $site_width]
+  set gap [um [expr {$padding_sites * $site_width}]]
+  set trunk_pins [trunk_pins_by_cell $trunk_nets]
+  set claims [trunk_claims $trunk_pins $grid $reach]
 
   set rows [fixed_cells_by_row]
   set macros [expr {[dict exists $rows macro] ? [dict get $rows macro] : {}}]
-  set blocked 0
+  set under_supply 0
+  set on_taken_track 0
   set moved 0
   set stuck {}
   dict for {inst iterms} $trunk_pins {
-    set open 1
+    set claims [release_claims $claims $iterms]
+    set tracks [cell_tracks $iterms 0 $claims $grid $reach]
+    if {"" ni $tracks} {
+      set claims [add_claims $claims $iterms $tracks]
+      continue
+    }
+    lassign $grid columns column_width origin pitch clearance
+    set supply_only 1
     foreach iterm $iterms {
       if {![pin_open [pin_shapes $iterm 0] $columns $column_width $origin $pitch $clearance]} {
-        set open 0
-        break
+        set supply_only 0
       }
     }
-    if {$open} {
-      continue
+    if {$supply_only} {
+      incr on_taken_track
+    } else {
+      incr under_supply
     }
-    incr blocked
-    set box [$inst getBBox]
-    set row [$box yMin]
-    set neighbours [expr {[dict exists $rows $row] ? [dict get $rows $row] : {}}]
-    # A buffer that the alignment already fixed counts among the row's fixed
-    # cells, and must not block its own move.
     if {[$inst getPlacementStatus] in {LOCKED FIXED COVER}} {
       lappend stuck [$inst getName]
+      set claims [add_claims $claims $iterms $tracks]
       continue
     }
-    if {[$inst getPlacementStatus] eq "FIRM"} {
-      set own [lsearch -exact $neighbours [list [$box xMin] [$box xMax]]]
-      if {$own >= 0} {
-        set neighbours [lreplace $neighbours $own $own]
-      }
-    }
+    set neighbours [row_neighbours $rows $inst]
     set found ""
     foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10} {
       set dx [expr {$step * $site}]
-      set x0 [expr {[$box xMin] + $dx}]
-      set x1 [expr {[$box xMax] + $dx}]
-      if {$x0 < [$core xMin] || $x1 > [$core xMax]} {
+      if {![shift_fits $inst $dx $neighbours $macros $gap]} {
         continue
       }
-      set free 1
-      foreach span $neighbours {
-        lassign $span left right
-        if {$x0 - $gap < $right && $x1 + $gap > $left} {
-          set free 0
-          break
-        }
-      }
-      foreach macro $macros {
-        lassign $macro mx0 my0 mx1 my1
-        if {$x0 < $mx1 && $x1 > $mx0 && [$box yMin] < $my1 && [$box yMax] > $my0} {
-          set free 0
-          break
-        }
-      }
-      if {!$free} {
-        continue
-      }
-      foreach iterm $iterms {
-        if {![pin_open [pin_shapes $iterm $dx] $columns $column_width $origin $pitch $clearance]} {
-          set free 0
-          break
-        }
-      }
-      if {$free} {
+      set shifted [cell_tracks $iterms $dx $claims $grid $reach]
+      if {"" ni $shifted} {
         set found $dx
+        set tracks $shifted
         break
       }
     }
+    set claims [add_claims $claims $iterms $tracks]
     if {$found eq ""} {
       lappend stuck [$inst getName]
       continue
     }
-    dict lappend rows $row [list [expr {[$box xMin] + $found}] [expr {[$box xMax] + $found}]]
-    lassign [$inst getLocation] x y
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {$x + $found}] $y
-    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [expr {[$box xMin] + $found}] [expr {[$box xMax] + $found}]]
+    shift_cell $inst $found
     incr moved
   }
-  puts "trunk cells with a pin under Metal4 supply: $blocked, moved: $moved"
+  puts "trunk cells with a pin under Metal4 supply: $under_supply, on another trunk net's track: $on_taken_track, moved: $moved"
   if {[llength $stuck]} {
     puts "trunk cells left in place, no open site within 10: [join $stuck {, }]"
   }
@@ -262,19 +390,21 @@ proc open_trunk_pins {trunk_nets} {
 # ran east or west on Metal4 against its direction and met the vertical
 # Metal4 of other trunk nets, which it could only cross on Metal3. Such a
 # buffer moves along its row until its input pin lies under the gate's output
-# track, or the nearest open track to it, and the stub runs straight down.
+# track, or the nearest free track to it, and the stub runs straight down.
+# The drivers must already stand where open_trunk_pins put them, and the
+# straight stub holds its track against the other trunk nets.
 proc align_trunk_stubs {trunk_nets y_limit} {
-  global site_width padding_sites
-  set column_width [um 10]
-  set columns [metal4_blockers $column_width]
-  set grid [[block] findTrackGrid [[[ord::get_db] getTech] findLayer Metal4]]
-  lassign [$grid getGridPatternX 0] origin count pitch
-  set clearance [um 0.45]
+  global site_width padding_sites row_height
+  set grid [trunk_track_grid]
+  lassign $grid columns column_width origin pitch clearance
+  set reach [um $row_height]
   set site [um $site_width]
   set gap [um [expr {$padding_sites * $site_width}]]
-  set core [[block] getCoreArea]
   set limit [um $y_limit]
+  set trunk_pins [trunk_pins_by_cell $trunk_nets]
+  set claims [trunk_claims $trunk_pins $grid $reach]
   set rows [fixed_cells_by_row]
+  set macros [expr {[dict exists $rows macro] ? [dict get $rows macro] : {}}]
   set aligned 0
   foreach net $trunk_nets {
     set driver ""
@@ -299,43 +429,51 @@ proc align_trunk_stubs {trunk_nets y_limit} {
     if {[$source yMax] > $limit || [$target yMax] > $limit} {
       continue
     }
-    set track [expr {$origin + (([$source xMin] + [$source xMax]) / 2 - $origin + $pitch / 2) / $pitch * $pitch}]
+    set track [lindex [free_track $driver 0 [dict get $trunk_pins [$driver getInst]] $claims $grid $reach] 0]
+    if {$track eq ""} {
+      set track [expr {$origin + (([$source xMin] + [$source xMax]) / 2 - $origin + $pitch / 2) / $pitch * $pitch}]
+    }
     set centre [expr {([$target xMin] + [$target xMax]) / 2}]
     if {abs($track - $centre) <= $pitch} {
       continue
     }
-    set box [$inst getBBox]
-    set row [$box yMin]
-    set neighbours [expr {[dict exists $rows $row] ? [dict get $rows $row] : {}}]
+
+    set iterms [dict get $trunk_pins $inst]
+    set claims [release_claims $claims $iterms]
+    set tracks [cell_tracks $iterms 0 $claims $grid $reach]
+    set neighbours [row_neighbours $rows $inst]
+    set stub_y0 [expr {min([$source yMin], [$target yMin])}]
+    set stub_y1 [expr {max([$source yMax], [$target yMax])}]
     set wanted [expr {round(double($track - $centre) / $site)}]
     set found ""
     foreach step {0 1 -1 2 -2 3 -3} {
       set dx [expr {($wanted + $step) * $site}]
-      set x0 [expr {[$box xMin] + $dx}]
-      set x1 [expr {[$box xMax] + $dx}]
-      if {$x0 < [$core xMin] || $x1 > [$core xMax]} {
+      if {![shift_fits $inst $dx $neighbours $macros $gap]} {
         continue
       }
-      set free 1
-      foreach span $neighbours {
-        lassign $span left right
-        if {$x0 - $gap < $right && $x1 + $gap > $left} {
-          set free 0
-          break
-        }
+      set shifted [cell_tracks $iterms $dx $claims $grid $reach]
+      if {"" in $shifted} {
+        continue
       }
-      if {$free && [pin_open [pin_shapes $load $dx] $columns $column_width $origin $pitch $clearance]} {
-        set found $dx
-        break
+      set input [free_track $load $dx $iterms $claims $grid $reach $track]
+      if {[lindex $input 0] == $track && [track_taken $claims $track $stub_y0 $stub_y1 $net $iterms 0]} {
+        continue
       }
+      lset shifted [lsearch -exact $iterms $load] $input
+      set found $dx
+      set tracks $shifted
+      break
     }
+    set claims [add_claims $claims $iterms $tracks]
     if {$found eq ""} {
       continue
     }
-    dict lappend rows $row [list [expr {[$box xMin] + $found}] [expr {[$box xMax] + $found}]]
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + $found}] $y
-    $inst setPlacementStatus FIRM
+    if {[lindex $input 0] == $track} {
+      dict lappend claims $track [list $stub_y0 $stub_y1 $net stub]
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [expr {[$box xMin] + $found}] [expr {[$box xMax] + $found}]]
+    shift_cell $inst $found
     incr aligned
   }
   puts "trunk buffers aligned under their driver in the corridor: $aligned"

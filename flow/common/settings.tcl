@@ -20,11 +20,19 @@ set metal5_pitch 0.42
 set die_grid 1.68
 
 # Partition outline
+# The floorplan takes the height from the cell area: the inner strip grows
+# until the rows hold the netlist's cells, counted as scan flops with padding,
+# times cell_growth at partition_utilization. cell_growth is what repair,
+# clock tree and hold buffers added on the last routed build.
 set partition_width 1493.76
-set partition_height 1206.24
-set map_channel 110.0
-set dwell_channel 70.0
-set corridor_height 265.44
+set partition_utilization 0.78
+set cell_growth 1.08
+# A memory channel is as tall as the nets that leave by its mouth need at 90%
+# of the global router's 2.36 horizontal tracks per um, on the 1.68 um grid
+# (236 and 180 nets on the routed build with 119.28 and 100.80 um channels).
+set map_channel 112.56
+set dwell_channel 85.68
+set corridor_height 258.72
 
 # Top outline
 set west_strip 120.96
@@ -89,10 +97,10 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 
 # Clock trunk bands
 # Metal5 bands inside the partition corridor that the clock trunk may use,
-# each from one reserved track to another (y in um, lowest first). The
-# reserved tracks inside stay blocked, so a band holds three trunk tracks in
-# each 1.68 um.
-set trunk_bands {{49.56 56.28} {148.68 155.4}}
+# each from one reserved track to another (y in um, lowest first), at about a
+# quarter and three quarters of the inner strip. The reserved tracks inside
+# stay blocked, so a band holds three trunk tracks in each 1.68 um.
+set trunk_bands {{34.44 41.16} {99.96 106.68}}
 
 # Reset trees
 # Leaves of at most 8 loads, for the Liberty fanout limit. A buffer is sized

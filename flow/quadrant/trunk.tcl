@@ -10,11 +10,13 @@ apply_routing_rules
 # Trunk pins clear of the grid's Metal4
 # In the corridor the grid joins four rails at a time with a Metal4 strap
 # 1.84 um wide. A trunk buffer placed under one had no Metal4 track over its
-# pin, and the router stepped aside on Metal3 by 1.44 um.
+# pin, and the router stepped aside on Metal3 by 1.44 um. The drivers move
+# first and the stubs are aligned after them, because a clock gate that moved
+# off a strap after its root buffer was aligned left that stub crooked.
 set trunk_nets [clock_trunk_nets]
 apply_placement_rules
-align_trunk_stubs $trunk_nets $corridor_height
 open_trunk_pins $trunk_nets
+align_trunk_stubs $trunk_nets $corridor_height
 detailed_placement
 check_placement
 
