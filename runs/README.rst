@@ -361,6 +361,24 @@ padding counted where the stage has no layout yet.
      -
      - 0
      - 590,260
+   * - `beatrice-compact-1 <beatrice-compact-1.rst>`_
+     - ``beatrice``, 4049.28 x 2451.12 um, macros beside the band
+     - final database, with the clock-tree repair kept from removing buffers
+     - +0.61
+     - 0
+     - +0.07 at fast
+     - 292 (4,849 without that change)
+     - 0
+     - 587,637
+   * - `beatrice-compact-1 <beatrice-compact-1.rst>`_
+     - ``beatrice``, 4049.28 x 2410.80 um, on the compacted partition's views
+     - final database, with the same repair change
+     - +0.42
+     - 0
+     - +0.05 at fast
+     - 4 (852 without that change)
+     - 0
+     - 588,432
    * - `eco-2 <eco-2.rst>`_
      - ``beatrice``, build of ad8e910
      - ECO with the changed trunk nets routed alone, own checks

@@ -447,7 +447,7 @@ if {$design eq "quadrant"} {
   set sorted [lsort -real -decreasing -index 1 [lmap inst $pairs {list $inst [lindex [inst_box $inst] 1]}]]
   set orients [lmap item $sorted {[lindex $item 0] getOrient}]
   result buffer-macros [expr {$ok && $orients eq {R0 MX R0 MX R0 MX}}] \
-    "six output-buffer macros in facing pairs, north to south: $orients"
+    "six output-buffer macros, a facing pair at each end and one on each side of the band, north to south: $orients"
 }
 
 # Macros inside the die and clear of each other

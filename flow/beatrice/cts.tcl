@@ -100,7 +100,11 @@ tee -append -file $report {report_worst_slack -min}
 tee -append -file $report {report_top_clock_arrivals}
 
 # Repair
-repair_timing -setup -skip_pin_swap
+# Buffers stay in. When a sizing pass left an endpoint a few ps short, the
+# repair took out about 2,500 buffers and put back 1,900 with no regard to the
+# partition pins that the channel repeaters line up with, and the routing
+# stage's overflow rose from about 300 to 3,000 to 6,500 tracks.
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
 repair_hold
 detailed_placement
 check_placement

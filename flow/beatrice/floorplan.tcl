@@ -22,11 +22,20 @@ read_sdc $::env(SDC)
 set partition [[ord::get_db] findMaster quadrant]
 set part_width [to_um [$partition getWidth]]
 set part_height [to_um [$partition getHeight]]
-set width [expr {$west_strip + 2 * $part_width + $column_channel + $top_corridor + $east_strip}]
-if {[um [expr {$part_width + $column_channel}]] % [um $strap_pitch] != 0} {
-  error "partition columns [expr {$part_width + $column_channel}] um apart miss the strap pitch of $strap_pitch um"
+set column_pitch [expr {floor(($part_width + $channel_limit) / $strap_pitch) * $strap_pitch}]
+set column_channel [expr {$column_pitch - $part_width}]
+set row_channel [expr {floor($channel_limit / $die_grid) * $die_grid}]
+if {$column_channel < 10 * $site_width} {
+  error [format "a %.2f um partition leaves a channel of %.2f um between the columns at a pitch of %.2f um" \
+    $part_width $column_channel $strap_pitch]
 }
+set buffer_master [[ord::get_db] findMaster $buffer_macro]
+set east_strip [expr {$buffer_margin + [to_um [$buffer_master getWidth]] + $read_margin}]
+set east_strip [expr {ceil($east_strip / $site_width) * $site_width}]
+set width [expr {$west_strip + 2 * $part_width + $column_channel + $top_corridor + $east_strip}]
 set height [expr {2 * $part_height + $row_channel}]
+puts [format "channels %.2f um between the columns and %.2f um between the rows, east strip %.2f um" \
+  $column_channel $row_channel $east_strip]
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list 0 $die_grid $width [expr {$height - $die_grid}]] -site $site_name
 make_routing_tracks
@@ -53,60 +62,90 @@ foreach {name x y orient} [list u_quad0 $west_x $north_y R0 u_quad1 $east_x $nor
 }
 
 # Output buffer
-# Three facing pairs, one at the north end and two at the south end, each
-# around a channel that runs west to east. Write data and addresses come in
-# past the west side of the stacks, and read data leaves past the east side.
+# One pair at each end of the stack, each around a channel that runs west to
+# east, and one macro on each side of the band with its pins facing it. The
+# band is then centred on the channel between the partition rows and faces
+# both rows' corridors, so the traffic of the south partitions enters it
+# straight instead of turning in the corridor. Write data and addresses of
+# the end pairs come in past the west side of the stack, and read data leaves
+# past the east side.
 set buffers [insts_of_master $buffer_macro]
 if {[llength $buffers] != 6} {
   error "expected six output-buffer macros, found [llength $buffers]"
 }
-set buffer_width [to_um [[[lindex $buffers 0] getMaster] getWidth]]
-set buffer_height [to_um [[[lindex $buffers 0] getMaster] getHeight]]
+set buffer_width [to_um [$buffer_master getWidth]]
+set buffer_height [to_um [$buffer_master getHeight]]
 set buffer_x [expr {$width - $east_strip + $buffer_margin}]
 set pair_height [expr {2 * $buffer_height + $buffer_channel}]
-# The two south pairs stand two grid steps apart. Abutted, the wells at the
-# macros' edges came closer than the kit's 1.8 um (rule NW.b1).
+# A macro beside the band stands two grid steps from the pair behind it.
+# Abutted, the wells at the macros' edges came closer than the kit's 1.8 um
+# (rule NW.b1).
 set pair_gap [expr {2 * $die_grid}]
+set band_low [expr {$pair_height + $pair_gap + $buffer_height}]
+set band_high [expr {$height - $band_low}]
 set slots [list \
   [expr {$height - $buffer_height}] R0 \
   [expr {$height - $pair_height}] MX \
-  [expr {$pair_height + $pair_gap + $buffer_channel + $buffer_height}] R0 \
+  $band_high R0 \
   [expr {$pair_height + $pair_gap}] MX \
   [expr {$buffer_height + $buffer_channel}] R0 \
   0 MX]
 foreach inst $buffers {y orient} $slots {
   place_macro_at $inst $buffer_x $y $orient
 }
-set band_low [expr {2 * $pair_height + $pair_gap}]
-set band_high [expr {$height - $pair_height}]
+set pairs [list [lindex $buffers 0] [lindex $buffers 1] [lindex $buffers 4] [lindex $buffers 5]]
 puts [format "top logic band from %.2f to %.2f um (%.2f um)" $band_low $band_high [expr {$band_high - $band_low}]]
 
 # Rows
 # The top keeps rows where its logic and repeaters belong, and leaves the
 # rest to routing.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-foreach {upper lower} $buffers {
+foreach {upper lower} $pairs {
   clear_channel_rows [expr {$buffer_x - $macro_halo}] [to_um [[$lower getBBox] yMax]] \
     [expr {$buffer_x + $buffer_width + $macro_halo}] [to_um [[$upper getBBox] yMin]] 3
 }
 
-# East of the macro stacks only a column for the repeaters of the read data
+# Beside the macro stack, outside the band, only a column for the repeaters
+# of the read data on the east side and of the write data on the west side
 foreach {low high} [list 0 $band_low $band_high $height] {
   clear_channel_rows [expr {$buffer_x + $buffer_width + $macro_halo + $read_repeaters}] $low $width $high 0 0
+  clear_channel_rows [expr {$width - $east_strip + $corridor_repeaters}] $low [expr {$buffer_x - $macro_halo}] $high 0 0
 }
 
-# Corridor: a column for repeaters along the east partitions. The rows of the
-# channel between the partition rows stay whole, since their rails are the
-# only supply path from the west half to the east strip below TopMetal1.
+# Corridor and the channel between the partition columns: rows only level
+# with the partitions' signal pins, for their repeaters, and in the corridor
+# only a column of them. The rows reach 40 um past the outermost pins for
+# the repeaters that do not fit level with their own. Rows further out took
+# no cell. The rows of the channel between the partition rows stay whole,
+# since their rails are the only supply path from the west half to the east
+# strip below TopMetal1.
+proc signal_pin_ys {inst_name} {
+  set ys {}
+  foreach iterm [[[block] findInst $inst_name] getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && ![string match pix_* [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      lappend ys [to_um [$box yMin]] [to_um [$box yMax]]
+    }
+  }
+  return $ys
+}
 set corridor_x [expr {$east_x + $part_width}]
-foreach {low high} [list 0 [expr {$south_y + $part_height}] $north_y $height] {
+set column_x [expr {$west_x + $part_width}]
+set edge_rows_low [expr {[tcl::mathfunc::min {*}[signal_pin_ys u_quad2]] - 40}]
+set edge_rows_high [expr {[tcl::mathfunc::max {*}[signal_pin_ys u_quad0]] + 40}]
+foreach {x0 x1} [list $column_x $east_x $corridor_x [expr {$corridor_x + $top_corridor}]] {
+  clear_channel_rows $x0 0 $x1 $edge_rows_low 0 0
+  clear_channel_rows $x0 $edge_rows_high $x1 $height 0 0
+}
+foreach {low high} [list $edge_rows_low [expr {$south_y + $part_height}] $north_y $edge_rows_high] {
   clear_channel_rows [expr {$corridor_x + $corridor_repeaters}] $low [expr {$corridor_x + $top_corridor}] $high 0 0
 }
 
-# The channel between the partition rows is kept for the trunk of pix_clk.
-# Repeaters that the repair drops over a partition are otherwise legalized
-# into it, and their wires then leave the corridors for the channel.
-create_blockage -region [list $west_x [expr {$south_y + $part_height}] $corridor_x $north_y]
+# The channel between the partition rows is kept for the trunk of pix_clk,
+# up to the band. Repeaters that the repair dropped over a partition were
+# otherwise legalized into it, and cells in its corridor part drew the west
+# partitions' wires along it and down or up the channel between the columns.
+create_blockage -region [list $west_x [expr {$south_y + $part_height}] [expr {$corridor_x + $top_corridor}] $north_y]
 
 # West strip: rows level with the stream ports and the partitions' stream pins
 set stream_low [expr {$south_y + $part_height - $stream_rows}]
@@ -114,11 +153,39 @@ set stream_high [expr {$north_y + $stream_rows}]
 clear_channel_rows 0 0 $west_x $stream_low 0 0
 clear_channel_rows 0 $stream_high $west_x $height 0 0
 
-# Channel between the partition columns: rows from the south corridor up to
-# the north edge, for the repeaters of the wires that leave the west
-# partitions and of the west chains' scan wires to their ports
-set column_x [expr {$west_x + $part_width}]
-clear_channel_rows $column_x 0 $east_x [expr {$south_y + $part_height - $corridor_height}] 0 0
+# A row segment that continues another end to end is dropped when it is
+# shorter than the strap pitch, and parted from it by one site otherwise.
+# The legalizer placed cells across such joints, and the placement check then
+# found them off their rows (DPL-0004). A short segment is not parted, since
+# its rails would then meet no strap.
+set segments {}
+foreach row [[block] getRows] {
+  dict lappend segments [[$row getBBox] yMin] $row
+}
+set parted 0
+dict for {y rows} $segments {
+  set ends {}
+  foreach row $rows {
+    dict set ends [[$row getBBox] xMax] 1
+  }
+  foreach row $rows {
+    set box [$row getBBox]
+    if {![dict exists $ends [$box xMin]]} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {[$box dx] >= [um $strap_pitch]} {
+      odb::dbRow_create [block] $name $site [expr {[$box xMin] + $step}] $y $orient HORIZONTAL \
+        [expr {[$box dx] / $step - 1}] $step
+    }
+    incr parted
+  }
+}
+puts "row segments parted from the one before: $parted"
 
 # Pins
 # Each pair of streams enters at the west edge level with the stream pins of
@@ -143,13 +210,12 @@ set_io_pin_constraint -region left:[stream_pin_span u_quad0] -pin_names [get_por
 set_io_pin_constraint -region left:[stream_pin_span u_quad2] -pin_names [get_ports {rx2_* rx3_*}]
 # The output word is split over the six macros, 32 bits each (out_data bits
 # 32m to 32m + 31 from g_macro[m]). Each slice leaves by pins level with the
-# channel of its macro pair, so that read data and the output stage stay in
-# that channel and never run up the east margin to the band.
-foreach {upper lower} $buffers {
-  set low [expr {round([to_um [[$lower getBBox] yMax]] + 5)}]
-  set high [expr {round([to_um [[$upper getBBox] yMin]] - 5)}]
+# channel of its pair, or for a macro beside the band level with the band
+# next to its pin edge, so that read data and the output stage stay beside
+# the macro and never run along the east margin.
+proc slice_ports {insts} {
   set slice {}
-  foreach inst [list $upper $lower] {
+  foreach inst $insts {
     if {![regexp {g_macro\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
       error "no macro index in [$inst getName]"
     }
@@ -157,9 +223,20 @@ foreach {upper lower} $buffers {
       lappend slice "out_data\[$bit\]"
     }
   }
-  set_io_pin_constraint -region right:$low-$high -pin_names [get_ports $slice]
+  return [get_ports $slice]
 }
-set_io_pin_constraint -region right:[expr {round($band_low + 10)}]-[expr {round($band_high - 10)}] \
+foreach {upper lower} $pairs {
+  set low [expr {round([to_um [[$lower getBBox] yMax]] + 5)}]
+  set high [expr {round([to_um [[$upper getBBox] yMin]] - 5)}]
+  set_io_pin_constraint -region right:$low-$high -pin_names [slice_ports [list $upper $lower]]
+}
+set single_span 60
+set_io_pin_constraint -region right:[expr {round($band_high - 5 - $single_span)}]-[expr {round($band_high - 5)}] \
+  -pin_names [slice_ports [list [lindex $buffers 2]]]
+set_io_pin_constraint -region right:[expr {round($band_low + 5)}]-[expr {round($band_low + 5 + $single_span)}] \
+  -pin_names [slice_ports [list [lindex $buffers 3]]]
+set band_middle [expr {($band_low + $band_high) / 2}]
+set_io_pin_constraint -region right:[expr {round($band_middle - 50)}]-[expr {round($band_middle + 50)}] \
   -pin_names [get_ports {out_valid out_last out_bad out_ready}]
 # The scan ports of the west partitions' chains stand above the channel
 # between the columns, where those chains leave the partitions.

@@ -190,15 +190,16 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Repeaters beside the east partitions
 # A wire over a partition can only run straight on Metal5, so the repeaters
-# in the channel between the columns and in the corridor column stand level
-# with the partition pin at its end. The channel is passed twice, so that a
-# second repeater behind the first follows it.
+# in the channel between the columns, in the corridor and in the margin west
+# of the macros stand level with the partition pin at its end. Each is passed
+# twice, so that a second repeater behind the first follows it.
 set column_channel [list [$west xMax] [$die yMin] [$east xMin] [$die yMax]]
-set corridor_column [list [$east xMax] [$die yMin] [expr {[$east xMax] + [um $corridor_repeaters]}] [$die yMax]]
+set corridor_column [list [$east xMax] [$die yMin] [expr {[$east xMax] + [um [expr {$top_corridor + $buffer_margin}]]}] [$die yMax]]
 proc align_repeaters {} {
   global column_channel corridor_column
   set aligned [align_with_pins $column_channel {}]
   set aligned [dict merge $aligned [align_with_pins $column_channel $aligned]]
+  set aligned [dict merge $aligned [align_with_pins $corridor_column $aligned]]
   set aligned [dict merge $aligned [align_with_pins $corridor_column $aligned]]
   puts "cells aligned with partition pins: [dict size $aligned]"
 }
@@ -212,6 +213,7 @@ estimate_parasitics -placement
 repair_timing -setup
 align_repeaters
 detailed_placement
+source $::env(FLOW_DIR)/common/tie_cells.tcl; build_tie_cells
 check_placement
 
 # Reports

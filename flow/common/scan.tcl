@@ -79,6 +79,9 @@ proc bterm_centre {bterm} {
 
 # Flops that must not end a chain: the first stage of a synchronizer, whose D
 # comes from a tie cell (reset synchronizer) or from a flop of another clock.
+# Stitching runs before the tie cells are placed beside their loads, when a
+# shared tie cell may still reach D through buffers, so the driver is traced
+# back through buffers and inverters.
 proc synchronizer_first_stages {flops} {
   set first {}
   foreach inst $flops {
@@ -87,6 +90,13 @@ proc synchronizer_first_stages {flops} {
       continue
     }
     set driver [net_driver $net]
+    while {$driver ne "" && [regexp {^sg13g2_(buf|inv|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+      set input_net [net_of [$driver getInst] A]
+      if {$input_net eq "NULL"} {
+        break
+      }
+      set driver [net_driver $input_net]
+    }
     if {$driver eq ""} {
       continue
     }

@@ -35,14 +35,18 @@ set dwell_channel 85.68
 set corridor_height 258.72
 
 # Top outline
+# The die follows from the partition's abstract and the buffer macro's LEF.
+# Each channel between the partitions is the widest that keeps within
+# channel_limit (the specification's), on the strap pitch across the columns
+# and on the grid of reserved tracks across the rows. The east strip is the
+# macro stack with its two margins.
+set channel_limit 40.0
 set west_strip 120.96
 set stream_rows 386.4
-set column_channel 38.4
-set row_channel 38.64
 set top_corridor 120.96
 set corridor_repeaters 20.16
-set east_strip 781.44
 set buffer_margin 40.32
+set read_margin 55.5
 set read_repeaters 10.08
 set buffer_channel 115.0
 
