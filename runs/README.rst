@@ -37,6 +37,24 @@ padding counted where the stage has no layout yet.
      -
      -
      - 543,161
+   * - `synth-2 <synth-2.rst>`_
+     - ``quadrant``
+     - synthesis, fewer flops
+     - +0.08 (estimate)
+     - 0 (estimate)
+     -
+     -
+     -
+     - 706,353
+   * - `synth-2 <synth-2.rst>`_
+     - ``beatrice``
+     - synthesis, fewer flops
+     - +0.01 (estimate)
+     - 0 (estimate)
+     -
+     -
+     -
+     - 445,406
    * - `quadrant-pdn-1 <quadrant-pdn-1.rst>`_
      - ``quadrant``
      - power grid
