@@ -6,6 +6,13 @@ synth = "build/beatrice/synth.v"
 def = "build/beatrice/final.def"
 gds = "build/beatrice/final.gds"
 
+# Power over the workload's steady frames only: most of the run before them
+# loads the maps over the bus with the pixel datapath idle.
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/beatrice.func.sdc"]

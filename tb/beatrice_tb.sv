@@ -150,6 +150,10 @@ module beatrice_tb;
 
   frame_image image = new;
 
+  // Set in runs that load the sparse maps, with the words that were written
+  bit sparse = 1'b0;
+  bit map_known [4][2][512];
+
   int frames_sent = 0;
   int frames_accepted = 0;
   int frames_dropped = 0;
@@ -358,8 +362,10 @@ module beatrice_tb;
 
   // Maps
 
+  // Every word gets its values drawn, so that the random sequence is the same with sparse maps,
+  // but only the words written are known
   task automatic load_maps(input int gain_center, input int gain_spread, input int offset_max,
-                           input int tau_max, input int mask_one_in);
+                           input int tau_max, input int mask_one_in, input bit masks = 1'b1);
     logic [15:0] addrs [$];
     logic [31:0] values [$];
     logic [63:0] word_value;
@@ -371,7 +377,12 @@ module beatrice_tb;
           word_value = map_word(rng.below(mask_one_in) == 0,
                                 16'(gain_center + rng.range(-gain_spread, gain_spread)),
                                 16'(rng.range(0, offset_max)), 16'(rng.range(0, tau_max)));
+          if (!masks)
+            word_value[63] = 1'b0;
           model.map[q][lane][word] = word_value;
+          map_known[q][lane][word] = !sparse || cross_word(word);
+          if (!map_known[q][lane][word])
+            continue;
           addrs.push_back(map_addr(q, lane, word, 0));
           values.push_back(word_value[31:0]);
           addrs.push_back(map_addr(q, lane, word, 1));
@@ -385,6 +396,8 @@ module beatrice_tb;
 
   function automatic void make_image(input image_kind_t kind, input int frame);
     image.make(kind, frame, rng);
+    if (sparse)
+      image.keep_band();
   endfunction
 
   // Frames
@@ -469,6 +482,17 @@ module beatrice_tb;
                model.commit_pending ? ", commit pending" : "");
     if (model.frame(image.counts, image.charges, events.hold, events.broken, words, bad))
       monitor.push(words, bad, admission, shortest, longest);
+    if (verbose)
+      $display("  window pixels %0d %0d %0d %0d, gains 0x%04h 0x%04h 0x%04h 0x%04h", model.last_sum_pixels[0],
+               model.last_sum_pixels[1], model.last_sum_pixels[2], model.last_sum_pixels[3], model.gain_next[0],
+               model.gain_next[1], model.gain_next[2], model.gain_next[3]);
+
+    // Dark pixels of unknown words have rate 0, so WIN_LO of 0 would let them into the window sums
+    if (sparse && model.solver_on)
+      for (int q = 0; q < 4; q++)
+        if (model.active[q].win_lo == 0)
+          fail($sformatf("frame %0d ran on the sparse maps with the solver on and WIN_LO 0 in quadrant %0d",
+                         frames_sent - 1, q));
   endtask
 
   // Frames are made, sent and modelled by one process, in the order they are queued
@@ -594,9 +618,13 @@ module beatrice_tb;
     workload_phase();
   endtask
 
+  // No pixel is masked in this run, so that every pixel of a long dwell saturates its result
   task automatic run_dwell();
-    start_with_maps(16'h4000);
+    start();
+    load_maps(16'h4000, 64, 63, 16'h3FFF, 128, 1'b0);
+    $display("maps loaded at %0.1f us", $realtime / 1000.0);
     dwell_phase();
+    saturation_phase();
     commit_phase();
     limits_phase();
     test_mode_phase();
@@ -604,6 +632,7 @@ module beatrice_tb;
 
   // The stuck frame_sync needs no map, so it runs while the maps load
   task automatic run_framing();
+    sparse = 1'b1;
     start();
     fork
       load_maps(16'h0800, 64, 63, 16'h3FFF, 128);
@@ -617,12 +646,14 @@ module beatrice_tb;
   endtask
 
   task automatic run_gains();
+    sparse = 1'b1;
     start_with_maps(16'h0800);
     gain_gap_phase();
     centre_phase();
   endtask
 
   task automatic run_bus();
+    sparse = 1'b1;
     start();
     register_phase();
     load_maps(16'h0800, 64, 63, 16'h3FFF, 128);
@@ -717,6 +748,37 @@ module beatrice_tb;
     $display("SAT_COUNT after the dwell of 256: %0d %0d %0d %0d", model.sat_count[0], model.sat_count[1],
              model.sat_count[2], model.sat_count[3]);
     finish_phase("dwell");
+  endtask
+
+  // SAT_COUNT past 4096. A result saturates only once its dwell sum reaches 2^30, so a saturating
+  // dwell needs at least 65 frames and adds at most 1024 to a quadrant's count. The dwell of 256 gave
+  // the first 1024. With weight 0 and a cross gain of 0xFFFF, v is q_x, at least 16.3 million for
+  // charges from 64,000. A dwell has 67 frames, because the very first still has the gain of 1.1.
+
+  task automatic saturation_phase();
+    set_dwell(67);
+    for (int s = 0; s < 16; s++)
+      set_weight(BROADCAST, s, 16'h0000, 16'h0000);
+    commit();
+    for (int q = 0; q < 4; q++)
+      set_manual_gain(q, 16'hFFFF);
+
+    run_frames(3 * 67, BRIGHT, normal_plan(64));
+    finish_phase("saturation");
+    $display("SAT_COUNT after the saturating dwells: %0d %0d %0d %0d", model.sat_count[0], model.sat_count[1],
+             model.sat_count[2], model.sat_count[3]);
+    for (int q = 0; q < 4; q++)
+      if (model.sat_count[q] < 4096)
+        fail($sformatf("the saturating dwells left SAT_COUNT of quadrant %0d at %0d, short of 4096", q,
+                       model.sat_count[q]));
+
+    // Back to the dwell, weights and cross gain that the dwell of 256 left for the later phases
+    set_dwell(4);
+    for (int s = 0; s < 16; s++)
+      set_weight(BROADCAST, s, 16'h4000, 16'h0000);
+    commit();
+    for (int q = 0; q < 4; q++)
+      set_manual_gain(q, 16'h4666);
   endtask
 
   // Commit at moments spread around a frame start with stream 3 eight cycles late, and a half
@@ -908,10 +970,10 @@ module beatrice_tb;
     set_shifts(BROADCAST, 2'd0, 4'd4);
     commit();
 
-    // A filter shift of 12 acts as 8. About 900 pixels of a quadrant lie in the window, so
-    // some frames have too few for an update.
+    // A filter shift of 12 acts as 8. The lit band puts 4 to 183 pixels of a quadrant into the
+    // window, so with a minimum of 119 some frames have too few for an update and some exactly enough.
     set_ctrl(1'b1, 12);
-    set_min_pixels(900);
+    set_min_pixels(119);
 
     run_frames(6, CENTRE, normal_plan(64));
     finish_phase("centre lines");
@@ -1210,7 +1272,7 @@ module beatrice_tb;
         for (int n = 0; n < 16; n++) begin
           int          q = rng.below(4);
           int          lane = rng.below(2);
-          int          word = rng.range(0, 399);
+          int          word = band_word_number(rng.range(0, 54));
           int          half = rng.below(2);
           logic [31:0] new_value = rng.next();
           if (half == 1)
@@ -1285,11 +1347,11 @@ module beatrice_tb;
       wait_frame(last);
       begin
         wait_sync(first, 864);
-        bus(1'b0, map_addr(1, 0, 450, 0), '0, value, error, waits);
+        bus(1'b0, map_addr(1, 0, 448, 0), '0, value, error, waits);
         $display("FIGURE stuck_map_read_waits %0d", waits);
-        if (error || value !== model.map[1][0][450][31:0])
+        if (error || value !== model.map[1][0][448][31:0])
           fail($sformatf("a map read with rx1_valid stuck returned 0x%08h, expected 0x%08h",
-                         value, model.map[1][0][450][31:0]));
+                         value, model.map[1][0][448][31:0]));
         if (waits > bound)
           fail($sformatf("a map read with rx1_valid stuck waited %0d fab_clk cycles, over %0d", waits, bound));
         check_reg(STATUS_ADDR, 32'(1 << EXCESS), "STATUS with rx1_valid stuck");
@@ -1381,12 +1443,12 @@ module beatrice_tb;
       wait_frame(request);
       begin
         wait_sync(request, 100);
-        bus(1'b1, map_addr(2, 0, 37, 0), new_word, value, error, waits);
+        bus(1'b1, map_addr(2, 0, 32, 0), new_word, value, error, waits);
         if (error || waits != 0)
           fail($sformatf("a posted map write took %0d waits or ERROR", waits));
 
         // The write has reached quadrant 2 before the reset, so it lands in the next gap
-        map_changes.push_back('{$realtime + 480.0 * pix_period, 2, 0, 37, 0, new_word});
+        map_changes.push_back('{$realtime + 480.0 * pix_period, 2, 0, 32, 0, new_word});
         repeat (10)
           @(negedge fab_clk);
         fab_rst_n = 1'b0;
@@ -1407,7 +1469,7 @@ module beatrice_tb;
       wait_frame(request);
       begin
         wait_sync(request, 60);
-        check_reg(map_addr(2, 0, 37, 0), new_word, "map word written before the fabric reset");
+        check_reg(map_addr(2, 0, 32, 0), new_word, "map word written before the fabric reset");
         check_reg(CTRL_ADDR, 32'h0000_0400, "CTRL across the fabric reset");
         check_reg(DWELL_ADDR, 32'd0, "DWELL across the fabric reset");
         check_reg(quadrant_addr(1, 5), 32'(16'h1800 + 16'h0500 * 5), "WEIGHT 5 across the fabric reset");
@@ -1483,6 +1545,9 @@ module beatrice_tb;
 
   task automatic check_map(input int q, input int lane, input int word, input int half);
     logic [63:0] value = model.map[q][lane][word];
+    if (!map_known[q][lane][word])
+      fail($sformatf("the bench reads word %0d of quadrant %0d, lane %0d, which the sparse maps left unwritten",
+                     word, q, lane));
     check_reg(map_addr(q, lane, word, half), half ? value[63:32] : value[31:0],
               $sformatf("word %0d of the map of quadrant %0d, lane %0d, half %0d", word, q, lane, half));
   endtask
@@ -1492,7 +1557,7 @@ module beatrice_tb;
   task automatic map_readback_phase();
     frame_plan_t  plan = normal_plan(64);
     frame_request request;
-    int           words [8] = '{5, 130, 260, 390, 77, 200, 333, 450};
+    int           words [8] = '{5, 128, 256, 384, 16, 208, 336, 448};
 
     while (map_changes.size() > 0)
       apply_map_change(map_changes.pop_front());
@@ -1504,8 +1569,8 @@ module beatrice_tb;
       wait_frame(request);
       begin
         wait_sync(request, 60);
-        check_map(0, 1, 301, 1);
-        check_map(0, 0, 302, 0);
+        check_map(0, 1, 304, 1);
+        check_map(0, 0, 288, 0);
       end
     join
     finish_phase("map read-back");
@@ -1598,16 +1663,16 @@ module beatrice_tb;
     write_reg(MIN_PIXELS_ADDR, 32'd64);
 
     // The map write finishes in the gap, and the read after it waits for it
-    new_word = ~model.map[0][0][77][31:0];
+    new_word = ~model.map[0][0][80][31:0];
     request = queue_frame(plan, CALIBRATED);
     fork
       wait_frame(request);
       begin
         wait_sync(request, 100);
-        bus(1'b1, map_addr(0, 0, 77, 0), new_word, value, error, waits);
+        bus(1'b1, map_addr(0, 0, 80, 0), new_word, value, error, waits);
         if (error || waits != 0)
           fail($sformatf("a posted map write took %0d waits or ERROR", waits));
-        map_changes.push_back('{$realtime + 480.0 * pix_period, 0, 0, 77, 0, new_word});
+        map_changes.push_back('{$realtime + 480.0 * pix_period, 0, 0, 80, 0, new_word});
         repeat (10)
           @(negedge fab_clk);
         for (int reset = 0; reset < 2; reset++) begin
@@ -1618,7 +1683,7 @@ module beatrice_tb;
           repeat (12)
             @(negedge fab_clk);
         end
-        check_reg(map_addr(0, 0, 77, 0), new_word, "map word written before two fabric resets");
+        check_reg(map_addr(0, 0, 80, 0), new_word, "map word written before two fabric resets");
         check_reg(16'(MANUAL_GAIN_ADDR + 4), 32'(model.manual_gain[1]), "MANUAL_GAIN 1 after two fabric resets");
         write_reg(BRIDGE_ADDR, 32'h0000_0004);
       end
@@ -1647,14 +1712,14 @@ module beatrice_tb;
     run_frames(1, CALIBRATED, plan);
 
     // Long reset, read waiting
-    old_word = model.map[0][0][420];
+    old_word = model.map[0][0][416];
     answered = 1'b0;
     request  = queue_frame(plan, CALIBRATED);
     fork
       wait_frame(request);
       begin
         wait_sync(request, 100);
-        bus(1'b1, map_addr(0, 0, 420, 1), ~old_word[63:32], value, error, waits);
+        bus(1'b1, map_addr(0, 0, 416, 1), ~old_word[63:32], value, error, waits);
         if (error || waits != 0)
           fail($sformatf("a posted map write took %0d waits or ERROR", waits));
         fork
@@ -1687,7 +1752,7 @@ module beatrice_tb;
     while (!answered)
       @(negedge fab_clk);
     wait_pixel_side();
-    check_map(0, 0, 420, 1);
+    check_map(0, 0, 416, 1);
     check_reg(DWELL_ADDR, 32'd0, "DWELL after a write refused right after the pixel reset");
     run_frames(2, CALIBRATED, plan);
     finish_phase("long pixel reset");
@@ -1696,11 +1761,11 @@ module beatrice_tb;
     // and the next frame_sync can be placed at the third edge after the release.
     program_calibration(1);
     run_frames(1, CALIBRATED, plan);
-    old_word = model.map[0][1][300];
+    old_word = model.map[0][1][320];
     answered = 1'b0;
     request  = queue_frame(plan, CALIBRATED);
     wait_sync(request, 100);
-    bus(1'b1, map_addr(0, 1, 300, 0), ~old_word[31:0], value, error, waits);
+    bus(1'b1, map_addr(0, 1, 320, 0), ~old_word[31:0], value, error, waits);
     if (error || waits != 0)
       fail($sformatf("a posted map write took %0d waits or ERROR", waits));
     fork
@@ -1734,7 +1799,7 @@ module beatrice_tb;
     while (!answered)
       @(negedge fab_clk);
     wait_pixel_side();
-    check_map(0, 1, 300, 0);
+    check_map(0, 1, 320, 0);
     check_reg(16'(MANUAL_GAIN_ADDR + 4), 32'h0000_4000, "MANUAL_GAIN 1 after the write refused at the pulse");
     wait_frame(next);
     run_frames(2, CALIBRATED, plan);
@@ -1861,12 +1926,14 @@ module beatrice_tb;
 
   // Run selection
 
+  // About twice each run's length, so that a stuck run ends soon in the mutant checks
   function automatic real watchdog_us(input string name);
     case (name)
-      "dwell":   return 6000.0;
-      "framing": return 4000.0;
-      "bus":     return 4000.0;
-      default:   return 3000.0;
+      "dwell":   return 8000.0;
+      "framing": return 1500.0;
+      "bus":     return 1500.0;
+      "gains":   return 1000.0;
+      default:   return 4000.0;
     endcase
   endfunction
 

@@ -50,6 +50,23 @@ package beatrice_tb_pkg;
     return 16'h8000 | 16'(q << 13) | 16'(lane << 12) | 16'(word << 3) | 16'(half << 2);
   endfunction
 
+  // Sparse maps, a cross along the centre lines in 1,696 bus writes instead of 8,192. Pixels are lit
+  // only in local rows 0 and 1 and columns 0 and 1 (beat 16y holds columns 0 and 1 of row y). Row 2
+  // and columns 2 and 3 are written but dark, so a pixel of an unknown word has v = 0 and rate 0, and
+  // stays out of the window while WIN_LO is at least 1.
+  function automatic bit band_word(int word);
+    return word < 32 || word % 16 == 0;
+  endfunction
+
+  function automatic bit cross_word(int word);
+    return word < 48 || word % 16 < 2;
+  endfunction
+
+  // The n-th of the 62 band words, in order
+  function automatic int band_word_number(int n);
+    return (n < 32) ? n : 16 * (n - 30);
+  endfunction
+
   // One frame of stimulus. The gap counts pixel cycles from the last beat sent before this
   // frame_sync to the frame_sync, so 64 gives a frame every 576 cycles without skew.
   typedef struct {
@@ -265,7 +282,7 @@ package beatrice_tb_pkg;
           endcase
           counts[row][col]  = 13'(count);
           case (kind)
-            SATURATING: charges[row][col] = 16'(rng.range(59000, 61000));
+            SATURATING: charges[row][col] = 16'(rng.range(60000, 61500));
             BRIGHT:     charges[row][col] = 16'(rng.range(64000, 65535));
             default:    charges[row][col] = charge_for(rng, count, percent);
           endcase
@@ -278,6 +295,19 @@ package beatrice_tb_pkg;
         counts[row][col]  = '0;
         charges[row][col] = '0;
       end
+    endfunction
+
+    // Darkens every pixel outside the band of the sparse maps
+    function void keep_band();
+      for (int q = 0; q < 4; q++)
+        for (int b = 0; b < 512; b++)
+          if (!band_word(b))
+            for (int lane = 0; lane < 2; lane++) begin
+              int row = beatrice_model_pkg::det_row(q, b / 16);
+              int col = beatrice_model_pkg::det_col(q, 2 * (b % 16) + lane);
+              counts[row][col]  = '0;
+              charges[row][col] = '0;
+            end
     endfunction
 
     // Once the frame is sent, the pixels of beats that never came become the zero pixels of lag
