@@ -271,6 +271,15 @@ padding counted where the stage has no layout yet.
      -
      -
      -
+   * - `mutants-3 <mutants-3.rst>`_
+     - both
+     - RTL, survivors answered, sparse maps (bench 32.9 s)
+     -
+     -
+     -
+     -
+     -
+     -
    * - `reset-tree-1 <reset-tree-1.rst>`_
      - both
      - reset trees, detailed route
@@ -451,3 +460,12 @@ padding counted where the stage has no layout yet.
      - 13 placed, 20 route
      - 0
      - 693,319
+   * - `quadrant-compact-3 <quadrant-compact-3.rst>`_
+     - ``quadrant``, 1493.76 x 1164.24 um, inner-edge pins spread
+     - corridor density, one more clock buffer at the dwell capture flops, views and own checks
+     - +0.57
+     - 0
+     - +0.06 at fast
+     - 0 placed, 2 route
+     - 0
+     - 691,673
