@@ -183,7 +183,7 @@ $(LEVELS:%=early-%): early-%: build/%/synth.v
 # Whole sign-off, outside CI: both levels from the RTL to GDS, the sign-off command at each level into
 # build/signoff/LEVEL (the partition first, because the top's run reads its verdict there), and the
 # project's own checks on the results. Every step runs, and the last line counts them. SIGNOFF_FLAGS
-# can add --record.
+# can add --record to both levels, and SIGNOFF_FLAGS_quadrant or SIGNOFF_FLAGS_beatrice --release to one.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = final-quadrant abstract-quadrant signoff-quadrant final-beatrice signoff-beatrice \
                 rule-report-quadrant rule-report-beatrice scan-shift-quadrant scan-shift-beatrice \
@@ -191,7 +191,7 @@ SIGNOFF_STEPS = final-quadrant abstract-quadrant signoff-quadrant final-beatrice
 
 .PHONY: signoff-quadrant signoff-beatrice
 signoff-quadrant signoff-beatrice: signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-$*.log
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$*) 2>&1 | tee build/signoff-$*.log
 
 signoff:
 	@passed=0; failed=0; \
