@@ -33,6 +33,10 @@ set cell_growth 1.08
 set map_channel 112.56
 set dwell_channel 85.68
 set corridor_height 258.72
+# Inner-edge pin pairs stand row_pair_pitch apart, over the line buffer, and
+# the corridor's rows are held to corridor_density percent of the others.
+set row_pair_pitch 15.36
+set corridor_density 80
 
 # Top outline
 # The die follows from the partition's abstract and the buffer macro's LEF.

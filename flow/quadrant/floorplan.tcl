@@ -150,19 +150,32 @@ if {[lindex $east_ys end] > $corridor_height - $first_pin} {
 
 # The vertical neighbour is mirrored, so its inner edge faces this one across
 # the channel between the rows with its pins at the same x, and each wire
-# crosses that channel straight on Metal4. The pins take every other Metal4
-# track from the east end of the inner edge westward, clear of the grid's
-# Metal4 under each TopMetal1 strap.
+# crosses that channel straight on Metal4. Each output stands on the Metal4
+# track next to the input of the same bit, clear of the grid's Metal4 under each
+# TopMetal1 strap. The pairs are spread westward from the east end at
+# row_pair_pitch, over the line buffer's registers that the inputs feed, so
+# that the exchange does not bunch up on Metal3 in front of the pins.
+proc free_row_track {x} {
+  global strap_offset strap_pitch site_width
+  while {1} {
+    set strap [expr {$strap_offset + round(($x - $strap_offset) / ($strap_pitch / 2)) * $strap_pitch / 2}]
+    if {abs($x - $strap) > 2.0} {
+      return $x
+    }
+    set x [expr {$x - 2 * $site_width}]
+  }
+}
+
 set row_names [alternate [dict get $groups row]]
 set row_xs {}
 set step [expr {2 * $site_width}]
-set x [expr {floor(($partition_width - $first_pin) / $step) * $step}]
+set pair_x [expr {floor(($partition_width - $first_pin) / $step) * $step}]
 while {[llength $row_xs] < [llength $row_names]} {
-  set strap [expr {$strap_offset + round(($x - $strap_offset) / ($strap_pitch / 2)) * $strap_pitch / 2}]
-  if {abs($x - $strap) > 2.0} {
-    lappend row_xs [format %.2f $x]
-  }
-  set x [expr {$x - $step}]
+  set x [free_row_track $pair_x]
+  lappend row_xs [format %.2f $x]
+  set x [free_row_track [expr {$x - $step}]]
+  lappend row_xs [format %.2f $x]
+  set pair_x [expr {min($x - $step, $pair_x - round($row_pair_pitch / $step) * $step)}]
 }
 
 # Outline

@@ -22,6 +22,39 @@ set blockages [block_repeater_rows]
 # keeps the logic off that strip.
 lappend blockages [create_blockage -region [list [expr {$partition_width - 20}] 0 $partition_width $corridor_height]]
 
+# The vertical exchange's port buffers go under its pins on the inner edge,
+# which the same strip keeps for them.
+set row_west $partition_width
+foreach bterm [[block] getBTerms] {
+  if {[string match edge_*_row_* [$bterm getName]]} {
+    set row_west [expr {min($row_west, [to_um [[$bterm getBBox] xMin]])}]
+  }
+}
+lappend blockages [create_blockage -region [list [expr {$row_west - 10}] 0 [expr {$partition_width - 20}] 10]]
+
+# Metal3 is the corridor's only horizontal layer, against Metal3 and Metal5
+# above it, yet global placement filled its rows as densely as the others
+# (72% with padding), and the line buffer's wires there took every track that
+# global routing gives. The limit counts against the placement density, so a
+# corridor_density of 80 leaves its rows about 61% full.
+lappend blockages [create_blockage -region [list 0 0 [expr {$partition_width - 20}] $corridor_height] \
+  -max_density $corridor_density]
+
+# Flops and buffers that drive a memory from outside its channel settled
+# beside the macro's corner at the channel's mouth, and their wires climbed
+# along the macro's edge through the one gcell that the macro half covers. A
+# strip two gcells wide beside each corner keeps them far enough east.
+foreach master_name [list $map_macro $dwell_macro] {
+  set pair [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
+    [insts_of_master $master_name]]
+  lassign $pair lower upper
+  set x [expr {[to_um [[$lower getBBox] xMax]] + $macro_halo}]
+  set bottom [to_um [[$lower getBBox] yMax]]
+  set top [to_um [[$upper getBBox] yMin]]
+  lappend blockages [create_blockage -region [list $x [expr {$bottom - 60}] [expr {$x + 14.4}] $bottom]]
+  lappend blockages [create_blockage -region [list $x $top [expr {$x + 14.4}] [expr {$top + 60}]]]
+}
+
 # Placement, then scan stitched by location
 # Stitched between the first placement and the timing-driven one, the chains
 # were ordered on positions that the second placement moved by hundreds of
