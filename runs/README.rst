@@ -469,3 +469,12 @@ padding counted where the stage has no layout yet.
      - 0 placed, 2 route
      - 0
      - 691,673
+   * - `beatrice-compact-2 <beatrice-compact-2.rst>`_
+     - ``beatrice``, 4011.36 x 2367.12 um, on the compacted partition's views
+     - final database, ECO shorts on the clock trunk
+     - +0.46
+     - 0
+     - +0.10 at fast
+     - 1
+     - 16 after ECO
+     - 481,730

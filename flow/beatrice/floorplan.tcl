@@ -141,6 +141,44 @@ foreach {low high} [list $edge_rows_low [expr {$south_y + $part_height}] $north_
   clear_channel_rows [expr {$corridor_x + $corridor_repeaters}] $low [expr {$corridor_x + $top_corridor}] $high 0 0
 }
 
+# Channel between the partition rows: rows only within 100 um of each group
+# of inner-edge pins (the clock and reset pins, the row exchange), and one
+# row along the middle for the trunk and reset repeaters, whose rails also
+# join the straps across the channel. The rest of the channel held no cell.
+# At 40 um the trunk stage moved a leaf buffer of pix_clk off its row.
+proc inner_pin_groups {inst_name} {
+  set xs {}
+  foreach iterm [[[block] findInst $inst_name] getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      set box [$iterm getBBox]
+      if {[$box yMin] < [um [expr {$::south_y + $::part_height + 1}]] && [$box yMax] > [um [expr {$::south_y + $::part_height - 1}]]} {
+        lappend xs [to_um [$box xMin]] [to_um [$box xMax]]
+      }
+    }
+  }
+  set groups {}
+  foreach x [lsort -real $xs] {
+    if {[llength $groups] && $x - [lindex $groups end] < 80} {
+      lset groups end $x
+    } else {
+      lappend groups $x $x
+    }
+  }
+  return $groups
+}
+set channel_low [expr {$south_y + $part_height}]
+set channel_middle [expr {($channel_low + $north_y) / 2}]
+foreach name {u_quad2 u_quad3} {
+  set x0 [to_um [[[[block] findInst $name] getBBox] xMin]]
+  foreach {low high} [inner_pin_groups $name] {
+    if {$low - 100 > $x0} {
+      clear_channel_rows $x0 $channel_low [expr {$low - 100}] [expr {$channel_middle - 0.01}] 0 0
+      clear_channel_rows $x0 [expr {$channel_middle + 0.01}] [expr {$low - 100}] $north_y 0 0
+    }
+    set x0 [expr {$high + 100}]
+  }
+}
+
 # The channel between the partition rows is kept for the trunk of pix_clk,
 # up to the band. Repeaters that the repair dropped over a partition were
 # otherwise legalized into it, and cells in its corridor part drew the west
@@ -148,8 +186,8 @@ foreach {low high} [list $edge_rows_low [expr {$south_y + $part_height}] $north_
 create_blockage -region [list $west_x [expr {$south_y + $part_height}] [expr {$corridor_x + $top_corridor}] $north_y]
 
 # West strip: rows level with the stream ports and the partitions' stream pins
-set stream_low [expr {$south_y + $part_height - $stream_rows}]
-set stream_high [expr {$north_y + $stream_rows}]
+set stream_low [expr {$south_y + $part_height - $stream_rows_south}]
+set stream_high [expr {$north_y + $stream_rows_north}]
 clear_channel_rows 0 0 $west_x $stream_low 0 0
 clear_channel_rows 0 $stream_high $west_x $height 0 0
 

@@ -32,8 +32,8 @@ set die [[block] getDieArea]
 set middle_y [expr {([$west yMax] + [$north yMin]) / 2}]
 set stream_width [llength [get_ports rx0_data*]]
 set fences {}
-foreach {side low high} [list north $middle_y [expr {[$north yMin] + [um $stream_rows]}] \
-                              south [expr {[$west yMax] - [um $stream_rows]}] $middle_y] {
+foreach {side low high} [list north $middle_y [expr {[$north yMin] + [um $stream_rows_north]}] \
+                              south [expr {[$west yMax] - [um $stream_rows_south]}] $middle_y] {
   set region [odb::dbRegion_create [block] stream_$side]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [$die xMin] $low [$west xMin] $high

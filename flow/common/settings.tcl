@@ -45,12 +45,20 @@ set corridor_density 80
 # and on the grid of reserved tracks across the rows. The east strip is the
 # macro stack with its two margins.
 set channel_limit 40.0
-set west_strip 120.96
-set stream_rows 386.4
+# The west strip is as wide as the 207 wires that cross its middle need at
+# 75% of the router's 2.81 vertical tracks per um (Metal2 at 50%, Metal4 at
+# 85%). Its rows hold the stream registers at about 70%: the north part
+# carries streams 0 and 1 and the frame sequencer (44,300 um2 with padding
+# on the routed build), the south part streams 2 and 3 (22,600 um2).
+set west_strip 97.92
+set stream_rows_north 646.80
+set stream_rows_south 329.28
 set top_corridor 120.96
 set corridor_repeaters 20.16
 set buffer_margin 40.32
-set read_margin 55.5
+# East of the macros at most 86 wires run north to south, 55% of the tracks
+# of the former 55.5 um margin.
+set read_margin 40.32
 set read_repeaters 10.08
 set buffer_channel 115.0
 
