@@ -2,5 +2,5 @@ Pictures
 ========
 
 ``make doc-images`` draws these from each level's final DEF, with ``flow/common/image.tcl``. The
-committed ones come from both levels built with the scripts of commit ad8e910 (run levels-2), the
-top before its ECO stage.
+committed ones come from both levels built with the scripts of commit 55d58fe, the top after its ECO
+stage, whose figures are in runs quadrant-compact-3 and beatrice-compact-2.
