@@ -5,56 +5,61 @@ The floorplan follows the data flow of the specification. In a partition, each p
 stream pins through the map read, the lane arithmetic and the dwell read-modify-write, and its result
 leaves at the east end. So the memories stand in one column along the west edge with their pin edges
 facing two channels, the logic fills the column east of them and a strip along the inner edge, and the
-signal pins sit at the two ends of that strip. At the top, the streams enter at the west edge, cross to
-the four partitions, and the results, sums and settings meet in the top's own strip at the east edge,
-where the output buffer drives the east pins.
+signal pins sit on the west, inner and east edges of that strip. At the top, the streams enter at the
+west edge, cross to the four partitions, and the results, sums and settings meet in the top's own
+strip at the east edge, where the output buffer drives the east pins.
 
 All vertical sizes are multiples of 1.68 um, four Metal5 pitches, so that the reserved Metal5 tracks of
 every partition fall on those of the top. The partitions' widths and x origins are multiples of the
 0.48 um site, and the pitch of the partition columns is a multiple of the 72.96 um strap pitch, so
 that the vertical tracks and the TopMetal1 straps of both levels line up too. The flow that builds
-this floorplan is in ``flow/``, every size below is set once in ``flow/common/settings.tcl``, and
-``scripts/check_floorplan.tcl`` holds each placed level to it.
+this floorplan is in ``flow/``. Every size below is either set once in ``flow/common/settings.tcl``
+or derived by the floorplan scripts from the netlist, the macros' LEF and the partition's abstract,
+and ``scripts/check_floorplan.tcl`` holds each placed level to it.
 
 Outline
 -------
 
-The die is 4049.28 x 2451.12 um, which is 9.93 mm2 at 1.65:1. The outline limit of 7 mm2 is
-missed. The cells with scan flops and padding take 3.01 mm2 in the four partitions and 0.62 mm2 at
-the top, and the macros take 3.31 mm2, so this RTL fills 6.94 mm2 before any row is left free and
-before any channel. One lane per partition (``LANES`` = 1) would remove about 37% of a partition's
-cells (about 1.1 mm2 of cells over the four), and even then 7 mm2 would need the rows filled beyond
-what places. The aspect ratio is 1.65:1 rather than 1.6:1, because the east strip and the west strip
-that the top's logic and wires need are wider than a 1.6:1 die of this height leaves.
+The die is 4011.36 x 2367.12 um, which is 9.495 mm2 at 1.69:1, and the partition is 1493.76 x
+1164.24 um. The outline limit of 7 mm2 is missed. The 22 macros take 3.31 mm2, because the two-port
+macro is 0.151 mm2 by its LEF where the requirements estimated 0.10 mm2. The cells with scan flops and
+padding take 3.59 mm2 in this build (763,080 um2 in each partition and 539,452 um2 at the top), so
+macros and cells fill 6.90 mm2 before any channel, halo or free row. Run outline-1 records the three
+attempts at 7 mm2 and what limits the outline.
 
-The sizes follow from four needs, in this order:
+The sizes follow from five needs, in this order:
 
-#. The memory channels must carry the wires of their memories. A channel's horizontal capacity, as
-   the router counts it, is 2.71 tracks per um of height (Metal3 at 0.42 um with half kept free, and
-   Metal5 at 0.42 um with one track in four reserved and 15% kept free). The study run at 45 um saw
-   233 nets leave the map channel and 134 leave the dwell channel, so the map channel is 110 um
-   (298 tracks, 78% used) and the dwell channel 70 um (190 tracks, 71% used).
-#. The column pitch of the partitions must be a multiple of the strap pitch, so the partition width is
-   21 x 72.96 - 38.40 = 1493.76 um (3112 sites).
-#. The partition's rows must hold its cells at about 70%. Placed, with the scan_en tree and the
-   repair, the cells with padding take 753,600 um2. At 1493.76 um wide, a height of 1206.24 um
-   (718 reserved periods) leaves 1,092,116 um2 of rows, which is 69.0%.
-#. The top's buses must cross the east partitions. About 710 signals of the west partitions reach the
-   top's strip, on Metal5 over the two corridors and on Metal3 and Metal5 in the channel between the
-   rows. A 265.44 um corridor has about 420 free Metal5 tracks (632, less 158 reserved and about 54
-   beside the grid's landing rows), so the two corridors and the channel give about 1,000 tracks.
-
-The top then takes its height from the partitions (2 x 1206.24 + 38.64 um), and its width from the
-strips that its own logic and wires need. The west strip holds the stream registers, the corridor
-east of the partitions and the margins beside the output buffer carry wires, and the east strip holds
-the six macros and the logic band. Its rows then hold the top's cells at 66.6%.
+#. The memory channels must carry the wires of their memories. Every net that leaves a channel leaves
+   by its mouth, because the macros block Metal1 to Metal4 above and below it. The global router gives
+   a channel 2.36 horizontal tracks per um (half of Metal3, and Metal5 less its reserved tracks and
+   15%). A channel is sized for 90% of that with the nets that crossed its mouth on a routed build
+   (236 and 180), on the 1.68 um grid. The map channel is then 236 / (0.9 x 2.36) = 111.1, set to
+   112.56 um, and the dwell channel 180 / (0.9 x 2.36) = 84.7, set to 85.68 um.
+#. The column pitch of the partitions must be a multiple of the strap pitch, and the channel between
+   the columns at most 40 um, so the partition width is 21 x 72.96 - 38.40 = 1493.76 um (3112 sites).
+   At 20 pitches (1420.80 um) the partition grew taller and global routing overflowed at the lower
+   dwell memory's corner (run quadrant-compact-1).
+#. The partition's height is the memory column and an inner strip below it. The memory column takes
+   2 x 191.34 + 112.56 + 3.36 + 2 x 219.77 + 85.68 = 1023.82 um. The inner strip must hold the 65
+   stream pins on one track in four, from 10.08 to 131.04 um, and the 4 um halo, so it is at least
+   139.04 um. Together that is 1162.86 um, rounded up to 1164.24 um (693 x 1.68). The floorplan script
+   then checks the rows against the cells. It counts the netlist's cells as the scan flops that replace
+   them, with padding (706,096 um2), and multiplies by 1.08 for what the flow adds later (repair, clock
+   tree and hold buffers, as measured on a routed build). At 78% that asks for 977,671 um2 of rows, and
+   the outline has 1,016,596 um2. So at this netlist the stream pins set the height, and the script
+   would add 1.68 um steps only if the cells needed more rows.
+#. The corridor along the inner edge must hold the east pins and the top's wires above them. The east
+   pins reach 247.38 um, and 10 um more for the top's wires that pass above the last pin gives
+   257.38 um, set to 258.72 um (154 x 1.68). It cannot rise much further, because it would cover the
+   lower dwell memory's Metal4 supply pins, which reach their Metal5 stripes only above the corridor.
+#. The top takes its height from the partitions (2 x 1164.24 + 38.64 = 2367.12 um) and its width
+   from the strips that its own wires and cells need, which the section on the top derives.
 
 Partition ``quadrant``
 ----------------------
 
-We describe the partition in its own R0 frame, with the inner edge to the south. The outline is
-1493.76 x 1206.24 um. The memories are found by their masters, and lane 0 takes the upper macro of
-each pair.
+We describe the partition in its own R0 frame, with the inner edge to the south. The memories are
+found by their masters, and lane 0 takes the upper macro of each pair.
 
 .. list-table::
    :header-rows: 1
@@ -64,65 +69,87 @@ each pair.
      - x (um)
      - y (um)
    * - Map memory, lane 0
-     - R0, pins down
+     - MY, pins down
      - 0 to 784.48
-     - 1014.90 to 1206.24
+     - 972.90 to 1164.24
    * - Map channel
      -
      - 0 to 784.48
-     - 904.90 to 1014.90
+     - 860.34 to 972.90
    * - Map memory, lane 1
-     - MX, pins up
+     - R180, pins up
      - 0 to 784.48
-     - 713.56 to 904.90
+     - 669.00 to 860.34
    * - Dwell memory, lane 0
      - R0, pins down
      - 0 to 685.49
-     - 490.43 to 710.20
+     - 445.87 to 665.64
    * - Dwell channel
      -
      - 0 to 685.49
-     - 420.43 to 490.43
+     - 360.19 to 445.87
    * - Dwell memory, lane 1
      - MX, pins up
      - 0 to 685.49
-     - 200.66 to 420.43
+     - 140.42 to 360.19
    * - Inner strip
      -
      - 0 to 1493.76
-     - 0 to 200.66
+     - 0 to 140.42
    * - Logic column
      -
      - 784.48 (685.49 beside the dwell pair) to 1493.76
-     - 0 to 1206.24
+     - 0 to 1164.24
    * - Metal5 corridor
      -
      - 0 to 1493.76
-     - 0 to 265.44
+     - 0 to 258.72
+
+The map memories are mirrored in x. Their read data leaves the macro bit by bit from west to east, so
+unmirrored, tau (bits 0 to 15) came out 700 um from the mouth and its capture flops drove 1,250 um of
+wire to the tau product, which has no register in between. Mirrored, tau and offset leave nearest the
+mouth, and the gain (registered once more) and the mask bit cross the channel instead. The dwell pair
+stands two grid steps (3.36 um) below the map pair, because the two masters bring their Metal4
+supply pins to those edges at different x positions and their NWells need 1.8 um of PWell between
+them (rule NW.b1).
 
 Rows keep 4 um from every macro. Inside a memory channel only three rows stay next to each pin edge,
 for the capture flops and the tie cells of the macros' mask and BIST pins, and two repeater rows in
-the middle. Global placement keeps all logic off the repeater rows, and the repair after it may use
-them. The rest of each channel is left to routing, since cells there bring nets of their own into the
-channel that carries every wire of its memories.
+the middle. The rest of each channel is left to routing, since cells there bring nets of their own
+into the channel that carries every wire of its memories. The flops that capture a memory's read data
+are placed by the flow in the two rows beside its pin edge, each next to its own pin, and stay fixed.
+The read leaves less than 1 ns of the period past the macro's clock to output, so these wires must
+not be left to the placer.
 
-The flops that capture a memory's read data are placed by the flow in the two rows beside its pin
-edge, each next to its own pin, and stay fixed. The read leaves less than 1 ns of the period past the
-macro's clock to output, so these wires must not be left to the placer.
+Pins
+~~~~
 
-The signal pins stand on Metal3 within the corridor. Only ``pix_clk`` (x = 746.88 um) and
-``pix_rst_n`` (9.6 um east of it) are on the inner edge, on Metal4. At the top, a west partition's
-east pins face the corridor of its neighbour, which the top's wires cross on Metal5 at the same
-height. They cannot jog up or down over a partition, which blocks Metal1 to Metal4 everywhere and
-Metal5 outside its corridor. So every pin stands on a Metal3 track whose Metal5 track is free, and
-the east pins and the stream pins take different ones. Counted from the start of each 1.68 um
-reserved period, the east pins sit at 0.42 and 1.26 um and the stream pins at 0 um, while the
-reserved track lies at 0.84 um. For example, the east pins start at 10.50 and 11.34 um and the
-stream pins at 10.08 and 11.76 um. A stream of ``u_quad1`` that passes over ``u_quad0`` then never
-meets a wire that leaves an east pin of ``u_quad0`` on the same track.
+The inner edge faces the channel between the partition rows, where the neighbour across it is
+mirrored and turns its own inner edge to this one. So the 54 pins of the exchange with the vertical
+neighbour (``edge_*_row_*``) stand on the inner edge on Metal4, and each wire crosses that channel
+straight to the same x in the neighbour. They stand in 27 pairs, the output and the input of one bit
+on neighbouring tracks, with the pairs 15.36 um apart from x = 1082.88 to 1483.20 um, over the line
+buffer's registers that the inputs feed, and clear of the grid's Metal4 under the TopMetal1 straps.
+Side by side at the east end, the pairs bunched the exchange up on Metal3 in front of the pins, and
+the corridor overflowed there (run quadrant-compact-3). ``pix_clk`` (x = 746.88 um) and
+``pix_rst_n`` (9.6 um east of it) are on the inner edge too.
 
-The east pins are placed in groups, from the inner edge up, each group with outputs and inputs of one
-link alternating bit by bit:
+Every other signal pin stands on Metal3 within the corridor. At the top, a west partition's east pins
+face the corridor of its neighbour, which the top's wires cross on Metal5 at the same height. They
+cannot jog up or down over a partition, which blocks Metal1 to Metal4 everywhere and Metal5 outside its
+corridor. So every pin stands on a Metal3 track whose Metal5 track is free and outside the trunk
+bands, and the east pins and the stream pins take different ones. Counted from the start of each
+1.68 um reserved period, the east pins sit at 0.42 and 1.26 um and the stream pins at 0 um, while the
+reserved track lies at 0.84 um. A stream of ``u_quad1`` that passes over ``u_quad0`` then never meets
+a wire that leaves an east pin of ``u_quad0`` on the same track. The nearest pin stands one track
+outside each band's edge.
+
+One slot in four of the east pins' tracks stays empty, so the 201 east pins span 10.50 to 247.38 um.
+In the corridor Metal3 is the partition's only horizontal layer, and global routing keeps half of it,
+which at the east edge is just the two tracks of each period that carry pins. The port buffers in
+front of the pins bring as many nets again, and with every slot used the routing stage overflowed
+162 tracks along that edge. The east pins are placed in groups from the inner edge up, each exchange
+with its outputs and inputs alternating bit by bit:
 
 .. list-table::
    :header-rows: 1
@@ -131,47 +158,103 @@ link alternating bit by bit:
      - Pins
      - Place (um from the inner edge)
      - Reason
-   * - Exchange with the vertical neighbour (``edge_*_row_*``)
-     - 54
-     - 10.50 to 55.02
-     - shortest turn through the channel between the rows
    * - Results, sums, gains and configuration (``res_*``, ``sum_*``, ``gain*``, ``cfg_*``)
-     - 149
-     - 55.86 to 180.18
-     - these go to the top's band
+     - 157
+     - 10.50 to 198.66
+     - these go to the top's band, which faces the channel between the rows
    * - Diagonal exchange (``edge_*_diag_*``)
      - 10
-     - 181.02 to 188.58
+     - 199.50 to 209.58
      - turns in the top's corridor
    * - Horizontal exchange (``edge_*_col_*``)
      - 28
-     - 189.42 to 212.10
+     - 210.42 to 240.66
      - runs straight between the two partitions of a row
    * - Scan
      - 6
-     - 212.94 to 217.14
+     - 242.34 to 247.38
      -
 
-The stream inputs (``in_*``, 65 pins) take the west edge from 10.08 to 117.60 um, below the dwell
-memories. The exchange with the vertical neighbour comes first because its wires must turn through
-the channel between the rows, and the nearer its pins are to the inner edge, the shorter that turn.
-The horizontal exchange needs no turn at all, so it can stand furthest out.
+The stream inputs (``in_*``, 65 pins) take the west edge from 10.08 to 131.04 um, below the dwell
+memories.
 
-The partition's two Metal5 bands for its clock trunk (49.56 to 56.28 um and 148.68 to 155.40 um)
-came after this plan, and its abstract closes them to the top, except on the reserved tracks. Seven east pins of the vertical
-exchange, nine of the band group and four stream pins stand at those heights, so the top's wires to
-them jog in the channels instead of running straight. The plan should skip those heights when the
-partition is built again.
+Placement
+~~~~~~~~~
 
-The corridor is blocked on Metal5 for the partition's own signals, but not for its supplies.
+Global placement keeps logic off these places, and the blockages come off before the repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Size (um)
+     - Reason
+   * - Repeater rows of the memory channels
+     - two rows in each channel
+     - kept for the repair's repeaters
+   * - Strip in front of the east pins
+     - 20 wide, over the corridor
+     - the port buffers and pin diodes get these rows to themselves (231 of 259 stood there once
+       the strip was free)
+   * - Strip under the inner-edge pins
+     - 10 high, from 10 um west of the westernmost pin to the east strip
+     - the same, for the vertical exchange
+   * - Corridor west of the east strip
+     - density limit 80
+     - see below
+   * - Strips beside each memory pair's corners at its mouth
+     - 14.4 wide and 60 high, east of the halo, above and below the mouth
+     - flops and buffers that drive a memory settled there, and their wires climbed through the one
+       gcell that the macro half covers
+
+Placement filled every row to about 72% with padding, the corridor too. In the corridor, Metal3 is the
+only horizontal layer against Metal3 and Metal5 above it, and the line buffer's wires took every
+track that global routing gives there. A density limit of 80 over the corridor holds its rows to
+about 61% against 77% elsewhere, and the placement's global route then has no overflow. A partial
+blockage over the line buffer's part of the corridor alone pushed the cells to its west edge, and a
+limit of 75 left setup at -0.57 ns at placement (run quadrant-compact-3).
 
 Top ``beatrice``
 ----------------
 
-From west to east the die holds a 120.96 um strip, two partition columns 38.40 um apart, a 120.96 um
-corridor and the top's strip of 781.44 um. From north to south it holds a partition row, a 38.64 um
-channel and a partition row. Every partition's origin and height are on the 1.68 um grid (Design
-review, B5), and the column pitch of 1532.16 um is 21 strap pitches.
+From west to east the die holds a west strip, two partition columns with a channel between them, a
+corridor and the top's east strip. From north to south it holds a partition row, a 38.64 um channel
+and a partition row. The floorplan script derives each size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Width (um)
+     - How it follows
+   * - West strip
+     - 97.92
+     - At most 207 wires crossed a line across the strip on a routed build. The router can use 2.81
+       vertical tracks per um there (Metal2 at 50%, Metal4 at 85%), so 97.92 um (204 sites) gives
+       275 tracks, 75% used.
+   * - Partition
+     - 1493.76
+     - from the partition's abstract
+   * - Channel between the columns
+     - 38.40
+     - the widest that keeps within 40 um with the column pitch (1532.16 um) on the strap pitch
+   * - Partition
+     - 1493.76
+     -
+   * - Corridor
+     - 120.96
+     - About 220 write-data and address wires of the south pairs and the south partitions' traffic
+       run north here and in the macros' west margin. At 80.64 um setup at placement fell by 0.30 ns
+       and the trunk stage moved two buffers off their rows (run beatrice-compact-1).
+   * - East strip
+     - 766.56
+     - 40.32 + 685.49 + 40.32 um (west margin, macro, east margin), rounded up to the site. East of
+       the macros at most 86 wires run north to south, which fill the 113 usable tracks of 40.32 um
+       to 76%.
+
+The channel between the rows is the widest multiple of 1.68 um within 40 um, 38.64 um. The south row
+is placed MX, so that every partition turns its inner edge to that channel. Every partition's origin
+and height are on the 1.68 um grid (Design review, B5).
 
 .. list-table::
    :header-rows: 1
@@ -181,36 +264,58 @@ review, B5), and the column pitch of 1532.16 um is 21 strap pitches.
      - Origin (um)
    * - ``u_quad0`` (north-west)
      - R0
-     - 120.96, 1244.88
+     - 97.92, 1202.88
    * - ``u_quad1`` (north-east)
      - R0
-     - 1653.12, 1244.88
+     - 1630.08, 1202.88
    * - ``u_quad2`` (south-west)
      - MX
-     - 120.96, 0
+     - 97.92, 0
    * - ``u_quad3`` (south-east)
      - MX
-     - 1653.12, 0
-   * - Output buffer, north pair
+     - 1630.08, 0
+   * - Output buffer, north pair (``g_macro[0]``, ``[1]``)
      - R0 above MX
-     - 3308.16, 2231.35 and 1896.58
-   * - Output buffer, south pairs
-     - R0 above MX, twice
-     - 3308.16, 892.67 and 557.90, 334.77 and 0
+     - 3285.12, 2147.35 and 1812.58
+   * - Output buffer above the band (``g_macro[2]``)
+     - R0, pins down
+     - 3285.12, 1589.45
+   * - Output buffer below the band (``g_macro[3]``)
+     - MX, pins up
+     - 3285.12, 557.90
+   * - Output buffer, south pair (``g_macro[4]``, ``[5]``)
+     - R0 above MX
+     - 3285.12, 334.77 and 0
 
-The six buffer macros are found by their master. They stand in facing pairs around 115 um channels
-that run west to east (Design review, B1), with a 40.32 um margin on their west side for the write
-data and addresses and a 55.63 um margin on their east side. Each macro holds 32 bits of the output
-word (``out_data`` bits 32m to 32m + 31 in ``g_macro[m]``), and these bits leave by east pins level
-with the channel of their pair, so the read data and the output stage of each slice stay in that
-channel. Only the four control pins of the output port are in the band. The two south pairs stand
-two grid steps (3.36 um) apart, because abutted, the wells at the macros' edges come closer than the
-kit's 1.8 um (rule NW.b1). The band between the north pair and the south pairs runs from 1112.44 to
-1896.58 um (784.14 um). It contains the channel between the partition rows, the north corridor and
-the upper 93.8 um of the south corridor. The pair channels keep rows in the same way as the partition's
-memory channels.
+Output buffer and band
+~~~~~~~~~~~~~~~~~~~~~~
 
-Where the top keeps rows, and for what:
+The six buffer macros are found by their master and stand in one column. Only the two end pairs face
+each other, around 115 um channels that run west to east. The other two macros stand one above and
+one below the top's logic band with their pins facing it. The band then runs from 777.67 to
+1589.45 um, which is the die height less two stacks of a pair (554.54 um), a grid gap (3.36 um) and
+a macro (219.77 um), so it is 811.78 um tall and centred on the channel between the partition rows.
+It faces the corridors of both rows, and the south row's traffic enters it straight. Each macro
+beside the band stands two grid steps (3.36 um) from the pair behind it, because abutted, the wells
+at their edges came closer than the kit's 1.8 um (rule NW.b1).
+
+Each macro holds 32 bits of the output word (``out_data`` bits 32m to 32m + 31 in ``g_macro[m]``).
+The bits of a pair leave by east pins level with its channel, and those of a macro beside the band
+level with the band next to its pin edge, so the read data and the output stage of each slice stay
+beside their macro and never run along the east margin.
+
+We tried other arrangements (run beatrice-compact-1). With three facing pairs, one at the north end
+and two at the south, the band ran from 1112.44 to 1896.58 um, most of the south row's corridor lay
+below it, and that row's traffic turned in the channel between the columns, which overflowed
+537 tracks at placement. The two middle macros beside the band without the end pairs facing each other
+(run ``a1``) drew more wires along the channel between the rows and overflowed 1,413 tracks. Two
+columns of macros would need an east strip of about 1,450 um, and rows of three macros along the north
+and south edges a die of about 10.6 mm2 at 1.2:1.
+
+Rows
+~~~~
+
+The top keeps rows only where its logic and repeaters belong, and leaves the rest to routing:
 
 .. list-table::
    :header-rows: 1
@@ -218,83 +323,116 @@ Where the top keeps rows, and for what:
    * - Region
      - Rows
      - Cells
-   * - Band and the west margin
-     - all
+   * - Band
+     - all, from the corridor's repeater column to the east margin's
      - solver, registers, AHB slave, bridge, output path
    * - West strip
-     - 386.4 um above and below the channel between the rows
+     - 646.80 um north and 329.28 um south of the middle of the channel between the rows (834.96 to
+       1849.68 um)
      - port buffers, both stream register stages, the frame sequencer
    * - Channel between the partition columns
-     - from the south corridor up to the north edge
-     - repeaters, also for the west chains' scan wires
+     - from 876.76 to 1490.36 um
+     - repeaters
    * - Corridor
-     - a 20.16 um column along the east partitions
+     - a 20.16 um column along the east partitions, from 876.76 to 1490.36 um
      - repeaters
-   * - East margin
-     - a 10.08 um column along the macros
-     - repeaters
+   * - Beside the macros, outside the band
+     - a 20.16 um column on the west side and a 10.08 um column on the east side
+     - repeaters of the write and read data
+   * - Buffer pair channels
+     - three rows next to each pin edge and two in the middle
+     - capture flops, ties of the macro pins, repeaters
    * - Channel between the partition rows
-     - all, under a placement blockage
-     - the trunk of ``pix_clk``, and one buffer in front of each partition's clock pin
+     - within 100 um of each group of inner-edge pins, and one row along the middle
+     - the trunk of ``pix_clk``, the reset chain, one buffer in front of each partition's clock pin
 
-Global placement runs with the repeater rows blocked, and the two register stages between the
-stream ports and the partitions, with the frame sequencer's flops and the logic in front of them,
-fenced into the west strip. Left free, the placer strings these flops out to the band, and the
-streams then cross the die and come back. Streams 0 and 1 are fenced above the middle of the channel
-between the rows and streams 2 and 3 below it, with the frame sequencer in the north part. With one
-fence for all four, the last cells of a stream often stood at the height of that channel, and the
-stream ran east along it and turned into the channel between the columns. After placement the fences
-and the blockages come off, the repair buffers the long wires, and every repeater beside an east
-partition is moved level with the partition pin that its wire comes from, so that the wire crosses
-the partition straight. The channel between the columns is passed twice, because the repair often
-puts two repeaters behind a west partition's pin, and the second must follow the first. The blockage
-over the channel between the rows stays: repeaters that the repair drops over a partition would
-otherwise be legalized into it, and their wires would leave the corridors. A setup repair and a
-second alignment close the placement.
+The west strip's rows are sized from each part's cells at 70% of the strip's width. The north part
+holds streams 0 and 1 and the frame sequencer (44,300 um2 with padding on a routed build), so
+44,300 / 0.70 / 97.92 = 647 um, set to 646.80 um. The south part holds streams 2 and 3 (22,600 um2),
+which gives 329.28 um. The rows stop at the partitions' 4 um halo and are 93.6 um long, so they are
+about 73% full.
+The channel between the columns and the corridor keep rows only level with the partitions' signal
+pins and 40 um past the outermost ones, because rows further out took no cell. In the channel between
+the rows, the rows between the pin groups held no cell either, and the middle row stays for the trunk
+and the reset repeaters, whose rails also join the straps across the channel. With 40 um instead of
+100 um around the pin groups, the trunk stage moved a leaf buffer of ``pix_clk`` off its row. A row
+segment that continues another end to end is parted from it by one site, or dropped where it is
+shorter than a strap pitch, because the legalizer placed cells across such joints.
+
+These rows hold 876,246 um2, of which the cells with padding use 61.6%. The band is about 67% full.
+The rest of the rows are in the channels and the corridor, which exist for the partitions' repeaters
+and stay nearly empty, so the top's rows miss the 66% target.
+
+Placement
+~~~~~~~~~
+
+Global placement runs with the repeater rows, the channel between the columns and the corridor's
+repeater column blocked. The two register stages between the stream ports and the partitions, with
+the frame sequencer's flops and the logic in front of them, are fenced into the west strip. Left free,
+the placer strings these flops out to the band, and the streams then cross the die and come back.
+Streams 0 and 1 are fenced above the middle of the channel between the rows and streams 2 and 3 below
+it, with the frame sequencer in the north part. With one fence for all four, the last cells of a
+stream often stood at the height of that channel, and the stream ran east along it and turned into the
+channel between the columns.
+
+After placement the fences and the blockages come off, the repair buffers the long wires, and every
+repeater in the channel between the columns and in the corridor with the macros' west margin is moved
+level with the partition pin that its wire comes from, so that the wire crosses the partition
+straight. Each region is passed twice, because the repair often puts two repeaters behind a pin, and
+the second must follow the first. A placement blockage over the channel between the rows, from the
+west partitions to the band, stays: repeaters that the repair drops over a partition would otherwise
+be legalized into it, and cells there drew the west partitions' wires along the channel and through
+the crossing of the two channels. A setup repair and a second alignment close the placement.
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
      - Edge
-     - Place
+     - Place (um)
    * - ``rx0_*``, ``rx1_*``
      - west
-     - level with the stream pins of ``u_quad0`` (1254.9 to 1362.5 um)
+     - level with the stream pins of ``u_quad0``, 1213 to 1334
    * - ``rx2_*``, ``rx3_*``
      - west
-     - level with the stream pins of ``u_quad2`` (1088.6 to 1196.2 um)
+     - level with the stream pins of ``u_quad2``, 1033 to 1154
    * - ``pix_clk``, ``pix_rst_n``
      - west
-     - 1225.56 and 1226.40 um, the middle of the channel between the rows
+     - 1183.56 and 1184.40, the middle of the channel between the rows
    * - ``frame_sync``
      - north
      - above the west strip
-   * - ``out_data`` of each macro pair
+   * - ``out_data`` of each end pair
      - east
      - level with the pair's channel
+   * - ``out_data`` of ``g_macro[2]`` and ``g_macro[3]``
+     - east
+     - 60 um of the band next to the macro's pin edge
    * - ``out_valid``, ``out_last``, ``out_bad``, ``out_ready``
      - east
-     - the band
+     - the middle 100 um of the band
    * - ``scan_*`` of chains 0, 1, 4 and 5
      - north
      - above the channel between the partition columns, where those chains leave the west partitions
    * - ``ahb_*``, ``fab_clk``, ``fab_rst_n``, ``scan_en``, ``scan_mode``, other ``scan_*``
      - north
-     - above the corridor and the west margin
+     - above the corridor and the macros' west margin
 
-The top's pins stand at least two tracks apart. Packed on every Metal3 track at the west edge, the
-stream ports could not all be reached by a via of their own, and the router left shorts between them.
-The narrow strap pair of the west strip stands 10 um off the west edge for the same reason, because
-its via stacks to the rails took the tracks in front of the stream ports.
+Each pair of streams enters level with the stream pins of the partition that it passes first, so
+that both streams run straight east on Metal5, one to that partition and the other across its
+corridor to the partition beside it. The top's pins stand at least two tracks apart. Packed on every
+Metal3 track at the west edge, the stream ports could not all be reached by a via of their own, and
+the router left shorts between them. The narrow strap pair of the west strip stands 10 um off the west
+edge for the same reason, because its via stacks to the rails took the tracks in front of the stream
+ports.
 
 Manufacturability rules and power grid
 --------------------------------------
 
 Metal5 tracks lie at y = 0.42 k um from the die's south edge, and the reserved ones at
 y = 0.84 + 1.68 n um, every fourth. Each is blocked by a 0.21 um obstruction over the whole width, at
-both levels. A partition placed MX at origin y0 maps its local track y to y0 + 1206.24 - y, so its
-reserved tracks fall on the top's when y0 is 2 x 0.84 - 1206.24 modulo 1.68, which is 0. The top's
+both levels. A partition placed MX at origin y0 maps its local track y to y0 + 1164.24 - y, so its
+reserved tracks fall on the top's when y0 is 2 x 0.84 - 1164.24 modulo 1.68, which is 0. The top's
 floorplan script computes this offset and refuses an origin off the grid.
 
 The partition's abstract blocks Metal1 to Metal4 whole, and Metal5 outside the corridor and over the
@@ -314,7 +452,7 @@ routed partition (wires, vias, straps and pins) lies in a cut, and stops if one 
      - 0.44 um on every row boundary
    * - Straps, the supply pins of both levels
      - TopMetal1
-     - 2.2 um wide every 72.96 um, VDD from x = 18.24 um in the partition (66.24 um at the top) and
+     - 2.2 um wide every 72.96 um, VDD from x = 18.24 um in the partition (43.20 um at the top) and
        VSS 36.48 um east of each
    * - Memory stripes
      - Metal5
@@ -329,12 +467,14 @@ four then put its 0.62 um pad on or within spacing of a reserved track (Design r
 moves the Metal5 part of each such stack to the nearest height midway between two reserved tracks and
 joins it back to the rail with a Metal4 jog of at most 0.84 um. Inside the corridor, only one stack in
 four of each net reaches Metal5, and a Metal4 strap joins the other three rails to it, so that the pads
-take as few of the top's tracks as possible.
+take as few of the top's tracks as possible. The corridor covers the lower 118.30 um of the lower
+dwell memory, whose Metal5 stripes therefore run only from 258.72 to 360.19 um.
 
 pdngen stops the top's straps short of the partitions, so the flow carries every strap pin of a
 partition over the whole die height on TopMetal1, where it meets the top's own strap of the same
 pitch and phase. Below TopMetal1 the only supply path from the west half to the east strip is the
-rails of the channel between the partition rows, so that channel keeps its rows through the corridor.
+rails of the channel between the partition rows, so that channel keeps its middle row along its whole
+length.
 
 Every scan flop, clock gate and cell with five or more signal pins gets two sites of padding on each
 side, found by master (21 masters in the kit). Signals use Metal2 to Metal5. Clock nets that reach no
@@ -345,7 +485,7 @@ Track counts
 ------------
 
 The free tracks are counted before the router keeps its share (Metal2 65% in the partition and 50% at
-the top, Metal3 50%, Metal4 and Metal5 15%).
+the top, Metal3 50%, Metal4 and Metal5 15%). The signals are counted on routed builds.
 
 .. list-table::
    :header-rows: 1
@@ -355,56 +495,55 @@ the top, Metal3 50%, Metal4 and Metal5 15%).
      - Free tracks
      - Signals
    * - Partition corridor
-     - 265.44 high
-     - about 396 on Metal5, after the 24 of the trunk bands
-     - about 355 cross each east partition
+     - 258.72 high
+     - 438 on Metal5, outside the reserved tracks and the 24 of the trunk bands
+     - 201 east pins, and 184 and 174 top nets crossed the corridors of ``u_quad1`` and ``u_quad3``
    * - Map channel
-     - 110 high
-     - 262 on Metal3 and 196 on Metal5
-     - 233
+     - 112.56 high
+     - 268 on Metal3 and 201 on Metal5
+     - 236 at the mouth
    * - Dwell channel
-     - 70 high
-     - 167 on Metal3 and 125 on Metal5
-     - 134
+     - 85.68 high
+     - 204 on Metal3 and 153 on Metal5
+     - 180 at the mouth
    * - Channel between the partition rows
      - 38.64 high
      - 92 on Metal3 and 69 on Metal5
-     -
+     - the trunk and the reset chain, crossed straight by the 54 wires of each vertical exchange
    * - Channel between the partition columns
      - 38.40 wide
      - 80 on Metal2 and 80 on Metal4
-     - 54 of the exchange between ``u_quad0`` and ``u_quad2`` and 8 scan wires pass between the rows
-   * - Corridor and west margin
+     - five frame-control nets and 8 scan wires pass between the rows
+   * - Corridor and the macros' west margin
      - 120.96 plus 40.32 wide
      - 336 on Metal2 and 336 on Metal4
      - about 220 write data and addresses of the south pairs, with the south partitions' traffic
    * - East margin
-     - 55.63 wide
-     - 115 on Metal2 and 115 on Metal4
-     - few, since each slice of the output word leaves level with its pair
+     - 40.75 wide
+     - 84 on Metal2 and 84 on Metal4
+     - at most 86
    * - Buffer pair channel
      - 115 high
      - 273 on Metal3 and 205 on Metal5
      - 176 a pair
    * - West strip
-     - 120.96 wide
-     - 252 on Metal2 and 252 on Metal4
-     - 236 stream pins
+     - 97.92 wide
+     - 204 on Metal2 and 204 on Metal4
+     - 236 stream pins, and at most 242 wires across its busiest line
 
 The top loses the two trunk bands over every partition, so a top wire that crosses a partition's
-corridor must keep out of y = 49.56 to 56.28 um and 148.68 to 155.40 um of that partition's R0 frame
-(for a partition placed MX, y0 + 1206.24 - y). The partition's signal pins should keep out of the same
-heights, because the top reaches each of them straight across the neighbouring corridor. The current
-pin plan predates the bands and still puts 20 pins there, whose top wires then jog in the channels.
+corridor must keep out of y = 34.44 to 41.16 um and 99.96 to 106.68 um of that partition's R0 frame
+(for a partition placed MX, y0 + 1164.24 - y). No partition pin stands at those heights.
 
-The channel between the partition columns is the tightest region. Each link of the edge exchange is
-point to point, and the configuration reaches each partition on a path of its own, so the only wires
-that must pass between the rows inside this channel are the exchange between ``u_quad0`` and
-``u_quad2`` and the scan wires of the west chains. Every other wire of a west partition leaves its pin
-and crosses the east partition straight. The diagonal exchange and the exchange between ``u_quad1``
-and ``u_quad3`` turn in the corridor instead. At the top, Metal2 keeps 50% of its tracks back for
-detailed routing, where the partition keeps 65%, because most of the top's vertical wiring runs in
-the corridor and the margins, which have few rows or none.
+The channel between the partition columns carries little. Each link of the edge exchange is point to
+point, the vertical exchange crosses the channel between the rows straight, and the configuration
+reaches each partition on a path of its own. So the only wires that must pass between the rows inside
+this channel are five frame-control nets of ``u_quad1`` and ``u_quad3`` and the scan wires of the west
+chains. Every other wire of a west partition leaves its pin and crosses the east partition straight.
+The diagonal exchange and the exchange between ``u_quad1`` and ``u_quad3`` turn in the corridor. At
+the top, Metal2 keeps 50% of its tracks back for detailed routing, where the partition keeps 65%,
+because most of the top's vertical wiring runs in the corridor and the margins, which have few rows
+or none.
 
 Scan
 ----
@@ -429,11 +568,24 @@ inputs. After global placement the net's buffers are removed, its loads are spli
 groups of at most 8, and a buffer is placed at the centre of each group, level by level
 (``sg13g2_buf_4`` up to 150 um of span, ``sg13g2_buf_8`` up to 500 um, ``sg13g2_buf_16`` beyond,
 with ``sg13g2_buf_16`` repeaters every 600 um). The tree is then held from repair, which had strung
-the partition's 1,589 loads into chains of ``sg13g2_buf_1``. In the partition the tree has 301
-buffers in four levels, rooted at the pin. At the top the reset synchronizer is fixed beside the pin
-on the west edge, a chain of ``sg13g2_buf_16`` runs along the channel between the partition rows with
-a buffer at each pair of partition pins, and the top's own flops hang off one tree in the west strip
-and one in the east strip, so that no tree wire crosses a partition.
+the partition's loads into chains of ``sg13g2_buf_1``. In the partition the tree has 301 buffers in
+four levels for 1,518 loads, rooted at the pin. At the top the reset synchronizer is fixed beside the
+pin on the west edge, ``sg13g2_buf_16`` buffers in the channel between the partition rows drive the
+partitions' reset pins, the west pair first, and the top's own flops hang off trees in the west
+strip, the channel between the columns and the east strip, so that no tree wire crosses a partition.
+
+Tie cells
+---------
+
+Synthesis gives each level one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` for thousands of pins (the
+unused reset pins of the flops, the memories' BIST, mask and delay pins and a few constant flop
+inputs), and placement and repair split these nets into trees of buffers and inverters, one 3.3 mm
+across at the top. So at the end of placement, once the cells are legal, each tie cell and the
+buffers below it are removed, and each constant gets one tie cell for every cluster of at most 8
+loads within 100 um, at the cluster's centre. Only the new tie cells are legalized, so that the
+repeaters aligned with the partition pins stay. Tie cells and tie nets are dont_touch, which keeps
+every later repair off them. The partition has 805 tie cells for 5,763 loads and the top 777 for
+4,839.
 
 Clock tree and routing
 ----------------------
@@ -447,12 +599,22 @@ delays follow the mean clock arrival at the flops. The clock tree, routing and f
 slow and the fast corner together, so that hold is repaired at both. Every end is repaired to a hold
 margin of 0.15 ns, and the memories' clock pins carry 0.15 ns of hold uncertainty during the repair.
 
+The dwell read leaves the least of the period (6.9 ns clock to output at the slow corner), and the
+tree builder balances the memories' clock pins against the flops, so nothing asks it to clock a
+capture flop after its macro. So each leaf that clocks a dwell capture flop gets one more buffer, a
+copy of its leaf buffer, between it and all its sinks, and every dwell capture flop is clocked one
+buffer after its memory's clock pin (23 leaves in this build). The whole leaf moves, with the write
+data and address registers that share it, because a net that feeds both a buffer and flops would count
+as trunk. The macros are not clocked earlier instead, because they are already the earliest clock
+pins and that would widen the flat skew. The map reads keep their clocks, since their capture flops
+feed the tau product, which has less to spare.
+
 The trunk of the tree, from the clock pin down to the last buffer level above the flops, must stay on
 Metal4 and Metal5. Over the memory column and the logic above the corridor that is easy, since
 Metal5 is free for horizontal runs there. Inside the corridor Metal5 is closed to the partition, and
 the flops of the inner strip below the dwell memories can only be reached by a horizontal run inside
 the corridor, because the memories block Metal4. So the corridor keeps two bands of Metal5 for the
-trunk:
+trunk, at about a quarter and three quarters of the inner strip:
 
 .. list-table::
    :header-rows: 1
@@ -461,22 +623,30 @@ trunk:
      - y in the R0 frame (um)
      - Free Metal5 tracks
    * - Lower
-     - 49.56 to 56.28
+     - 34.44 to 41.16
      - 12
    * - Upper
-     - 148.68 to 155.40
+     - 99.96 to 106.68
      - 12
 
 Each band runs from one reserved track to another over the whole width, and the reserved tracks
-inside it stay blocked. The trunk is routed in a stage of its own before every other net, with both
-routers held to Metal4 and Metal5, so that its horizontal runs inside the corridor can only take the
-bands, and the cells on the trunk are fixed for the rest of the flow. A band of four reserved periods
-is what the trunk needs: in the final run it uses at most 6 and 12 of the 12
-tracks of a band at any x. With one band, the Metal4 runs down to the buffers crowded each other, and
-the router's repairs put 0.56 mm of the trunk back on Metal3. The leaf nets, from the last buffer to
-the flops, may use any layer.
+inside it stay blocked. The floorplan script stops if a band rises above the inner strip, where the
+trunk could not drop to the flops on Metal4. The trunk is routed in a stage of its own before every
+other net, with both routers held to Metal4 and Metal5, so that its horizontal runs inside the corridor
+can only take the bands, and the cells on the trunk are fixed for the rest of the flow. With one band,
+the Metal4 runs down to the buffers crowded each other, and the router's repairs put 0.56 mm of the
+trunk back on Metal3. The bands stay open after the trunk stage, so the routing stage also puts
+other nets of the partition there, and in this build all 12 tracks of each band are in use at some
+x. The leaf nets, from the last buffer to the flops,
+may use any layer.
 
-After detailed routing the tree looks like this at the slow corner:
+A trunk buffer whose pin lies under a Metal4 strap of the grid has no free Metal4 track above it, and
+the router then stepped aside on Metal3. So the trunk stage first moves each trunk cell along its own
+row, within the row's ends and clear of the memories and the fixed cells, until every trunk pin has
+an open Metal4 track that no other trunk net holds for a row above and below the pin. It then puts a
+single load in the corridor under its driver's output track, rewrites each Metal3 hop between two Via3
+as Metal4 where there is room, and routes what remains again on its own. After detailed routing the
+tree looks like this at the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -484,51 +654,49 @@ After detailed routing the tree looks like this at the slow corner:
    * - Tree
      - Value
    * - Trunk wire
-     - 72.7 mm, all on Metal4 and Metal5 outside pin access
-   * - Clock arrival at the 6,746 flops
-     - 1.64 to 1.88 ns
+     - 66.4 mm, all on Metal4 and Metal5 outside pin access
+   * - Clock arrival at the 6,458 flops
+     - 1.35 to 1.64 ns
    * - Clock arrival at the memories' 6 clock pins
-     - 1.47 to 1.50 ns
+     - 1.24 to 1.25 ns
 
-The spread at the flops grows from 0.09 ns after the tree to 0.23 ns after routing, because the tree
-is balanced on straight wires and the trunk then detours to the bands. A trunk buffer whose pin lies
-under a Metal4 strap of the grid has no free Metal4 track above it, and the router then stepped aside
-on Metal3. So the trunk stage moves each such cell along its row until every trunk pin has a free
-Metal4 track, puts a single load in the corridor under its driver's output track, rewrites each
-Metal3 hop between two Via3 as Metal4 where there is room, and routes what remains again on its own.
+The spread at the flops grows from 0.22 ns after the tree to 0.29 ns after routing, because the tree
+is balanced on straight wires and the trunk then detours to the bands.
 
 At the top, ``pix_clk`` enters at the middle of the west edge and its trunk runs east along the
 channel between the partition rows, which placement kept empty for it. The clock tree stage lifts
 the blockage over that channel, builds the tree, fixes the tree's buffers that stand in the channel
 and puts the blockage back around them for the repair. The partitions' timing views give their own
-tree as the insertion delay of the clock pin (``max_clock_tree_path``, about 1.5 ns at the slow
-corner), so the tree builder balances the top's flops and memories against the partitions' flops
-and not against their clock pins, which it reaches about 1.5 ns earlier. On some builds the balance
-still left the partitions early, their memories most, and on others late. So the stage puts one
-``sg13g2_buf_1`` in front of each partition's clock pin, estimates the flat spread of ``pix_clk``
-from the top's own sinks and the partition's arrivals behind its pin (from its final report) with
-and without it, and keeps the buffers only where the spread is narrower with them. ``fab_clk`` has a small tree of its own in the band. Hold is
-repaired with the slow and the fast corner loaded, after the tree and again on the global routes.
-As in the partition, the trunk is routed in a stage of its own, with every other net held back and
-both routers kept to Metal4 and Metal5. At the top the trunk also takes the wires into the
-partitions' clock pins, because the partition's own tree continues from there. Routed together with
-the other nets, 2.1 mm of the top's 116 mm of trunk had fallen to Metal2 and Metal3.
+tree as the insertion delay of the clock pin (``max_clock_tree_path``), so the tree builder balances
+the top's flops and memories against the partitions' flops and not against their clock pins, which
+it reaches about 1.5 ns earlier. On some builds the balance still left the partitions early, their
+memories most, and on others late. So the stage puts one ``sg13g2_buf_1`` in front of each
+partition's clock pin, estimates the flat spread of ``pix_clk`` from the top's own sinks and the
+partition's arrivals behind its pin (from its final report) with and without it, and keeps the
+buffers only where the spread is narrower with them. In this build it kept them (0.406 ns with,
+0.552 ns without). ``fab_clk`` has a small tree of its own in the band.
 
-In the first routing run the map pair and the dwell pair stood back to back. The Metal4 supply pins
-of both masters reach that edge at different x positions, so VDD of one memory touched VSS of the
-other, and these contacts were the 52 violations that detailed routing left. One grid step (1.68 um)
-between the pairs mended that (run quadrant-route-2), but the kit's DRC then found 160 NW.b1 markers
-there, since the two masters' NWells need 1.8 um of PWell between them (run quadrant-route-3). The
-dwell pair now stands two grid steps (3.36 um) below the map pair, and a DRC run on that layout reads
-no NW.b1 marker.
+The setup repair after the tree keeps every buffer. On several builds its buffering pass removed
+about 2,500 buffers and put back 1,900 with no regard to the partition pins that the repeaters are
+aligned with, and the routing stage's global route then overflowed 3,000 to 6,500 tracks instead of
+about 300. Hold is repaired with the slow and the fast corner loaded, after the tree and again on the
+global routes. As in the partition, the trunk is routed in a stage of its own, with every other net
+held back and both routers kept to Metal4 and Metal5. At the top the trunk also takes the wires into
+the partitions' clock pins, because the partition's own tree continues from there. Routed together
+with the other nets, 2.1 mm of the top's trunk had fallen to Metal2 and Metal3. In this build the
+top's trunk is 89.3 mm, all on Metal4 and Metal5 outside pin access, and the partitions' clock pins
+are reached at 1.06 ns.
+
+The ECO stage routes the trunk nets that it changes the same way, first and alone on Metal4 and
+Metal5, after clearing the other nets' low wires within 2 um of their pins (run eco-2).
 
 Runs
 ----
 
-The figures are from the routed levels at the slow corner on extracted wires, with hold also at the
-fast corner, 5% derates and clock uncertainty. The top is timed with the partition's routed views.
-Overflow is the global router's total in the routing stage, before detailed routing. The records
-are in ``runs/``.
+The figures are from the routed levels at the slow corner, with hold also at the fast corner, 5%
+derates and clock uncertainty, on the build of commit 55d58fe. The top is timed with the partition's
+routed views. Overflow is the global router's total in the routing stage, before detailed routing.
+The records are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -539,24 +707,25 @@ are in ``runs/``.
      - Hold, slow and fast (ns)
      - Overflow
      - Router violations
-   * - ``quadrant`` (levels-2)
-     - 72.7%
-     - +0.47
-     - +0.33, +0.08
-     - 1,040 tracks
+   * - ``quadrant`` (quadrant-compact-3)
+     - 75.1% of 1,016,596 um2
+     - +0.57
+     - +0.28, +0.06
+     - 3 tracks
      - 0
-   * - ``beatrice`` (levels-2)
-     - 65.8%
-     - +0.43
-     - +0.26, +0.08
-     - 917 of 1,665,827 tracks
+   * - ``beatrice`` (beatrice-compact-2)
+     - 61.6% of 876,246 um2
+     - +0.51
+     - +0.30, +0.11
+     - 1 track
      - 0
 
-Measured flat from the ``pix_clk`` port, the top's flops are clocked between 2.55 and 2.84 ns and
-the partitions' flops between 2.43 and 2.74 ns, with the east partitions' memories earliest at
-2.27 ns, so the insertion delay is 2.84 ns and the skew over every register and memory clock pin is
-0.57 ns. The whole sign-off runs on this build pass timing at both levels (partition setup +0.50 ns,
-hold +0.08 ns, runs quadrant-signoff-1 and beatrice-signoff-2), and their static IR drop passes, with
-the partitions' power at the top taken from their views. The floorplan check passed on both levels.
-TopMetal1's minimum density (25%) is not met by the straps alone. ``make images`` draws each placed
-level to ``place.png`` beside its DEF.
+In the top's routing stage, the incremental global route after the setup repair reports 199 tracks
+over the adjusted capacity on 140 gcell edges, nearly all of them vertical edges in the west strip
+north of the channel between the rows (x below 100 um, y from 1300 to 1370 um), where wires of the
+stream registers run north. Detailed routing leaves no violation there. On the same build, flat timing
+passes (setup +0.474 ns, hold +0.322 and +0.097 ns), and the flat clock report gives an insertion delay
+of 2.821 ns and a skew of 0.438 ns for ``pix_clk``. The sign-off runs quadrant-signoff-1 and
+beatrice-signoff-2 were made on the earlier, larger layout and do not apply to this one. TopMetal1's
+minimum density (25%) is not met by the straps alone. ``make images`` draws each placed level to
+``place.png`` beside its DEF.

@@ -258,6 +258,9 @@ pins (review finding B4):
 With the narrowed partition links (see Partition links), the same synthesis gives 29,869 instances,
 6,746 flops and 726,602 um2 for ``quadrant``, and 15,635 instances, 6,062 flops and 546,682 um2 for
 ``beatrice``.
+The RTL with fewer flops (see Flops, run synth-2) gives 29,691 instances, 6,458 flops and
+706,353 um2 for ``quadrant``, and 13,106 instances, 4,889 flops and 445,406 um2 for ``beatrice``.
+The layout is built from that netlist.
 
 Planned size
 ~~~~~~~~~~~~
@@ -373,9 +376,8 @@ flops, for these reasons:
 Outline
 ~~~~~~~
 
-The requirements' 7 mm2 at about 1.6:1 gives a die of 3346.56 x 2091.60 um (1245 reserved periods
-high and 6972 sites wide, 7.00 mm2, 1.60:1). Keeping the structure of the Beatrice-HPC floorplan,
-it divides as follows:
+As built, the die is 4011.36 x 2367.12 um (9.495 mm2, 1.69:1) and the partition 1493.76 x
+1164.24 um. The Beatrice-HPC floorplan derives each size. In short:
 
 .. list-table::
    :header-rows: 1
@@ -383,76 +385,59 @@ it divides as follows:
    * - Part
      - Size (um)
      - How it follows
-   * - Partition height
-     - 1026.48
-     - (2091.60 - 38.64) / 2, which is 611 x 1.68
-   * - Strips from west to east
-     - 120.96, 1128.96, 38.40, 1128.96, 147.84, 781.44
-     - west strip, partition, column channel, partition, corridor, east strip
+   * - Memory channels
+     - 112.56 and 85.68
+     - the nets that leave by the mouth (236 and 180) at 90% of the global router's 2.36 tracks per
+       um, on the 1.68 um grid
    * - Partition width
-     - 1128.96
-     - 16 strap pitches of 72.96 less the column channel, and the 26.88 um left over widens the
-       corridor
-   * - Memory column
-     - 784.48 x 1005.58
-     - 2 x 191.34 + 110 (map pair), 3.36, 2 x 219.77 + 70 (dwell pair)
-   * - Partition rows
-     - 449,100 um2
-     - 1,158,855 um2 of outline less the 709,717 um2 that the macros, their channels and keep-outs
-       take in the present partition
+     - 1493.76
+     - 21 strap pitches of 72.96 less the 38.40 channel between the columns
+   * - Partition height
+     - 1164.24
+     - the memory column (2 x 191.34 + 112.56 + 3.36 + 2 x 219.77 + 85.68 = 1023.82) and an inner
+       strip of at least 139.04 for the 65 stream pins, rounded up to 693 x 1.68. Its rows (1,016,596
+       um2) hold more than the 977,671 um2 that the cells ask for, so the pins set the height.
+   * - Partition corridor
+     - 258.72
+     - the east pins up to 247.38 and 10 um for the top's wires above them, on the 1.68 um grid
+   * - Die height
+     - 2367.12
+     - 2 x 1164.24 and the 38.64 channel between the rows
+   * - Strips from west to east
+     - 97.92, 1493.76, 38.40, 1493.76, 120.96, 766.56
+     - west strip, partition, column channel, partition, corridor, east strip
+   * - West strip
+     - 97.92
+     - 207 wires across it at 75% of 2.81 usable vertical tracks per um
+   * - East strip
+     - 766.56
+     - the buffer macro (685.49) with a 40.32 um margin on each side, rounded up to the site
    * - Top band
-     - 781.44 x 424.62
-     - die height less the three macro pairs (3 x 554.54 + 3.36)
-   * - Top rows
-     - about 686,000 um2
-     - the band, the west margin of the macros, the west strip's register rows, the repeater columns
-       and the channel between the partition rows
+     - 811.78
+     - the die height less two stacks of a macro pair, a 3.36 gap and a macro, centred on the
+       channel between the rows
+   * - Rows, used with padding
+     - 1,016,596 and 876,246 um2
+     - 75.1% in the partition and 61.6% at the top
 
-The memory column then leaves only 20.90 um beneath it, so the streams could no longer enter the
-partition below the dwell pair. Even ignoring that, the rows hold far less than the cells need:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Rows at 7 mm2 (um2)
-     - Cells that fit at 66% (um2)
-     - Cells that fit at 72.7% (um2)
-     - Cells placed now (um2)
-     - Cells planned (um2)
-   * - ``quadrant``
-     - 449,100
-     - 296,400
-     - 326,500
-     - 753,600
-     - 735,120
-   * - ``beatrice``
-     - 686,000
-     - 452,800
-     - 498,700
-     - 661,004
-     - 579,020
-   * - Whole design
-     - 2,482,400
-     - 1,638,400
-     - 1,804,700
-     - 3,675,400
-     - 3,519,500
-
-The partition routes today at 72.7% (run levels-2). At that density 7 mm2 holds 1.80 mm2 of padded
-cells, about half of the 3.52 mm2 that the changed plan leaves, and the partition alone would
-fill its rows to 164%. One lane would leave about 463,000 um2 of cells a partition, still 103% of its
-rows, and would halve the frame rate. So the 7 mm2 outline stays missed with this architecture. At
-the present 69% placement density of the partition, the changed plan takes 4 x 18,480 / 0.69 =
-107,100 um2 off the rows of the four partitions, and at the top's 67% another 81,990 / 0.67 =
-122,400 um2, so a rebuilt die would be about 0.23 mm2 smaller.
+The requirements' 7 mm2 at about 1.6:1 would be a die of 3346.56 x 2091.60 um (1245 reserved
+periods high and 6972 sites wide). Its partitions would be (2091.60 - 38.64) / 2 = 1026.48 um tall, and
+the memory column alone takes 1023.82 um of that, where the stream pins need 139.04 um below it. The
+area does not fit either. The 22 macros take 3.31 mm2, because the two-port macro is 0.151 mm2 by its
+LEF and not the 0.10 mm2 of the first estimate. The cells with scan flops and padding take 3.27 mm2
+at synthesis (4 x 706,353 + 445,406 um2) and 3.59 mm2 in the routed build (4 x 763,080 + 539,452
+um2). So macros and cells fill 6.90 mm2 before any channel, halo or free row, and at the 75% that the
+partition routes at, the cells alone need 4.79 mm2 of rows. One lane would halve the frame rate. So the
+7 mm2 outline stays missed with this architecture. Run outline-1 records the three attempts at it
+(fewer flops in the RTL, the partition compacted from its own wiring, and the top's organisation),
+and the miss is listed among the open items.
 
 RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at the narrowed partition links. Later RTL changes need a reason from a report, a
 review or a failing test, and the flop reductions above have theirs in the flop table of run synth-1.
-The outline stays as built until the partition is built again:
+The outline as built from that RTL with the flop reductions is:
 
 .. list-table::
    :header-rows: 1
@@ -462,22 +447,18 @@ The outline stays as built until the partition is built again:
      - Height (um)
      - Area (um2)
    * - ``beatrice``
-     - 4049.28
-     - 2451.12
-     - 9,925,271
+     - 4011.36
+     - 2367.12
+     - 9,495,370
    * - ``quadrant``
      - 1493.76
-     - 1206.24
-     - 1,801,833
+     - 1164.24
+     - 1,739,095
 
-This is 9.93 mm2 at 1.65:1. The Beatrice-HPC floorplan derives each size from the memory channels'
-wire counts, the strap pitch, the rows that the cells need and the Metal5 tracks that the top's buses
-need over the corridors, and counts those tracks in its Track counts. The channel between the
-partition columns carried about 190 signals of the edge exchange and the configuration bus on 96
-usable tracks, and the top's global route overflowed there (1.2% of its tracks, run beatrice-place-4).
-With the point-to-point links of Partition links the top's global route overflows 977 of 1,664,857
-tracks (0.059%) and detailed routing leaves no violation (run beatrice-route-1). The requirements'
-7 mm2 stays missed and is listed among the open items.
+This is 9.495 mm2 at 1.69:1. Both levels route with no router violation. The global route of the
+routing stage overflows 3 tracks in the partition and 1 at the top, with setup at +0.57 ns and
++0.51 ns on the route check. The requirements' 7 mm2 stays missed and is listed among the open
+items.
 
 Units
 -----
@@ -744,8 +725,9 @@ Memory reads bind the period. The slow corner's clock-to-output is 6.42 to 6.59 
 and 6.45 to 6.86 ns for the two-port macro, over their tables' slew and load. With the 5% late derate,
 the two-port macro's 6.6 ns at a typical load becomes 6.9 ns. Out of 7.8125 ns, less 0.23 ns of
 uncertainty and about 0.32 ns of scan-flop setup, that leaves about 0.35 ns for wire and clock skew.
-So the capture flops sit at the pins, the macros' clock pins get a short, early branch of the tree, and
-no logic stands between a macro and its capture flop. The synthesis estimate gives 0.44 ns of slack on
+So the capture flops sit at the pins, and no logic stands between a macro and its capture flop. Each
+dwell capture flop is clocked one buffer after its memory's clock pin, so the memory launches before
+its capture flop. The synthesis estimate gives 0.44 ns of slack on
 the map read and 0.29 ns on the dwell read, with scan setup counted.
 
 Logic stages were sized so that each holds at most one 16x8 partial-product array or one 26-bit

@@ -478,3 +478,12 @@ padding counted where the stage has no layout yet.
      - 1
      - 16 after ECO
      - 481,730
+   * - `outline-1 <outline-1.rst>`_
+     - both, 4011.36 x 2367.12 um (9.495 mm2), build of 55d58fe
+     - three attempts at the 7 mm2 outline, detailed route at both levels
+     - +0.57 partition, +0.51 top
+     - 0
+     - +0.06 and +0.11 at fast
+     - 3 and 1
+     - 0
+     - 691,673 and 482,857
