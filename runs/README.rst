@@ -478,6 +478,15 @@ padding counted where the stage has no layout yet.
      - 1
      - 16 after ECO
      - 481,730
+   * - `beatrice-compact-3 <beatrice-compact-3.rst>`_
+     - ``beatrice``, routing stage of the build of 5b0bcf2 up to the incremental global route
+     - global route after the repairs, cause found, not fixed
+     - +0.41
+     - 0
+     - +0.15 at fast
+     - 0 and 199
+     -
+     -
    * - `outline-1 <outline-1.rst>`_
      - both, 4011.36 x 2367.12 um (9.495 mm2), build of 55d58fe
      - three attempts at the 7 mm2 outline, detailed route at both levels
