@@ -79,6 +79,43 @@ within a few microns. The other gives every stream input its hold delay at place
 delay cell behind the port buffer placed with the registers, so that ``repair_hold`` on global
 routes has little left to do in the strip. Either needs the top to be built again from placement.
 
+Taller stream-register rows
+---------------------------
+
+A further run (``build/lead/top3``) gave the stream registers room for their hold buffers: the west
+strip's rows reached 722.40 um north and 369.60 um south of the row channel in place of 646.80 and
+329.28 um, with the scripts of commit cdc12f4 otherwise. Both global routes of the routing stage then
+read 0 and 1 track, and setup rose to +0.50 ns at the route check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rows 646.80 / 329.28 um (committed)
+     - Rows 722.40 / 369.60 um
+   * - Overflow, first and second global route of the routing stage
+     - 0 and 199
+     - 0 and 1
+   * - Route check setup, hold slow, hold fast (ns)
+     - +0.51, +0.30, +0.11
+     - +0.50, +0.34, +0.13
+   * - ECO check
+     - pass
+     - FAIL, 7 shorts
+   * - Rule report (trunk, reserved, padding)
+     - 0, 0, 0
+     - 0, 3, 0
+   * - Top utilization with padding
+     - 61.6%
+     - 61.5%
+
+The ECO stage failed on it. Its route of the other nets moved one trunk net below Metal4, and each
+of its three rounds that route that trunk net alone again, with the other nets held as obstructions,
+left 7 shorts on ``_01101_``, ``_04027_`` and ``_04015_`` at (3664, 1189) um, three of them Metal5
+shapes on a reserved track. The taller rows were therefore not kept, and the ECO's fallback for a
+trunk net that the final route moves is a known weakness: it needs the nets that cross the trunk
+net's pins routed again with it, as its first route already does.
+
 Not met and not checked
 -----------------------
 
