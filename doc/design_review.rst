@@ -349,8 +349,10 @@ partition's input register. L is the cycle of a frame's last beat there, s that 
        stage. A stage's first pixel is then a valid pixel at count 0, and W7's last is count 511.
        Neither ``in_frame_sync`` nor a map access of word 0 restarts them. The lane saves 109 flops
        instead of 118
-     - ``+test=gains`` with gaps inside every frame (the RTL's gain assertion at every frame start).
-       To be added to ``+test=dwell``: a map read of word 0 in a gap inside a dwell frame
+     - ``+test=gains``, a gap of 1 to 4 cycles inside every frame, which the run confirms at the
+       ports (the RTL's gain assertion at every frame start). ``+test=dwell``, map reads of word 0
+       in a gap of 24 cycles inside both frames of a dwell of 2, with that dwell and the next checked
+       against the model
    * - T2
      - A frame whose ``frame_sync`` comes 40 cycles after the last beat can start a dwell and take a
        commit. With the specification's bound of 32 cycles for the last window, the frame before
@@ -361,8 +363,8 @@ partition's input register. L is the cycle of a frame's last beat there, s that 
        the Partition text it is 29 (the window of beat 494 twelve cycles after beat 511, then one a
        cycle). State that W9 is the last stage that reads an active setting, so the load comes at
        least 4 cycles after the last read at a 40-cycle gap and 28 at 64
-     - To be added to ``+test=dwell``: a commit frame 40 cycles after a dwell-1 frame, with a new
-       weight table and window, and the frame before checked word for word against the model
+     - ``+test=dwell``, a commit frame 40 cycles after a dwell-1 frame, with a new weight table and
+       window and the solver on (k = 1), and the frame before checked word for word against the model
    * - T3
      - ``frame_sync`` high for two cycles, then a whole frame, then ``frame_sync`` 40 cycles after its
        last beat. The first frame is completed with 512 zero beats while the second, dropped, takes
@@ -373,8 +375,8 @@ partition's input register. L is the cycle of a frame's last beat there, s that 
      - ``frame_seq`` measures the gap of every ``frame_sync`` from the last beat that it passed to the
        partitions, inserted zero beats included, and the completion of a cut frame starts in the
        cycle after the early ``frame_sync``
-     - To be added to ``+test=framing``: this sequence, with a testbench assertion of at least 40
-       cycles from the last beat to ``in_frame_sync`` at the partition ports
+     - ``frame_seq_tb``, this sequence, with an assertion of at least 40 cycles from the last beat to
+       ``in_frame_sync`` at the unit's partition-side outputs
    * - T4
      - Stream 3 exactly 9 cycles behind the others for a whole frame. The interface's prose fills a
        stream more than 8 cycles behind, but its formula first fills at 10, because at 9 the stream
@@ -385,9 +387,9 @@ partition's input register. L is the cycle of a frame's last beat there, s that 
      - Write the rule as the formula acts, a stream more than 9 cycles behind. The top's bound on the
        skew of beat k at the partitions is then 9 in every case, and the partition's port rule keeps
        its 10
-     - To be added to ``+test=framing``: stream 0 nine cycles ahead of the others without gaps in a
-       dwell-1 frame (no ``lag_fill``, no ``align_overflow``, every word paired), then ten ahead (one
-       zero beat, ``lag_fill``)
+     - ``+test=framing``, stream 0 nine cycles ahead of the others without gaps in a dwell-1 frame
+       (``STATUS`` reads 0, every word as the model), then ten ahead (``lag_fill`` and ``excess``,
+       and the output as the model with one zero beat ahead of streams 1 to 3)
    * - T5
      - Test-mode reset in mid-frame. In the two edges with the gates open every register behind a
        clock gate loads its input, and the plan rewrites only the settings afterwards. A counter or
@@ -400,8 +402,8 @@ partition's input register. L is the cycle of a frame's last beat there, s that 
        FIFO and line-buffer entries, capture registers). Counters, pointers, valid bits, state and the
        lane's frame flags take their enables in logic. The lane's counters also recover at the next
        beat 0 at W0 (T1)
-     - ``+test=dwell``, the test-mode reset in mid-frame extended to the first whole output frame after
-       it: 512 words, ``out_last`` on word 511, values as the model
+     - ``+test=dwell``, the test-mode reset in mid-frame, then the first output frame after it
+       checked: 512 words, ``out_last`` on word 511, values as the model
    * - T6
      - Fabric reset while a map write waits for its lane in mid-frame. The lane reads the request with
        no copy, so the bridge stays busy until the quadrant answers, up to 512 pixel cycles plus the
@@ -414,8 +416,10 @@ partition's input register. L is the cycle of a frame's last beat there, s that 
        testbench), and after that waits with ``HREADYOUT`` low until the bridge is idle, at most
        4.2 us after ``fab_rst_n`` rises. ``BRIDGE.busy`` reads 1 while the pixel side finishes an
        access issued before the reset
-     - To be added to ``+test=bus``: this case, an access every fabric cycle after the release until
-       the first OKAY, and the half read back with the posted value
+     - ``+test=bus``, this case, then reads of the pixel domain with no idle cycle until the first
+       OKAY: ERROR up to the sixth ``fab_clk`` edge after the release, ``BRIDGE`` busy once
+       ``pix_reset`` reads 0, the first OKAY 3.28 us after the release, and the half read back with
+       the posted value
    * - T7
      - Pixel reset with results in ``out_align`` and an output frame half sent. The reset list names
        the output buffer but not ``out_align`` or ``out_stage``, and the interface does not say what
@@ -425,7 +429,8 @@ partition's input register. L is the cycle of a frame's last beat there, s that 
      - Name ``out_align`` and ``out_stage`` in the pixel reset. The interface states that an output
        frame cut by a pixel reset ends without ``out_last`` and that the first word after the reset
        starts a new output frame
-     - To be added to ``+test=framing``: this reset, then one whole output frame checked
+     - ``+test=framing``, this reset with streams skewed by 0, 3, 9 and 6 cycles and an output frame
+       half sent, then one whole output frame checked from its first word
    * - T8
      - ``COMMIT`` written in the cycle in which ``frame_seq`` accepts the ``frame_sync`` of a frame
        that starts a dwell. With a dwell of 256 frames the two possible outcomes lie 256 frames apart,
@@ -433,8 +438,9 @@ partition's input register. L is the cycle of a frame's last beat there, s that 
      - low
      - Add the row: the commit is pending from the cycle after the write, so it goes to the next frame
        that starts a dwell, and ``COMMIT`` reads 1 until then
-     - To be added to ``top_config_tb``: the ``COMMIT`` write moved one cycle a step across that
-       ``frame_sync``
+     - ``top_config_tb``, the ``COMMIT`` write moved one cycle a step across that ``frame_sync``, in
+       four phases of ``fab_clk``, from 4 cycles after it to 5 before. Writes 2 or more cycles
+       ahead go to that frame, later ones to the next frame, with ``COMMIT`` at 1 until then
    * - T9
      - The Flops table starts from the first synthesis (6,741 and 5,997 flops) and Planned size from
        the narrowed one (6,746 and 6,062), so the planned 4,839 flops of ``beatrice`` miss the 65

@@ -280,6 +280,15 @@ padding counted where the stage has no layout yet.
      -
      -
      -
+   * - `review-tests-1 <review-tests-1.rst>`_
+     - ``beatrice``
+     - RTL, tests of the third review (bench 33.6 s)
+     -
+     -
+     -
+     -
+     -
+     -
    * - `reset-tree-1 <reset-tree-1.rst>`_
      - both
      - reset trees, detailed route

@@ -140,6 +140,52 @@ module beatrice_tb;
     .hrdata  (ahb_hrdata)
   );
 
+  // Port observers
+
+  // Lengths of the output frames as transferred, from the last clear of the count
+  int words_in_frame = 0;
+  int frame_lengths [$];
+
+  always @(posedge pix_clk)
+    if (pix_rst_n && out_valid && out_ready) begin
+      words_in_frame++;
+      if (out_last) begin
+        frame_lengths.push_back(words_in_frame);
+        words_in_frame = 0;
+      end
+    end
+
+  function automatic void clear_frame_lengths();
+    words_in_frame = 0;
+    frame_lengths.delete();
+  endfunction
+
+  // For each frame of 512 beats on stream 0, whether the stream had an idle cycle between its
+  // first and last beat
+  int stream_beats = 0;
+  bit stream_idle = 1'b0;
+  bit stream_gap = 1'b0;
+  bit frame_gaps [$];
+
+  always @(posedge pix_clk)
+    if (frame_sync) begin
+      stream_beats = 0;
+      stream_idle  = 1'b0;
+      stream_gap   = 1'b0;
+    end else if (rx_valid[0] && stream_beats < 512) begin
+      stream_gap |= stream_idle;
+      stream_beats++;
+      if (stream_beats == 512)
+        frame_gaps.push_back(stream_gap);
+    end else if (stream_beats > 0) begin
+      stream_idle = 1'b1;
+    end
+
+  int fab_edges = 0;
+
+  always @(posedge fab_clk)
+    fab_edges++;
+
   // Run state
 
   string        test = "workload";
@@ -626,6 +672,8 @@ module beatrice_tb;
     dwell_phase();
     saturation_phase();
     commit_phase();
+    word_zero_phase();
+    short_gap_commit_phase();
     limits_phase();
     test_mode_phase();
   endtask
@@ -642,6 +690,8 @@ module beatrice_tb;
     stuck_sync_checks();
     program_calibration(1);
     broken_phase();
+    lead_phase();
+    output_reset_phase();
     backpressure_phase();
   endtask
 
@@ -650,6 +700,12 @@ module beatrice_tb;
     start_with_maps(16'h0800);
     gain_gap_phase();
     centre_phase();
+    foreach (frame_gaps[n])
+      if (!frame_gaps[n])
+        fail($sformatf("frame %0d of the gains run had no gap inside it on stream 0", n));
+    if (frame_gaps.size() != frames_sent)
+      fail($sformatf("%0d of the %0d frames of the gains run had 512 beats on stream 0", frame_gaps.size(),
+                     frames_sent));
   endtask
 
   task automatic run_bus();
@@ -879,6 +935,101 @@ module beatrice_tb;
     finish_phase("commit");
   endtask
 
+  // Map reads of word 0 in a gap inside both frames of a dwell of 2 (third review T1). The read is
+  // issued 100 cycles into the frame, so the first free map cycle that it finds is the gap of 24
+  // cycles at beat 300. The lane's pixel counters must not restart on it, or the results after the
+  // gap go to the wrong dwell words.
+  task automatic word_zero_phase();
+    frame_plan_t  plan = normal_plan(64);
+    frame_request request;
+    logic [31:0]  value;
+    logic         error;
+    int           waits;
+    int           answered;
+    int           last_beat;
+
+    set_dwell(2);
+    commit();
+    run_frames(1, CALIBRATED, plan);
+    while (model.dwell_pos != 0)
+      run_frames(1, CALIBRATED, plan);
+
+    plan.hole_beat   = 300;
+    plan.hole_length = 24;
+    for (int frame = 0; frame < 2; frame++) begin
+      int q = 1 + frame;
+      int lane = frame;
+      request = queue_frame(plan, CALIBRATED);
+      fork
+        wait_frame(request);
+        begin
+          wait_sync(request, 100);
+          bus(1'b0, map_addr(q, lane, 0, frame), '0, value, error, waits);
+          answered  = driver.edge_count;
+          last_beat = request.sync_at + 512 + plan.hole_length;
+          if (error || value !== (frame ? model.map[q][lane][0][63:32] : model.map[q][lane][0][31:0]))
+            fail($sformatf("word 0 of the map of quadrant %0d, lane %0d read in a gap returned 0x%08h%s", q, lane,
+                           value, error ? " with ERROR" : ""));
+          if (answered >= last_beat)
+            fail($sformatf("the map read of word 0 ended %0d cycles after the frame_sync, after the frame's last beat",
+                           answered - request.sync_at));
+        end
+      join
+    end
+
+    // The next dwell, without gaps
+    run_frames(2, CALIBRATED, normal_plan(64));
+    finish_phase("word 0 in a gap");
+  endtask
+
+  // A commit frame 40 cycles after a dwell-1 frame, with a new weight table and window (third review
+  // T2). The frame before reads its weights at W9 until 38 cycles after its last beat, and the new
+  // set loads 42 cycles after it, so every word of that frame must have the old table. The solver
+  // runs with k = 1, so that the window of its last pixels shows in the later gains too.
+  task automatic short_gap_commit_phase();
+    frame_plan_t  plan = normal_plan(64);
+    frame_plan_t  short_plan = normal_plan(40);
+    frame_request previous;
+
+    set_dwell(1);
+    commit();
+    set_ctrl(1'b1, 1);
+    while (model.dwell_pos != 0 || model.dwell_active != 0)
+      run_frames(1, CALIBRATED, plan);
+
+    // The new set, shadow only
+    shadow_frame(plan);
+
+    previous = queue_frame(plan, CALIBRATED);
+    void'(queue_frame(short_plan, CALIBRATED));
+    fork
+      wait_frame(previous);
+      begin
+        wait_sync(previous, 60);
+        commit();
+        check_reg(COMMIT_ADDR, 32'd1, "COMMIT in the frame before the commit frame");
+      end
+    join
+    run_frames(2, CALIBRATED, plan);
+    check_reg(COMMIT_ADDR, 32'd0, "COMMIT after the commit frame");
+    finish_phase("commit at a 40-cycle gap", 32'(1 << SHORT_GAP));
+    set_ctrl(1'b0, 4);
+  endtask
+
+  task automatic shadow_frame(input frame_plan_t plan);
+    frame_request request = queue_frame(plan, CALIBRATED);
+    fork
+      wait_frame(request);
+      begin
+        wait_sync(request, 10);
+        for (int s = 0; s < 16; s++)
+          set_weight(BROADCAST, s, 16'(16'h7800 - 16'h0600 * s), (s % 2 == 0) ? 16'h2400 : 16'hE000);
+        set_window(BROADCAST, 17'd18000, 17'd30000);
+        wait_idle();
+      end
+    join
+  endtask
+
   // Arithmetic at its limits, with streams 2 and 3 leading: rates and f saturated, weights past
   // 1.0, q_x saturated, and a window charge sum past 26 bits that the solver then divides by
 
@@ -943,6 +1094,19 @@ module beatrice_tb;
     end
   endtask
 
+  // Frames with a gap of 1 to 4 cycles inside each, on all streams at one beat. The lane's pixel
+  // counters at W7, W9 and W12 count valid pixels, so a gap must move none of them (third review T1).
+  task automatic run_gapped_frames(input int number, input image_kind_t kind, input frame_plan_t plan);
+    int           beats [8] = '{1, 511, 17, 256, 494, 100, 495, 31};
+    frame_request request;
+    for (int i = 0; i < number; i++) begin
+      plan.hole_beat   = beats[(frames_sent + i) % 8];
+      plan.hole_length = 1 + (frames_sent + i) % 4;
+      request = queue_frame(plan, kind);
+    end
+    wait_frame(request);
+  endtask
+
   // Gains at the minimum gap, with 0 and 8 cycles of skew (review O5)
 
   task automatic gain_gap_phase();
@@ -953,11 +1117,11 @@ module beatrice_tb;
     // k = 0, so that every gain is the last frame's ratio and a late one shows in the data
     set_ctrl(1'b1, 0);
 
-    run_frames(6, ALTERNATING, plan);
+    run_gapped_frames(6, ALTERNATING, plan);
     plan.skew = '{0, 8, 4, 8};
-    run_frames(6, ALTERNATING, plan);
+    run_gapped_frames(6, ALTERNATING, plan);
     plan.skew = '{8, 0, 8, 0};
-    run_frames(4, ALTERNATING, plan);
+    run_gapped_frames(4, ALTERNATING, plan);
     finish_phase("gain timing");
   endtask
 
@@ -975,7 +1139,7 @@ module beatrice_tb;
     set_ctrl(1'b1, 12);
     set_min_pixels(119);
 
-    run_frames(6, CENTRE, normal_plan(64));
+    run_gapped_frames(6, CENTRE, normal_plan(64));
     finish_phase("centre lines");
   endtask
 
@@ -1074,6 +1238,84 @@ module beatrice_tb;
       join
     end
     finish_phase("broken frames");
+  endtask
+
+  // Stream 0 nine cycles ahead of the others without gaps, then ten (third review T4). At nine no
+  // zero beat is inserted and out_align's FIFOs of 10 hold the lead with no entry to spare. At ten,
+  // streams 1 to 3 get one zero beat in the cycle before their first beat, their own beats move
+  // back by one, and their last beat finds the frame closed.
+  task automatic lead_phase();
+    frame_plan_t  plan = normal_plan(64);
+    frame_request request;
+
+    plan.skew = '{0, 9, 9, 9};
+    run_frames(1, CALIBRATED, plan);
+    repeat (100)
+      @(posedge pix_clk);
+    check_reg(STATUS_ADDR, 32'd0, "STATUS after a frame with stream 0 nine cycles ahead");
+
+    plan.skew = '{0, 10, 10, 10};
+    request = queue_frame(plan, CALIBRATED, 1'b1);
+    wait_sync(request, 540);
+    for (int q = 1; q < 4; q++) begin
+      image.fill_ahead(q, 1);
+      request.events.broken[q] = 1'b1;
+    end
+    frames_broken++;
+    request.released = 1'b1;
+    wait_frame(request);
+    repeat (100)
+      @(posedge pix_clk);
+    check_reg(STATUS_ADDR, 32'((1 << LAG_FILL) | (1 << EXCESS)), "STATUS after a frame with stream 0 ten cycles ahead");
+    write_reg(STATUS_ADDR, 32'h0000_00FF);
+
+    run_frames(1, CALIBRATED, normal_plan(64));
+    finish_phase("stream 0 ahead");
+  endtask
+
+  // Pixel reset with results waiting in out_align and an output frame half sent (third review T7).
+  // The cut frame must end without out_last, and the first word after the reset must start a new
+  // output frame that is whole and as the model.
+  task automatic output_reset_phase();
+    frame_plan_t  plan = normal_plan(64);
+    frame_request request;
+    int           finished;
+    int           sent;
+
+    plan.skew = '{0, 3, 9, 6};
+    run_frames(1, CALIBRATED, plan);
+    request = queue_frame(plan, CALIBRATED);
+    fork
+      wait_frame(request);
+      begin
+        wait_sync(request, 320);
+        @(negedge pix_clk);
+        finished = monitor.frames_finished;
+        sent     = words_in_frame;
+        if (sent < 128 || sent > 384)
+          fail($sformatf("the pixel reset came with %0d words of the output frame sent, not about half", sent));
+        pix_rst_n = 1'b0;
+        driver.abort(driver.edge_count + 1);
+        forget_pixel_state();
+        repeat (16)
+          @(negedge pix_clk);
+        pix_rst_n = 1'b1;
+      end
+    join
+    if (!request.events.aborted)
+      fail("the frame under the pixel reset was not cut by it");
+    wait_pixel_side();
+    if (monitor.frames_finished != finished || monitor.valid_since_reset != 0)
+      fail($sformatf("after the pixel reset %0d output frames ended and out_valid was high in %0d cycles, before any frame",
+                     monitor.frames_finished - finished, monitor.valid_since_reset));
+    clear_frame_lengths();
+
+    program_calibration(1);
+    run_frames(1, CALIBRATED, plan);
+    finish_phase("pixel reset with an output frame half sent");
+    if (frame_lengths.size() != 1 || frame_lengths[0] != 512)
+      fail($sformatf("after the pixel reset %0d output frames came, the first of %0d words", frame_lengths.size(),
+                     frame_lengths.size() > 0 ? frame_lengths[0] : 0));
   endtask
 
   // Output stalls, random backpressure and a slow packer (review O3, second review R4)
@@ -1413,6 +1655,55 @@ module beatrice_tb;
     check_reg(quadrant_addr(3, 7), 32'h0000_4000, "WEIGHT 7 after the short pixel resets");
   endtask
 
+  // Called right after the access in the first cycle after a fabric reset that cut a map write
+  // waiting for its lane (third review T6). Reads of MANUAL_GAIN 1 follow with no idle cycle, and
+  // after each ERROR reads of BRIDGE until pix_reset reads 0. Every read of the pixel domain up to
+  // the fifth fab_clk edge after the release must end with ERROR, none after the ninth or after
+  // pix_reset read 0, and BRIDGE must read busy once pix_reset reads 0. The first read that gets
+  // through waits with hreadyout low until the quadrant has answered, at most 4.2 us after the release.
+  task automatic accesses_after_fabric_reset(input real release_time, input int release_edge);
+    logic [31:0] value;
+    logic        error;
+    int          waits;
+    int          address_edge;
+    int          last_error_edge = 0;
+    bit          seen_clear = 1'b0;
+    bit          okay = 1'b0;
+
+    for (int n = 0; n < 20 && !okay; n++) begin
+      address_edge = fab_edges + 1 - release_edge;
+      master.access_at_edge(1'b0, 16'(MANUAL_GAIN_ADDR + 4), '0, value, error, waits);
+      if (error) begin
+        last_error_edge = address_edge;
+        if (seen_clear || address_edge > 9)
+          fail($sformatf("a read at the fab_clk edge %0d after the release ended with ERROR%s", address_edge,
+                         seen_clear ? ", after BRIDGE.pix_reset read 0" : ""));
+        for (int m = 0; m < 20 && !seen_clear; m++) begin
+          master.access_at_edge(1'b0, BRIDGE_ADDR, '0, value, error, waits);
+          if (!value[1]) begin
+            seen_clear = 1'b1;
+            if (!value[0])
+              fail("BRIDGE read idle while the quadrant still had the map write from before the fabric reset");
+          end
+        end
+      end else begin
+        okay = 1'b1;
+        if (address_edge <= 5)
+          fail($sformatf("a read at the fab_clk edge %0d after the fabric reset got through", address_edge));
+        if (value !== 32'h0000_3E00)
+          fail($sformatf("MANUAL_GAIN 1 read 0x%08h after the fabric reset", value));
+        if (waits == 0)
+          fail("the first read after the fabric reset did not wait for the quadrant to finish the map write");
+        $display("fabric reset: last ERROR at the fab_clk edge %0d after the release, first OKAY %0.0f ns after it with %0d waits",
+                 last_error_edge, $realtime - release_time, waits);
+        if ($realtime - release_time > 4200.0)
+          fail($sformatf("the first OKAY came %0.0f ns after the fabric reset, over 4.2 us", $realtime - release_time));
+      end
+    end
+    if (!okay)
+      fail("no read of the pixel domain ended with OKAY after the fabric reset");
+  endtask
+
   // Each domain reset alone in mid-traffic, and an access in the first cycle after each
   // (review L1, second review R3 and R5)
 
@@ -1423,6 +1714,8 @@ module beatrice_tb;
     logic         error;
     int           waits;
     logic [31:0]  new_word = 32'h0123_4567;
+    real          release_time;
+    int           release_edge;
 
     short_reset_phase();
 
@@ -1455,9 +1748,12 @@ module beatrice_tb;
         repeat (5)
           @(negedge fab_clk);
         fab_rst_n = 1'b1;
+        release_time = $realtime;
+        release_edge = fab_edges;
         master.access_at_edge(1'b1, 16'(MANUAL_GAIN_ADDR + 4), 32'h0000_1234, value, error, waits);
         if (!error)
           fail("a write in the first cycle after the fabric reset ended with OKAY");
+        accesses_after_fabric_reset(release_time, release_edge);
         check_reg(16'(MANUAL_GAIN_ADDR + 4), 32'h0000_3E00, "MANUAL_GAIN 1 after the write refused at the fabric reset");
         check_bridge(32'h0000_0004, "after the fabric reset");
         write_reg(BRIDGE_ADDR, 32'h0000_0004);
@@ -1863,6 +2159,7 @@ module beatrice_tb;
     localparam int GAIN_EDGE = 54;
     frame_plan_t  plan = normal_plan(64);
     frame_request request;
+    int           delivered;
 
     // The limits phase left pixel gains of 4 on every 32nd word, where a cross gain of 1.1
     // saturates q_x of a bright pixel
@@ -1888,8 +2185,15 @@ module beatrice_tb;
     if (!request.events.aborted)
       fail("the frame under the test-mode reset was not cut by it");
     after_test_mode_reset("in mid-frame");
+
+    // The first output frame after it must be whole, with out_last on its last word (third review T5)
+    clear_frame_lengths();
+    delivered = monitor.frames_delivered;
     run_frames(2, CALIBRATED, plan);
     finish_phase("test-mode reset in mid-frame");
+    if (frame_lengths.size() != 2 || frame_lengths[0] != 512 || monitor.frames_delivered != delivered + 2)
+      fail($sformatf("after the test-mode reset in mid-frame %0d output frames came, the first of %0d words",
+                     frame_lengths.size(), frame_lengths.size() > 0 ? frame_lengths[0] : 0));
 
     // Quadrant 0 holds its new gain in its input register for one cycle, 55 edges after the
     // last beat. The pulses fall in that cycle and in the one either side.

@@ -310,6 +310,25 @@ package beatrice_tb_pkg;
             end
     endfunction
 
+    // Stream q as its quadrant receives it after the given number of zero beats of lag fill at the
+    // start of the frame. Its own beats move back by as many, and its last ones become excess beats.
+    function void fill_ahead(input int q, input int beats);
+      for (int b = 511; b >= 0; b--)
+        for (int lane = 0; lane < 2; lane++) begin
+          int row = beatrice_model_pkg::det_row(q, b / 16);
+          int col = beatrice_model_pkg::det_col(q, 2 * (b % 16) + lane);
+          if (b >= beats) begin
+            int from_row = beatrice_model_pkg::det_row(q, (b - beats) / 16);
+            int from_col = beatrice_model_pkg::det_col(q, 2 * ((b - beats) % 16) + lane);
+            counts[row][col]  = counts[from_row][from_col];
+            charges[row][col] = charges[from_row][from_col];
+          end else begin
+            counts[row][col]  = '0;
+            charges[row][col] = '0;
+          end
+        end
+    endfunction
+
     // Once the frame is sent, the pixels of beats that never came become the zero pixels of lag
     // fill or of the early frame_sync, as the quadrants receive them
     function void receive(input int sent [4]);

@@ -75,7 +75,10 @@ module frame_seq_tb;
             check(beat_count[n] == 512, $sformatf("stream %0d had %0d beats in its frame", n, beat_count[n]));
           end
         end
-        check(cycle - last_beat_cycle >= 40, $sformatf("frame sync %0d cycles after the last beat", cycle - last_beat_cycle));
+        // the partition's port rule, whatever the streams did
+        assert (cycle - last_beat_cycle >= 40)
+          else check(1'b0, $sformatf("in_frame_sync %0d cycles after the last beat at the partition ports",
+                                     cycle - last_beat_cycle));
         frames_out++;
         flags.push_back({q_frame_first, q_frame_last, q_frame_hold, q_frame_commit, 1'b1});
         for (int n = 0; n < 4; n++) begin
@@ -390,6 +393,25 @@ module frame_seq_tb;
     idle(4);
     expect_flags(1, 1, 0, 0, "frame after a dead stream");
     check(drop_events == 1 && early_events == 0 && frame_events == 1, "dropped frame with a dead stream ends");
+
+    // frame_sync high for two cycles, then a whole frame, then frame_sync 40 cycles after its last
+    // beat. The first frame is completed with zero beats while the dropped one takes the real beats,
+    // and both must end in the same cycle for the partitions to see the 40 cycles.
+    clear_counts();
+    sync_after(64);
+    pulse_sync();
+    drive(all512, no_skew, no_stall, zero_len);
+    idle(8);
+    check(fill_count[0] == 512 && fill_count[1] == 512 && fill_count[2] == 512 && fill_count[3] == 512,
+          $sformatf("frame of a two-cycle frame_sync completed with %0d zero beats", fill_count[0]));
+    sync_after(40);
+    clean_frame(0);
+    idle(4);
+    expect_flags(1, 1, 0, 0, "frame opened by a two-cycle frame_sync");
+    expect_flags(1, 1, 1, 0, "frame 40 cycles after a dropped frame");
+    check(early_events == 1 && drop_events == 1 && short_events == 1 && frame_events == 2,
+          $sformatf("two-cycle frame_sync events: %0d early, %0d dropped, %0d short, %0d accepted", early_events,
+                    drop_events, short_events, frame_events));
 
     // commit of a three-frame dwell, with a dropped and a held frame inside
     clear_counts();

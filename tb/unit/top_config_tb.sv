@@ -238,6 +238,19 @@ module top_config_tb;
     end
   end
 
+  // Cycles in which pix_regs takes a COMMIT write and frame_seq accepts a frame_sync
+  int commit_cycle = 0;
+  int accept_cycle = 0;
+
+  always @(negedge pix_clk) begin
+    if (u_dut.u_pix_regs.write && u_dut.u_pix_regs.reg_index == 6'h02 && u_dut.u_pix_regs.reg_wdata[0]) begin
+      commit_cycle = cycle;
+    end
+    if (u_dut.u_frame_seq.accept) begin
+      accept_cycle = cycle;
+    end
+  end
+
   // Watchdog
   initial begin
     #30ms;
@@ -248,6 +261,14 @@ module top_config_tb;
   // Sweep of the commit frame's start across a broadcast write, one pixel cycle a step
   localparam int SWEEP = 64;
   localparam int WRITE_DELAY = 46;
+
+  // Sweep of a COMMIT write across the frame_sync of a frame that starts a dwell, one pixel cycle a
+  // step. DWELL is 0, so every frame starts one.
+  localparam int COMMIT_FIRST = 4;
+  localparam int COMMIT_STEPS = 9;
+  localparam int COMMIT_PASSES = 4;
+
+  logic [4:0] distance_seen = '0;
 
   int active_table = 0;
   int old_frames = 0;
@@ -323,6 +344,72 @@ module top_config_tb;
     check(lowest_offset <= -2 && highest_offset >= 40, "the sweep covers the commit frame's first 40 cycles");
     check(new_frames > 0 && old_frames > 0, "the sweep has writes on both sides of the commit");
     check(latest_taken < earliest_missed, "every write that lands before the commit takes effect, and no later one");
+
+    // COMMIT across a frame_sync: only a frame_sync accepted two or more cycles after the write takes
+    // the commit, and a later one stays pending for the next frame
+    // Each pass moves the write by a quarter of a fab_clk period, so that together the passes meet
+    // every distance around the boundary.
+    lowest_offset = 1000;
+    highest_offset = -1000;
+    new_frames = 0;
+    old_frames = 0;
+    for (int step = 0; step < COMMIT_PASSES * COMMIT_STEPS; step++) begin
+      int          new_table;
+      int          distance;
+      logic [31:0] pending;
+      bit          taken;
+      string       outcome;
+
+      new_table = (active_table == 1) ? 2 : 1;
+      write_word(16'h0200, weight_of(new_table));
+      wait_bridge_idle();
+
+      @(negedge pix_clk);
+      fork
+        begin
+          repeat (COMMIT_FIRST + step % COMMIT_STEPS) @(negedge pix_clk);
+          run_frame();
+        end
+        begin
+          #(20.0 / COMMIT_PASSES * (step / COMMIT_STEPS));
+          write_word(16'h0108, 32'h1);
+        end
+      join
+      read_word(16'h0108, pending);
+      repeat (600) @(negedge pix_clk);
+
+      distance = accept_cycle - commit_cycle;
+      taken = distance >= 2;
+      outcome = "taken";
+      if (pending[0]) begin
+        outcome = "pending";
+      end
+      if (distance >= -1 && distance <= 3) begin
+        distance_seen[distance + 1] = 1'b1;
+      end
+      $display("COMMIT write %0d cycles ahead of the accepted frame_sync: %s", distance, outcome);
+      check(pending[0] == !taken, $sformatf("COMMIT written %0d cycles before the frame_sync reads %0d after the frame",
+                                            distance, pending[0]));
+      check(frame_tables[frame_tables.size() - 1] == (taken ? new_table : active_table),
+            $sformatf("COMMIT written %0d cycles before the frame_sync: the frame used table %0d", distance,
+                      frame_tables[frame_tables.size() - 1]));
+      if (taken) begin
+        new_frames++;
+      end else begin
+        old_frames++;
+        run_frame();
+        read_word(16'h0108, pending);
+        repeat (600) @(negedge pix_clk);
+        check(!pending[0] && frame_tables[frame_tables.size() - 1] == new_table,
+              $sformatf("a commit left pending %0d cycles before a frame_sync goes to the next frame", distance));
+      end
+      active_table = new_table;
+      lowest_offset = (distance < lowest_offset) ? distance : lowest_offset;
+      highest_offset = (distance > highest_offset) ? distance : highest_offset;
+    end
+    $display("COMMIT sweep: writes from %0d to %0d cycles before the frame_sync, %0d taken by that frame, %0d by the next",
+             lowest_offset, highest_offset, new_frames, old_frames);
+    check(distance_seen == 5'b11111, $sformatf("the COMMIT sweep met the distances -1 to 3 as %b", distance_seen));
 
     $display("top_config_tb: %0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
