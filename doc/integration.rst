@@ -9,23 +9,23 @@ This page tells the integration engineer how to place, supply, clock, constrain 
 
 ``make handoff`` builds every view below into ``build/handoff/`` from the final stages of both levels,
 and so builds both levels first in a clean checkout. ``make check-handoff`` reads the views back with
-the tools of chip integration (run records handoff-1 and handoff-2). Figures that come from the
-layout name the run that measured them. The outline is due to shrink, so take positions and sizes
-from the generated pin table and the LEF of the hand-off you hold, never from older copies of this
-page.
+the tools of chip integration. The figures on this page are those of release 1.0, commit 48073eb,
+whose hand-off is run handoff-3. Each figure that comes from the layout names that run or the
+project's own check that measured it on the same layout. Take positions and sizes from the generated
+pin table and the LEF of the hand-off you hold.
 
 Outline
 -------
 
-The block is a rectangle with its origin at the south-west corner of its die. In the build of run
-handoff-1 it is 4049.28 x 2451.12 um (9.93 mm2), the size of the outline at RTL freeze. All vertical
-sizes of the block are multiples of 1.68 um (four Metal5 pitches), so the block must be placed with
-its origin on the chip's Metal5 track grid and its y origin on a multiple of 1.68 um from the chip's
-first Metal5 track, R0 or MX only. Any other placement moves the reserved tracks (see below) off the
-chip's.
+The block is a rectangle with its origin at the south-west corner of its die. It is 4011.36 x
+2367.12 um (9.495 mm2, 1.69:1), and the hand-off's LEF and the final DEF agree on it (run handoff-3).
+The partitions inside are 1493.76 x 1164.24 um each. All vertical sizes of the block are multiples
+of 1.68 um (four Metal5 pitches), so the block must be placed with its origin on the chip's Metal5
+track grid and its y origin on a multiple of 1.68 um from the chip's first Metal5 track, R0 or MX
+only. Any other placement moves the reserved tracks (see below) off the chip's.
 
-The cells at the die edge reach past the outline on two base layers, by 0.29 um on NWell (31/0) and
-0.10 um on pSD (14/0) (run handoff-1). The routing and pin layers stay inside. Keep the neighbours'
+The cells at the die edge reach past the outline on two base layers, by 0.24 um on NWell (31/0) and
+0.07 um on pSD (14/0) (run handoff-3). The routing and pin layers stay inside. Keep the neighbours'
 wells at the kit's spacing from the outline plus that overhang.
 
 Pins
@@ -61,24 +61,28 @@ and the chip's TopMetal2 grid lands on these straps with TopVia2.
      - Place
    * - Straps, the supply pins
      - TopMetal1, vertical
-     - 2.2 um wide every 72.96 um, ``VDD`` from x = 66.24 um and ``VSS`` 36.48 um east of each
+     - 2.2 um wide every 72.96 um, ``VDD`` centred at x = 43.20 um and ``VSS`` 36.48 um east of each,
+       over the whole height west and east of the partitions
    * - Partition straps
      - TopMetal1
-     - on the same pitch and phase, carried over the whole height of the block
+     - the partitions' own, on the same pitch and phase. The LEF shows them as pin shapes only where
+       they cross the channel between the rows (y = 1167.52 to 1199.60 um)
    * - West strip pair
      - TopMetal1
-     - ``VDD`` and ``VSS`` 1.64 um wide at x = 10.82 and 14.10 um
+     - ``VDD`` and ``VSS`` 1.64 um wide, centred at x = 10.82 and 14.10 um
    * - Grid below
      - Metal5 and Metal1
      - the block's own, joined to the straps inside the block
 
 The chip's TopMetal2 should cross every strap, horizontally, at a pitch no coarser than the straps'
-own, so that no strap is fed from one end only. The static IR-drop limit of 3% per rail is shared
-between the block's levels as 1.5% in the partition and 1.5% in the top, and both levels pass
-sign-off's IR check (runs quadrant-signoff-2 and beatrice-signoff-5). The 3% is therefore taken by
-the block, and whatever the chip's grid drops down to the straps comes on top of it and must fit the
-chip's own budget. The top drew 163.5 mW with the
-partitions in sign-off's power check (run beatrice-signoff-5).
+own, so that no strap is fed from one end only. Over the partitions the LEF gives supply pin shapes
+only in the channel between the rows, although the partitions' straps run their full height. A power
+router that lands only on pin shapes will therefore feed those straps through the block's own grid. To
+feed them directly, place the TopVia2 over a partition on its straps by the pitch and phase in the
+table above. The static IR-drop limit of 3% per rail is shared between the block's levels as 1.5% in
+the partition and 1.5% in the top, and sign-off checks each level against its share. The 3% is
+therefore taken by the block, and whatever the chip's grid drops down to the straps comes on top of it
+and must fit the chip's own budget.
 
 TopMetal1 over the block carries only the straps. The LEF does not claim the rest of TopMetal1, so
 that TopVia2 can reach the strap pins, and the chip must keep its own wiring off TopMetal1 over the
@@ -89,11 +93,11 @@ Routing over the block
 
 The block claims Metal1 to Metal5 over its whole outline, except every fourth Metal5 track, which is
 kept free for chip buses. Metal5 tracks lie at y = 0.42 k um from the block's south edge, and the
-reserved ones at y = 0.84 + 1.68 n um (1459 tracks in the build of run handoff-1). The LEF cuts its
-Metal5 obstruction at each reserved track, 0.315 um to each side (half the 0.21 um keep-out and the
-layer's spacing). A chip bus may cross the block on these tracks in the east-west direction, over
-the partitions and the top alike, and on TopMetal2 anywhere. The GDS holds no Metal5 shape on a
-reserved track at either level (run handoff-1).
+reserved ones at y = 0.84 + 1.68 n um (1,409 tracks, run handoff-3). The LEF cuts its Metal5
+obstruction at each reserved track, 0.315 um to each side (half the 0.21 um keep-out and the layer's
+spacing). A chip bus may cross the block on these tracks in the east-west direction, over the
+partitions and the top alike, and on TopMetal2 anywhere. The GDS holds no Metal5 shape on a reserved
+track at either level (run handoff-3), and the rule report finds none on the routed databases.
 
 Clocks
 ------
@@ -107,17 +111,17 @@ Clocks
      - Insertion as built, slow corner
      - In the Liberty, slow corner
    * - ``pix_clk``
-     - west, 1225.56 um
+     - west, 1183.56 um
      - 7.8125 ns (128 MHz), 40 ns in shift
-     - 2.85 ns from the pin to the latest flop, 0.57 ns skew over 32,972 clock pins, flat over both
-       levels (run eco-1)
-     - ``max_clock_tree_path`` 2.64 ns and ``min_clock_tree_path`` 2.11 ns at an ideal edge (run
-       handoff-2)
+     - 2.821 ns from the pin to the latest flop, 0.438 ns skew over 30,647 clock pins, flat over
+       both levels (``make clock-report``)
+     - ``max_clock_tree_path`` 2.52 ns and ``min_clock_tree_path`` 2.11 ns at an ideal edge (run
+       handoff-3)
    * - ``fab_clk``
-     - north
+     - north, 3270.72 um
      - 20 ns (50 MHz), 40 ns in shift
-     - 0.573 to 0.577 ns at the top's 110 flops (final report of the top, build of run eco-1)
-     - 0.50 and 0.49 ns at an ideal edge
+     - 0.450 to 0.467 ns at the top's 110 flops (final report of the top)
+     - 0.35 and 0.33 ns at an ideal edge (run handoff-3)
 
 The two clocks are asynchronous, and the block crosses between them only through its own
 synchronizers. The clock tree ends inside the block, so the chip must balance its own registers that
@@ -166,26 +170,26 @@ Every flop is a scan flop, and each chain stays in one clock domain.
    * - 0 to 7, two in each partition (quadrant q: 2q and 2q + 1)
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``pix_clk``
-     - 3,373 each
+     - 3,229 each
    * - 8 to 10, the top's pixel domain
      - ``scan_in[10:8]``, ``scan_out[10:8]``
      - ``pix_clk``
-     - 1,984 each
+     - 1,593 each
    * - 11, the top's fabric domain
      - ``scan_in[11]``, ``scan_out[11]``
      - ``fab_clk``
      - 110
 
-The lengths are those of the build of run levels-2. The tester drives both clock pins at 40 ns
-(25 MHz). ``scan_mode`` is held high for the whole test, which holds every clock gate open and passes
-the reset pins straight to the flops, so ``pix_rst_n`` and ``fab_rst_n`` must stay high while the
-chains shift and capture. ``scan_en`` high shifts every chain by one bit on each rising clock edge,
-and ``scan_en`` low captures. ``scan_in`` is sampled on the rising edge and ``scan_out`` changes after
-it, with 10 ns each way against the mean clock arrival in the shift mode. A load of the longest chain
-takes 3,373 cycles (135 us). The two domains' chains may shift together, since no chain crosses. In
-functional operation ``scan_mode`` and ``scan_en`` must be tied low, because a register behind an
-open clock gate loads on every edge. ``make scan-shift-beatrice`` runs a shift through every chain on
-the final netlist.
+The lengths are those that ``make scan-shift-beatrice`` shifted through on the final netlists (30,721
+flops in 12 chains). The tester drives both clock pins at 40 ns (25 MHz). ``scan_mode`` is held high
+for the whole test, which holds every clock gate open and passes the reset pins straight to the flops,
+so ``pix_rst_n`` and ``fab_rst_n`` must stay high while the chains shift and capture. ``scan_en`` high
+shifts every chain by one bit on each rising clock edge, and ``scan_en`` low captures. ``scan_in`` is
+sampled on the rising edge and ``scan_out`` changes after it, with 10 ns each way against the mean
+clock arrival in the shift mode. A load of the longest chain takes 3,229 cycles (129 us). The two
+domains' chains may shift together, since no chain crosses. In functional operation ``scan_mode`` and
+``scan_en`` must be tied low, because a register behind an open clock gate loads on every edge.
+``make scan-shift-beatrice`` runs a shift through every chain on the final netlist.
 
 Drivers and loads
 -----------------
@@ -213,8 +217,23 @@ The manufacturability rules (clock trunks on Metal4 and Metal5 only, padding of 
 gates and cells with five or more signal pins, and free reserved Metal5 tracks) are checked on each
 level's last routed database by ``make rule-report-quadrant`` and ``make rule-report-beatrice``
 (``flow/checks/rules.mk``), which write ``rule_report.rpt`` beside the database. Each rule must read
-zero. On the hand-off build the partition reads zero on all three, and the top reads zero on reserved
-tracks and padding and 51 trunk shapes (70.2 um on Metal2 and Metal3) after its ECO (run eco-1).
+zero, and on this layout each does at both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - ``quadrant``
+     - ``beatrice``
+   * - Trunk wire below Metal4 outside pin access
+     - 0 shapes on 272 trunk nets
+     - 0 shapes on 454 trunk nets
+   * - Metal5 shapes on reserved tracks
+     - 0 on 693 tracks
+     - 0 on 1,409 tracks
+   * - Cells within the padding of a padded cell
+     - 0 cells, around 9,839 padded cells
+     - 0 cells, around 7,798 padded cells
 
 Views and their use
 -------------------
@@ -264,23 +283,26 @@ reads the block by its views sees the parasitics of flat timing.
 Open items
 ----------
 
+The block is not signed off while the outline is missed. The first two items stand in
+``signoff/pending`` with their figures.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-     - Run
-   * - Outline against the requirement of 7 mm2
-     - 9.93 mm2 (4049.28 x 2451.12 um); the padded cells and macros alone fill 6.94 mm2
-     - synth-1, specification
+     - Run or check
+   * - Outline against the specification's 7 mm2 at about 1.6:1
+     - 9.50 mm2 (4011.36 x 2367.12 um, 1.69:1) after three attempts. The 22 macros take 3.31 mm2
+       and the padded cells 3.27 mm2 at synthesis
+     - outline-1
    * - Utilization of the top's logic rows against 66%
-     - 65.8% with padding
-     - levels-2
-   * - Clock trunk below Metal4 at the top after the ECO
-     - 51 shapes, 70.2 um on Metal2 and Metal3, on five ``pix_clk`` trunk nets in the west strip
-     - eco-1
-   * - Port timing of ``scan_in[4]`` and ``scan_in[5]`` from the views
-     - the views time the data of these two ports 23 to 34 ps later than flat timing at every
-       corner, beyond the 25 ps tolerance of the read-back, for a cause not yet found. Every other
-       port agrees within 8.5 ps
-     - handoff-2
+     - 61.6% with padding (539,452 um2 on 876,246 um2 of rows), 60.4% at placement. The partition
+       is at 75.1%
+     - ``make check-utilization``, ``make check-floorplan-beatrice``
+   * - Port timing of ``scan_in[7:4]`` from the views
+     - the views time the data of these four ports, which feed ``u_quad2`` and ``u_quad3``, 22 to
+       43 ps later than flat timing, beyond the 25 ps tolerance of the read-back at the slow and
+       typical corners (``scan_in[7:6]`` at the fast one too), for a cause not yet found. The
+       functional ports agree within 5.8 ps
+     - handoff-3

@@ -505,3 +505,12 @@ padding counted where the stage has no layout yet.
      - 3 and 1
      - 0
      - 691,673 and 482,857
+   * - `handoff-3 <handoff-3.rst>`_
+     - both, commit 48073eb, 4011.36 x 2367.12 um
+     - hand-off views and their read-back, port timing fails on ``scan_in[7:4]``
+     -
+     -
+     -
+     -
+     -
+     -
