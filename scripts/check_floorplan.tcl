@@ -390,8 +390,11 @@ if {$design eq "quadrant"} {
     lassign [inst_box [lindex $column 1 0]] - - - map_lower
     lassign [inst_box [lindex $column 2 0]] - dwell_upper
     lassign [inst_box [lindex $column 3 0]] - - - dwell_lower
-    set ok [expr {abs($map_upper - $map_lower - $map_channel) < 0.01
-                  && abs($dwell_upper - $dwell_lower - $dwell_channel) < 0.01
+    # A memory may stand up to half a Metal3 track pitch off, to centre its
+    # pin row on a track.
+    set slack [expr {$metal5_pitch / 2 + 0.01}]
+    set ok [expr {abs($map_upper - $map_lower - $map_channel) < $slack
+                  && abs($dwell_upper - $dwell_lower - $dwell_channel) < $slack
                   && abs([lindex [inst_box [lindex $column 0 0]] 3] - [to_um [$die yMax]]) < 0.01}]
   }
   result macros $ok \

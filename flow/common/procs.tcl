@@ -157,6 +157,47 @@ proc place_macro_at {inst x y orient} {
     [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
 }
 
+# A memory's signal pins stand in one row, 0.26 um deep, along its pin edge.
+# The router joins neighbouring pins of one net by Metal2 drawn on a Metal3
+# track, and where that track missed the pin row by 0.01 um the strap and the
+# pins left notches under the Metal2 spacing rule (M2.b). The macro moves by
+# at most half a track pitch, inside the die, so that a track runs through the
+# middle of its pin row.
+proc align_pin_row {inst} {
+  global metal5_pitch
+  set low ""
+  set high ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {$low eq "" || [$box yMin] < $low} {
+      set low [$box yMin]
+    }
+    if {$high eq "" || [$box yMax] > $high} {
+      set high [$box yMax]
+    }
+  }
+  set pitch [um $metal5_pitch]
+  set centre [expr {($low + $high) / 2}]
+  set below [expr {$centre % $pitch}]
+  set box [$inst getBBox]
+  set die [[block] getDieArea]
+  foreach shift [lsort -command {apply {{a b} {expr {abs($a) - abs($b)}}}} [list [expr {-$below}] [expr {$pitch - $below}]]] {
+    if {[$box yMin] + $shift >= [$die yMin] && [$box yMax] + $shift <= [$die yMax]} {
+      set status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
+      lassign [$inst getLocation] x y
+      $inst setLocation $x [expr {$y + $shift}]
+      $inst setPlacementStatus $status
+      puts [format "%s pin row centred on a track, moved %+.3f um" [$inst getName] [to_um $shift]]
+      return
+    }
+  }
+  error "[$inst getName] cannot centre its pin row on a track inside the die"
+}
+
 # A channel keeps edge_rows rows next to each of its pin edges, for the
 # capture flops and the ties of the memory pins, and repeater_rows rows in its
 # middle. The rest is left to routing, since the channel carries every wire of

@@ -215,6 +215,13 @@ proc build_outline {width height} {
   # and the dwell pair on the 1.68 um grid.
   set y [expr {$y - 2 * $die_grid - $dwell_height}]
   place_macro_at [lindex $dwell_insts 0] 0 $y R0
+
+  # The upper dwell memory's tie nets join neighbouring pins by Metal2 straps
+  # on a Metal3 track, which missed its pin row by 0.01 um and left 14 notches
+  # (M2.b) at sign-off, so its pin row is centred on a track. The other three
+  # memories had none, and moving them as well changed the placement so much
+  # that 15 cell pins lost their access at detailed routing.
+  align_pin_row [lindex $dwell_insts 0]
   set y [expr {$y - $dwell_channel - $dwell_height}]
   place_macro_at [lindex $dwell_insts 1] 0 $y MX
 
