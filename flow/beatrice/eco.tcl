@@ -322,16 +322,20 @@ if {$antennas > 0} {
   detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt
   set antennas [check_antennas -report_file $::env(OUT_DIR)/eco_antennas.rpt]
 }
+
+# A trunk net that this route moved below Metal4 is routed alone again. That
+# route holds every other net in place and blocks Metal2 and Metal3 over the
+# trunk's hops for a while, so it can leave other nets in shorts against
+# those blocks or against the trunk; a route of the whole design then mends
+# them around the trunk, and its report is the stage's. Appended instead, the
+# trunk route's report counted shorts against blocks that no longer stood.
 set moved_trunk [lsort -unique [lmap wire [trunk_low_wires $trunk_nets 1.0] {lindex $wire 0}]]
 puts "trunk nets moved below Metal4 by the route of the rest: [llength $moved_trunk]"
-if {[llength $moved_trunk]} {
+for {set round 1} {[llength $moved_trunk] && $round <= 3} {incr round} {
   route_trunk_alone $moved_trunk $::env(OUT_DIR)/eco_trunk_again_drc.rpt
-  set again [open $::env(OUT_DIR)/eco_trunk_again_drc.rpt]
-  set text [read $again]
-  close $again
-  set report [open $::env(OUT_DIR)/eco_drc.rpt a]
-  puts -nonewline $report $text
-  close $report
+  detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt
+  set moved_trunk [lsort -unique [lmap wire [trunk_low_wires $trunk_nets 1.0] {lindex $wire 0}]]
+  puts "trunk round $round of the ECO: [llength $moved_trunk] trunk nets below Metal4 after the mending route"
 }
 puts "eco: $antennas nets over the antenna ratio"
 write_db $::env(OUT_DIR)/eco.odb
