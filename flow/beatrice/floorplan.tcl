@@ -93,6 +93,16 @@ set slots [list \
 foreach inst $buffers {y orient} $slots {
   place_macro_at $inst $buffer_x $y $orient
 }
+
+# The inner macros of the two end pairs have their pin rows centred on a
+# Metal3 track. On the build before, the router joined neighbouring pins of
+# their tie nets by 17 Metal2 straps that crossed a pin row's edge, as at the
+# partition's upper dwell memory, where such straps failed the Metal2 notch
+# rule (M2.b). Moving all six changed placement so much that the trunk stage
+# stopped with a clock buffer under a placement blockage.
+foreach index {1 4} {
+  align_pin_row [lindex $buffers $index]
+}
 set pairs [list [lindex $buffers 0] [lindex $buffers 1] [lindex $buffers 4] [lindex $buffers 5]]
 puts [format "top logic band from %.2f to %.2f um (%.2f um)" $band_low $band_high [expr {$band_high - $band_low}]]
 
