@@ -370,6 +370,15 @@ padding counted where the stage has no layout yet.
      -
      - 0
      - 720,687
+   * - `quadrant-signoff-3 <quadrant-signoff-3.rst>`_
+     - ``quadrant``, build of 55d58fe
+     - whole sign-off, SIGNOFF FAIL (drc: 14 M2.b notches; record)
+     - +0.57 (route check)
+     - 0
+     - +0.06 at fast (route check)
+     - 3
+     - 14
+     - 691,670
    * - `beatrice-signoff-3 <beatrice-signoff-3.rst>`_
      - ``beatrice``, build of b971c47
      - whole sign-off, stopped; drc, lvs and levels alone
