@@ -23,8 +23,8 @@ Outline
 The die is 4011.36 x 2367.12 um, which is 9.495 mm2 at 1.69:1, and the partition is 1493.76 x
 1164.24 um. The outline limit of 7 mm2 is missed. The 22 macros take 3.31 mm2, because the two-port
 macro is 0.151 mm2 by its LEF where the requirements estimated 0.10 mm2. The cells with scan flops and
-padding take 3.59 mm2 in this build (763,080 um2 in each partition and 539,452 um2 at the top), so
-macros and cells fill 6.90 mm2 before any channel, halo or free row. Run outline-1 records the three
+padding take 3.61 mm2 in this build (765,216 um2 in each partition and 547,441 um2 at the top), so
+macros and cells fill 6.92 mm2 before any channel, halo or free row. Run outline-1 records the three
 attempts at 7 mm2 and what limits the outline.
 
 The sizes follow from five needs, in this order:
@@ -83,11 +83,11 @@ found by their masters, and lane 0 takes the upper macro of each pair.
    * - Dwell memory, lane 0
      - R0, pins down
      - 0 to 685.49
-     - 445.87 to 665.64
+     - 445.91 to 665.68
    * - Dwell channel
      -
      - 0 to 685.49
-     - 360.19 to 445.87
+     - 360.19 to 445.91
    * - Dwell memory, lane 1
      - MX, pins up
      - 0 to 685.49
@@ -112,6 +112,17 @@ mouth, and the gain (registered once more) and the mask bit cross the channel in
 stands two grid steps (3.36 um) below the map pair, because the two masters bring their Metal4
 supply pins to those edges at different x positions and their NWells need 1.8 um of PWell between
 them (rule NW.b1).
+
+The upper dwell memory then moves up by 0.04 um, off the 1.68 um grid, so that a Metal3 track runs
+through the middle of its pin row (``align_pin_row``). Its gap to the map pair closes to 3.32 um and
+the dwell channel grows to 85.72 um. Its tie nets join neighbouring pins with short
+Metal2 straps, which the router draws on a Metal3 track. On the grid, the nearest track put each
+strap's edge 0.01 um past the 0.26 um deep pin row, and sign-off's DRC found 14 Metal2 notches
+(M2.b) there (run quadrant-signoff-3). With a track through the middle of the row, every strap stays
+inside the pins. The procedure moves a macro by at most half a track pitch (0.21 um), and the
+floorplan check allows a memory channel to be that much off its set height. Only this memory is moved. The other three
+have no strap that crosses a pin row edge, and moving all four changed the placement so much that 15
+cell pins lost their access at detailed routing.
 
 Rows keep 4 um from every macro. Inside a memory channel only three rows stay next to each pin edge,
 for the capture flops and the tie cells of the macros' mask and BIST pins, and two repeater rows in
@@ -276,7 +287,7 @@ and height are on the 1.68 um grid (Design review, B5).
      - 1630.08, 0
    * - Output buffer, north pair (``g_macro[0]``, ``[1]``)
      - R0 above MX
-     - 3285.12, 2147.35 and 1812.58
+     - 3285.12, 2147.35 and 1812.74
    * - Output buffer above the band (``g_macro[2]``)
      - R0, pins down
      - 3285.12, 1589.45
@@ -285,7 +296,7 @@ and height are on the 1.68 um grid (Design review, B5).
      - 3285.12, 557.90
    * - Output buffer, south pair (``g_macro[4]``, ``[5]``)
      - R0 above MX
-     - 3285.12, 334.77 and 0
+     - 3285.12, 334.61 and 0
 
 Output buffer and band
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -298,6 +309,14 @@ a macro (219.77 um), so it is 811.78 um tall and centred on the channel between 
 It faces the corridors of both rows, and the south row's traffic enters it straight. Each macro
 beside the band stands two grid steps (3.36 um) from the pair behind it, because abutted, the wells
 at their edges came closer than the kit's 1.8 um (rule NW.b1).
+
+The inner macros of the end pairs, ``g_macro[1]`` and ``g_macro[4]``, have their pin rows centred on
+a Metal3 track in the same way as the partition's upper dwell memory, which moves them by +0.16 and
+-0.16 um. Their pair channels narrow to 114.84 um, and the gaps to the macros beside the band widen
+to 3.52 um. On the top built before, the router joined tie pins of these two macros by 17 Metal2
+straps that crossed a pin row edge, the pattern that failed the partition's DRC, and the other four
+macros had none. Moving all six changed the placement enough that the trunk stage stopped with a
+clock buffer under a placement blockage.
 
 Each macro holds 32 bits of the output word (``out_data`` bits 32m to 32m + 31 in ``g_macro[m]``).
 The bits of a pair leave by east pins level with its channel, and those of a macro beside the band
@@ -359,7 +378,7 @@ and the reset repeaters, whose rails also join the straps across the channel. Wi
 segment that continues another end to end is parted from it by one site, or dropped where it is
 shorter than a strap pitch, because the legalizer placed cells across such joints.
 
-These rows hold 876,246 um2, of which the cells with padding use 61.6%. The band is about 67% full.
+These rows hold 876,246 um2, of which the cells with padding use 62.5%. The band is about 67% full.
 The rest of the rows are in the channels and the corridor, which exist for the partitions' repeaters
 and stay nearly empty, so the top's rows miss the 66% target.
 
@@ -568,7 +587,7 @@ inputs. After global placement the net's buffers are removed, its loads are spli
 groups of at most 8, and a buffer is placed at the centre of each group, level by level
 (``sg13g2_buf_4`` up to 150 um of span, ``sg13g2_buf_8`` up to 500 um, ``sg13g2_buf_16`` beyond,
 with ``sg13g2_buf_16`` repeaters every 600 um). The tree is then held from repair, which had strung
-the partition's loads into chains of ``sg13g2_buf_1``. In the partition the tree has 301 buffers in
+the partition's loads into chains of ``sg13g2_buf_1``. In the partition the tree has 302 buffers in
 four levels for 1,518 loads, rooted at the pin. At the top the reset synchronizer is fixed beside the
 pin on the west edge, ``sg13g2_buf_16`` buffers in the channel between the partition rows drive the
 partitions' reset pins, the west pair first, and the top's own flops hang off trees in the west
@@ -584,7 +603,7 @@ across at the top. So at the end of placement, once the cells are legal, each ti
 buffers below it are removed, and each constant gets one tie cell for every cluster of at most 8
 loads within 100 um, at the cluster's centre. Only the new tie cells are legalized, so that the
 repeaters aligned with the partition pins stay. Tie cells and tie nets are dont_touch, which keeps
-every later repair off them. The partition has 805 tie cells for 5,763 loads and the top 777 for
+every later repair off them. The partition has 824 tie cells for 5,763 loads and the top 776 for
 4,839.
 
 Clock tree and routing
@@ -603,7 +622,7 @@ The dwell read leaves the least of the period (6.9 ns clock to output at the slo
 tree builder balances the memories' clock pins against the flops, so nothing asks it to clock a
 capture flop after its macro. So each leaf that clocks a dwell capture flop gets one more buffer, a
 copy of its leaf buffer, between it and all its sinks, and every dwell capture flop is clocked one
-buffer after its memory's clock pin (23 leaves in this build). The whole leaf moves, with the write
+buffer after its memory's clock pin (21 leaves in this build). The whole leaf moves, with the write
 data and address registers that share it, because a net that feeds both a buffer and flops would count
 as trunk. The macros are not clocked earlier instead, because they are already the earliest clock
 pins and that would widen the flat skew. The map reads keep their clocks, since their capture flops
@@ -636,8 +655,8 @@ other net, with both routers held to Metal4 and Metal5, so that its horizontal r
 can only take the bands, and the cells on the trunk are fixed for the rest of the flow. With one band,
 the Metal4 runs down to the buffers crowded each other, and the router's repairs put 0.56 mm of the
 trunk back on Metal3. The bands stay open after the trunk stage, so the routing stage also puts
-other nets of the partition there, and in this build all 12 tracks of each band are in use at some
-x. The leaf nets, from the last buffer to the flops,
+other nets of the partition there, and on the build of 55d58fe all 12 tracks of each band were in use
+at some x. The leaf nets, from the last buffer to the flops,
 may use any layer.
 
 A trunk buffer whose pin lies under a Metal4 strap of the grid has no free Metal4 track above it, and
@@ -654,14 +673,17 @@ tree looks like this at the slow corner:
    * - Tree
      - Value
    * - Trunk wire
-     - 66.4 mm, all on Metal4 and Metal5 outside pin access
+     - 67.1 mm, on Metal4 and Metal5 outside pin access but for 14.9 um of Metal3 in 11 shapes
    * - Clock arrival at the 6,458 flops
-     - 1.35 to 1.64 ns
+     - 1.28 to 1.60 ns
    * - Clock arrival at the memories' 6 clock pins
-     - 1.24 to 1.25 ns
+     - 1.08 to 1.20 ns
 
-The spread at the flops grows from 0.22 ns after the tree to 0.29 ns after routing, because the tree
-is balanced on straight wires and the trunk then detours to the bands.
+The spread at the flops grows from 0.21 ns after the tree to 0.33 ns after routing, because the tree
+is balanced on straight wires and the trunk then detours to the bands. In this build the trunk
+stage's clean-up rounds left one Metal3 hop of 13.9 um on ``clknet_5_24__f__00347_`` and a few vias
+and patches, 11 shapes in all, which the rule report counts and ``signoff/pending`` lists. The build
+before the memory move had none.
 
 At the top, ``pix_clk`` enters at the middle of the west edge and its trunk runs east along the
 channel between the partition rows, which placement kept empty for it. The clock tree stage lifts
@@ -673,8 +695,8 @@ it reaches about 1.5 ns earlier. On some builds the balance still left the parti
 memories most, and on others late. So the stage puts one ``sg13g2_buf_1`` in front of each
 partition's clock pin, estimates the flat spread of ``pix_clk`` from the top's own sinks and the
 partition's arrivals behind its pin (from its final report) with and without it, and keeps the
-buffers only where the spread is narrower with them. In this build it kept them (0.406 ns with,
-0.552 ns without). ``fab_clk`` has a small tree of its own in the band.
+buffers only where the spread is narrower with them. In this build it kept them (0.540 ns with,
+0.636 ns without). ``fab_clk`` has a small tree of its own in the band.
 
 The setup repair after the tree keeps every buffer. On several builds its buffering pass removed
 about 2,500 buffers and put back 1,900 with no regard to the partition pins that the repeaters are
@@ -684,17 +706,24 @@ global routes. As in the partition, the trunk is routed in a stage of its own, w
 held back and both routers kept to Metal4 and Metal5. At the top the trunk also takes the wires into
 the partitions' clock pins, because the partition's own tree continues from there. Routed together
 with the other nets, 2.1 mm of the top's trunk had fallen to Metal2 and Metal3. In this build the
-top's trunk is 89.3 mm, all on Metal4 and Metal5 outside pin access, and the partitions' clock pins
-are reached at 1.06 ns.
+top's trunk is 95.7 mm, all on Metal4 and Metal5 outside pin access, and the partitions' clock pins
+are reached at 0.82 to 0.84 ns.
 
 The ECO stage routes the trunk nets that it changes the same way, first and alone on Metal4 and
-Metal5, after clearing the other nets' low wires within 2 um of their pins (run eco-2).
+Metal5, after clearing the other nets' low wires within 2 um of their pins (run eco-2). When its
+route of the other nets then moves a trunk net below Metal4, that net is routed alone again. That
+route holds every other net in place and blocks Metal2 and Metal3 over the trunk's hops while it
+runs, so it can leave other nets in shorts against those blocks or the trunk. A route of the whole
+design follows and mends them around the trunk, and its report is the stage's. The stage repeats the
+two routes for up to three rounds while a trunk net stays below Metal4. In this build the route of
+the other nets moved one trunk net, the trunk's own route ended with 313 violations, and the mending
+route left none and no trunk wire below Metal4 after one round.
 
 Runs
 ----
 
 The figures are from the routed levels at the slow corner, with hold also at the fast corner, 5%
-derates and clock uncertainty, on the build of commit 55d58fe. The top is timed with the partition's
+derates and clock uncertainty, on the build of commit 083226b. The top is timed with the partition's
 routed views. Overflow is the global router's total in the routing stage, before detailed routing.
 The records are in ``runs/``.
 
@@ -707,25 +736,27 @@ The records are in ``runs/``.
      - Hold, slow and fast (ns)
      - Overflow
      - Router violations
-   * - ``quadrant`` (quadrant-compact-3)
-     - 75.1% of 1,016,596 um2
+   * - ``quadrant`` (quadrant-signoff-3)
+     - 75.3% of 1,016,596 um2
      - +0.57
-     - +0.28, +0.06
-     - 3 tracks
+     - +0.35, +0.11
+     - 2 tracks
      - 0
-   * - ``beatrice`` (beatrice-compact-2)
-     - 61.6% of 876,246 um2
-     - +0.51
-     - +0.30, +0.11
-     - 1 track
+   * - ``beatrice`` (quadrant-signoff-3)
+     - 62.5% of 876,246 um2
+     - +0.41
+     - +0.28, +0.09
+     - 2 tracks
      - 0
 
-In the top's routing stage, the incremental global route after the setup repair reports 199 tracks
-over the adjusted capacity on 140 gcell edges, nearly all of them vertical edges in the west strip
-north of the channel between the rows (x below 100 um, y from 1300 to 1370 um), where wires of the
-stream registers run north. Detailed routing leaves no violation there. On the same build, flat timing
-passes (setup +0.474 ns, hold +0.322 and +0.097 ns), and the flat clock report gives an insertion delay
-of 2.821 ns and a skew of 0.438 ns for ``pix_clk``. The sign-off runs quadrant-signoff-1 and
-beatrice-signoff-2 were made on the earlier, larger layout and do not apply to this one. TopMetal1's
+Both levels' first global route in the routing stage ends 2 tracks over capacity on 2 gcell edges.
+In the partition the incremental global route after the repairs leaves the same 2 tracks, at the
+lower map memory's corner by the mouth of the map channel. At the top it reports 78 tracks over the
+adjusted capacity on 64 gcell edges, nearly all of them vertical edges in the west strip north of the
+channel between the rows (x below 100 um, y from 1195 to 1361 um), where wires of the stream
+registers run north. Detailed routing leaves no violation at either level. On the same build, flat
+timing passes (setup +0.428 ns, hold +0.336 and +0.071 ns), and the flat clock report gives an
+insertion delay of 2.533 ns and a skew of 0.570 ns for ``pix_clk``. Every sign-off run recorded
+so far, quadrant-signoff-3 included, was made on an earlier layout. TopMetal1's
 minimum density (25%) is not met by the straps alone. ``make images`` draws each placed level to
 ``place.png`` beside its DEF.

@@ -9,8 +9,8 @@ This page tells the integration engineer how to place, supply, clock, constrain 
 
 ``make handoff`` builds every view below into ``build/handoff/`` from the final stages of both levels,
 and so builds both levels first in a clean checkout. ``make check-handoff`` reads the views back with
-the tools of chip integration. The figures on this page are those of release 1.0, commit 48073eb,
-whose hand-off is run handoff-3. Each figure that comes from the layout names that run or the
+the tools of chip integration. The figures on this page are those of release 1.0, commit 1cea11f,
+whose hand-off is run handoff-4. Each figure that comes from the layout names that run or the
 project's own check that measured it on the same layout. Take positions and sizes from the generated
 pin table and the LEF of the hand-off you hold.
 
@@ -18,14 +18,14 @@ Outline
 -------
 
 The block is a rectangle with its origin at the south-west corner of its die. It is 4011.36 x
-2367.12 um (9.495 mm2, 1.69:1), and the hand-off's LEF and the final DEF agree on it (run handoff-3).
+2367.12 um (9.495 mm2, 1.69:1), and the hand-off's LEF and the final DEF agree on it (run handoff-4).
 The partitions inside are 1493.76 x 1164.24 um each. All vertical sizes of the block are multiples
 of 1.68 um (four Metal5 pitches), so the block must be placed with its origin on the chip's Metal5
 track grid and its y origin on a multiple of 1.68 um from the chip's first Metal5 track, R0 or MX
 only. Any other placement moves the reserved tracks (see below) off the chip's.
 
 The cells at the die edge reach past the outline on two base layers, by 0.24 um on NWell (31/0) and
-0.07 um on pSD (14/0) (run handoff-3). The routing and pin layers stay inside. Keep the neighbours'
+0.16 um on pSD (14/0) (run handoff-4). The routing and pin layers stay inside. Keep the neighbours'
 wells at the kit's spacing from the outline plus that overhang.
 
 Pins
@@ -93,11 +93,11 @@ Routing over the block
 
 The block claims Metal1 to Metal5 over its whole outline, except every fourth Metal5 track, which is
 kept free for chip buses. Metal5 tracks lie at y = 0.42 k um from the block's south edge, and the
-reserved ones at y = 0.84 + 1.68 n um (1,409 tracks, run handoff-3). The LEF cuts its Metal5
+reserved ones at y = 0.84 + 1.68 n um (1,409 tracks, run handoff-4). The LEF cuts its Metal5
 obstruction at each reserved track, 0.315 um to each side (half the 0.21 um keep-out and the layer's
 spacing). A chip bus may cross the block on these tracks in the east-west direction, over the
 partitions and the top alike, and on TopMetal2 anywhere. The GDS holds no Metal5 shape on a reserved
-track at either level (run handoff-3), and the rule report finds none on the routed databases.
+track at either level (run handoff-4), and the rule report finds none on the routed databases.
 
 Clocks
 ------
@@ -113,15 +113,15 @@ Clocks
    * - ``pix_clk``
      - west, 1183.56 um
      - 7.8125 ns (128 MHz), 40 ns in shift
-     - 2.821 ns from the pin to the latest flop, 0.438 ns skew over 30,647 clock pins, flat over
+     - 2.533 ns from the pin to the latest flop, 0.570 ns skew over 30,647 clock pins, flat over
        both levels (``make clock-report``)
-     - ``max_clock_tree_path`` 2.52 ns and ``min_clock_tree_path`` 2.11 ns at an ideal edge (run
-       handoff-3)
+     - ``max_clock_tree_path`` 2.29 ns and ``min_clock_tree_path`` 1.73 ns at an ideal edge (run
+       handoff-4)
    * - ``fab_clk``
-     - north, 3270.72 um
+     - north, 3271.68 um
      - 20 ns (50 MHz), 40 ns in shift
-     - 0.450 to 0.467 ns at the top's 110 flops (final report of the top)
-     - 0.35 and 0.33 ns at an ideal edge (run handoff-3)
+     - 0.470 to 0.481 ns at the top's 110 flops (final report of the top)
+     - 0.30 and 0.29 ns at an ideal edge (run handoff-4)
 
 The two clocks are asynchronous, and the block crosses between them only through its own
 synchronizers. The clock tree ends inside the block, so the chip must balance its own registers that
@@ -217,7 +217,7 @@ The manufacturability rules (clock trunks on Metal4 and Metal5 only, padding of 
 gates and cells with five or more signal pins, and free reserved Metal5 tracks) are checked on each
 level's last routed database by ``make rule-report-quadrant`` and ``make rule-report-beatrice``
 (``flow/checks/rules.mk``), which write ``rule_report.rpt`` beside the database. Each rule must read
-zero, and on this layout each does at both levels:
+zero. On this layout each does, except the partition's trunk rule, which is an open item:
 
 .. list-table::
    :header-rows: 1
@@ -226,8 +226,8 @@ zero, and on this layout each does at both levels:
      - ``quadrant``
      - ``beatrice``
    * - Trunk wire below Metal4 outside pin access
-     - 0 shapes on 272 trunk nets
-     - 0 shapes on 454 trunk nets
+     - 11 shapes (14.9 um, all Metal3) on 281 trunk nets
+     - 0 shapes on 396 trunk nets
    * - Metal5 shapes on reserved tracks
      - 0 on 693 tracks
      - 0 on 1,409 tracks
@@ -283,7 +283,7 @@ reads the block by its views sees the parasitics of flat timing.
 Open items
 ----------
 
-The block is not signed off while the outline is missed. The first two items stand in
+The block is not signed off while the outline is missed. The first three items stand in
 ``signoff/pending`` with their figures.
 
 .. list-table::
@@ -297,12 +297,17 @@ The block is not signed off while the outline is missed. The first two items sta
        and the padded cells 3.27 mm2 at synthesis
      - outline-1
    * - Utilization of the top's logic rows against 66%
-     - 61.6% with padding (539,452 um2 on 876,246 um2 of rows), 60.4% at placement. The partition
-       is at 75.1%
+     - 62.5% with padding (547,441 um2 on 876,246 um2 of rows), 60.5% at placement. The partition
+       is at 75.3%
      - ``make check-utilization``, ``make check-floorplan-beatrice``
+   * - Partition's trunk wire below Metal4 outside pin access
+     - 11 shapes, 14.9 um on Metal3, 13.9 um of them on one net, where the trunk stage's clean-up
+       left one Metal3 hop. The top's trunk reads 0. The layout before the upper dwell memory moved
+       by 0.04 um read 0, but failed DRC with 14 Metal2 notches at that memory's pins
+     - ``make rule-report-quadrant``, quadrant-signoff-3
    * - Port timing of ``scan_in[7:4]`` from the views
      - the views time the data of these four ports, which feed ``u_quad2`` and ``u_quad3``, 22 to
-       43 ps later than flat timing, beyond the 25 ps tolerance of the read-back at the slow and
-       typical corners (``scan_in[7:6]`` at the fast one too), for a cause not yet found. The
-       functional ports agree within 5.8 ps
-     - handoff-3
+       37 ps later than flat timing, beyond the 25 ps tolerance of the read-back on 8, 8 and 5
+       slacks at the slow, typical and fast corners, for a cause not yet found. The functional
+       ports agree within 6.6 ps
+     - handoff-4

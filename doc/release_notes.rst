@@ -11,8 +11,9 @@ slave on the fabric clock loads the maps and settings. At 512 beats and 64 idle 
 block takes about 222,000 frames a second. It is built in IHP SG13G2 as the top ``beatrice`` with
 four copies of the hardened partition ``quadrant`` and 22 SRAM macros.
 
-Release 1.0 is commit 48073eb, the commit whose ``make signoff`` and ``make handoff`` from a clean
-checkout gave the figures on this page. The design is not signed off, because its outline of
+Release 1.0 is commit 1cea11f, the commit whose clean checkout runs ``make signoff`` and
+``make handoff``. Its layout is that of commit 083226b, to which it adds only pending figures and
+layout pictures, and the figures on this page come from that layout. The design is not signed off, because its outline of
 9.50 mm2 misses the specification's 7 mm2. After three attempts at that limit the release goes on
 from the best routed layout, and the miss stays listed with its cause (see Known limits and open
 items). Beatrice-HPC interface gives the ports and registers, and Beatrice-HPC integration notes
@@ -21,8 +22,8 @@ tell how to place, supply, clock and test the block.
 Views
 -----
 
-``make handoff`` writes 28 files into ``build/handoff/``, 400,272,161 bytes in all, and a
-``MANIFEST`` with the size, sha256 and commit of each (run handoff-3).
+``make handoff`` writes 28 files into ``build/handoff/``, 403,009,669 bytes in all, and a
+``MANIFEST`` with the size, sha256 and commit of each (run handoff-4).
 
 .. list-table::
    :header-rows: 1
@@ -32,10 +33,10 @@ Views
      - Size (MB)
    * - ``beatrice.gds``, ``quadrant.gds``
      - layout of each level, merged with the kit's cells and macros
-     - 75.8, 42.7
+     - 76.0, 42.7
    * - ``beatrice.lef``, ``quadrant.lef``
      - abstracts, with the reserved Metal5 tracks cut out of the claim
-     - 0.34, 0.19
+     - 0.35, 0.18
    * - ``beatrice.v``, ``quadrant.v``
      - final netlists
      - 3.4, 4.9
@@ -47,13 +48,13 @@ Views
      - 1.0 each
    * - ``beatrice.{slow,typical,fast}.spef``
      - parasitics of the top at each corner's RC
-     - 37.4 each
+     - 37.8 each
    * - ``quadrant.{slow,typical,fast}.spef``
      - parasitics of the partition at each corner's RC
-     - 50.4 each
+     - 50.9 each
    * - ``beatrice.func.sdc``, ``beatrice.shift.sdc``, ``quadrant.func.sdc``, ``quadrant.shift.sdc``
      - constraints of each mode as resolved on the final layout
-     - 0.25 and 0.14 each
+     - 0.24 and 0.14 each
    * - ``constraints/``, six files
      - the committed constraints of both modes and of the timing views, for each level
      - below 0.01 each
@@ -77,27 +78,27 @@ All figures come from the project's own checks on the layout of this commit, at 
      - Check
    * - Setup, functional mode, flat over both levels
      - 0 ns or more
-     - +0.474 ns
+     - +0.428 ns
      - ``make flat-timing``
    * - Hold, functional mode, slow and fast corners
      - 0 ns or more
-     - +0.322 and +0.097 ns
+     - +0.336 and +0.071 ns
      - ``make flat-timing``
    * - Setup, shift mode (25 MHz)
      - 0 ns or more
-     - +3.214 ns
+     - +3.321 ns
      - ``make flat-timing``
    * - Hold, shift mode, slow and fast corners
      - 0 ns or more
-     - +0.322 and +0.097 ns
+     - +0.336 and +0.071 ns
      - ``make flat-timing``
    * - ``pix_clk`` insertion delay and skew, flat over 30,647 clock pins
      - 5.1 ns and 0.7 ns
-     - 2.821 ns and 0.438 ns
+     - 2.533 ns and 0.570 ns
      - ``make clock-report``
    * - Trunk wire below Metal4, partition and top
      - 0
-     - 0 and 0
+     - 11 shapes (14.9 um on Metal3) and 0
      - ``make rule-report-quadrant``, ``make rule-report-beatrice``
    * - Shapes on reserved Metal5 tracks, partition and top
      - 0
@@ -117,7 +118,7 @@ All figures come from the project's own checks on the layout of this commit, at 
      - ``make equiv-final-quadrant``, ``make equiv-final-beatrice``
    * - Utilization with padding, partition and top logic
      - 66% or more
-     - 75.1% and 61.6%
+     - 75.3% and 62.5%
      - ``make check-utilization``
    * - Channels between partitions
      - 40 um or less
@@ -126,20 +127,20 @@ All figures come from the project's own checks on the layout of this commit, at 
    * - Outline
      - 7 mm2 or less, about 1.6:1
      - 4011.36 x 2367.12 um, 9.495 mm2, 1.69:1
-     - run handoff-3
+     - run handoff-4
    * - Partition outline
      -
      - 1493.76 x 1164.24 um
-     - run handoff-3
+     - run handoff-4
    * - Port timing of the top's views against flat timing
      - within 25 ps
-     - functional ports within 5.8 ps, ``scan_in[7:4]`` up to 43.1 ps
-     - run handoff-3
+     - functional ports within 6.6 ps, ``scan_in[7:4]`` up to 36.7 ps
+     - run handoff-4
 
 Known limits and open items
 ---------------------------
 
-The first two items stand in ``signoff/pending`` with their figures. The others miss no target of
+The first three items stand in ``signoff/pending`` with their figures. The others miss no target of
 the specification, but each limits what the release can be used for or how it can be rebuilt.
 
 .. list-table::
@@ -155,28 +156,39 @@ the specification, but each limits what the release can be used for or how it ca
        cells 3.27 mm2 at synthesis, so macros and cells fill 6.9 mm2 before any channel or free row
      - outline-1
    * - Utilization of the top's logic rows
-     - 61.6% with padding against 66%, and 60.4% at placement. The top's width is set by its macro
+     - 62.5% with padding against 66%, and 60.5% at placement. The top's width is set by its macro
        column, whose band holds more rows than the top's logic needs
      - outline-1
+   * - Partition's trunk wire below Metal4
+     - 11 shapes outside pin access, 14.9 um on Metal3, 13.9 um of them on ``clknet_5_24__f__00347_``,
+       where the trunk stage's clean-up rounds left one Metal3 hop. They came with the 0.04 um move of
+       the upper dwell memory, which cleared 14 Metal2 notches (M2.b) at its pins that sign-off's DRC
+       had found on the layout before, whose trunk read 0
+     - quadrant-signoff-3
    * - Global route residues
-     - In the top's routing stage the incremental global route after the repairs leaves 199 tracks
-       over capacity on 140 gcell edges, nearly all in the west strip north of the row channel,
-       where hold buffers of the stream inputs found sites only 100 to 190 um from their registers.
-       The partition's routing stage leaves 3 and 2 tracks at the lower map memory's corner by its
-       mouth. Detailed routing leaves no violation at either level
-     - beatrice-compact-3, quadrant-compact-3
+     - Each routing stage runs a global route before its repairs and an incremental one after them.
+       In the partition both leave 2 tracks over capacity on 2 gcell edges, at the lower map
+       memory's corner by the mouth of its channel. At the top the first leaves 2 tracks on 2 gcell
+       edges, and the incremental one 78 tracks over the adjusted capacity on 64 gcell edges, nearly
+       all in the west strip north of the row channel, where hold buffers of the stream inputs found
+       sites only 100 to 190 um from their registers. Detailed routing leaves no violation at either
+       level
+     - beatrice-compact-3, quadrant-signoff-3
    * - The ECO's trunk fallback
      - When the ECO's route of the other nets moves a clock trunk net below Metal4, the ECO routes
-       that net alone again with the other nets held as obstructions. On a trial with taller
-       stream-register rows this left 7 shorts, three of them on a reserved track, so that trial was
-       not kept. On this layout the ECO changed no trunk net and the rule report reads zero, but a
-       top rebuilt with another placement can meet the weakness
-     - beatrice-compact-3
+       that net alone again with the other nets held in place and Metal2 and Metal3 blocked over the
+       trunk's hops. A mending route of the whole design then follows it and clears the shorts that
+       the fallback leaves. On this layout the fallback ran once for one net, its own route ended with
+       313 violations, and the mending route left none, with no trunk wire below Metal4. The fallback
+       remains a weakness for a top rebuilt with another placement, since the mending route is not
+       bound to succeed
+     - beatrice-compact-3, quadrant-signoff-3
    * - Port timing of ``scan_in[7:4]`` from the views
      - The top's Liberty views time the data of the four ``scan_in`` ports of ``u_quad2`` and
-       ``u_quad3`` 22 to 43 ps later than flat timing, beyond the 25 ps tolerance of the read-back,
-       so ``make check-handoff`` fails. The cause is not found. Flat timing of the shift mode passes
-     - handoff-3
+       ``u_quad3`` 22 to 37 ps later than flat timing, beyond the 25 ps tolerance of the read-back on
+       8, 8 and 5 slacks at the slow, typical and fast corners, so ``make check-handoff`` fails. The
+       cause is not found. Flat timing of the shift mode passes
+     - handoff-4
    * - Mutant survivors
      - 5 at the partition (26 of 30 caught against a bar of 26, 19 of 20 against 14) and 6 at the
        top (27 of 30 against 26, 17 of 20 against 14). Ten are judged equivalent from the RTL, and

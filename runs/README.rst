@@ -523,3 +523,12 @@ padding counted where the stage has no layout yet.
      -
      -
      -
+   * - `handoff-4 <handoff-4.rst>`_
+     - both, commit 083226b, 4011.36 x 2367.12 um
+     - hand-off views and their read-back, port timing fails on ``scan_in[7:4]``
+     -
+     -
+     -
+     -
+     -
+     -
