@@ -379,6 +379,24 @@ padding counted where the stage has no layout yet.
      - 3
      - 14
      - 691,670
+   * - `quadrant-signoff-4 <quadrant-signoff-4.rst>`_
+     - ``quadrant``, clean checkout of 1cea11f
+     - whole sign-off, SIGNOFF PASS
+     - +0.547
+     - 0
+     - +0.062 at fast
+     - 2
+     - 0
+     - 693,808
+   * - `beatrice-signoff-6 <beatrice-signoff-6.rst>`_
+     - ``beatrice``, clean checkout of 1cea11f
+     - whole sign-off, SIGNOFF FAIL (goals: outline; antenna: one clock net)
+     - +0.421
+     - 0
+     - +0.097 at fast
+     - 2
+     - 0
+     - 490,846
    * - `beatrice-signoff-3 <beatrice-signoff-3.rst>`_
      - ``beatrice``, build of b971c47
      - whole sign-off, stopped; drc, lvs and levels alone

@@ -174,3 +174,8 @@ The hand-off GDS was not run through DRC or LVS again in this run, and no sign-o
 here. The partition's LEF was compared with its Liberty but not with its DEF, and the resolved
 constraint files were not read back in another session. The typical corner is checked only by the
 port comparison.
+
+The same targets then ran in the clean checkout of commit 1cea11f in which ``make signoff`` ran (run
+quadrant-signoff-4), after the top's final stage: 28 files, 403,009,669 bytes, each stamped
+1cea11f72e29 in the MANIFEST, the top's LEF byte for byte the one above, and the same read-back
+results, the port timing again failing at 36.7, 32.4 and 27.6 ps. The hand-off took 78 s there.
