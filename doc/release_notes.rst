@@ -11,10 +11,10 @@ slave on the fabric clock loads the maps and settings. At 512 beats and 64 idle 
 block takes about 222,000 frames a second. It is built in IHP SG13G2 as the top ``beatrice`` with
 four copies of the hardened partition ``quadrant`` and 22 SRAM macros.
 
-Release 1.0 is commit 1cea11f, the commit whose clean checkout runs ``make signoff`` and
-``make handoff``. Its layout is that of commit 083226b, to which it adds only pending figures and
-layout pictures, and the figures on this page come from that layout. The design is not signed off, because its outline of
-9.50 mm2 misses the specification's 7 mm2. After three attempts at that limit the release goes on
+Release 1.0 is commit 1cea11f, the commit whose clean checkout ran ``make signoff`` and
+``make handoff`` for the figures on this page. Its layout is that of commit 083226b, to which it adds
+only pending figures and layout pictures. The design is not signed off, because its outline of
+9.50 mm2 misses the specification's 7 mm2 and one clock net of the top breaks the antenna rule. After three attempts at that limit the release goes on
 from the best routed layout, and the miss stays listed with its cause (see Known limits and open
 items). Beatrice-HPC interface gives the ports and registers, and Beatrice-HPC integration notes
 tell how to place, supply, clock and test the block.
@@ -137,10 +137,49 @@ All figures come from the project's own checks on the layout of this commit, at 
      - functional ports within 6.6 ps, ``scan_in[7:4]`` up to 36.7 ps
      - run handoff-4
 
+Sign-off
+--------
+
+The sign-off command ran at both levels in that checkout (runs quadrant-signoff-4 and
+beatrice-signoff-6, with ``--record``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``quadrant``
+     - ``beatrice``
+   * - Verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF FAIL, 28 checks pass; goals (outline) and antenna fail
+   * - Setup slack, slow corner
+     - +0.547 ns
+     - +0.421 ns
+   * - Hold slack, fast corner
+     - +0.062 ns
+     - +0.097 ns
+   * - Static IR drop, VDD and VSS
+     - 0.164% and 0.165%
+     - 0.130% and 0.132%
+   * - Power, typical corner, steady frames of the workload
+     - 88.3 mW
+     - 384.2 mW with the four partitions
+   * - Coverage, lines and branches
+     - 100% and 99.5%
+     - 100% and 99.8%
+   * - Mutants caught, all and control
+     - 26 of 30, 19 of 20
+     - 27 of 30, 17 of 20
+
+The top's run failed SIGNOFF FAIL rather than SIGNOFF OPEN because the outline's row in
+``signoff/pending`` had a key of the project's own; the rows now carry the command's keys
+(``beatrice:goals:die_area_um2``, ``beatrice:antenna:nets``). The release bars (``--release``) fail at
+the top on the outline by rule. A partition run with them is recorded in run release-1.
+
 Known limits and open items
 ---------------------------
 
-The first three items stand in ``signoff/pending`` with their figures. The others miss no target of
+The first four items stand in ``signoff/pending`` with their figures. The others miss no target of
 the specification, but each limits what the release can be used for or how it can be rebuilt.
 
 .. list-table::
@@ -159,6 +198,11 @@ the specification, but each limits what the release can be used for or how it ca
      - 62.5% with padding against 66%, and 60.5% at placement. The top's width is set by its macro
        column, whose band holds more rows than the top's logic needs
      - outline-1
+   * - Antenna ratio of one top clock net
+     - ``clknet_4_0__f__01093_`` reaches 229.7 on Metal4 at the input of ``clkbuf_leaf_4__01093_``
+       against 200. The flow's own antenna check after the ECO read 0 nets; the mend is a diode at
+       that pin in the ECO stage
+     - beatrice-signoff-6
    * - Partition's trunk wire below Metal4
      - 11 shapes outside pin access, 14.9 um on Metal3, 13.9 um of them on ``clknet_5_24__f__00347_``,
        where the trunk stage's clean-up rounds left one Metal3 hop. They came with the 0.04 um move of
