@@ -305,6 +305,10 @@ The block is not signed off while the outline is missed. The first three items s
        left one Metal3 hop. The top's trunk reads 0. The layout before the upper dwell memory moved
        by 0.04 um read 0, but failed DRC with 14 Metal2 notches at that memory's pins
      - ``make rule-report-quadrant``, quadrant-signoff-3
+   * - Antenna ratio of one clock net of the top
+     - ``clknet_4_0__f__01093_`` reaches 229.7 on Metal4 at the input of ``clkbuf_leaf_4__01093_``,
+       against 200. The block's own antenna check after its ECO read 0 nets
+     - beatrice-signoff-6
    * - Port timing of ``scan_in[7:4]`` from the views
      - the views time the data of these four ports, which feed ``u_quad2`` and ``u_quad3``, 22 to
        37 ps later than flat timing, beyond the 25 ps tolerance of the read-back on 8, 8 and 5
