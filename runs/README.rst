@@ -397,6 +397,15 @@ padding counted where the stage has no layout yet.
      - 2
      - 0
      - 490,846
+   * - `release-1 <release-1.rst>`_
+     - ``quadrant``, clean checkout of 1cea11f
+     - sign-off with the release bars, SIGNOFF PASS
+     - +0.547
+     - 0
+     - +0.062 at fast
+     - 2
+     - 0
+     - 693,808
    * - `beatrice-signoff-3 <beatrice-signoff-3.rst>`_
      - ``beatrice``, build of b971c47
      - whole sign-off, stopped; drc, lvs and levels alone
