@@ -173,8 +173,9 @@ beatrice-signoff-6, with ``--record``).
 
 The top's run failed SIGNOFF FAIL rather than SIGNOFF OPEN because the outline's row in
 ``signoff/pending`` had a key of the project's own; the rows now carry the command's keys
-(``beatrice:goals:die_area_um2``, ``beatrice:antenna:nets``). The release bars (``--release``) fail at
-the top on the outline by rule. A partition run with them is recorded in run release-1.
+(``beatrice:goals:die_area_um2``, ``beatrice:antenna:nets``). The partition also passes the release bars
+(``--release``: SIGNOFF PASS, 30 checks, run release-1); at the top they fail by rule while the outline
+is listed.
 
 Known limits and open items
 ---------------------------

@@ -22,8 +22,9 @@ quadrant-signoff-4). The top's run on the same build passed 28 checks and failed
 (9.50 mm2 against 7 mm2), whose pending row had been written under a key that the sign-off command does
 not read, and the antenna rule on one clock net (ratio 229.7 against 200), so it ended SIGNOFF FAIL
 (run beatrice-signoff-6). With both items listed under the command's own keys, the top is run again
-for the verdict SIGNOFF OPEN (run beatrice-signoff-7). A partition run with the release bars is
-recorded in run release-1; the top's release bars fail on the outline by rule.
+for the verdict SIGNOFF OPEN (run beatrice-signoff-7). The partition also passes the release bars
+(SIGNOFF PASS, 30 checks, its record compared, run release-1); at the top they fail by rule while the
+outline is listed.
 
 All figures below come from that commit, built from a clean checkout by `make signoff` and
 `make handoff` (runs quadrant-signoff-4, beatrice-signoff-6 and handoff-4), unless the table names another run. Timing is at
