@@ -406,6 +406,15 @@ padding counted where the stage has no layout yet.
      - 2
      - 0
      - 693,808
+   * - `beatrice-signoff-7 <beatrice-signoff-7.rst>`_
+     - ``beatrice``, clean checkout of 1cea11f
+     - whole sign-off, SIGNOFF OPEN (goals: outline; antenna: one clock net)
+     - +0.421
+     - 0
+     - +0.097 at fast
+     - 2
+     - 0
+     - 490,846
    * - `beatrice-signoff-3 <beatrice-signoff-3.rst>`_
      - ``beatrice``, build of b971c47
      - whole sign-off, stopped; drc, lvs and levels alone

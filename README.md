@@ -21,8 +21,8 @@ The partition's whole sign-off run ended **SIGNOFF PASS** with 29 checks passed 
 quadrant-signoff-4). The top's run on the same build passed 28 checks and failed two: the outline goal
 (9.50 mm2 against 7 mm2), whose pending row had been written under a key that the sign-off command does
 not read, and the antenna rule on one clock net (ratio 229.7 against 200), so it ended SIGNOFF FAIL
-(run beatrice-signoff-6). With both items listed under the command's own keys, the top is run again
-for the verdict SIGNOFF OPEN (run beatrice-signoff-7). The partition also passes the release bars
+(run beatrice-signoff-6). Run again with both items listed under the command's own keys, the top ends
+**SIGNOFF OPEN** with 28 checks passed and the same figures (run beatrice-signoff-7). The partition also passes the release bars
 (SIGNOFF PASS, 30 checks, its record compared, run release-1); at the top they fail by rule while the
 outline is listed.
 
@@ -50,7 +50,7 @@ at the fast corner (1.32 V, -40 C). All runs are in [runs/](runs/README.rst).
 | Reserved Metal5 tracks | zero shapes | 0 at both levels | `make rule-report-*` | met |
 | Padding | zero violations | 0 at both levels | `make rule-report-*` | met |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, among them drc, lvs, slack, electrical, gatesim, mutants | quadrant-signoff-4 | met |
-| Sign-off, top | SIGNOFF PASS | 28 checks pass, among them drc and lvs with the partitions as signed-off black boxes, levels, slack, clocks, power, IR, gatesim and mutants; goals (outline) and antenna fail | beatrice-signoff-6, -7 | **not met** |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, among them drc and lvs with the partitions as signed-off black boxes, levels, slack, clocks, power, IR, gatesim and mutants; goals (outline) and antenna are open | beatrice-signoff-7, -6 | **not met** |
 | Coverage | 90% of lines and branches | lines 100% at both levels, branches 99.5% partition, 99.8% top | quadrant-signoff-4, beatrice-signoff-6 | met |
 | Mutants | 85% of 30, 70% of 20 | partition 26 of 30 and 19 of 20; top 27 of 30 and 17 of 20 | quadrant-signoff-4, beatrice-signoff-6 | met |
 | Equivalence with the RTL | proved | synthesized and final netlists at both levels | `make equiv-*`, `make equiv-final-*` | met |
