@@ -754,9 +754,9 @@ In the partition the incremental global route after the repairs leaves the same 
 lower map memory's corner by the mouth of the map channel. At the top it reports 78 tracks over the
 adjusted capacity on 64 gcell edges, nearly all of them vertical edges in the west strip north of the
 channel between the rows (x below 100 um, y from 1195 to 1361 um), where wires of the stream
-registers run north. Detailed routing leaves no violation at either level. On the same build, flat
-timing passes (setup +0.428 ns, hold +0.336 and +0.071 ns), and the flat clock report gives an
-insertion delay of 2.533 ns and a skew of 0.570 ns for ``pix_clk``. Every sign-off run recorded
-so far, quadrant-signoff-3 included, was made on an earlier layout. TopMetal1's
+registers run north. Detailed routing leaves no violation at either level. On the same layout, flat
+timing on sign-off's parasitics passes (setup +0.420 ns, hold +0.334 and +0.089 ns), and the flat
+clock report gives an insertion delay of 2.640 ns and a skew of 0.605 ns for ``pix_clk`` (``make
+signoff`` in the clean checkout of release 1.0, runs quadrant-signoff-4 and beatrice-signoff-7). TopMetal1's
 minimum density (25%) is not met by the straps alone. ``make images`` draws each placed level to
 ``place.png`` beside its DEF.

@@ -113,8 +113,8 @@ Clocks
    * - ``pix_clk``
      - west, 1183.56 um
      - 7.8125 ns (128 MHz), 40 ns in shift
-     - 2.533 ns from the pin to the latest flop, 0.570 ns skew over 30,647 clock pins, flat over
-       both levels (``make clock-report``)
+     - 2.640 ns from the pin to the latest flop, 0.605 ns skew over 30,647 clock pins, flat over
+       both levels on sign-off's parasitics (``make clock-report`` in ``make signoff``)
      - ``max_clock_tree_path`` 2.29 ns and ``min_clock_tree_path`` 1.73 ns at an ideal edge (run
        handoff-4)
    * - ``fab_clk``

@@ -67,7 +67,8 @@ Figures
 -------
 
 All figures come from the project's own checks on the layout of this commit, at the slow corner
-(1.08 V, 125 C) with 5% OCV and extracted wires unless another corner is named.
+(1.08 V, 125 C) with 5% OCV and extracted wires unless another corner is named. Flat timing and the
+clock report are those of ``make signoff`` in the clean checkout, on sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -78,23 +79,23 @@ All figures come from the project's own checks on the layout of this commit, at 
      - Check
    * - Setup, functional mode, flat over both levels
      - 0 ns or more
-     - +0.428 ns
+     - +0.420 ns
      - ``make flat-timing``
    * - Hold, functional mode, slow and fast corners
      - 0 ns or more
-     - +0.336 and +0.071 ns
+     - +0.334 and +0.089 ns
      - ``make flat-timing``
    * - Setup, shift mode (25 MHz)
      - 0 ns or more
-     - +3.321 ns
+     - +3.338 ns
      - ``make flat-timing``
    * - Hold, shift mode, slow and fast corners
      - 0 ns or more
-     - +0.336 and +0.071 ns
+     - +0.334 and +0.089 ns
      - ``make flat-timing``
    * - ``pix_clk`` insertion delay and skew, flat over 30,647 clock pins
      - 5.1 ns and 0.7 ns
-     - 2.533 ns and 0.570 ns
+     - 2.640 ns and 0.605 ns
      - ``make clock-report``
    * - Trunk wire below Metal4, partition and top
      - 0

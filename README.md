@@ -33,15 +33,15 @@ at the fast corner (1.32 V, -40 C). All runs are in [runs/](runs/README.rst).
 
 | Target (specification) | Required | Measured | Where | State |
 |---|---|---|---|---|
-| Pixel clock | 7.8125 ns (128 MHz), setup slack >= 0 | sign-off: partition +0.547 ns, top +0.421 ns; flat over both levels +0.428 ns | quadrant-signoff-4, beatrice-signoff-6, `make flat-timing` | met |
+| Pixel clock | 7.8125 ns (128 MHz), setup slack >= 0 | sign-off: partition +0.547 ns, top +0.421 ns; flat over both levels +0.420 ns on sign-off's parasitics | quadrant-signoff-4, beatrice-signoff-6, `make flat-timing` in `make signoff` | met |
 | Fabric clock | 20 ns (50 MHz), setup slack >= 0 | +5.43 ns in the `fab_clk` group (the flow's timer on the final SPEF, slow corner) | top's final database | met |
-| Hold | >= 0 at slow and fast | sign-off: partition +0.062 ns, top +0.097 ns at the fast corner; flat +0.336 / +0.071 ns | quadrant-signoff-4, beatrice-signoff-6, `make flat-timing` | met |
-| Scan shift mode (25 MHz) | setup and hold >= 0 | flat +3.321 ns setup, +0.336 / +0.071 ns hold | `make flat-timing` | met |
+| Hold | >= 0 at slow and fast | sign-off: partition +0.062 ns, top +0.097 ns at the fast corner; flat +0.334 / +0.089 ns | quadrant-signoff-4, beatrice-signoff-6, `make flat-timing` in `make signoff` | met |
+| Scan shift mode (25 MHz) | setup and hold >= 0 | flat +3.338 ns setup, +0.334 / +0.089 ns hold | `make flat-timing` in `make signoff` | met |
 | Throughput | 222,000 frames/s | 222,236 frames/s | bench `+test=workload`, both sign-off runs | met |
 | Utilization | 66% in partitions and top logic | partition 75.3%, top 62.5% (60.5% at placement), padding counted | `make check-utilization`, `make check-floorplan-beatrice` | **missed at the top** |
 | Outline | 7 mm2 or less, about 1.6:1 | 9.50 mm2, 4011.36 x 2367.12 um, 1.69:1 (9.93 mm2 before the three attempts) | outline-1, sign-off goal | **missed** |
 | Channels between partitions | 40 um or less | 38.64 um between rows, 38.40 um between columns | `make check-utilization` | met |
-| Pixel clock insertion delay, skew | 5.1 ns, 0.7 ns, flat over both levels | 2.533 ns, 0.570 ns over 30,647 clock pins | `make clock-report` | met |
+| Pixel clock insertion delay, skew | 5.1 ns, 0.7 ns, flat over both levels | 2.640 ns, 0.605 ns over 30,647 clock pins on sign-off's parasitics | `make clock-report` in `make signoff` | met |
 | Static IR drop | 1.5% a level, 3% together | VDD: partition 0.164%, top 0.130%, together 0.294%; VSS: 0.165%, 0.132%, together 0.297% | quadrant-signoff-4, beatrice-signoff-6 | met |
 | Power | (no target) | 384.2 mW at the typical corner over the steady frames of `+test=workload`, with 88.3 mW in each partition | beatrice-signoff-6, quadrant-signoff-4 | |
 | Routing | no overflow, no router violation | 0 router violations at both levels; global route 2 tracks at each level's first route, and after the repairs 2 in the partition and 78 (over the adjusted capacity, with free tracks) at the top | quadrant-compact-3, beatrice-compact-3, route logs | **residue** |
