@@ -388,6 +388,15 @@ padding counted where the stage has no layout yet.
      - 2
      - 0
      - 693,808
+   * - `quadrant-trunk-1 <quadrant-trunk-1.rst>`_
+     - ``quadrant``, trunk stage on the release build's clock tree
+     - abstract
+     - +0.58
+     - 0
+     - +0.12 at fast
+     - 3
+     - 0
+     - 693,792
    * - `beatrice-signoff-6 <beatrice-signoff-6.rst>`_
      - ``beatrice``, clean checkout of 1cea11f
      - whole sign-off, SIGNOFF FAIL (goals: outline; antenna: one clock net)

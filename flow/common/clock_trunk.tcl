@@ -819,6 +819,163 @@ proc lift_trunk_hops {trunk_nets} {
   return $left
 }
 
+# Trunk nets that cross
+# Inside the corridor one trunk net can cross another only in the bands, and
+# global routing plans it so. Where a buffer's loads lie on both sides of
+# the Metal4 of its parent net, which runs on past the buffer to loads
+# beyond, the two pin gcells of the child are neighbours, and detailed
+# routing joins them by a wrong-way Metal4 run under or through the parent
+# rather than by the guide's way through a band. The child is then left
+# with a Metal3 hop or a short, and routing the pair again together gives
+# the same result. Such pairs come from the shorts of a router report and
+# from hops of one net under the Metal4 of another, as {net wall}, where net
+# is the one to route again: the child of a parent, else the hop's own net,
+# else the one with fewer pins.
+proc trunk_driver_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+      continue
+    }
+    foreach input [[$iterm getInst] getITerms] {
+      if {[[$input getMTerm] getIoType] eq "INPUT" && [$input getNet] ne "NULL"} {
+        return [$input getNet]
+      }
+    }
+  }
+  return ""
+}
+
+proc trunk_crossings {trunk_nets report_file} {
+  set candidates {}
+  if {[file readable $report_file]} {
+    set file [open $report_file]
+    set text [read $file]
+    close $file
+    foreach {match first second} [regexp -all -inline {srcs: net:(\S+) net:(\S+)} $text] {
+      set first [[block] findNet $first]
+      set second [[block] findNet $second]
+      if {[llength [$first getITerms]] > [llength [$second getITerms]]} {
+        lappend candidates [list $second $first]
+      } else {
+        lappend candidates [list $first $second]
+      }
+    }
+  }
+  set column_width [um 10]
+  set wires [trunk_metal4_boxes $trunk_nets $column_width]
+  foreach hop [trunk_low_wires $trunk_nets 1.0] {
+    lassign $hop net layer x0 y0 x1 y1
+    for {set column [expr {$x0 / $column_width}]} {$column <= $x1 / $column_width} {incr column} {
+      if {![dict exists $wires $column]} {
+        continue
+      }
+      foreach box [dict get $wires $column] {
+        lassign $box bx0 by0 bx1 by1 owner
+        if {$owner ne $net && $bx0 < $x1 && $bx1 > $x0 && $by0 <= $y1 && $by1 >= $y0} {
+          lappend candidates [list $net $owner]
+        }
+      }
+    }
+  }
+  set pairs {}
+  foreach candidate $candidates {
+    lassign $candidate net wall
+    if {"NULL" in $candidate || $net ni $trunk_nets || $wall ni $trunk_nets} {
+      continue
+    }
+    if {[trunk_driver_net $wall] eq $net} {
+      set candidate [list $wall $net]
+    }
+    if {[lsearch -exact -index 0 $pairs [lindex $candidate 0]] < 0} {
+      lappend pairs $candidate
+    }
+  }
+  return $pairs
+}
+
+# The net is routed again alone, with Metal2 and Metal3 blocked under the
+# other net's Metal4 outside pin access, so that it keeps to its guide.
+proc route_around {net wall trunk_nets report_file} {
+  set margin [um 0.3]
+  set pins {}
+  foreach {owner reach} [list $net [um 1.0] $wall $margin] {
+    foreach iterm [$owner getITerms] {
+      set box [$iterm getBBox]
+      lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+  }
+  set regions {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin [$wall getWire]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getName] ne "Metal4"} {
+      continue
+    }
+    set x0 [expr {[$shape xMin] - $margin}]
+    set y0 [expr {[$shape yMin] - $margin}]
+    set x1 [expr {[$shape xMax] + $margin}]
+    set y1 [expr {[$shape yMax] + $margin}]
+
+    # Pieces along the run, less pin access
+    set vertical [expr {$y1 - $y0 > $x1 - $x0}]
+    set pieces [list [expr {$vertical ? [list $y0 $y1] : [list $x0 $x1]}]]
+    foreach pin $pins {
+      lassign $pin px0 py0 px1 py1
+      if {$x0 >= $px1 || $x1 <= $px0 || $y0 >= $py1 || $y1 <= $py0} {
+        continue
+      }
+      lassign [expr {$vertical ? [list $py0 $py1] : [list $px0 $px1]}] low high
+      set kept {}
+      foreach piece $pieces {
+        lassign $piece start end
+        if {$start < $low} {
+          lappend kept [list $start [expr {min($end, $low)}]]
+        }
+        if {$end > $high} {
+          lappend kept [list [expr {max($start, $high)}] $end]
+        }
+      }
+      set pieces $kept
+    }
+    foreach piece $pieces {
+      lassign $piece start end
+      if {$vertical} {
+        lappend regions [list $x0 $start $x1 $end]
+      } else {
+        lappend regions [list $start $y0 $end $y1]
+      }
+    }
+  }
+  puts "trunk net [$net getName] routed again round [$wall getName], [llength $regions] pieces of its Metal4 blocked below"
+
+  set held {}
+  foreach other $trunk_nets {
+    if {$other ne $net} {
+      $other setSpecial
+      lappend held $other
+    }
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set blockages {}
+  foreach region $regions {
+    foreach lower {Metal2 Metal3} {
+      lappend blockages [create_obstruction -layer $lower -region [lmap value $region {to_um $value}]]
+    }
+  }
+  global_route -critical_nets_percentage 0
+  detailed_route -no_timing -droute_end_iter 16 -output_drc $report_file
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  foreach other $held {
+    $other clearSpecial
+  }
+}
+
 # Trunk wire left below Metal4, and shorts
 # A hop that Metal4 has no room for, such as a Metal3 run under a grid strap
 # in the corridor, is blocked on Metal2 and Metal3 together with the whole
@@ -827,12 +984,27 @@ proc lift_trunk_hops {trunk_nets} {
 # crowded group of pins is routed anew as a whole, for at most the given
 # rounds. New hops are lifted as above, and the last round's violations
 # replace the trunk's report, which the routing stage reads.
-proc finish_trunk {trunk_nets drc_report rounds} {
+proc finish_trunk {trunk_nets drc_report rounds {crossings 0}} {
   set reroute_report [file rootname $drc_report]_reroute.rpt
   set column_width [um 10]
   set supply [metal4_blockers $column_width]
   set blockages {}
   lift_trunk_hops $trunk_nets
+
+  # Crossing nets, where asked
+  for {set pass 1} {$pass <= $crossings} {incr pass} {
+    set pairs [trunk_crossings $trunk_nets $drc_report]
+    if {![llength $pairs]} {
+      break
+    }
+    foreach pair $pairs {
+      route_around {*}$pair $trunk_nets $reroute_report
+    }
+    lift_trunk_hops $trunk_nets
+    file delete $reroute_report
+    detailed_route -check_only -output_drc $reroute_report
+    file copy -force $reroute_report $drc_report
+  }
   set left [llength [trunk_low_wires $trunk_nets 1.0]]
   set shorted [report_nets $drc_report $trunk_nets 6]
   for {set round 1} {$round <= $rounds && ($left > 0 || [llength $shorted] > 0)} {incr round} {

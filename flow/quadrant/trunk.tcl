@@ -68,7 +68,7 @@ puts "trunk nets: [llength $trunk_nets], other nets held back: [llength $held]"
 set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
 global_route -critical_nets_percentage 0 -verbose -congestion_report_file $::env(OUT_DIR)/trunk_congestion.rpt
 detailed_route -no_timing -droute_end_iter 16 -output_drc $::env(OUT_DIR)/trunk_drc.rpt
-finish_trunk $trunk_nets $::env(OUT_DIR)/trunk_drc.rpt 3
+finish_trunk $trunk_nets $::env(OUT_DIR)/trunk_drc.rpt 3 2
 
 foreach net $held {
   $net clearSpecial
