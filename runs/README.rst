@@ -577,3 +577,12 @@ padding counted where the stage has no layout yet.
      -
      -
      -
+   * - `handoff-5 <handoff-5.rst>`_
+     - ``beatrice``, routed top of 083226b with two trial ECOs
+     - port timing of the scan inputs, cause in the layout, change proposed, check passes on both trials
+     - +0.41 (trial ECO)
+     - 0
+     - +0.09 at fast (trial ECO)
+     -
+     - 0 after the trial ECO
+     -
