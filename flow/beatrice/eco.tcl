@@ -41,7 +41,11 @@ global_route -start_incremental
 # The reset synchronizer is fixed beside the pix_rst_n pin after global
 # placement, and the port kept no buffer of its own. Every input other than a
 # clock that reaches a cell other than a buffer or delay cell (a resized port
-# buffer) gets one beside its pin.
+# buffer) gets one beside its pin. So does an input whose nearest load stands
+# more than port_buffer_reach from its pin: the partition chains' scan inputs
+# otherwise drive 92 to 274 fF of bare wire to a buffer 916 to 1566 um away,
+# which the top's timing model lumps into the port's pin capacitance.
+set port_buffer_reach 200
 set port_buffers 0
 foreach bterm [[block] getBTerms] {
   set net [$bterm getNet]
@@ -58,13 +62,21 @@ foreach bterm [[block] getBTerms] {
       set direct 1
     }
   }
-  if {!$direct} {
-    continue
-  }
   set pin [$bterm getBBox]
   set die [[block] getDieArea]
   set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$die xMin] + [um 8]), [$die xMax] - [um 8])}]
   set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$die yMin] + [um 8]), [$die yMax] - [um 8])}]
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest eq "" || (!$direct && $nearest <= [um $port_buffer_reach])} {
+    continue
+  }
   set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list [to_um $x] [to_um $y]] \
     -buffer_name ${name}_port_buffer -net_name ${name}_port_buffered
@@ -315,13 +327,6 @@ route_trunk_alone $changed_trunk $::env(OUT_DIR)/eco_trunk_drc.rpt
 # the tree reached every register 80 ps later. A trunk wire that the router
 # moves below Metal4 instead is routed alone once more.
 detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt
-set antennas [check_antennas -report_file $::env(OUT_DIR)/eco_antennas.rpt]
-if {$antennas > 0} {
-  repair_antennas $antenna_diode
-  check_placement
-  detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt
-  set antennas [check_antennas -report_file $::env(OUT_DIR)/eco_antennas.rpt]
-}
 
 # A trunk net that this route moved below Metal4 is routed alone again. That
 # route holds every other net in place and blocks Metal2 and Metal3 over the
@@ -336,6 +341,236 @@ for {set round 1} {[llength $moved_trunk] && $round <= 3} {incr round} {
   detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt
   set moved_trunk [lsort -unique [lmap wire [trunk_low_wires $trunk_nets 1.0] {lindex $wire 0}]]
   puts "trunk round $round of the ECO: [llength $moved_trunk] trunk nets below Metal4 after the mending route"
+}
+
+# Antennas after the last route
+# The trunk rounds above route trunk nets on Metal4 and Metal5 alone, after
+# the check that used to stand before them. Sign-off then found
+# clknet_4_0__f__01093_ at a Metal4 ratio of 229.69 over 200, so the check and
+# repair now come last. The router leaves a dont_touch net's antenna as it
+# is, and a bridge from repair_antennas on a trunk net was moved below Metal4
+# by the next route and undone by the trunk round after it, three times over.
+# A pin of a dont_touch net that breaks the rule therefore gets a diode of its
+# own beside its cell, and the net is routed alone again on Metal4 and Metal5,
+# reaching the diode by a stack of vias. Other nets go to repair_antennas.
+
+# Pins over the ratio in a report of check_antennas, as {net inst pin}
+proc antenna_pins {report} {
+  set found {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      continue
+    }
+    if {[regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> inst pin]} {
+      continue
+    }
+    if {[string match *VIOLATED* $line] && [info exists pin]} {
+      set item [list $net $inst $pin]
+      if {$item ni $found} {
+        lappend found $item
+      }
+    }
+  }
+  close $file
+  return $found
+}
+
+# A diode helps a gate on Metal4 only when it joins the gate's Metal4 below
+# Metal5. On the release build the first diode stood two sites beside the
+# leaf buffer, and the router reached it over Metal5, so the ratio stayed at
+# 230. Each diode therefore goes in a row near its gate, with its pin under
+# the Metal4 track that the gate's stack of vias rises on, up to eight rows
+# towards the net's driver, so that the trunk's Metal4 passes straight over
+# it on its way to the gate. Where no such site is free, the diode is
+# legalized beside the gate instead.
+
+# Row segments by their lower edge, and the cells in them with padding, as
+# {x0 x1} in database units
+proc row_segments {} {
+  set rows {}
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $row]
+  }
+  return $rows
+}
+proc occupied_by_row {} {
+  global padding_sites site_width
+  set padded [padded_masters]
+  set pad [um [expr {$padding_sites * $site_width}]]
+  set taken {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set grow [expr {[$master getName] in $padded ? $pad : 0}]
+    dict lappend taken [$box yMin] [list [expr {[$box xMin] - $grow}] [expr {[$box xMax] + $grow}]]
+  }
+  return $taken
+}
+
+# Left edge of a free diode site in a row next to the gate whose pin lies
+# under the gate's Metal4 track, or empty
+proc aligned_diode_site {iterm master rows taken} {
+  global row_height
+  set pin [$iterm getBBox]
+  set grid [[block] findTrackGrid [[[ord::get_db] getTech] findLayer Metal4]]
+  lassign [$grid getGridPatternX 0] origin count pitch
+  set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set track [expr {$origin + round(double($centre - $origin) / $pitch) * $pitch}]
+  set pin_x0 {}
+  set pin_x1 {}
+  foreach mpin [[$master findMTerm A] getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend pin_x0 [$box xMin]
+      lappend pin_x1 [$box xMax]
+    }
+  }
+  set low [expr {$track - [tcl::mathfunc::max {*}$pin_x1] + [um 0.1]}]
+  set high [expr {$track - [tcl::mathfunc::min {*}$pin_x0] - [um 0.1]}]
+  set gate_y [[[$iterm getInst] getBBox] yMin]
+  set driver [[$iterm getNet] getFirstOutput]
+  set side [expr {$driver ne "NULL" && [[$driver getBBox] yMin] > $gate_y ? 1 : -1}]
+  set order {}
+  for {set step 1} {$step <= 8} {incr step} {
+    lappend order [expr {$side * $step}]
+  }
+  lappend order [expr {-$side}] [expr {-2 * $side}]
+  foreach step $order {
+    set y [expr {$gate_y + $step * [um $row_height]}]
+    if {![dict exists $rows $y]} {
+      continue
+    }
+    foreach segment [dict get $rows $y] {
+      lassign $segment x0 x1 row
+      set site [[$row getSite] getWidth]
+      set x [expr {$x0 + (($low - $x0 + $site - 1) / $site) * $site}]
+      if {$x > $high || $x < $x0 || $x + [$master getWidth] > $x1} {
+        continue
+      }
+      set free 1
+      if {[dict exists $taken $y]} {
+        foreach cell [dict get $taken $y] {
+          lassign $cell c0 c1
+          if {$c0 < $x + [$master getWidth] && $c1 > $x} {
+            set free 0
+            break
+          }
+        }
+      }
+      if {$free} {
+        return [list $x $y [$row getOrient]]
+      }
+    }
+  }
+  return {}
+}
+
+# Diodes for the given pins, with every other cell held in place
+proc add_pin_diodes {pins} {
+  global antenna_diode fill_cells
+  set master [[ord::get_db] findMaster $antenna_diode]
+  remove_fillers
+  set held {}
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set rows [row_segments]
+  set nets {}
+  set loose {}
+  foreach item $pins {
+    lassign $item name inst_name pin
+    set net [[block] findNet $name]
+    set inst [[block] findInst $inst_name]
+    set iterm [$inst findITerm $pin]
+    set tag [regsub -all {[^A-Za-z0-9]+} ${inst_name}_$pin _]
+    set diode [odb::dbInst_create [block] $master "eco_diode_[incr ::eco_diodes]_$tag"]
+    set held_net [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$diode findITerm A] connect $net
+    $net setDoNotTouch $held_net
+    set site [aligned_diode_site $iterm $master $rows [occupied_by_row]]
+    if {[llength $site]} {
+      lassign $site x y orient
+      $diode setOrient $orient
+      $diode setLocation $x $y
+      $diode setPlacementStatus FIRM
+      puts "diode for $inst_name/$pin at ([to_um $x], [to_um $y]) under its Metal4 track"
+    } else {
+      $diode setLocation {*}[$inst getLocation]
+      $diode setPlacementStatus PLACED
+      lappend loose $net
+      puts "diode for $inst_name/$pin legalized beside the cell, no site under its Metal4 track"
+    }
+    if {$net ni $nets} {
+      lappend nets $net
+    }
+  }
+  detailed_placement
+  if {[llength $loose]} {
+    open_trunk_pins $loose
+    detailed_placement
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  filler_placement $fill_cells
+  check_placement
+  return $nets
+}
+
+set eco_diodes 0
+for {set round 1} {$round <= 3} {incr round} {
+  set antennas [check_antennas -report_file $::env(OUT_DIR)/eco_antennas.rpt]
+  puts "antenna round $round of the ECO: $antennas nets over the antenna ratio"
+  if {$antennas == 0} {
+    break
+  }
+  set held_pins {}
+  set others 0
+  foreach item [antenna_pins $::env(OUT_DIR)/eco_antennas.rpt] {
+    if {[[[block] findNet [lindex $item 0]] isDoNotTouch]} {
+      lappend held_pins $item
+    } else {
+      incr others
+    }
+  }
+  puts "pins over the ratio on dont_touch nets: [llength $held_pins], other nets: $others"
+  if {$others} {
+    repair_antennas $antenna_diode
+    check_placement
+  }
+  if {[llength $held_pins]} {
+    set diode_nets [add_pin_diodes $held_pins]
+    set diode_trunk {}
+    foreach net $diode_nets {
+      odb::dbWire_destroy [$net getWire]
+      if {$net in $trunk_nets} {
+        lappend diode_trunk $net
+      }
+    }
+    if {[llength $diode_trunk]} {
+      route_trunk_alone $diode_trunk $::env(OUT_DIR)/eco_trunk_again_drc.rpt
+    }
+  }
+  detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt
+  set moved_trunk [lsort -unique [lmap wire [trunk_low_wires $trunk_nets 1.0] {lindex $wire 0}]]
+  for {set again 1} {[llength $moved_trunk] && $again <= 3} {incr again} {
+    route_trunk_alone $moved_trunk $::env(OUT_DIR)/eco_trunk_again_drc.rpt
+    detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt
+    set moved_trunk [lsort -unique [lmap wire [trunk_low_wires $trunk_nets 1.0] {lindex $wire 0}]]
+  }
+  puts "trunk nets below Metal4 after antenna round $round: [llength $moved_trunk]"
+}
+if {$antennas > 0} {
+  set antennas [check_antennas -report_file $::env(OUT_DIR)/eco_antennas.rpt]
 }
 puts "eco: $antennas nets over the antenna ratio"
 write_db $::env(OUT_DIR)/eco.odb

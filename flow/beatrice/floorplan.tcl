@@ -115,18 +115,75 @@ foreach {upper lower} $pairs {
     [expr {$buffer_x + $buffer_width + $macro_halo}] [to_um [[$upper getBBox] yMin]] 3
 }
 
-# Beside the macro stack, outside the band, only a column for the repeaters
-# of the read data on the east side and of the write data on the west side
-foreach {low high} [list 0 $band_low $band_high $height] {
-  clear_channel_rows [expr {$buffer_x + $buffer_width + $macro_halo + $read_repeaters}] $low $width $high 0 0
-  clear_channel_rows [expr {$width - $east_strip + $corridor_repeaters}] $low [expr {$buffer_x - $macro_halo}] $high 0 0
+# Rows that reach into the box lose the part of them inside it
+proc cut_row_span {x0 y0 x1 y1} {
+  set x0 [um $x0]
+  set y0 [um $y0]
+  set x1 [um $x1]
+  set y1 [um $y1]
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMin] >= $x1 || [$box xMax] <= $x0} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set left [$box xMin]
+    set right [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x0 - $left) / $step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create [block] ${name}_west $site $left $y $orient HORIZONTAL $west_sites $step
+    }
+    set start [expr {$left + (($x1 - $left + $step - 1) / $step) * $step}]
+    if {$start < $right} {
+      odb::dbRow_create [block] ${name}_east $site $start $y $orient HORIZONTAL [expr {($right - $start) / $step}] $step
+    }
+  }
 }
+
+# Margins of the macro stack
+# Both margins carry the wires that run north and south past the stack, the
+# write data of the end pairs on the west side and the read data on the east
+# side. On the release build the east margin's rows were the emptiest of the
+# east strip: its repeater column beside the stack held about 1,000 um2 of
+# cells on 15,700 um2 of rows, and the band's rows there were about 30% full.
+# The east margin therefore keeps no rows, and the west margin keeps its
+# column beside the stack only, at half the width, since that column held
+# 2,400 um2 of cells in 20.16 um over 1,500 um of height. In the band, the
+# band's own rows stand a few microns away, so its rows end at the macros'
+# halo on both sides.
+# The rows level with the channel between the partition rows and the middle
+# rows of the two pair channels stay whole across the west margin. The former
+# carry the supply from the west half into the band below TopMetal1, and the
+# latter join the column's ground rails to the grid, since the only strap
+# over the column is a VDD one. With either cut, the power grid check found
+# the west half or the column apart from the rest.
+set west_margin [expr {$width - $east_strip}]
+set east_margin [expr {$buffer_x + $buffer_width + $macro_halo}]
+set channel_low [expr {$south_y + $part_height}]
+set kept [list $channel_low $north_y]
+foreach {upper lower} $pairs {
+  set middle [expr {([to_um [[$lower getBBox] yMax]] + [to_um [[$upper getBBox] yMin]]) / 2}]
+  lappend kept [expr {$middle - 2 * $row_height}] [expr {$middle + 2 * $row_height}]
+}
+set kept [lsort -real $kept]
+foreach {low high} [list 0 {*}$kept $height] {
+  cut_row_span [expr {$west_margin + $write_repeaters}] $low [expr {$buffer_x - $macro_halo}] $high
+}
+foreach {low high} [list $band_low $channel_low $north_y $band_high] {
+  cut_row_span $west_margin $low [expr {$buffer_x - $macro_halo}] $high
+}
+cut_row_span $east_margin 0 $width $height
 
 # Corridor and the channel between the partition columns: rows only level
 # with the partitions' signal pins, for their repeaters, and in the corridor
-# only a column of them. The rows reach 40 um past the outermost pins for
-# the repeaters that do not fit level with their own. Rows further out took
-# no cell. The rows of the channel between the partition rows stay whole,
+# only a column of them. The rows reach 20 um past the outermost pins for
+# the repeaters that do not fit level with their own. On the release build
+# the rows from 20 to 40 um out held 40 um2 of cells in all. The rows of the channel between the partition rows stay whole,
 # since their rails are the only supply path from the west half to the east
 # strip below TopMetal1.
 proc signal_pin_ys {inst_name} {
@@ -141,11 +198,14 @@ proc signal_pin_ys {inst_name} {
 }
 set corridor_x [expr {$east_x + $part_width}]
 set column_x [expr {$west_x + $part_width}]
-set edge_rows_low [expr {[tcl::mathfunc::min {*}[signal_pin_ys u_quad2]] - 40}]
-set edge_rows_high [expr {[tcl::mathfunc::max {*}[signal_pin_ys u_quad0]] + 40}]
+set edge_rows_low [expr {[tcl::mathfunc::min {*}[signal_pin_ys u_quad2]] - 20}]
+set edge_rows_high [expr {[tcl::mathfunc::max {*}[signal_pin_ys u_quad0]] + 20}]
+# Four rows stay under the north edge, beside the scan pins that stand above
+# the channel and corridor, so that the ECO's port buffers find a row within
+# the reach it allows them (run handoff-5: the nearest row was 877 um away).
 foreach {x0 x1} [list $column_x $east_x $corridor_x [expr {$corridor_x + $top_corridor}]] {
   clear_channel_rows $x0 0 $x1 $edge_rows_low 0 0
-  clear_channel_rows $x0 $edge_rows_high $x1 $height 0 0
+  clear_channel_rows $x0 $edge_rows_high $x1 [expr {$height - 20}] 0 0
 }
 foreach {low high} [list $edge_rows_low [expr {$south_y + $part_height}] $north_y $edge_rows_high] {
   clear_channel_rows [expr {$corridor_x + $corridor_repeaters}] $low [expr {$corridor_x + $top_corridor}] $high 0 0
@@ -287,7 +347,8 @@ set band_middle [expr {($band_low + $band_high) / 2}]
 set_io_pin_constraint -region right:[expr {round($band_middle - 50)}]-[expr {round($band_middle + 50)}] \
   -pin_names [get_ports {out_valid out_last out_bad out_ready}]
 # The scan ports of the west partitions' chains stand above the channel
-# between the columns, where those chains leave the partitions.
+# between the columns, 920 to 1450 um from where those chains enter the
+# partitions; their buffers stand in the rows kept under the north edge.
 set north_low [expr {round($east_x + $part_width)}]
 set north_high [expr {int($buffer_x)}]
 set west_scan {scan_in[0] scan_in[1] scan_in[4] scan_in[5] scan_out[0] scan_out[1] scan_out[4] scan_out[5]}

@@ -47,19 +47,21 @@ set corridor_density 80
 set channel_limit 40.0
 # The west strip is as wide as the 207 wires that cross its middle need at
 # 75% of the router's 2.81 vertical tracks per um (Metal2 at 50%, Metal4 at
-# 85%). Its rows hold the stream registers at about 70%: the north part
-# carries streams 0 and 1 and the frame sequencer (44,300 um2 with padding
-# on the routed build), the south part streams 2 and 3 (22,600 um2).
+# 85%). The north part of its rows carries streams 0 and 1 and the frame
+# sequencer (44,300 um2 with padding on the routed build), the south part
+# streams 2 and 3 (22,600 um2). At 646.80 and 329.28 um these rows were so
+# full that the hold buffers of the stream inputs stood 100 to 190 um from
+# their flops, and the global route after the repair overflowed the strip.
 set west_strip 97.92
-set stream_rows_north 646.80
-set stream_rows_south 329.28
+set stream_rows_north 722.40
+set stream_rows_south 369.60
 set top_corridor 120.96
 set corridor_repeaters 20.16
 set buffer_margin 40.32
 # East of the macros at most 86 wires run north to south, 55% of the tracks
 # of the former 55.5 um margin.
 set read_margin 40.32
-set read_repeaters 10.08
+set write_repeaters 10.08
 set buffer_channel 115.0
 
 # Manufacturability rules
