@@ -37,6 +37,41 @@ pdngen
 step_vias_off_reserved_tracks 0 1
 join_partition_straps
 
+# The straps over the channel between the partition columns reach only its
+# rows, and the rows kept under the north edge lie 870 um north of the rest,
+# where only the partitions stand on either side. Those straps run over the
+# die's height, as the partitions' own do, so that those rows join the grid.
+proc join_column_straps {} {
+  set die [[block] getDieArea]
+  set x0 [[[[block] findInst u_quad0] getBBox] xMax]
+  set x1 [[[[block] findInst u_quad1] getBBox] xMin]
+  set count 0
+  foreach net_name {VDD VSS} {
+    set net [[block] findNet $net_name]
+    set swire [lindex [$net getSWires] 0]
+    set done {}
+    foreach wire [$net getSWires] {
+      foreach shape [$wire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "TopMetal1"} {
+          continue
+        }
+        if {[$shape xMin] < $x0 || [$shape xMax] > $x1 || [$shape getDY] < [$shape getDX]} {
+          continue
+        }
+        set key [list [$shape xMin] [$shape xMax]]
+        if {$key in $done} {
+          continue
+        }
+        lappend done $key
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$die yMin] [$shape xMax] [$die yMax] STRIPE
+        incr count
+      }
+    }
+  }
+  puts "channel straps carried over the die: $count"
+}
+join_column_straps
+
 # Keep-outs on Metal5, after the grid as in the partition
 reserve_metal5_tracks
 
