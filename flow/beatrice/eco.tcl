@@ -383,7 +383,13 @@ proc antenna_pins {report} {
 # the Metal4 track that the gate's stack of vias rises on, up to eight rows
 # towards the net's driver, so that the trunk's Metal4 passes straight over
 # it on its way to the gate. Where no such site is free, the diode is
-# legalized beside the gate instead.
+# it. Where every such site is taken, the diode takes the nearest one whose
+# cells can move: cells that are placed and not fixed.
+# Legalization moves them aside and their nets are routed again. On the
+# build of e19fe99 the leaf buffer clkbuf_4_8__f__01094_ stood in the full
+# rows under the north edge of the corridor, with no free site under its
+# track in ten rows, and the diode legalized beside it was reached over
+# Metal5 three times over (ratio 289 over 200).
 
 # Row segments by their lower edge, and the cells in them with padding, as
 # {x0 x1} in database units
@@ -407,13 +413,31 @@ proc occupied_by_row {} {
     }
     set box [$inst getBBox]
     set grow [expr {[$master getName] in $padded ? $pad : 0}]
-    dict lappend taken [$box yMin] [list [expr {[$box xMin] - $grow}] [expr {[$box xMax] + $grow}]]
+    dict lappend taken [$box yMin] [list [expr {[$box xMin] - $grow}] [expr {[$box xMax] + $grow}] $inst]
   }
   return $taken
 }
 
-# Left edge of a free diode site in a row next to the gate whose pin lies
-# under the gate's Metal4 track, or empty
+# A cell that the diode may push aside: placed and not fixed before the
+# diodes came (held while they go in), on no special signal net, which the
+# router would leave as it is. A flop may move:
+# its leaf clock net is then routed alone again, as the diode's own net is.
+proc movable_cell {inst} {
+  if {![dict exists $::diode_held $inst]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net isSpecial]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Site of a diode in a row next to the gate whose pin lies under the gate's
+# Metal4 track, as {x y orient cells to move}, or empty. Free sites come
+# first, then sites whose cells can all move.
 proc aligned_diode_site {iterm master rows taken} {
   global row_height
   set pin [$iterm getBBox]
@@ -439,6 +463,7 @@ proc aligned_diode_site {iterm master rows taken} {
     lappend order [expr {$side * $step}]
   }
   lappend order [expr {-$side}] [expr {-2 * $side}]
+  foreach pass {free movable} {
   foreach step $order {
     set y [expr {$gate_y + $step * [um $row_height]}]
     if {![dict exists $rows $y]} {
@@ -452,38 +477,46 @@ proc aligned_diode_site {iterm master rows taken} {
         continue
       }
       set free 1
+      set movers {}
       if {[dict exists $taken $y]} {
         foreach cell [dict get $taken $y] {
-          lassign $cell c0 c1
+          lassign $cell c0 c1 inst
           if {$c0 < $x + [$master getWidth] && $c1 > $x} {
-            set free 0
-            break
+            if {$pass eq "free" || ![movable_cell $inst]} {
+              set free 0
+              break
+            }
+            lappend movers $inst
           }
         }
       }
       if {$free} {
-        return [list $x $y [$row getOrient]]
+        return [list $x $y [$row getOrient] $movers]
       }
     }
+  }
   }
   return {}
 }
 
 # Diodes for the given pins, with every other cell held in place
 proc add_pin_diodes {pins} {
-  global antenna_diode fill_cells
+  global antenna_diode fill_cells row_height
   set master [[ord::get_db] findMaster $antenna_diode]
   remove_fillers
   set held {}
+  set ::diode_held [dict create]
   foreach inst [[block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
+      dict set ::diode_held $inst 1
     }
   }
   set rows [row_segments]
   set nets {}
   set loose {}
+  set moved [dict create]
   foreach item $pins {
     lassign $item name inst_name pin
     set net [[block] findNet $name]
@@ -497,11 +530,33 @@ proc add_pin_diodes {pins} {
     $net setDoNotTouch $held_net
     set site [aligned_diode_site $iterm $master $rows [occupied_by_row]]
     if {[llength $site]} {
-      lassign $site x y orient
+      lassign $site x y orient movers
       $diode setOrient $orient
       $diode setLocation $x $y
       $diode setPlacementStatus FIRM
-      puts "diode for $inst_name/$pin at ([to_um $x], [to_um $y]) under its Metal4 track"
+      # The cells in its way and the movable cells round it, 60 um to each
+      # side and four rows up and down, are freed, so that legalization
+      # shifts them a little rather than one of them far (one flop went
+      # 430 um when only the cells in the way were freed, 412 um with 20 um
+      # and two rows)
+      set window [list [expr {$x - [um 60]}] [expr {$y - 4 * [um $row_height]}] \
+                    [expr {$x + [um 60]}] [expr {$y + 5 * [um $row_height]}]]
+      foreach {rx0 ry0 rx1 ry1} $window {}
+      set freed 0
+      foreach {row_y cells} [occupied_by_row] {
+        if {$row_y < $ry0 || $row_y >= $ry1} {
+          continue
+        }
+        foreach cell $cells {
+          lassign $cell c0 c1 other
+          if {$c1 > $rx0 && $c0 < $rx1 && ($other in $movers || [movable_cell $other])} {
+            $other setPlacementStatus PLACED
+            dict set moved $other [$other getLocation]
+            incr freed
+          }
+        }
+      }
+      puts "diode for $inst_name/$pin at ([to_um $x], [to_um $y]) under its Metal4 track, cells in the way: [llength $movers], freed round it: $freed"
     } else {
       $diode setLocation {*}[$inst getLocation]
       $diode setPlacementStatus PLACED
@@ -523,6 +578,24 @@ proc add_pin_diodes {pins} {
   check_placement
   filler_placement $fill_cells
   check_placement
+  # The diodes' supply pins join the grid's nets (sign-off's grid check found
+  # them on no net when this was missing)
+  global_connect
+  # The nets of the cells that moved are routed again with the diodes' nets
+  set shifted 0
+  foreach {mover before} $moved {
+    if {[$mover getLocation] eq $before} {
+      continue
+    }
+    incr shifted
+    foreach iterm [$mover getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  puts "cells shifted for the diodes: $shifted"
   return $nets
 }
 
@@ -551,7 +624,9 @@ for {set round 1} {$round <= 3} {incr round} {
     set diode_nets [add_pin_diodes $held_pins]
     set diode_trunk {}
     foreach net $diode_nets {
-      odb::dbWire_destroy [$net getWire]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
       if {$net in $trunk_nets} {
         lappend diode_trunk $net
       }
