@@ -200,7 +200,7 @@ set corridor_x [expr {$east_x + $part_width}]
 set column_x [expr {$west_x + $part_width}]
 set edge_rows_low [expr {[tcl::mathfunc::min {*}[signal_pin_ys u_quad2]] - 20}]
 set edge_rows_high [expr {[tcl::mathfunc::max {*}[signal_pin_ys u_quad0]] + 20}]
-# Four rows stay under the north edge, beside the scan pins that stand above
+# Five rows stay under the north edge, beside the scan pins that stand above
 # the channel and corridor, so that the ECO's port buffers find a row within
 # the reach it allows them (run handoff-5: the nearest row was 877 um away).
 foreach {x0 x1} [list $column_x $east_x $corridor_x [expr {$corridor_x + $top_corridor}]] {
