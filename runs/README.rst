@@ -586,3 +586,12 @@ padding counted where the stage has no layout yet.
      -
      - 0 after the trial ECO
      -
+   * - `beatrice-close-1 <beatrice-close-1.rst>`_
+     - ``beatrice``, build of e6b8e90
+     - final, with the hand-off views and their checks
+     - +0.48 (ECO)
+     - 0
+     - +0.13 at fast (ECO)
+     - 0
+     - 0
+     - 481,812
