@@ -595,3 +595,39 @@ padding counted where the stage has no layout yet.
      - 0
      - 0
      - 481,812
+   * - `quadrant-signoff-5 <quadrant-signoff-5.rst>`_
+     - ``quadrant``, clean checkout of 4c6eac5
+     - whole sign-off, SIGNOFF PASS
+     - +0.547
+     - 0
+     - +0.059 at fast
+     - 3
+     - 0
+     - 693,792
+   * - `beatrice-signoff-8 <beatrice-signoff-8.rst>`_
+     - ``beatrice``, clean checkout of 4c6eac5
+     - whole sign-off, SIGNOFF OPEN (goals: outline)
+     - +0.475
+     - 0
+     - +0.131 at fast
+     - 0
+     - 0
+     - 481,801
+   * - `handoff-6 <handoff-6.rst>`_
+     - both, clean checkout of 4c6eac5
+     - hand-off views and their read-back, all pass, port timing within 5.0 ps
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `ci-rehearsal-1 <ci-rehearsal-1.rst>`_
+     - both, fresh clone of e6b8e90
+     - CI, 29 passed, 0 failed, 19.8 minutes on a loaded machine
+     -
+     -
+     -
+     -
+     -
+     -

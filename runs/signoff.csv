@@ -6,19 +6,19 @@ beatrice,bench_status_read_most_waits,200
 beatrice,bench_steady_end_ns,1.97556e+06
 beatrice,bench_steady_start_ns,1.86757e+06
 beatrice,bench_stuck_map_read_waits,105
-beatrice,cell_area_um2,490846
-beatrice,core_area_um2,9.46168e+06
+beatrice,cell_area_um2,481801
+beatrice,core_area_um2,9.3745e+06
 beatrice,die_area_um2,9.49537e+06
 beatrice,excepted_endpoints,3834
 beatrice,exceptions,20
-beatrice,hold_slack_ns,0.097281
+beatrice,hold_slack_ns,0.130637
 beatrice,max_delays_ns,7.8
 beatrice,period_ns,7.8125
-beatrice,power_mw,384.207
-beatrice,setup_slack_ns,0.420664
+beatrice,power_mw,383.4
+beatrice,setup_slack_ns,0.475222
 beatrice,synth_cells,13106
 beatrice,timed_endpoints,25162
-beatrice,wire_length_um,2.80448e+06
+beatrice,wire_length_um,2.72891e+06
 quadrant,bench_frames_per_second,222236
 quadrant,bench_map_write_mean_waits,42
 quadrant,bench_map_write_most_waits,204
@@ -26,15 +26,15 @@ quadrant,bench_status_read_most_waits,200
 quadrant,bench_steady_end_ns,1.97556e+06
 quadrant,bench_steady_start_ns,1.86757e+06
 quadrant,bench_stuck_map_read_waits,105
-quadrant,cell_area_um2,693808
+quadrant,cell_area_um2,693792
 quadrant,core_area_um2,1.7278e+06
 quadrant,die_area_um2,1.7391e+06
 quadrant,excepted_endpoints,0
 quadrant,exceptions,4
-quadrant,hold_slack_ns,0.061814
+quadrant,hold_slack_ns,0.059246
 quadrant,period_ns,7.8125
-quadrant,power_mw,88.2745
-quadrant,setup_slack_ns,0.546727
+quadrant,power_mw,88.2919
+quadrant,setup_slack_ns,0.546864
 quadrant,synth_cells,29691
 quadrant,timed_endpoints,30020
-quadrant,wire_length_um,1.776e+06
+quadrant,wire_length_um,1.77638e+06
