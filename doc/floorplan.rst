@@ -346,18 +346,21 @@ The top keeps rows only where its logic and repeaters belong, and leaves the res
      - all, from the corridor's repeater column to the east margin's
      - solver, registers, AHB slave, bridge, output path
    * - West strip
-     - 646.80 um north and 329.28 um south of the middle of the channel between the rows (834.96 to
-       1849.68 um)
+     - 722.40 um north and 369.60 um south of the channel between the rows (794.64 to 1925.28 um)
      - port buffers, both stream register stages, the frame sequencer
    * - Channel between the partition columns
-     - from 876.76 to 1490.36 um
-     - repeaters
+     - from 876.76 to 1490.36 um, and five rows under the north edge (2343.60 to 2362.50 um)
+     - repeaters; the port buffers of the scan pins above it
    * - Corridor
-     - a 20.16 um column along the east partitions, from 876.76 to 1490.36 um
-     - repeaters
-   * - Beside the macros, outside the band
-     - a 20.16 um column on the west side and a 10.08 um column on the east side
-     - repeaters of the write and read data
+     - a 20.16 um column along the east partitions, from 876.76 to 1490.36 um, and five rows across
+       it under the north edge
+     - repeaters; port buffers
+   * - West margin of the macros, outside the band
+     - a 10.08 um column beside the macros
+     - repeaters of the write data
+   * - East margin of the macros
+     - none
+     - 
    * - Buffer pair channels
      - three rows next to each pin edge and two in the middle
      - capture flops, ties of the macro pins, repeaters
@@ -365,22 +368,35 @@ The top keeps rows only where its logic and repeaters belong, and leaves the res
      - within 100 um of each group of inner-edge pins, and one row along the middle
      - the trunk of ``pix_clk``, the reset chain, one buffer in front of each partition's clock pin
 
-The west strip's rows are sized from each part's cells at 70% of the strip's width. The north part
-holds streams 0 and 1 and the frame sequencer (44,300 um2 with padding on a routed build), so
-44,300 / 0.70 / 97.92 = 647 um, set to 646.80 um. The south part holds streams 2 and 3 (22,600 um2),
-which gives 329.28 um. The rows stop at the partitions' 4 um halo and are 93.6 um long, so they are
-about 73% full.
+The west strip's rows were first sized from each part's cells at 70% of the strip's width. The north
+part holds streams 0 and 1 and the frame sequencer (44,300 um2 with padding on a routed build), so
+44,300 / 0.70 / 97.92 = 647 um, set to 646.80 um; the south part holds streams 2 and 3 (22,600 um2),
+which gave 329.28 um. At those heights the hold buffers of the stream inputs stood 100 to 190 um from
+their flops, and the incremental global route after the repairs overflowed the strip by 78 tracks.
+The rows are now 722.40 and 369.60 um tall, about 10% more (run beatrice-close-1).
+The east margin of the macro stack keeps no rows: on the release build its column held about
+1,000 um2 of cells on 15,700 um2 of rows. The west margin keeps a 10.08 um column, half the former
+width, since that column held 2,400 um2 of cells on 20.16 um over 1,500 um of height. The rows level
+with the channel between the partition rows stay whole across the west margin, since they carry the
+supply from the west half into the band below TopMetal1, and so do the middle rows of the two pair
+channels, which join the column's ground rails to the grid (the only strap over the column is a VDD
+one).
 The channel between the columns and the corridor keep rows only level with the partitions' signal
-pins and 40 um past the outermost ones, because rows further out took no cell. In the channel between
+pins and 40 um past the outermost ones, because rows further out took no cell, and five rows under the
+north edge, within 20 um of it, for the port buffers of the scan pins above them (run handoff-5: the
+nearest row was 877 um from those pins). The straps over the channel between the columns run over the
+die's height, as the partitions' own do, because these rows are otherwise apart from the grid. In the
+corridor the placement also put part of the output stage into those rows. In the channel between
 the rows, the rows between the pin groups held no cell either, and the middle row stays for the trunk
 and the reset repeaters, whose rails also join the straps across the channel. With 40 um instead of
 100 um around the pin groups, the trunk stage moved a leaf buffer of ``pix_clk`` off its row. A row
 segment that continues another end to end is parted from it by one site, or dropped where it is
 shorter than a strap pitch, because the legalizer placed cells across such joints.
 
-These rows hold 876,246 um2, of which the cells with padding use 62.5%. The band is about 67% full.
-The rest of the rows are in the channels and the corridor, which exist for the partitions' repeaters
-and stay nearly empty, so the top's rows miss the 66% target.
+These rows hold 799,350 um2, of which the cells with padding use 67.4% (60.3% without padding) on
+the build of release 1.0, against the 66% target; at placement they are 67.0% used. The release
+build of 083226b had 876,246 um2 of rows at 62.5%, with the margins of the macro stack and the
+short stream rows as described above.
 
 Placement
 ~~~~~~~~~
@@ -432,7 +448,8 @@ the crossing of the two channels. A setup repair and a second alignment close th
      - the middle 100 um of the band
    * - ``scan_*`` of chains 0, 1, 4 and 5
      - north
-     - above the channel between the partition columns, where those chains leave the west partitions
+     - above the channel between the partition columns, 920 to 1450 um from where those chains enter
+       the west partitions; their port buffers stand in the rows under the north edge
    * - ``ahb_*``, ``fab_clk``, ``fab_rst_n``, ``scan_en``, ``scan_mode``, other ``scan_*``
      - north
      - above the corridor and the macros' west margin
@@ -673,17 +690,22 @@ tree looks like this at the slow corner:
    * - Tree
      - Value
    * - Trunk wire
-     - 67.1 mm, on Metal4 and Metal5 outside pin access but for 14.9 um of Metal3 in 11 shapes
+     - 68.2 mm on 289 nets, all on Metal4 and Metal5 outside pin access
    * - Clock arrival at the 6,458 flops
-     - 1.28 to 1.60 ns
+     - 1.28 to 1.62 ns
    * - Clock arrival at the memories' 6 clock pins
-     - 1.08 to 1.20 ns
+     - 1.09 to 1.20 ns
 
 The spread at the flops grows from 0.21 ns after the tree to 0.33 ns after routing, because the tree
-is balanced on straight wires and the trunk then detours to the bands. In this build the trunk
-stage's clean-up rounds left one Metal3 hop of 13.9 um on ``clknet_5_24__f__00347_`` and a few vias
-and patches, 11 shapes in all, which the rule report counts and ``signoff/pending`` lists. The build
-before the memory move had none.
+is balanced on straight wires and the trunk then detours to the bands. Where a child net's buffer
+stands beside its parent's Metal4 and the child's loads lie on both sides of it, detailed routing
+once joined the child's two pin gcells by a wrong-way Metal4 run through the parent, which the
+clean-up rounds could not mend, and the routing stage then put the child on Metal3 (14.9 um in 11
+shapes on the build of 083226b). The trunk stage therefore takes such a pair, found from the router's
+shorts and from hops under another trunk net's Metal4, and routes the child again alone with Metal2
+and Metal3 blocked round the parent's Metal4, for up to two passes (run quadrant-trunk-1). In the
+build of release 1.0 one pass routed ``clknet_5_24__f__00347_`` through the upper band, and the rule
+report finds no trunk wire below Metal4.
 
 At the top, ``pix_clk`` enters at the middle of the west edge and its trunk runs east along the
 channel between the partition rows, which placement kept empty for it. The clock tree stage lifts
@@ -695,8 +717,8 @@ it reaches about 1.5 ns earlier. On some builds the balance still left the parti
 memories most, and on others late. So the stage puts one ``sg13g2_buf_1`` in front of each
 partition's clock pin, estimates the flat spread of ``pix_clk`` from the top's own sinks and the
 partition's arrivals behind its pin (from its final report) with and without it, and keeps the
-buffers only where the spread is narrower with them. In this build it kept them (0.540 ns with,
-0.636 ns without). ``fab_clk`` has a small tree of its own in the band.
+buffers only where the spread is narrower with them. In the build of release 1.0 it kept them
+(0.545 ns with, 0.570 ns without). ``fab_clk`` has a small tree of its own in the band.
 
 The setup repair after the tree keeps every buffer. On several builds its buffering pass removed
 about 2,500 buffers and put back 1,900 with no regard to the partition pins that the repeaters are
@@ -705,9 +727,9 @@ about 300. Hold is repaired with the slow and the fast corner loaded, after the 
 global routes. As in the partition, the trunk is routed in a stage of its own, with every other net
 held back and both routers kept to Metal4 and Metal5. At the top the trunk also takes the wires into
 the partitions' clock pins, because the partition's own tree continues from there. Routed together
-with the other nets, 2.1 mm of the top's trunk had fallen to Metal2 and Metal3. In this build the
-top's trunk is 95.7 mm, all on Metal4 and Metal5 outside pin access, and the partitions' clock pins
-are reached at 0.82 to 0.84 ns.
+with the other nets, 2.1 mm of the top's trunk had fallen to Metal2 and Metal3. In the build of
+release 1.0 the top's trunk has no wire below Metal4 outside pin access, and the partitions' clock
+pins are reached at 0.923 to 0.933 ns.
 
 The ECO stage routes the trunk nets that it changes the same way, first and alone on Metal4 and
 Metal5, after clearing the other nets' low wires within 2 um of their pins (run eco-2). When its
@@ -715,17 +737,31 @@ route of the other nets then moves a trunk net below Metal4, that net is routed 
 route holds every other net in place and blocks Metal2 and Metal3 over the trunk's hops while it
 runs, so it can leave other nets in shorts against those blocks or the trunk. A route of the whole
 design follows and mends them around the trunk, and its report is the stage's. The stage repeats the
-two routes for up to three rounds while a trunk net stays below Metal4. In this build the route of
-the other nets moved one trunk net, the trunk's own route ended with 313 violations, and the mending
-route left none and no trunk wire below Metal4 after one round.
+two routes for up to three rounds while a trunk net stays below Metal4. In the build of release 1.0
+the route of the other nets moved three trunk nets, and after their own route and the mending route
+no trunk wire was below Metal4 and no violation was left, after one round.
+
+The antenna check and repair of the ECO stage come after those rounds, since a trunk net routed alone
+can end with a longer Metal4 run into a leaf buffer's input: the release build's sign-off found one
+such net at a ratio of 229.69 against 200 on Metal4, after the stage's own check, which stood before
+the rounds, had read none. Other nets go to the router's repair. The router leaves a dont_touch trunk
+net as it is, so a pin of a trunk net over the ratio gets a diode of its own, in a row near its gate
+with the diode's pin under the Metal4 track that the gate's via stack rises on, so that the trunk's
+Metal4 reaches the diode before the gate, and the net is routed alone again. Where no such site is
+free, the nearest is made free: the movable cells 60 um and four rows round it are released and
+legalized, and their nets are routed again. The stage gives each input a port buffer beside its pin
+where its nearest load stands more than 200 um away, as for the partition chains' scan inputs, whose
+bare wire to a far buffer the top's timing view lumped into the port's pin capacitance (run
+handoff-5).
 
 Runs
 ----
 
 The figures are from the routed levels at the slow corner, with hold also at the fast corner, 5%
-derates and clock uncertainty, on the build of commit 083226b. The top is timed with the partition's
-routed views. Overflow is the global router's total in the routing stage, before detailed routing.
-The records are in ``runs/``.
+derates and clock uncertainty, on the build of release 1.0 (commit 4c6eac5, ``make signoff`` in a
+clean checkout, runs quadrant-signoff-5 and beatrice-signoff-8). The top is timed with the
+partition's routed views. Overflow is the global router's total in the routing stage, before
+detailed routing. The records are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -736,27 +772,24 @@ The records are in ``runs/``.
      - Hold, slow and fast (ns)
      - Overflow
      - Router violations
-   * - ``quadrant`` (quadrant-signoff-3)
+   * - ``quadrant`` (quadrant-signoff-5)
      - 75.3% of 1,016,596 um2
-     - +0.57
-     - +0.35, +0.11
-     - 2 tracks
+     - +0.58
+     - +0.36, +0.12
+     - 3 tracks
      - 0
-   * - ``beatrice`` (quadrant-signoff-3)
-     - 62.5% of 876,246 um2
-     - +0.41
-     - +0.28, +0.09
-     - 2 tracks
+   * - ``beatrice`` (beatrice-signoff-8)
+     - 67.4% of 799,350 um2
+     - +0.48
+     - +0.34, +0.13
+     - 0
      - 0
 
-Both levels' first global route in the routing stage ends 2 tracks over capacity on 2 gcell edges.
-In the partition the incremental global route after the repairs leaves the same 2 tracks, at the
-lower map memory's corner by the mouth of the map channel. At the top it reports 78 tracks over the
-adjusted capacity on 64 gcell edges, nearly all of them vertical edges in the west strip north of the
-channel between the rows (x below 100 um, y from 1195 to 1361 um), where wires of the stream
-registers run north. Detailed routing leaves no violation at either level. On the same layout, flat
-timing on sign-off's parasitics passes (setup +0.420 ns, hold +0.334 and +0.089 ns), and the flat
-clock report gives an insertion delay of 2.640 ns and a skew of 0.605 ns for ``pix_clk`` (``make
-signoff`` in the clean checkout of release 1.0, runs quadrant-signoff-4 and beatrice-signoff-7). TopMetal1's
+In the partition the first global route of the routing stage ends 3 tracks over capacity on 3 gcell
+edges, and the incremental one after the repairs leaves one gcell edge 1 track over the adjusted
+capacity, with free tracks, at the lower map memory's corner by the mouth of the map channel. At the
+top the global route reads zero. Detailed routing leaves no violation at either level. On the same layout, flat
+timing on sign-off's parasitics passes (setup +0.475 ns, hold +0.286 and +0.090 ns), and the flat
+clock report gives an insertion delay of 2.725 ns and a skew of 0.568 ns for ``pix_clk``. TopMetal1's
 minimum density (25%) is not met by the straps alone. ``make images`` draws each placed level to
 ``place.png`` beside its DEF.

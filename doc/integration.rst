@@ -9,8 +9,8 @@ This page tells the integration engineer how to place, supply, clock, constrain 
 
 ``make handoff`` builds every view below into ``build/handoff/`` from the final stages of both levels,
 and so builds both levels first in a clean checkout. ``make check-handoff`` reads the views back with
-the tools of chip integration. The figures on this page are those of release 1.0, commit 1cea11f,
-whose hand-off is run handoff-4. Each figure that comes from the layout names that run or the
+the tools of chip integration. The figures on this page are those of release 1.0, commit 4c6eac5,
+whose hand-off is run handoff-6. Each figure that comes from the layout names that run or the
 project's own check that measured it on the same layout. Take positions and sizes from the generated
 pin table and the LEF of the hand-off you hold.
 
@@ -18,14 +18,14 @@ Outline
 -------
 
 The block is a rectangle with its origin at the south-west corner of its die. It is 4011.36 x
-2367.12 um (9.495 mm2, 1.69:1), and the hand-off's LEF and the final DEF agree on it (run handoff-4).
+2367.12 um (9.495 mm2, 1.69:1), and the hand-off's LEF and the final DEF agree on it (run handoff-6).
 The partitions inside are 1493.76 x 1164.24 um each. All vertical sizes of the block are multiples
 of 1.68 um (four Metal5 pitches), so the block must be placed with its origin on the chip's Metal5
 track grid and its y origin on a multiple of 1.68 um from the chip's first Metal5 track, R0 or MX
 only. Any other placement moves the reserved tracks (see below) off the chip's.
 
 The cells at the die edge reach past the outline on two base layers, by 0.24 um on NWell (31/0) and
-0.16 um on pSD (14/0) (run handoff-4). The routing and pin layers stay inside. Keep the neighbours'
+0.07 um on pSD (14/0) (run handoff-6). The routing and pin layers stay inside. Keep the neighbours'
 wells at the kit's spacing from the outline plus that overhang.
 
 Pins
@@ -45,7 +45,10 @@ names as a reference pin. The table below is generated from the hand-off LEF and
 Every functional input goes to a buffer next to its pin and is captured in a flop of the top, except
 ``out_ready`` and the AHB address phase, which pass some logic first. Every functional output comes
 from a flop through a buffer next to its pin. ``scan_en`` fans out through a buffer tree to every
-partition and flop.
+partition and flop. Every other input whose nearest load stands more than 200 um from its pin, as the
+scan inputs of the partitions' chains, gets a buffer of its own near the pin, so that the chip drives
+the pin and not the wire across the block (``frame_sync``'s buffer stands 436 um away, run
+beatrice-close-1).
 
 Power
 -----
@@ -62,7 +65,8 @@ and the chip's TopMetal2 grid lands on these straps with TopVia2.
    * - Straps, the supply pins
      - TopMetal1, vertical
      - 2.2 um wide every 72.96 um, ``VDD`` centred at x = 43.20 um and ``VSS`` 36.48 um east of each,
-       over the whole height west and east of the partitions
+       over the whole height west and east of the partitions and in the channel between the
+       partition columns
    * - Partition straps
      - TopMetal1
      - the partitions' own, on the same pitch and phase. The LEF shows them as pin shapes only where
@@ -93,11 +97,11 @@ Routing over the block
 
 The block claims Metal1 to Metal5 over its whole outline, except every fourth Metal5 track, which is
 kept free for chip buses. Metal5 tracks lie at y = 0.42 k um from the block's south edge, and the
-reserved ones at y = 0.84 + 1.68 n um (1,409 tracks, run handoff-4). The LEF cuts its Metal5
+reserved ones at y = 0.84 + 1.68 n um (1,409 tracks, run handoff-6). The LEF cuts its Metal5
 obstruction at each reserved track, 0.315 um to each side (half the 0.21 um keep-out and the layer's
 spacing). A chip bus may cross the block on these tracks in the east-west direction, over the
 partitions and the top alike, and on TopMetal2 anywhere. The GDS holds no Metal5 shape on a reserved
-track at either level (run handoff-4), and the rule report finds none on the routed databases.
+track at either level (run handoff-6), and the rule report finds none on the routed databases.
 
 Clocks
 ------
@@ -113,15 +117,15 @@ Clocks
    * - ``pix_clk``
      - west, 1183.56 um
      - 7.8125 ns (128 MHz), 40 ns in shift
-     - 2.640 ns from the pin to the latest flop, 0.605 ns skew over 30,647 clock pins, flat over
+     - 2.725 ns from the pin to the latest flop, 0.568 ns skew over 30,647 clock pins, flat over
        both levels on sign-off's parasitics (``make clock-report`` in ``make signoff``)
-     - ``max_clock_tree_path`` 2.29 ns and ``min_clock_tree_path`` 1.73 ns at an ideal edge (run
-       handoff-4)
+     - ``max_clock_tree_path`` 2.43 ns and ``min_clock_tree_path`` 1.89 ns at an ideal edge (run
+       handoff-6)
    * - ``fab_clk``
      - north, 3271.68 um
      - 20 ns (50 MHz), 40 ns in shift
-     - 0.470 to 0.481 ns at the top's 110 flops (final report of the top)
-     - 0.30 and 0.29 ns at an ideal edge (run handoff-4)
+     - 0.646 to 0.660 ns at the top's 110 flops (final report of the top)
+     - 0.56 and 0.55 ns at an ideal edge (run handoff-6)
 
 The two clocks are asynchronous, and the block crosses between them only through its own
 synchronizers. The clock tree ends inside the block, so the chip must balance its own registers that
@@ -217,7 +221,7 @@ The manufacturability rules (clock trunks on Metal4 and Metal5 only, padding of 
 gates and cells with five or more signal pins, and free reserved Metal5 tracks) are checked on each
 level's last routed database by ``make rule-report-quadrant`` and ``make rule-report-beatrice``
 (``flow/checks/rules.mk``), which write ``rule_report.rpt`` beside the database. Each rule must read
-zero. On this layout each does, except the partition's trunk rule, which is an open item:
+zero. On this layout each does:
 
 .. list-table::
    :header-rows: 1
@@ -226,14 +230,14 @@ zero. On this layout each does, except the partition's trunk rule, which is an o
      - ``quadrant``
      - ``beatrice``
    * - Trunk wire below Metal4 outside pin access
-     - 11 shapes (14.9 um, all Metal3) on 281 trunk nets
-     - 0 shapes on 396 trunk nets
+     - 0 shapes on 281 trunk nets
+     - 0 shapes on 261 trunk nets
    * - Metal5 shapes on reserved tracks
      - 0 on 693 tracks
      - 0 on 1,409 tracks
    * - Cells within the padding of a padded cell
      - 0 cells, around 9,839 padded cells
-     - 0 cells, around 7,798 padded cells
+     - 0 cells, around 7,802 padded cells
 
 Views and their use
 -------------------
@@ -283,8 +287,8 @@ reads the block by its views sees the parasitics of flat timing.
 Open items
 ----------
 
-The block is not signed off while the outline is missed. The first three items stand in
-``signoff/pending`` with their figures.
+The block is not signed off while the outline is missed. That item stands in ``signoff/pending``
+with its figure; the others miss no target and are listed for use.
 
 .. list-table::
    :header-rows: 1
@@ -296,22 +300,16 @@ The block is not signed off while the outline is missed. The first three items s
      - 9.50 mm2 (4011.36 x 2367.12 um, 1.69:1) after three attempts. The 22 macros take 3.31 mm2
        and the padded cells 3.27 mm2 at synthesis
      - outline-1
-   * - Utilization of the top's logic rows against 66%
-     - 62.5% with padding (547,441 um2 on 876,246 um2 of rows), 60.5% at placement. The partition
-       is at 75.3%
-     - ``make check-utilization``, ``make check-floorplan-beatrice``
-   * - Partition's trunk wire below Metal4 outside pin access
-     - 11 shapes, 14.9 um on Metal3, 13.9 um of them on one net, where the trunk stage's clean-up
-       left one Metal3 hop. The top's trunk reads 0. The layout before the upper dwell memory moved
-       by 0.04 um read 0, but failed DRC with 14 Metal2 notches at that memory's pins
-     - ``make rule-report-quadrant``, quadrant-signoff-3
-   * - Antenna ratio of one clock net of the top
-     - ``clknet_4_0__f__01093_`` reaches 229.7 on Metal4 at the input of ``clkbuf_leaf_4__01093_``,
-       against 200. The block's own antenna check after its ECO read 0 nets
-     - beatrice-signoff-6
-   * - Port timing of ``scan_in[7:4]`` from the views
-     - the views time the data of these four ports, which feed ``u_quad2`` and ``u_quad3``, 22 to
-       37 ps later than flat timing, beyond the 25 ps tolerance of the read-back on 8, 8 and 5
-       slacks at the slow, typical and fast corners, for a cause not yet found. The functional
-       ports agree within 6.6 ps
-     - handoff-4
+   * - Partition's global route
+     - 3 tracks over capacity at the first global route of its routing stage and 1 after the
+       repairs, at the lower map memory's corner, with free tracks there; detailed routing leaves no
+       violation
+     - quadrant-trunk-1
+   * - Port buffer of ``frame_sync``
+     - legalized 436 um from its pin, since the rows near the pin are full; the port's timing in
+       the views agrees with flat timing within the tolerance
+     - beatrice-close-1
+   * - Port timing of the views against flat timing
+     - within 5.0, 3.0 and 2.6 ps at the slow, typical and fast corners over 1,100 slacks of 551
+       ports, against a tolerance of 25 ps
+     - handoff-6

@@ -11,19 +11,22 @@ slave on the fabric clock loads the maps and settings. At 512 beats and 64 idle 
 block takes about 222,000 frames a second. It is built in IHP SG13G2 as the top ``beatrice`` with
 four copies of the hardened partition ``quadrant`` and 22 SRAM macros.
 
-Release 1.0 is commit 1cea11f, the commit whose clean checkout ran ``make signoff`` and
-``make handoff`` for the figures on this page. Its layout is that of commit 083226b, to which it adds
-only pending figures and layout pictures. The design is not signed off, because its outline of
-9.50 mm2 misses the specification's 7 mm2 and one clock net of the top breaks the antenna rule. After three attempts at that limit the release goes on
-from the best routed layout, and the miss stays listed with its cause (see Known limits and open
-items). Beatrice-HPC interface gives the ports and registers, and Beatrice-HPC integration notes
-tell how to place, supply, clock and test the block.
+Release 1.0 is commit 4c6eac5, the commit whose clean checkout ran ``make signoff`` and
+``make handoff`` for the figures on this page. It replaces the earlier candidate, commit 1cea11f,
+whose top missed the utilization target and the antenna rule and whose partition kept trunk wire on
+Metal3. The design is not signed off, because its outline of 9.50 mm2 misses the specification's
+7 mm2. After three attempts at that limit the release goes on from the best routed layout, and the
+miss stays listed with its cause (see Known limits and open items). Every other target is met, but
+for a residue of the partition's global route (3 tracks over capacity before detailed routing, which
+leaves no violation).
+Beatrice-HPC interface gives the ports and registers, and Beatrice-HPC integration notes tell how to
+place, supply, clock and test the block.
 
 Views
 -----
 
-``make handoff`` writes 28 files into ``build/handoff/``, 403,009,669 bytes in all, and a
-``MANIFEST`` with the size, sha256 and commit of each (run handoff-4).
+``make handoff`` writes 28 files into ``build/handoff/``, 394,976,119 bytes in all, and a
+``MANIFEST`` with the size, sha256 and commit of each (run handoff-6).
 
 .. list-table::
    :header-rows: 1
@@ -33,35 +36,35 @@ Views
      - Size (MB)
    * - ``beatrice.gds``, ``quadrant.gds``
      - layout of each level, merged with the kit's cells and macros
-     - 76.0, 42.7
+     - 74.2, 42.8
    * - ``beatrice.lef``, ``quadrant.lef``
      - abstracts, with the reserved Metal5 tracks cut out of the claim
-     - 0.35, 0.18
+     - 0.33, 0.18
    * - ``beatrice.v``, ``quadrant.v``
      - final netlists
-     - 3.4, 4.9
+     - 3.3, 4.9
    * - ``beatrice.{slow,typical,fast}.lib``
      - timing views of the top, one a corner
-     - 1.9 each
+     - 1.8 each
    * - ``quadrant.{slow,typical,fast}.lib``
      - timing views of the partition, one a corner
      - 1.0 each
    * - ``beatrice.{slow,typical,fast}.spef``
      - parasitics of the top at each corner's RC
-     - 37.8 each
+     - 35.7 each
    * - ``quadrant.{slow,typical,fast}.spef``
      - parasitics of the partition at each corner's RC
      - 50.9 each
    * - ``beatrice.func.sdc``, ``beatrice.shift.sdc``, ``quadrant.func.sdc``, ``quadrant.shift.sdc``
      - constraints of each mode as resolved on the final layout
-     - 0.24 and 0.14 each
+     - 0.26 and 0.14 each
    * - ``constraints/``, six files
      - the committed constraints of both modes and of the timing views, for each level
      - below 0.01 each
 
 Every read-back item of ``make check-handoff`` passes: LEF against DEF, Liberty against LEF, and the
-GDS's cells, pins, outline and reserved tracks. The port timing of the views against flat timing
-fails on four scan ports (see below).
+GDS's cells, pins, outline and reserved tracks. The port timing of the views agrees with flat timing
+within 5.0, 3.0 and 2.6 ps at the slow, typical and fast corners, against a tolerance of 25 ps.
 
 Figures
 -------
@@ -79,27 +82,27 @@ clock report are those of ``make signoff`` in the clean checkout, on sign-off's 
      - Check
    * - Setup, functional mode, flat over both levels
      - 0 ns or more
-     - +0.420 ns
+     - +0.475 ns
      - ``make flat-timing``
    * - Hold, functional mode, slow and fast corners
      - 0 ns or more
-     - +0.334 and +0.089 ns
+     - +0.286 and +0.090 ns
      - ``make flat-timing``
    * - Setup, shift mode (25 MHz)
      - 0 ns or more
-     - +3.338 ns
+     - +3.194 ns
      - ``make flat-timing``
    * - Hold, shift mode, slow and fast corners
      - 0 ns or more
-     - +0.334 and +0.089 ns
+     - +0.286 and +0.090 ns
      - ``make flat-timing``
    * - ``pix_clk`` insertion delay and skew, flat over 30,647 clock pins
      - 5.1 ns and 0.7 ns
-     - 2.640 ns and 0.605 ns
+     - 2.725 ns and 0.568 ns
      - ``make clock-report``
    * - Trunk wire below Metal4, partition and top
      - 0
-     - 11 shapes (14.9 um on Metal3) and 0
+     - 0 and 0
      - ``make rule-report-quadrant``, ``make rule-report-beatrice``
    * - Shapes on reserved Metal5 tracks, partition and top
      - 0
@@ -119,7 +122,7 @@ clock report are those of ``make signoff`` in the clean checkout, on sign-off's 
      - ``make equiv-final-quadrant``, ``make equiv-final-beatrice``
    * - Utilization with padding, partition and top logic
      - 66% or more
-     - 75.3% and 62.5%
+     - 75.3% and 67.4%
      - ``make check-utilization``
    * - Channels between partitions
      - 40 um or less
@@ -128,21 +131,29 @@ clock report are those of ``make signoff`` in the clean checkout, on sign-off's 
    * - Outline
      - 7 mm2 or less, about 1.6:1
      - 4011.36 x 2367.12 um, 9.495 mm2, 1.69:1
-     - run handoff-4
+     - run handoff-6
    * - Partition outline
      -
      - 1493.76 x 1164.24 um
-     - run handoff-4
+     - run handoff-6
    * - Port timing of the top's views against flat timing
      - within 25 ps
-     - functional ports within 6.6 ps, ``scan_in[7:4]`` up to 36.7 ps
-     - run handoff-4
+     - within 5.0 ps at every corner, 1,100 slacks of 551 ports
+     - run handoff-6
+   * - Global route overflow in the routing stage, partition and top
+     - none
+     - 3 tracks (1 after the repairs, with free tracks) and 0
+     - route logs, runs quadrant-trunk-1 and beatrice-close-1
+   * - Antenna, partition and top
+     - every net within its ratio
+     - 0 and 0 nets
+     - sign-off's antenna check
 
 Sign-off
 --------
 
-The sign-off command ran at both levels in that checkout (runs quadrant-signoff-4 and
-beatrice-signoff-6, with ``--record``).
+The sign-off command ran at both levels in that checkout (runs quadrant-signoff-5 and
+beatrice-signoff-8, with ``--record``).
 
 .. list-table::
    :header-rows: 1
@@ -152,19 +163,19 @@ beatrice-signoff-6, with ``--record``).
      - ``beatrice``
    * - Verdict
      - SIGNOFF PASS, 29 checks
-     - SIGNOFF FAIL, 28 checks pass; goals (outline) and antenna fail
+     - SIGNOFF OPEN, 29 checks pass; goals open on the outline
    * - Setup slack, slow corner
      - +0.547 ns
-     - +0.421 ns
+     - +0.475 ns
    * - Hold slack, fast corner
-     - +0.062 ns
-     - +0.097 ns
+     - +0.059 ns
+     - +0.131 ns
    * - Static IR drop, VDD and VSS
-     - 0.164% and 0.165%
-     - 0.130% and 0.132%
+     - 0.166% and 0.164%
+     - 0.148% and 0.118%
    * - Power, typical corner, steady frames of the workload
      - 88.3 mW
-     - 384.2 mW with the four partitions
+     - 383.4 mW with the four partitions
    * - Coverage, lines and branches
      - 100% and 99.5%
      - 100% and 99.8%
@@ -172,17 +183,16 @@ beatrice-signoff-6, with ``--record``).
      - 26 of 30, 19 of 20
      - 27 of 30, 17 of 20
 
-The top's run failed SIGNOFF FAIL rather than SIGNOFF OPEN because the outline's row in
-``signoff/pending`` had a key of the project's own; the rows now carry the command's keys
-(``beatrice:goals:die_area_um2``, ``beatrice:antenna:nets``). The partition also passes the release bars
-(``--release``: SIGNOFF PASS, 30 checks, run release-1); at the top they fail by rule while the outline
-is listed.
+The static IR drop of the two levels adds up to 0.314% on VDD and 0.283% on VSS against 3%. With the
+release bars (run release-2) the partition ends SIGNOFF PASS with 30 checks and its record compared,
+and the top passes 30 checks and fails on the outline goal alone (SIGNOFF FAIL), since a release allows
+no open item.
 
 Known limits and open items
 ---------------------------
 
-The first four items stand in ``signoff/pending`` with their figures. The others miss no target of
-the specification, but each limits what the release can be used for or how it can be rebuilt.
+The outline stands in ``signoff/pending`` with its figure. The others miss no target of the
+specification, but each limits what the release can be used for or how it can be rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -196,45 +206,34 @@ the specification, but each limits what the release can be used for or how it ca
        from its own wiring, the top's organisation). The 22 macros take 3.31 mm2 and the padded
        cells 3.27 mm2 at synthesis, so macros and cells fill 6.9 mm2 before any channel or free row
      - outline-1
-   * - Utilization of the top's logic rows
-     - 62.5% with padding against 66%, and 60.5% at placement. The top's width is set by its macro
-       column, whose band holds more rows than the top's logic needs
-     - outline-1
-   * - Antenna ratio of one top clock net
-     - ``clknet_4_0__f__01093_`` reaches 229.7 on Metal4 at the input of ``clkbuf_leaf_4__01093_``
-       against 200. The flow's own antenna check after the ECO read 0 nets; the mend is a diode at
-       that pin in the ECO stage
-     - beatrice-signoff-6
-   * - Partition's trunk wire below Metal4
-     - 11 shapes outside pin access, 14.9 um on Metal3, 13.9 um of them on ``clknet_5_24__f__00347_``,
-       where the trunk stage's clean-up rounds left one Metal3 hop. They came with the 0.04 um move of
-       the upper dwell memory, which cleared 14 Metal2 notches (M2.b) at its pins that sign-off's DRC
-       had found on the layout before, whose trunk read 0
-     - quadrant-signoff-3
-   * - Global route residues
-     - Each routing stage runs a global route before its repairs and an incremental one after them.
-       In the partition both leave 2 tracks over capacity on 2 gcell edges, at the lower map
-       memory's corner by the mouth of its channel. At the top the first leaves 2 tracks on 2 gcell
-       edges, and the incremental one 78 tracks over the adjusted capacity on 64 gcell edges, nearly
-       all in the west strip north of the row channel, where hold buffers of the stream inputs found
-       sites only 100 to 190 um from their registers. Detailed routing leaves no violation at either
-       level
-     - beatrice-compact-3, quadrant-signoff-3
+   * - Partition's global route residue
+     - The partition's routing stage ends its first global route 3 tracks over capacity on 3 gcell
+       edges, and its incremental one after the repairs 1 track over the adjusted capacity on one
+       gcell edge with free tracks, at the lower map memory's corner by the mouth of its channel.
+       Detailed routing leaves no violation. The top reads zero
+     - quadrant-trunk-1
+   * - Port buffer of ``frame_sync``
+     - The ECO gives every input with a far load a buffer near its pin, but the legalizer puts
+       ``frame_sync``'s 436 um from it, since the rows near that pin are full. The port's timing in
+       the views agrees with flat timing within the tolerance
+     - beatrice-close-1
+   * - Rows under the north edge of the corridor
+     - Kept for the port buffers of the scan pins, they also took part of the output stage at
+       placement, where the leaf clock buffer then needed an antenna diode; the ECO shifted 27 cells
+       to seat it
+     - beatrice-close-1
    * - The ECO's trunk fallback
      - When the ECO's route of the other nets moves a clock trunk net below Metal4, the ECO routes
        that net alone again with the other nets held in place and Metal2 and Metal3 blocked over the
-       trunk's hops. A mending route of the whole design then follows it and clears the shorts that
-       the fallback leaves. On this layout the fallback ran once for one net, its own route ended with
-       313 violations, and the mending route left none, with no trunk wire below Metal4. The fallback
-       remains a weakness for a top rebuilt with another placement, since the mending route is not
-       bound to succeed
-     - beatrice-compact-3, quadrant-signoff-3
-   * - Port timing of ``scan_in[7:4]`` from the views
-     - The top's Liberty views time the data of the four ``scan_in`` ports of ``u_quad2`` and
-       ``u_quad3`` 22 to 37 ps later than flat timing, beyond the 25 ps tolerance of the read-back on
-       8, 8 and 5 slacks at the slow, typical and fast corners, so ``make check-handoff`` fails. The
-       cause is not found. Flat timing of the shift mode passes
-     - handoff-4
+       trunk's hops, and a mending route of the whole design follows. On this layout it ran for three
+       nets and left no violation and no trunk wire below Metal4. The mending route is not bound to
+       succeed on a top rebuilt with another placement
+     - beatrice-signoff-8
+   * - Clock insertion of the top
+     - ``pix_clk`` reaches the partitions' clock pins at 0.923 to 0.933 ns and ``fab_clk`` the top's
+       flops at 0.646 to 0.660 ns, about 0.1 and 0.17 ns later than on the candidate 1cea11f; the
+       flat insertion is 2.725 ns against 5.1 ns. The cause was not traced
+     - beatrice-signoff-8
    * - Mutant survivors
      - 5 at the partition (26 of 30 caught against a bar of 26, 19 of 20 against 14) and 6 at the
        top (27 of 30 against 26, 17 of 20 against 14). Ten are judged equivalent from the RTL, and

@@ -631,3 +631,12 @@ padding counted where the stage has no layout yet.
      -
      -
      -
+   * - `release-2 <release-2.rst>`_
+     - both, clean checkout of 4c6eac5
+     - sign-off with the release bars: ``quadrant`` SIGNOFF PASS (30), ``beatrice`` SIGNOFF FAIL on the outline alone (30 pass)
+     - +0.547 and +0.475
+     - 0
+     - +0.059 and +0.131 at fast
+     -
+     - 0
+     -
