@@ -27,7 +27,8 @@ allows no open item.
 
 All figures below come from that commit, built from a clean checkout by `make signoff` and
 `make handoff` (runs quadrant-signoff-5, beatrice-signoff-8 and handoff-6), unless the table names
-another run. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the clock uncertainty on
+another run; the release runs of run release-2 compared their recorded figures with these and found
+them equal. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the clock uncertainty on
 extracted wires, with hold also at the fast corner (1.32 V, -40 C). All runs are in
 [runs/](runs/README.rst).
 
