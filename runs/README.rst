@@ -623,8 +623,8 @@ padding counted where the stage has no layout yet.
      -
      -
    * - `ci-rehearsal-1 <ci-rehearsal-1.rst>`_
-     - both, fresh clone of e6b8e90
-     - CI, 29 passed, 0 failed, 19.8 minutes on a loaded machine
+     - both, fresh clones of e6b8e90 and f8d8130
+     - CI, 29 passed, 0 failed, 19.8 minutes on a loaded machine and 18.6 on an idle one
      -
      -
      -

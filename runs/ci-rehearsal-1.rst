@@ -26,3 +26,15 @@ of the checks that CI runs; the whole checks run in ``make signoff``.
 
 The commits after e6b8e90 up to release 1.0 (4c6eac5) change the pending list, one comment in the
 top's floorplan script and documents, so CI was not run again on them.
+
+Second rehearsal
+----------------
+
+``.ci/run`` then ran the same way in a fresh clone of commit f8d8130 (release 1.0 with its run
+records and documents), on a machine with nothing else running::
+
+    === function-levels took 1109 s
+    29 passed, 0 failed
+    ci exit 0 after 1113 s
+
+That is 18.6 minutes.

@@ -57,7 +57,7 @@ extracted wires, with hold also at the fast corner (1.32 V, -40 C). All runs are
 | Equivalence with the RTL | proved | synthesized and final netlists at both levels | `make equiv-*`, `make equiv-final-*` | met |
 | Scan chains | every chain shifts | 2 partition chains of 3,229 flops; top chains of 1,593 and 110 through the real partitions | `make scan-shift-*` | met |
 | Hand-off views | read back | every view reads back; the top's Liberty port timing is within 5.0 ps of flat timing at every corner against 25 ps | handoff-6 | met |
-| CI | about 30 minutes | 19.8 minutes (1,185 s), with `make signoff` running beside it (commit e6b8e90) | ci-rehearsal-1 | met |
+| CI | about 30 minutes | 18.6 minutes (1,113 s) on an idle machine (commit f8d8130); 19.8 minutes with `make signoff` running beside it (commit e6b8e90) | ci-rehearsal-1 | met |
 
 ## Hand-off views
 
