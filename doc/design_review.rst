@@ -510,3 +510,71 @@ These cases were worked through the changed plan and hold.
        full after two edges, so ``scan_mode`` can fall without a second reset. The lane's frame flags
        reload at the next beat 0 at W0 (T5 for gated counters)
      - ``+test=dwell``
+
+Review of revision 1.1
+----------------------
+
+Revision 1.1 limits the solver's state to 0.5 to 2.0 and adds ``STATUS.gain_limit``. Before its RTL
+patch was written, the change was worked through the specification, the interface and the change
+alone: each bound from both sides at k = 0 and k = 8, an out-of-range ``MANUAL_GAIN`` handed to the
+solver, a W1C of the flag in the cycle of a limited update, a pixel reset around that update, and the
+gain budget with four sums arriving together. ``Gu`` below is the state after the filter update and
+before the limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - ``MANUAL_GAIN`` 0x1000 with the solver off, then on: a case-2 frame sends 0x1000 with the
+       solver on, and the first case-3 frame at a ratio of exactly 1.0 jumps to 0x2000 in one frame
+       and sets the flag, whatever k is
+     - low
+     - The specification says that the limit acts in case 3 alone, that case 2 sends the unlimited
+       gain, and that the flag reports a limited state, not a ratio out of range
+     - ``+test=gains``, handover from 0x1000 and 0xC000
+   * - G2
+     - A W1C of bit 8 posted near the last quadrant's limited update: from the ports the update's
+       cycle is only bounded by the budget, so the bit may read either value
+     - low
+     - The interface lists bit 8 under ``STATUS``, a set wins over a clear in the same cycle as for
+       the other flags, and the order of a write and a gain update within 90 cycles of a frame's last
+       beat is free
+     - ``+test=gains``, W1C before and after a limited update
+   * - G3
+     - The change reads "margin 12" two ways: extra cycles in the update count once in the
+       quadrant's own row, or in every queued row (53 + 4e)
+     - low
+     - The limit takes no extra cycle: it acts in the cycle of the update, so the budget stays at
+       53 of 65 cycles
+     - Frame-start assertion in the RTL, ``+test=gains`` at the 64-cycle gap
+   * - G4
+     - ``Gu`` exactly on a bound (ratio 0x8000 at k = 0): "the limit changed" leaves the flag
+       undefined, and a clamp written with ``>=`` would set it
+     - low
+     - The flag sets for ``Gu`` < 0x20_0000 or ``Gu`` > 0x80_0000, strictly
+     - ``gain_solver_tb``, ``+test=gains``, ratios 0x8000, 0x8001, 0x2000 and 0x1FFF at k = 0
+   * - G5
+     - One flag for four quadrants: after a one-frame excursion of quadrant 2 and a quadrant 0
+       resting at 0x8000 unlimited, software cannot tell which quadrant was limited
+     - medium
+     - None: the change defines one bit, ``STATUS[8]``. Software reads ``GAIN`` q right after the
+       flag sets, and a limited quadrant reads exactly 0x2000 or 0x8000 until its next update. The
+       case stays a known limit of revision 1.1
+     - Listed in the release notes
+   * - G6
+     - The change does not say how its new flop is reset, enabled and scanned
+     - low
+     - ``STATUS[8]`` is a padded scan flop on the synchronized pixel reset with its enable in logic,
+       and takes its place in chain 9 after ``STATUS[0]``
+     - Scan shift through every chain, four-state check after reset
+
+These cases were worked through and hold: each bound at k = 0 and k = 8, where the bounds round to
+exactly 0x2000 and 0x8000 and a ratio one step beyond a bound always sets the flag; a pixel reset one
+cycle before, in or after a limited update, which leaves ``G`` at 0x40_0000, ``GAIN`` at 0x4000 and
+``STATUS`` at 0; and an in-range state that the filter does not move, which never sets the flag.
