@@ -35,7 +35,13 @@ set_design_rules -same_polarity
 # Constraints of the functional mode
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -provable -stages $out/stages
+# SYNTH_PERIOD builds for one shorter period in place of the SDC's clocks. The ECO of revision 1.1
+# uses it: its cones join the routed adder of release 1.0, which was built slow where it had slack.
+if {[info exists ::env(SYNTH_PERIOD)] && $::env(SYNTH_PERIOD) ne ""} {
+    synthesize -provable -period $::env(SYNTH_PERIOD) -stages $out/stages
+} else {
+    synthesize -provable -stages $out/stages
+}
 
 # Reports
 report_results > $out/synth.results
