@@ -292,8 +292,8 @@ Fabric-side registers
    * - 0x0000
      - ``ID``
      - [31:0] RO
-     - 0x4245_0100
-     - Design identification
+     - 0x4245_0101
+     - Design identification. Release 1.0 reads 0x4245_0100
    * - 0x0004
      - ``BRIDGE``
      - [0] RO ``busy``, [1] RO ``pix_reset``, [2] W1C ``error``
@@ -335,9 +335,10 @@ which wraps and ignores writes. Sticky bits clear when written with 1. A beat in
    * - 0x010C
      - ``STATUS``
      - [0] ``excess``, [1] ``lag_fill``, [2] ``early_sync``, [3] ``short_gap``, [4] ``dropped``,
-       [5] ``out_cut``, [6] ``out_drop``, [7] ``align_overflow``
+       [5] ``out_cut``, [6] ``out_drop``, [7] ``align_overflow``, [8] ``gain_limit``
      - 0
-     - Sticky flags, W1C
+     - Sticky flags, W1C. ``gain_limit`` (revision 1.1) is set by every divided gain update that the
+       limit of 0.5 to 2.0 changed, in the cycle in which ``GAIN`` q takes the limited gain
    * - 0x0110
      - ``BROKEN_COUNT``
      - [15:0]
@@ -377,7 +378,8 @@ which wraps and ignores writes. Sticky bits clear when written with 1. A beat in
      - ``GAIN`` q
      - [15:0] RO
      - 0x4000
-     - Last gain sent to quadrant q
+     - Last gain sent to quadrant q. While the solver is on, a divided update sends 0x2000 to 0x8000
+       (revision 1.1)
 
 Quadrant registers
 ------------------
@@ -474,6 +476,9 @@ Requests that meet
        beat
      - The order with that frame's gain update is free: the write may or may not act on it, and acts on
        the next update in any case
+   * - ``STATUS`` written with bit 8 set within 90 pixel cycles after a frame's last beat
+     - The order with that frame's gain updates is free. A limited update after the write sets the bit
+       again
    * - Two AHB accesses in a row to the pixel domain
      - The second waits with ``ahb_hreadyout`` low until the first is acknowledged. Accesses are done in
        their bus order

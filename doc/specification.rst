@@ -182,9 +182,22 @@ of quadrant q, in the order in which they arrive:
 1. If the solver is off, ``G = MANUAL_GAIN[q] << 8``, and the gain sent is ``MANUAL_GAIN[q]``.
 2. Otherwise, if the frame was broken in stream q, ``sum_pixels < MIN_PIXELS`` or ``sum_charge`` = 0,
    ``G`` is unchanged.
-3. Otherwise ``ratio = sat((sum_count << 14) / sum_charge, 16)`` (u2.14, quotient truncated) and
-   ``G = G + (((ratio << 8) - G) >> k)`` with the signed difference and k = ``min(filter_shift, 8)``.
+3. Otherwise ``ratio = sat((sum_count << 14) / sum_charge, 16)`` (u2.14, quotient truncated),
+   ``Gu = G + (((ratio << 8) - G) >> k)`` with the signed difference and k = ``min(filter_shift, 8)``,
+   and ``G`` takes ``Gu`` limited to 0x20_0000 to 0x80_0000 (gain 0.5 to 2.0). A ``Gu`` below or above
+   the range sets ``STATUS.gain_limit``. A ``Gu`` on a bound is not limited and sets nothing.
 4. In cases 2 and 3 the gain sent is ``sat((G + 128) >> 8, 16)``, the state rounded to u2.14.
+
+The limit came with revision 1.1, an ECO of release 1.0, whose state was never limited. A ratio more
+than two times off means that a quadrant's calibration is wrong rather than that its gain drifted,
+and following it would spread that fault across the image. The limit acts in case 3 alone. A state
+loaded from ``MANUAL_GAIN`` keeps its value, also through case-2 frames after the solver is turned
+on, which send that unlimited gain. The first case-3 update then moves ``G`` onto the bound in one
+frame and sets the flag, whatever the ratio and k are: with ``MANUAL_GAIN`` = 0x1000 and a ratio of
+exactly 1.0, the gain goes from 0x1000 to 0x2000. The bounds round to exactly 0x2000 and 0x8000, and
+the limit acts in the cycle of the update, so the gain timing below is unchanged. The flag is one
+bit for all four quadrants. Software that needs the quadrant reads ``GAIN`` q, where a limited
+quadrant reads 0x2000 or 0x8000 until its next update.
 
 One gain is sent to each quadrant for each frame, and ``GAIN[q]`` shows it. Because the state keeps 8
 fraction bits beyond the gain, small steps converge: with k = 8, a ratio step from 1.000 to 1.010
