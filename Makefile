@@ -140,18 +140,21 @@ build/sim/obj/bench: $(TOP_RTL) $(BENCH_FILES) design.json
 	  $(CELL_MODELS) $(SRAM_MODELS) $(TOP_RTL) $(BENCH_FILES) > build/sim/build.log 2>&1 || { tail -20 build/sim/build.log; exit 1; }
 
 # Unit testbenches, each of one module or the partition
-UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
+# UNIT_ROOT names another tree with the same layout, such as the patched copy of revision 1.1.
+UNIT_ROOT ?= .
+UNIT_BENCHES = $(basename $(notdir $(wildcard $(UNIT_ROOT)/tb/unit/*_tb.sv)))
+UNIT_LOGS = $(UNIT_ROOT)/build/unit
 
 .PHONY: unit
 unit:
-	@mkdir -p build/unit
+	@mkdir -p $(UNIT_LOGS)
 	@passed=0; failed=0; \
 	for bench in $(UNIT_BENCHES); do \
-	  if tb/unit/run.sh $$bench > build/unit/$$bench.log 2>&1 && grep -q '^BENCH PASS' build/unit/$$bench.log \
-	     && ! grep -q 'BENCH FAIL' build/unit/$$bench.log; then \
+	  if $(UNIT_ROOT)/tb/unit/run.sh $$bench > $(UNIT_LOGS)/$$bench.log 2>&1 && grep -q '^BENCH PASS' $(UNIT_LOGS)/$$bench.log \
+	     && ! grep -q 'BENCH FAIL' $(UNIT_LOGS)/$$bench.log; then \
 	    passed=$$((passed + 1)); echo "unit $$bench: pass"; \
 	  else \
-	    failed=$$((failed + 1)); echo "unit $$bench: FAIL (build/unit/$$bench.log)"; \
+	    failed=$$((failed + 1)); echo "unit $$bench: FAIL ($(UNIT_LOGS)/$$bench.log)"; \
 	  fi; \
 	done; \
 	echo "unit: $$passed passed, $$failed failed"; test $$failed -eq 0
@@ -167,7 +170,7 @@ xcheck:
 # Sign-off: function (with coverage and mutants) at each level, early constraint checks on the synthesized
 # netlists, and the whole run
 
-.PHONY: function function-levels $(LEVELS:%=function-%) early $(LEVELS:%=early-%) signoff
+.PHONY: function function-levels $(LEVELS:%=function-%) function-eco early $(LEVELS:%=early-%) signoff
 function: $(LEVELS:%=function-%)
 
 # Both levels side by side, since the mutant checks take most of CI's time
@@ -176,6 +179,10 @@ function-levels:
 $(LEVELS:%=function-%): function-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-$*-function
 
+# Revision 1.1's bench and coverage on the patched copy; its mutants run in make signoff
+function-eco: eco-src
+	$(SIGNOFF) run signoff/beatrice_eco.toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff-eco-function
+
 early: $(LEVELS:%=early-%)
 $(LEVELS:%=early-%): early-%: build/%/synth.v
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $< --out build/signoff-$*-early
@@ -183,11 +190,14 @@ $(LEVELS:%=early-%): early-%: build/%/synth.v
 # Whole sign-off, outside CI: both levels from the RTL to GDS, the sign-off command at each level into
 # build/signoff/LEVEL (the partition first, because the top's run reads its verdict there), and the
 # project's own checks on the results. Every step runs, and the last line counts them. SIGNOFF_FLAGS
-# can add --record to both levels, and SIGNOFF_FLAGS_quadrant or SIGNOFF_FLAGS_beatrice --release to one.
+# can add --record to every configuration, and SIGNOFF_FLAGS_quadrant, SIGNOFF_FLAGS_beatrice or SIGNOFF_FLAGS_eco
+# --release to one. Revision 1.1's ECO follows release 1.0's top, and its checks follow 1.0's.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = final-quadrant abstract-quadrant signoff-quadrant final-beatrice signoff-beatrice \
                 rule-report-quadrant rule-report-beatrice scan-shift-quadrant scan-shift-beatrice \
-                equiv-final-quadrant equiv-final-beatrice flat-timing clock-report check-utilization
+                equiv-final-quadrant equiv-final-beatrice flat-timing clock-report check-utilization \
+                eco-gds signoff-eco rule-report-eco scan-shift-eco equiv-eco flat-timing-eco clock-report-eco \
+                check-utilization-eco
 
 .PHONY: signoff-quadrant signoff-beatrice
 signoff-quadrant signoff-beatrice: signoff-%:
@@ -206,12 +216,13 @@ signoff:
 # Physical flow, with its own targets. flow/flow.mk appends the steps that CI runs to FLOW_CI_TARGETS.
 FLOW_CI_TARGETS :=
 -include flow/flow.mk
+include eco/eco.mk
 
 # CI: every step runs, and the last line counts them. The mutant checks take about 20 minutes, so they run
 # beside the build lane rather than ahead of it, and their lane's log is printed when both are done.
-CI_FUNCTION_STEPS = function-levels
+CI_FUNCTION_STEPS = function-levels function-eco
 CI_BUILD_STEPS = lint unit xcheck synth-quadrant synth-beatrice equiv-quadrant equiv-beatrice \
-                 early-quadrant early-beatrice $(FLOW_CI_TARGETS)
+                 early-quadrant early-beatrice $(FLOW_CI_TARGETS) unit-eco eco-final check-eco-1.1 equiv-eco
 
 .PHONY: ci ci-lane
 ci:

@@ -6,6 +6,11 @@
 HANDOFF_OUT ?= build/handoff
 HANDOFF_CHECKS ?= build/handoff-checks
 H := $(HANDOFF_OUT)
+
+# The top's views come from revision 1.1, the ECO's final database. Release 1.0's come from the top's
+# own: make handoff HANDOFF_TOP=build/beatrice HANDOFF_OUT=build/handoff-1.0 HANDOFF_CHECKS=build/handoff-1.0-checks
+HANDOFF_TOP ?= build/eco
+HT := $(HANDOFF_TOP)
 HANDOFF_DIR := $(FLOW_DIR)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -38,13 +43,13 @@ handoff_run = $(PNR) $(1) > $(H)/logs/$(@F).log 2>&1 || { tail -20 $(H)/logs/$(@
 # Layouts, each merged with the kit's cells and memories, and the top with the partition's
 $(H)/quadrant.gds: $(Q)/final.gds
 	$(handoff_copy)
-$(H)/beatrice.gds: $(B)/final.gds
+$(H)/beatrice.gds: $(HT)/final.gds
 	$(handoff_copy)
 
 # Abstracts: the partition's as the top places it, and the top's for the chip
 $(H)/quadrant.lef: $(Q)/quadrant.lef
 	$(handoff_copy)
-$(H)/beatrice.lef: $(B)/final.odb $(HANDOFF_DIR)/abstract.tcl $(FLOW_DIR)/common/procs.tcl \
+$(H)/beatrice.lef: $(HT)/final.odb $(HANDOFF_DIR)/abstract.tcl $(FLOW_DIR)/common/procs.tcl \
                    $(FLOW_DIR)/common/lef_strips.py
 	@mkdir -p $(H)/logs
 	FLOW_DIR=$(FLOW_DIR) DB=$< OUT=$@ $(call handoff_run,$(HANDOFF_DIR)/abstract.tcl)
@@ -52,7 +57,7 @@ $(H)/beatrice.lef: $(B)/final.odb $(HANDOFF_DIR)/abstract.tcl $(FLOW_DIR)/common
 # Final netlists, with the memories and the partitions as instances of their masters
 $(H)/quadrant.v: $(Q)/final.v
 	$(handoff_copy)
-$(H)/beatrice.v: $(B)/final.v
+$(H)/beatrice.v: $(HT)/final.v
 	$(handoff_copy)
 
 # Parasitics at each corner, the flow's extraction at nominal RC scaled by sign-off's factor of the
@@ -61,7 +66,7 @@ handoff_corner_spef = python3 $(FLOW_DIR)/common/corner_spef.py $< --scale $(or 
 $(H)/quadrant.%.spef: $(Q)/final.spef $(FLOW_DIR)/common/corner_spef.py
 	@mkdir -p $(@D)
 	$(handoff_corner_spef)
-$(H)/beatrice.%.spef: $(B)/final.spef $(FLOW_DIR)/common/corner_spef.py
+$(H)/beatrice.%.spef: $(HT)/final.spef $(FLOW_DIR)/common/corner_spef.py
 	@mkdir -p $(@D)
 	$(handoff_corner_spef)
 
@@ -69,7 +74,7 @@ $(H)/beatrice.%.spef: $(B)/final.spef $(FLOW_DIR)/common/corner_spef.py
 # its own, on that corner's SPEF
 $(H)/quadrant.%.lib: $(Q)/quadrant.%.lib
 	$(handoff_copy)
-$(H)/beatrice.%.lib: $(B)/final.odb $(Q)/quadrant.%.lib $(H)/beatrice.%.spef $(HANDOFF_DIR)/beatrice.views.sdc \
+$(H)/beatrice.%.lib: $(HT)/final.odb $(Q)/quadrant.%.lib $(H)/beatrice.%.spef $(HANDOFF_DIR)/beatrice.views.sdc \
                      $(HANDOFF_DIR)/timing_view.tcl $(FLOW_DIR)/common/corners.tcl
 	@mkdir -p $(H)/logs
 	FLOW_DIR=$(FLOW_DIR) DB=$< CORNER=$* PARTITION_VIEW=$(Q)/quadrant.$*.lib SPEF=$(H)/beatrice.$*.spef \
@@ -86,7 +91,7 @@ $(H)/quadrant.%.sdc: $(Q)/final.odb $(H)/quadrant.slow.spef constraints/quadrant
 	@mkdir -p $(H)/logs
 	FLOW_DIR=$(FLOW_DIR) DB=$< SPEF=$(H)/quadrant.slow.spef SDC=constraints/quadrant.$*.sdc \
 	  MACRO_LIBS="$(call handoff_sram_libs,slow)" OUT=$@ $(call handoff_run,$(HANDOFF_DIR)/resolved_sdc.tcl)
-$(H)/beatrice.%.sdc: $(B)/final.odb $(H)/beatrice.slow.spef $(Q)/quadrant.slow.lib constraints/beatrice.%.sdc \
+$(H)/beatrice.%.sdc: $(HT)/final.odb $(H)/beatrice.slow.spef $(Q)/quadrant.slow.lib constraints/beatrice.%.sdc \
                      $(HANDOFF_DIR)/resolved_sdc.tcl
 	@mkdir -p $(H)/logs
 	FLOW_DIR=$(FLOW_DIR) DB=$< SPEF=$(H)/beatrice.slow.spef SDC=constraints/beatrice.$*.sdc \
@@ -124,7 +129,7 @@ STA ?= sta
 check-handoff: $(H)/MANIFEST
 	@mkdir -p $(HANDOFF_CHECKS)
 	@status=0; \
-	VIEWS=$(H) TOP_DEF=$(B)/final.def KIT_LEF="$(HANDOFF_KIT_LEF)" \
+	VIEWS=$(H) TOP_DEF=$(HT)/final.def KIT_LEF="$(HANDOFF_KIT_LEF)" \
 	  $(OPENROAD) -no_splash -exit $(HANDOFF_DIR)/read_views.tcl > $(HANDOFF_CHECKS)/read_views.log 2>&1 || status=1; \
 	grep -E '^(pass|FAIL|read-views)' $(HANDOFF_CHECKS)/read_views.log || tail -5 $(HANDOFF_CHECKS)/read_views.log; \
 	for level in $(LEVELS); do \
@@ -132,7 +137,19 @@ check-handoff: $(H)/MANIFEST
 	    --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map $(HANDOFF_TRACKS) || status=1; \
 	done; \
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_ports,$(corner));) \
+	$(if $(filter-out $(abspath $(B)),$(abspath $(HT))),python3 $(HANDOFF_DIR)/compare_lef.py --lef $(H)/beatrice.lef \
+	  --against $(HANDOFF_CHECKS)/beatrice-1.0.lef || status=1;) \
 	exit $$status
+
+# A revision's abstract keeps release 1.0's outline, pins and Metal5 obstructions, so that the chip
+# takes it in the same place. The release's abstract is written from the top's own final database.
+ifneq ($(abspath $(B)),$(abspath $(HT)))
+check-handoff: $(HANDOFF_CHECKS)/beatrice-1.0.lef
+$(HANDOFF_CHECKS)/beatrice-1.0.lef: $(B)/final.odb $(HANDOFF_DIR)/abstract.tcl $(FLOW_DIR)/common/procs.tcl \
+                                   $(FLOW_DIR)/common/lef_strips.py
+	@mkdir -p $(@D) $(H)/logs
+	FLOW_DIR=$(FLOW_DIR) DB=$< OUT=$@ $(call handoff_run,$(HANDOFF_DIR)/abstract.tcl)
+endif
 
 # The pin table of the integration notes, generated from the top's abstract and its resolved constraints
 integration-pins: $(H)/beatrice.lef $(H)/beatrice.func.sdc $(H)/beatrice.shift.sdc $(H)/beatrice.slow.lib \

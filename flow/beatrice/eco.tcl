@@ -2,6 +2,7 @@
 source $::env(FLOW_DIR)/common/settings.tcl
 source $::env(FLOW_DIR)/common/procs.tcl
 source $::env(FLOW_DIR)/common/clock_trunk.tcl
+source $::env(FLOW_DIR)/common/edits.tcl
 source $::env(FLOW_DIR)/beatrice/stage.tcl
 set_threads
 
@@ -16,18 +17,7 @@ apply_top_routing_rules
 set_extraction_rules_file $rcx_rules
 extract_parasitics -for_timing
 
-# Nets before the edits, by their pins and the places of their cells
-proc net_shapes {} {
-  set shapes {}
-  foreach net [[block] getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]]
-    }
-    dict set shapes [$net getName] [lsort $pins]
-  }
-  return $shapes
-}
+# Nets before the edits
 set before [net_shapes]
 set masters {}
 foreach inst [[block] getInsts] {

@@ -34,7 +34,8 @@ $(B)/route.odb $(B)/route.def &: $(B)/trunk.odb $(FLOW_DIR)/beatrice/route.tcl $
 # looks for the others beside the DEF.
 PYTHON_EXE ?= python3
 # Port buffers and slew mended on the routed database
-$(B)/eco.odb: $(B)/route.odb $(FLOW_DIR)/beatrice/eco.tcl $(FLOW_DIR)/beatrice/stage.tcl $(FLOW_DIR)/common/clock_trunk.tcl
+$(B)/eco.odb: $(B)/route.odb $(FLOW_DIR)/beatrice/eco.tcl $(FLOW_DIR)/beatrice/stage.tcl $(FLOW_DIR)/common/clock_trunk.tcl \
+              $(FLOW_DIR)/common/edits.tcl
 	$(call run_stage,beatrice,eco)
 
 $(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.spef &: $(B)/eco.odb $(FLOW_DIR)/beatrice/final.tcl \

@@ -37,3 +37,21 @@ def read_abstract(path):
             elif words[0] == "RECT" and pin and not in_obs:
                 pins[pin]["rects"].append((layer, *(float(word) for word in words[1:5])))
     return name, size, pins
+
+
+def read_obstructions(path, layer_name):
+    """Rectangles of one layer in the OBS section of a one-macro abstract, in um, sorted."""
+    rects = []
+    in_obs = False
+    layer = None
+    with open(path) as file:
+        for line in file:
+            words = line.split()
+            if words and words[0] == "OBS":
+                in_obs = True
+            elif in_obs and words and words[0] in ("END", "LAYER"):
+                in_obs = words[0] == "LAYER"
+                layer = words[1] if words[0] == "LAYER" else None
+            elif in_obs and words and words[0] == "RECT" and layer == layer_name:
+                rects.append(tuple(float(word) for word in words[1:5]))
+    return sorted(rects)
