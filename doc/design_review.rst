@@ -533,10 +533,11 @@ before the limit.
    * - G1
      - ``MANUAL_GAIN`` 0x1000 with the solver off, then on: a case-2 frame sends 0x1000 with the
        solver on, and the first case-3 frame at a ratio of exactly 1.0 jumps to 0x2000 in one frame
-       and sets the flag, whatever k is
+       and sets the flag at k = 4 and k = 8
      - low
      - The specification says that the limit acts in case 3 alone, that case 2 sends the unlimited
-       gain, and that the flag reports a limited state, not a ratio out of range
+       gain, and that the flag reports a limited state, not a ratio out of range. At k = 0 and 1 the
+       filter alone can bring such a state inside the range, and nothing is limited
      - ``+test=gains``, handover from 0x1000 and 0xC000
    * - G2
      - A W1C of bit 8 posted near the last quadrant's limited update: from the ports the update's

@@ -192,9 +192,10 @@ The limit came with revision 1.1, an ECO of release 1.0, whose state was never l
 than two times off means that a quadrant's calibration is wrong rather than that its gain drifted,
 and following it would spread that fault across the image. The limit acts in case 3 alone. A state
 loaded from ``MANUAL_GAIN`` keeps its value, also through case-2 frames after the solver is turned
-on, which send that unlimited gain. The first case-3 update then moves ``G`` onto the bound in one
-frame and sets the flag, whatever the ratio and k are: with ``MANUAL_GAIN`` = 0x1000 and a ratio of
-exactly 1.0, the gain goes from 0x1000 to 0x2000. The bounds round to exactly 0x2000 and 0x8000, and
+on, which send that unlimited gain. The first case-3 update is then limited wherever ``Gu`` stays
+outside the range: with ``MANUAL_GAIN`` = 0x1000 and a ratio of exactly 1.0, ``Gu`` is 0x13_0000 at
+k = 4, so the gain goes from 0x1000 to 0x2000 and the flag sets, while at k = 0 the state goes straight
+to 1.0 and nothing is limited. The bounds round to exactly 0x2000 and 0x8000, and
 the limit acts in the cycle of the update, so the gain timing below is unchanged. The flag is one
 bit for all four quadrants. Software that needs the quadrant reads ``GAIN`` q, where a limited
 quadrant reads 0x2000 or 0x8000 until its next update.
