@@ -220,9 +220,11 @@ include eco/eco.mk
 
 # CI: every step runs, and the last line counts them. The mutant checks take about 20 minutes, so they run
 # beside the build lane rather than ahead of it, and their lane's log is printed when both are done.
-CI_FUNCTION_STEPS = function-levels function-eco
+# Revision 1.1's bench and coverage end the build lane, which is the shorter one.
+CI_FUNCTION_STEPS = function-levels
 CI_BUILD_STEPS = lint unit xcheck synth-quadrant synth-beatrice equiv-quadrant equiv-beatrice \
-                 early-quadrant early-beatrice $(FLOW_CI_TARGETS) unit-eco eco-final check-eco-1.1 equiv-eco
+                 early-quadrant early-beatrice $(FLOW_CI_TARGETS) unit-eco eco-final check-eco-1.1 equiv-eco \
+                 function-eco
 
 .PHONY: ci ci-lane
 ci:
