@@ -286,7 +286,7 @@ foreach item $new_flops {
   if {$index < 0} {
     error "[$like getName] is in no chain"
   }
-  lset lines $index [list $like_line "  [$inst getName]"]
+  set lines [linsert $lines [expr {$index + 1}] "  [$inst getName]"]
   for {set header $index} {![string match "chain *" [lindex $lines $header]]} {incr header -1} {}
   regexp {^(chain .* length )(\d+)$} [lindex $lines $header] -> head length
   lset lines $header "$head[expr {$length + 1}]"
@@ -294,9 +294,7 @@ foreach item $new_flops {
 }
 set chains_out [open $out/scan_chains.txt w]
 foreach line $lines {
-  foreach part $line {
-    puts $chains_out $part
-  }
+  puts $chains_out $line
 }
 close $chains_out
 
