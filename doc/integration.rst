@@ -7,12 +7,48 @@ macros of the output buffer and the top's own logic, and it is read on the chip 
 own LEF, Liberty and GDS. What the block does at its ports and registers is in Beatrice-HPC interface.
 This page tells the integration engineer how to place, supply, clock, constrain and test it.
 
-``make handoff`` builds every view below into ``build/handoff/`` from the final stages of both levels,
-and so builds both levels first in a clean checkout. ``make check-handoff`` reads the views back with
-the tools of chip integration. The figures on this page are those of release 1.0, commit 4c6eac5,
-whose hand-off is run handoff-6. Each figure that comes from the layout names that run or the
+``make handoff`` builds every view below into ``build/handoff/``, the partition's from its final stage
+and the top's from revision 1.1's ECO database, and so builds both levels and the ECO first in a clean
+checkout. ``make check-handoff`` reads the views back with the tools of chip integration. The figures
+on this page are those of release 1.0, commit 4c6eac5, whose hand-off is run handoff-6, unless the
+next section gives revision 1.1's. Each figure that comes from the layout names that run or the
 project's own check that measured it on the same layout. Take positions and sizes from the generated
 pin table and the LEF of the hand-off you hold.
+
+Revision 1.1
+------------
+
+Revision 1.1 (commit a05ea22, hand-off run handoff-7) is an ECO of release 1.0 inside the block. Its
+outline, its 555 pins with their shapes, and its Metal5 obstructions with the reserved tracks are
+those of 1.0, and ``make check-handoff`` compares 1.1's LEF with 1.0's on all three, so a chip
+floorplan, power grid and bus plan made for 1.0 take 1.1 unchanged. What changes for integration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Revision 1.1
+   * - ``ID`` at 0x0000
+     - 0x4245_0100
+     - 0x4245_0101
+   * - ``STATUS`` bit 8, ``gain_limit``
+     - reads 0
+     - sticky, W1C, set by a divided gain update that the limit of 0.5 to 2.0 changed
+   * - Scan chain 9 (``scan_in[9]`` to ``scan_out[9]``)
+     - 1,593 flops
+     - 1,594 flops: ``u_pix_regs.status[8]`` follows ``u_pix_regs.status[0]``; 30,722 flops in all
+   * - ``pix_clk`` insertion and skew, flat
+     - 2.725 ns and 0.568 ns
+     - 2.729 ns and 0.570 ns over 30,648 clock pins
+   * - Port timing of the Liberty views against flat timing
+     - within 5.0, 3.0 and 2.6 ps
+     - within 5.0, 3.0 and 3.6 ps at the slow, typical and fast corners
+
+Timing views, netlist, parasitics, GDS and resolved constraints of the top must all come from the same
+revision. The partition's views are the same in both. Release 1.0's views are built with
+``make handoff check-handoff HANDOFF_TOP=build/beatrice HANDOFF_OUT=build/handoff-1.0
+HANDOFF_CHECKS=build/handoff-1.0-checks``.
 
 Outline
 -------

@@ -1,5 +1,5 @@
-Beatrice-HPC 1.0 release notes
-==============================
+Beatrice-HPC release notes
+==========================
 
 Beatrice-HPC combines the counting and integrating readouts of a 64x64 hybrid pixel detector into
 one calibrated value per pixel. It takes four 58-bit pixel streams, eight pixels a cycle at 128 MHz,
@@ -10,6 +10,110 @@ before that quadrant's next frame. Results leave on a 192-bit valid/ready stream
 slave on the fabric clock loads the maps and settings. At 512 beats and 64 idle cycles a frame the
 block takes about 222,000 frames a second. It is built in IHP SG13G2 as the top ``beatrice`` with
 four copies of the hardened partition ``quadrant`` and 22 SRAM macros.
+
+Release 1.1
+-----------
+
+Revision 1.1 is commit a05ea22, an ECO of release 1.0. In a divided gain update the solver now limits
+the state ``G`` to 0x20_0000 to 0x80_0000 (gain 0.5 to 2.0), since a ratio more than two times off
+means a wrong calibration rather than a drift. ``STATUS`` bit 8, ``gain_limit``, is set by every
+such update that the limit changed, and ``ID`` reads 0x4245_0101. The manual gain is never limited,
+and the limit takes no cycle, so the gain timing budget stays at 53 of 65 cycles. Beatrice-HPC
+specification (Gain solver) and Beatrice-HPC interface give the rules.
+
+The change was made as a released block is changed. Release 1.0's RTL, model, testbench and scripts
+stay as they are, and make still rebuilds 1.0's routed top from them, byte for byte (final DEF md5
+``3a83b2dd09e503edac26470a8875ee18``). The revision's RTL, model and testbench changes are one patch,
+``eco/revision-1.1.patch``, which make applies to a copy. The copy is synthesized, and the ECO script
+takes the changed registers' cones into 1.0's routed database: 280 cells added, 72 dead cells swept,
+none moved, and 892 nets routed again, on Metal1 to Metal5 and the base layers of the new cells
+(run eco-1.1-1). The partition does not change. The design is still not signed off, because the
+outline of 9.50 mm2, which an ECO cannot change, misses the specification's 7 mm2.
+
+A clean checkout of a05ea22 ran ``make signoff`` and ``make handoff`` (runs eco-1.1-2 and handoff-7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Revision 1.1
+   * - Sign-off of the top
+     - SIGNOFF OPEN, 29 checks pass; goals open on the outline
+     - SIGNOFF OPEN, 32 checks pass (with frozen, faults and rebuilt); goals open on the outline
+   * - Frozen start: ports, pins, pin order, outline, placement, clock tree
+     -
+     - 7 of 7 items pass; 280 cells added (at most 300), 0 moved
+   * - Setup slack of the top at the slow corner, sign-off and flat
+     - +0.475 and +0.475 ns
+     - +0.072 and +0.071 ns
+   * - Hold slack, sign-off at the fast corner and flat at slow and fast
+     - +0.131, +0.286 and +0.090 ns
+     - +0.131, +0.288 and +0.090 ns
+   * - ``fab_clk`` group, flat
+     - +6.547 ns
+     - +3.086 ns
+   * - ``pix_clk`` insertion and skew, flat
+     - 2.725 and 0.568 ns
+     - 2.729 and 0.570 ns over one pin more
+   * - Top utilization with padding
+     - 67.4%
+     - 67.6%
+   * - Power, typical corner
+     - 383.4 mW
+     - 383.4 mW
+   * - Static IR drop of the top, VDD and VSS
+     - 0.148% and 0.118%
+     - 0.148% and 0.118%
+   * - Scan chain 9
+     - 1,593 flops
+     - 1,594 flops, with ``STATUS[8]`` after ``STATUS[0]``
+   * - Port timing of the views against flat timing
+     - within 5.0 ps
+     - within 5.0 ps
+
+The partition's sign-off, unchanged, ended SIGNOFF PASS with 29 checks in the same run. With the
+release bars (run release-3) revision 1.1 passes every check but the outline goal, so it ends SIGNOFF
+FAIL. The hand-off holds 1.1's top views, built from the ECO's database. Its abstract keeps 1.0's
+outline, 555 pins and 1,410 Metal5 obstructions, which ``make check-handoff`` compares, so 1.1 drops
+into a chip floorplan made for 1.0. Release 1.0's views stay buildable (README, Hand-off views).
+
+Known limits of revision 1.1, beside those of 1.0 below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Item
+     - Figure and cause
+     - Record
+   * - Setup slack of the top
+     - +0.072 ns at sign-off. The limit's compare and select follow the solver's update adder, which
+       release 1.0 built as a slow chain where it had slack. The ECO's synthesis aims at 6.0 ns and
+       takes the compare from its own faster adder, which took the ECO's own figure from -0.72 to
+       +0.25 ns, and the new cells are sized. Sign-off's extraction and uncertainty leave +0.072 ns
+     - eco-1.1-1
+   * - One flag for four quadrants
+     - ``STATUS.gain_limit`` does not say which quadrant was limited. A limited quadrant reads exactly
+       0x2000 or 0x8000 in ``GAIN`` q until its next update
+     - design review G5
+   * - Placement of the new cells
+     - 16 of the new cells were legalized more than 12 rows from their places, the farthest 280 um,
+       since the rows around the solver are full. The repair of slew after routing added four buffers
+       on four such nets
+     - eco-1.1-1
+   * - Mutants of the limit
+     - Sign-off's draw of 30 and 20 mutants held none in the limit or the flag. Three planted faults
+       (a bound moved, the upper limit acting on the bound, the lower limit's flag lost) stand in,
+       and the bench catches each
+     - eco-1.1-2
+   * - A W1C of the flag in the update's own cycle
+     - The set wins, as for the other flags. From the ports the cycle cannot be hit, so only a unit
+       testbench of the top forces it
+     - design review G2
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 4c6eac5, the commit whose clean checkout ran ``make signoff`` and
 ``make handoff`` for the figures on this page. It replaces the earlier candidate, commit 1cea11f,
@@ -23,7 +127,7 @@ Beatrice-HPC interface gives the ports and registers, and Beatrice-HPC integrati
 place, supply, clock and test the block.
 
 Views
------
+~~~~~
 
 ``make handoff`` writes 28 files into ``build/handoff/``, 394,976,119 bytes in all, and a
 ``MANIFEST`` with the size, sha256 and commit of each (run handoff-6).
@@ -67,7 +171,7 @@ GDS's cells, pins, outline and reserved tracks. The port timing of the views agr
 within 5.0, 3.0 and 2.6 ps at the slow, typical and fast corners, against a tolerance of 25 ps.
 
 Figures
--------
+~~~~~~~
 
 All figures come from the project's own checks on the layout of this commit, at the slow corner
 (1.08 V, 125 C) with 5% OCV and extracted wires unless another corner is named. Flat timing and the
@@ -150,7 +254,7 @@ clock report are those of ``make signoff`` in the clean checkout, on sign-off's 
      - sign-off's antenna check
 
 Sign-off
---------
+~~~~~~~~
 
 The sign-off command ran at both levels in that checkout (runs quadrant-signoff-5 and
 beatrice-signoff-8, with ``--record``).
@@ -189,7 +293,7 @@ and the top passes 30 checks and fails on the outline goal alone (SIGNOFF FAIL),
 no open item.
 
 Known limits and open items
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The outline stands in ``signoff/pending`` with its figure. The others miss no target of the
 specification, but each limits what the release can be used for or how it can be rebuilt.

@@ -640,3 +640,30 @@ padding counted where the stage has no layout yet.
      -
      - 0
      -
+   * - `eco-1.1-1 <eco-1.1-1.rst>`_
+     - ``beatrice`` revision 1.1, ECO on the build of e9931a2 to db4bb2b
+     - ECO routed, 280 cells added, 72 removed, 0 moved; equivalent to the patched RTL
+     - +0.25 (ECO's report)
+     - 0
+     - +0.34 and +0.13 at fast
+     - 0
+     - 0
+     -
+   * - `ci-rehearsal-2 <ci-rehearsal-2.rst>`_
+     - both and revision 1.1, fresh clones of db4bb2b and 476513f
+     - CI, 34 passed, 0 failed, 34.0 and then 22.4 minutes on a loaded machine
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `eco-1.1-2 <eco-1.1-2.rst>`_
+     - both and revision 1.1, clean checkout of a05ea22
+     - whole sign-off: ``quadrant`` SIGNOFF PASS (29), ``beatrice`` SIGNOFF OPEN (29, goals: outline), ``beatrice_eco`` SIGNOFF OPEN (32, goals: outline); own checks 22 of 22
+     - +0.547, +0.475 and +0.072
+     - 0
+     - +0.059, +0.131 and +0.131 at fast
+     -
+     - 0
+     - 693,792, 481,801 and 483,679

@@ -19,6 +19,26 @@ beatrice,setup_slack_ns,0.475222
 beatrice,synth_cells,13106
 beatrice,timed_endpoints,25162
 beatrice,wire_length_um,2.72891e+06
+beatrice_eco,bench_frames_per_second,222236
+beatrice_eco,bench_map_write_mean_waits,42
+beatrice_eco,bench_map_write_most_waits,204
+beatrice_eco,bench_status_read_most_waits,200
+beatrice_eco,bench_steady_end_ns,1.97556e+06
+beatrice_eco,bench_steady_start_ns,1.86757e+06
+beatrice_eco,bench_stuck_map_read_waits,105
+beatrice_eco,cell_area_um2,483679
+beatrice_eco,core_area_um2,9.3745e+06
+beatrice_eco,die_area_um2,9.49537e+06
+beatrice_eco,excepted_endpoints,3840
+beatrice_eco,exceptions,20
+beatrice_eco,hold_slack_ns,0.130958
+beatrice_eco,max_delays_ns,7.8
+beatrice_eco,period_ns,7.8125
+beatrice_eco,power_mw,383.423
+beatrice_eco,setup_slack_ns,0.072001
+beatrice_eco,synth_cells,13263
+beatrice_eco,timed_endpoints,25170
+beatrice_eco,wire_length_um,2.7654e+06
 quadrant,bench_frames_per_second,222236
 quadrant,bench_map_write_mean_waits,42
 quadrant,bench_map_write_most_waits,204

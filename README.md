@@ -12,57 +12,68 @@ charge gains matched to their counts. The design is built in IHP SG13G2 as two l
 
 ## Status
 
-Release 1.0 is commit 4c6eac5. **The design is not signed off**: its outline of 9.50 mm2 misses the
-specification's 7 mm2 after three attempts (run outline-1), and that miss stands in
-[signoff/pending](signoff/pending) with its figure and cause. Every other target is met on this
-layout, but for a residue of the partition's global route (3 tracks over capacity before detailed
-routing, which leaves no violation).
+Revision 1.1 is commit a05ea22. It is an ECO of release 1.0 (commit 4c6eac5): the gain solver limits
+its state to 0.5 to 2.0 in a divided update, `STATUS` bit 8 (`gain_limit`) records a limited update,
+and `ID` reads 0x4245_0101. Release 1.0's RTL, model, testbench and scripts stay as they are; the
+revision is a patch in [eco/](eco/) that make applies to a copy, and a script that takes the patched
+copy's synthesis into 1.0's routed top (run eco-1.1-1). The partition does not change.
+**The design is not signed off**: its outline of 9.50 mm2 misses the specification's 7 mm2 after
+three attempts (run outline-1), and that miss stands in [signoff/pending](signoff/pending) with its
+figure and cause for both top configurations. Every other target is met, but for a residue of the
+partition's global route (3 tracks over capacity before detailed routing, which leaves no violation).
 
-The partition's whole sign-off run ended **SIGNOFF PASS** with 29 checks passed (run
-quadrant-signoff-5). The top's run on the same build ended **SIGNOFF OPEN** with 29 checks passed and
-only the outline goal open (run beatrice-signoff-8); its DRC and LVS kept the partitions as signed-off
-black boxes. With the release bars (run release-2) the partition ends SIGNOFF PASS with 30 checks,
-and the top passes 30 checks and fails on the outline goal alone (SIGNOFF FAIL), since a release
-allows no open item.
+A clean checkout of a05ea22 ran `make signoff` and `make handoff` (runs eco-1.1-2 and handoff-7).
+The partition's sign-off ended **SIGNOFF PASS** with 29 checks, release 1.0's top **SIGNOFF OPEN**
+with 29 checks passed and only the outline goal open, as at its release, and revision 1.1's own
+configuration (`signoff/beatrice_eco.toml`) **SIGNOFF OPEN** with 32 checks passed and only the
+outline goal open. Its frozen check holds the ports, pins, pin order, outline, placement and clock
+tree of 1.0's routed top, and the ECO added 280 cells (at most 300), removed 72 dead ones and moved
+none. With the release bars (run release-3) revision 1.1 passes every check but the outline goal
+(SIGNOFF FAIL), since a release allows no open item.
 
-All figures below come from that commit, built from a clean checkout by `make signoff` and
-`make handoff` (runs quadrant-signoff-5, beatrice-signoff-8 and handoff-6), unless the table names
-another run; the release runs of run release-2 compared their recorded figures with these and found
-them equal. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the clock uncertainty on
-extracted wires, with hold also at the fast corner (1.32 V, -40 C). All runs are in
-[runs/](runs/README.rst).
+The table gives revision 1.1's figures from those runs, and release 1.0's where they differ (1.0 in
+runs quadrant-signoff-5, beatrice-signoff-8 and handoff-6). Timing is at the slow corner (1.08 V,
+125 C) with 5% OCV and the clock uncertainty on extracted wires, with hold also at the fast corner
+(1.32 V, -40 C). All runs are in [runs/](runs/README.rst).
 
 | Target (specification) | Required | Measured | Where | State |
 |---|---|---|---|---|
-| Pixel clock | 7.8125 ns (128 MHz), setup slack >= 0 | sign-off: partition +0.547 ns, top +0.475 ns; flat over both levels +0.475 ns on sign-off's parasitics | quadrant-signoff-5, beatrice-signoff-8, `make flat-timing` in `make signoff` | met |
-| Fabric clock | 20 ns (50 MHz), setup slack >= 0 | +6.547 ns in the `fab_clk` group, flat over both levels on sign-off's parasitics | `make flat-timing` in `make signoff` | met |
-| Hold | >= 0 at slow and fast | sign-off: partition +0.059 ns, top +0.131 ns at the fast corner; flat +0.286 / +0.090 ns | quadrant-signoff-5, beatrice-signoff-8, `make flat-timing` in `make signoff` | met |
-| Scan shift mode (25 MHz) | setup and hold >= 0 | flat +3.194 ns setup, +0.286 / +0.090 ns hold | `make flat-timing` in `make signoff` | met |
-| Throughput | 222,000 frames/s | 222,236 frames/s | bench `+test=workload`, both sign-off runs | met |
-| Utilization | 66% in partitions and top logic | partition 75.3%, top 67.4% (67.0% at placement), padding counted | `make check-utilization`, `make check-floorplan-beatrice` | met |
-| Outline | 7 mm2 or less, about 1.6:1 | 9.50 mm2, 4011.36 x 2367.12 um, 1.69:1 (9.93 mm2 before the three attempts) | outline-1, sign-off goal | **missed** |
-| Channels between partitions | 40 um or less | 38.64 um between rows, 38.40 um between columns | `make check-utilization` | met |
-| Pixel clock insertion delay, skew | 5.1 ns, 0.7 ns, flat over both levels | 2.725 ns, 0.568 ns over 30,647 clock pins on sign-off's parasitics | `make clock-report` in `make signoff` | met |
-| Static IR drop | 1.5% a level, 3% together | VDD: partition 0.166%, top 0.148%, together 0.314%; VSS: 0.164%, 0.118%, together 0.283% | quadrant-signoff-5, beatrice-signoff-8 | met |
-| Power | (no target) | 383.4 mW at the typical corner over the steady frames of `+test=workload`, with 88.3 mW in each partition | beatrice-signoff-8, quadrant-signoff-5 | |
-| Routing | no overflow, no router violation | 0 router violations at both levels; top's global route 0 tracks; partition's 3 tracks at the first route and 1 after the repairs (over the adjusted capacity, with free tracks) | beatrice-close-1, quadrant-trunk-1, route logs | **residue in the partition** |
-| Antenna rule | every net within its ratio | 0 nets at both levels | quadrant-signoff-5, beatrice-signoff-8 | met |
-| Clock trunks on Metal4 and Metal5 | no trunk wire below Metal4 outside pin access | 0 at both levels | `make rule-report-*` | met |
+| Pixel clock | 7.8125 ns (128 MHz), setup slack >= 0 | sign-off: partition +0.547 ns, top +0.072 ns (1.0: +0.475 ns); flat over both levels +0.071 ns on sign-off's parasitics | eco-1.1-2, `make flat-timing-eco` in `make signoff` | met |
+| Fabric clock | 20 ns (50 MHz), setup slack >= 0 | +3.086 ns in the `fab_clk` group (1.0: +6.547 ns), flat over both levels on sign-off's parasitics | `make flat-timing-eco` in `make signoff` | met |
+| Hold | >= 0 at slow and fast | sign-off: partition +0.059 ns, top +0.131 ns at the fast corner; flat +0.288 / +0.090 ns | eco-1.1-2, `make flat-timing-eco` | met |
+| Scan shift mode (25 MHz) | setup and hold >= 0 | flat +3.152 ns setup, +0.288 / +0.090 ns hold | `make flat-timing-eco` | met |
+| Gain timing budget | 53 of 65 cycles, margin 12 | unchanged: the limit acts in the update's own cycle | frame-start assertion in the RTL, bench `+test=gains` | met |
+| Throughput | 222,000 frames/s | 222,236 frames/s | bench `+test=workload`, every sign-off run | met |
+| ECO: cells moved, cells added | 0, at most 300 | 0 moved, 280 added (72 removed, 0 resized, 892 nets routed again) | sign-off's frozen figures, eco-1.1-2 | met |
+| ECO: frozen start | ports, pins, pin order, outline, placement, clock tree of 1.0's routed top | 7 of 7 items pass, with the 72 swept cells and the new flop's clock pin excepted | eco-1.1-2 | met |
+| Utilization | 66% in partitions and top logic | partition 75.3%, top 67.6% (1.0: 67.4%), padding counted | `make check-utilization-eco` | met |
+| Outline | 7 mm2 or less, about 1.6:1 | 9.50 mm2, 4011.36 x 2367.12 um, 1.69:1, the same in 1.1's abstract as in 1.0's (9.93 mm2 before the three attempts) | outline-1, sign-off goal, handoff-7 | **missed** |
+| Channels between partitions | 40 um or less | 38.64 um between rows, 38.40 um between columns | `make check-utilization-eco` | met |
+| Pixel clock insertion delay, skew | 5.1 ns, 0.7 ns, flat over both levels | 2.729 ns, 0.570 ns over 30,648 clock pins on sign-off's parasitics (1.0: 2.725 ns, 0.568 ns) | `make clock-report-eco` | met |
+| Static IR drop | 1.5% a level, 3% together | VDD: partition 0.166%, top 0.148%, together 0.314%; VSS: 0.164%, 0.118%, together 0.283% | eco-1.1-2 | met |
+| Power | (no target) | 383.4 mW at the typical corner over the steady frames of `+test=workload`, with 88.3 mW in each partition | eco-1.1-2 | |
+| Routing | no overflow, no router violation | 0 router violations at both levels and in the ECO; top's global route 0 tracks; partition's 3 tracks at the first route and 1 after the repairs (over the adjusted capacity, with free tracks) | eco-1.1-1, beatrice-close-1, quadrant-trunk-1 | **residue in the partition** |
+| Antenna rule | every net within its ratio | 0 nets at both levels | eco-1.1-2 | met |
+| Clock trunks on Metal4 and Metal5 | no trunk wire below Metal4 outside pin access | 0 at both levels; the ECO changed no trunk net | `make rule-report-*` | met |
 | Reserved Metal5 tracks | zero shapes | 0 at both levels | `make rule-report-*` | met |
-| Padding | zero violations | 0 at both levels | `make rule-report-*` | met |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, among them drc, lvs, antenna, slack, electrical, gatesim, mutants | quadrant-signoff-5 | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, among them drc and lvs with the partitions as signed-off black boxes, antenna, levels, slack, clocks, power, IR, gatesim and mutants; the goals check is open on the outline | beatrice-signoff-8 | **not met** |
-| Coverage | 90% of lines and branches | lines 100% at both levels, branches 99.5% partition, 99.8% top | quadrant-signoff-5, beatrice-signoff-8 | met |
-| Mutants | 85% of 30, 70% of 20 | partition 26 of 30 and 19 of 20; top 27 of 30 and 17 of 20 | quadrant-signoff-5, beatrice-signoff-8 | met |
-| Equivalence with the RTL | proved | synthesized and final netlists at both levels | `make equiv-*`, `make equiv-final-*` | met |
-| Scan chains | every chain shifts | 2 partition chains of 3,229 flops; top chains of 1,593 and 110 through the real partitions | `make scan-shift-*` | met |
-| Hand-off views | read back | every view reads back; the top's Liberty port timing is within 5.0 ps of flat timing at every corner against 25 ps | handoff-6 | met |
-| CI | about 30 minutes | 18.6 minutes (1,113 s) on an idle machine (commit f8d8130); 19.8 minutes with `make signoff` running beside it (commit e6b8e90) | ci-rehearsal-1 | met |
+| Padding | zero violations | 0 at both levels, the new flop among 7,839 padded cells of the top | `make rule-report-eco` | met |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, among them drc, lvs, antenna, slack, electrical, gatesim, mutants | eco-1.1-2 (partition) | met |
+| Sign-off, top | SIGNOFF PASS | revision 1.1: SIGNOFF OPEN, 32 checks pass, among them frozen, faults, equiv, rtl, drc and lvs with the partitions as signed-off black boxes, gatesim and mutants; the goals check is open on the outline. Release 1.0: SIGNOFF OPEN, 29 pass, the same goal open | eco-1.1-2 | **not met** |
+| Coverage | 90% of lines and branches | lines 100% at both levels, branches 99.5% partition, 99.8% top | eco-1.1-2 | met |
+| Mutants | 85% of 30, 70% of 20 | partition 26 of 30 and 19 of 20; top 27 of 30 and 17 of 20; the three planted faults of the limit are caught | eco-1.1-2 | met |
+| Bench time | the five runs under 40 s together | 17.0 s in revision 1.1's sign-off run | eco-1.1-2 | met |
+| Equivalence with the RTL | proved | synthesized and final netlists at both levels; revision 1.1's synthesized and final netlists against the patched RTL | `make equiv-*`, `make equiv-final-*`, `make equiv-eco-synth`, `make equiv-eco` | met |
+| Scan chains | every chain shifts | 8 partition chains of 3,229 flops; top chains of 1,593, 1,594 (with the new flop) and 1,593, and 110, through the real partitions | `make scan-shift-*`, `make scan-shift-eco` | met |
+| Hand-off views | read back | every view reads back; the top's Liberty port timing is within 5.0 ps of flat timing at every corner against 25 ps; 1.1's LEF keeps 1.0's outline, 555 pins and 1,410 Metal5 obstructions | handoff-7 | met |
+| CI | about 30 minutes | 22.4 minutes with `make signoff` running beside it (commit 476513f) | ci-rehearsal-2 | met |
 
 ## Hand-off views
 
-`make handoff` writes the views that chip integration receives into `build/handoff/`, with a generated
-`MANIFEST` of sizes, checksums and the commit (run handoff-6), and `make check-handoff` reads them back.
+`make handoff` writes the views that chip integration receives into `build/handoff/`, the top's from
+revision 1.1's ECO database, with a generated `MANIFEST` of sizes, checksums and the commit (run
+handoff-7), and `make check-handoff` reads them back and holds 1.1's abstract to 1.0's outline, pins
+and Metal5 obstructions. Release 1.0's views stay buildable from the same checkout with
+`make handoff check-handoff HANDOFF_TOP=build/beatrice HANDOFF_OUT=build/handoff-1.0 HANDOFF_CHECKS=build/handoff-1.0-checks`.
 [Integration notes](doc/integration.rst) tell how to place, supply, clock, constrain and test the block,
 and the [release notes](doc/release_notes.rst) list its views, figures and limits.
 
@@ -77,28 +88,35 @@ and the [release notes](doc/release_notes.rst) list its views, figures and limit
 
 ## Closed and open
 
-Closed: the specification, interface and design review (three reviews, the last of the changed plan
-with fewer flops, with its tests in the bench); the reference model; the RTL at both levels; the
+Closed: the specification, interface and design review (three reviews of the plan and one of
+revision 1.1, with their tests in the bench); the reference model; the RTL at both levels; the
 self-checking testbench and eight unit testbenches; constraints by mode; synthesis; both levels from
 floorplan to GDS, with reset trees, clock trunks on Metal4 and Metal5 through the ECO, tie cells beside
 their loads, and scan chains stitched by location; the ECO stage of the top with its antenna diodes and
-port buffers; the top's utilization and global route; the rule report, flat
-timing, clock, utilization, scan-shift and final-equivalence checks; the hand-off views and their
-read-back; the integration and release notes.
+port buffers; the top's utilization and global route; the rule report, flat timing, clock,
+utilization, scan-shift and final-equivalence checks; the hand-off views and their read-back; the
+integration and release notes. Revision 1.1: its patch of the RTL, model and benches, the ECO that
+takes it into 1.0's routed top, its own sign-off configuration with the frozen start and its goals,
+the project's own checks on it, its hand-off views and CI.
 
 Open, with figures in [signoff/pending](signoff/pending) and the
 [release notes](doc/release_notes.rst): the outline (9.50 mm2 against 7 mm2; the 22 macros take
-3.31 mm2 and the padded cells 3.27 mm2 at synthesis). Residues and weaknesses that miss no target but
-are listed: the partition's global route, 3 tracks over capacity at its first route and 1 after the
-repairs at the lower map memory's corner, without a router violation (quadrant-trunk-1); the port
-buffer of `frame_sync`, which the ECO's legalizer puts 436 um from its pin because the rows there are
-full (beatrice-close-1); the rows kept under the north edge of the corridor, which placement also
-fills with output-stage logic (beatrice-close-1); a bench margin of 3 to 6 s under the 40 s limit on a
-busy machine (review-tests-1); and 5 mutant survivors at the partition and 6 at the top, each judged
-from the RTL (mutants-3).
+3.31 mm2 and the padded cells 3.27 mm2 at synthesis), which revision 1.1 cannot change. Residues and
+weaknesses that miss no target but are listed: revision 1.1's setup slack of +0.072 ns at the top,
+on the solver's update path that now ends in the limit (1.0: +0.475 ns); one `gain_limit` flag for
+all four quadrants (design review G5); the partition's global route, 3 tracks over capacity at its
+first route and 1 after the repairs at the lower map memory's corner, without a router violation
+(quadrant-trunk-1); the port buffer of `frame_sync`, which the ECO's legalizer puts 436 um from its
+pin because the rows there are full (beatrice-close-1); the rows kept under the north edge of the
+corridor, which placement also fills with output-stage logic (beatrice-close-1); 16 new cells of
+revision 1.1 legalized more than 12 rows from their places, the farthest 280 um, in the full rows
+around the solver (eco-1.1-1); and 5 mutant survivors at the partition and 6 at the top, each judged
+from the RTL (mutants-3), where sign-off's draw held no mutant of the limit and three planted faults
+stand in for them.
 
 The RTL was changed after its freeze at commit a891c28 to take flops out (run synth-2), with the
-changed plan reviewed first (design review, third review).
+changed plan reviewed first (design review, third review). Revision 1.1 leaves release 1.0's RTL as
+it is and changes it only through its patch.
 
 ## Documents
 
@@ -111,19 +129,21 @@ changed plan reviewed first (design review, third review).
 
 ## Building
 
-The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, OpenSTA, KLayout, Verilator and the
-`signoff` command, which is the project's sign-off, as installed on the team's machines. The synthesis,
+The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, OpenSTA, KLayout, Verilator, Z3,
+GNU patch and the `signoff` command, which is the project's sign-off, as installed on the team's
+machines. The synthesis,
 place-and-route, simulation and equivalence tools, and which of them runs each step, are described in
 [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lint, unit testbenches, the four-state check, synthesis, equivalence, the early constraint checks, and both levels through detailed routing with the route and ECO gates, the rule report's own test, scan shift and final equivalence; beside them, sign-off's lock, design, bench, coverage and mutant checks at both levels |
+| `make ci` | The test command: lint, unit testbenches, the four-state check, synthesis, equivalence, the early constraint checks, and both levels through detailed routing with the route and ECO gates, the rule report's own test, scan shift and final equivalence, then revision 1.1's unit testbenches, ECO, route gate, equivalence, bench and coverage; beside them, sign-off's lock, design, bench, coverage and mutant checks at both levels |
 | `make sim` | The top-level testbench's runs on the RTL |
 | `make synth` | Synthesis of both levels into `build/` |
 | `make route-quadrant route-beatrice` | The physical flow through detailed routing |
 | `make final-quadrant abstract-quadrant final-beatrice` | Final databases, netlists, parasitics, GDS and the partition's views (LEF, Liberty per corner) |
-| `make signoff` | Both levels to GDS, the sign-off command at each level (the partition first), and the project's own checks (rule report, scan shift, final equivalence, flat timing, clock report, utilization); `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make eco-final`, `make equiv-eco`, `make unit-eco` | Revision 1.1: the patched copy in `build/eco/src`, its synthesis, the ECO on 1.0's routed top and its final views, the final netlist's equivalence with the patched RTL, and the patched unit testbenches |
+| `make signoff` | Both levels to GDS, the sign-off command on the partition and on release 1.0's top, the project's own checks on 1.0 (rule report, scan shift, final equivalence, flat timing, clock report, utilization), then revision 1.1's ECO, its sign-off and the same checks on it; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make handoff`, `make check-handoff` | The hand-off views into `build/handoff/`, and their read-back |
 
 `build/` holds every result and is rebuilt from the committed files.
