@@ -667,3 +667,21 @@ padding counted where the stage has no layout yet.
      -
      - 0
      - 693,792, 481,801 and 483,679
+   * - `handoff-7 <handoff-7.rst>`_
+     - both and revision 1.1, clean checkout of a05ea22
+     - hand-off views of 1.1 and their read-back, all pass, port timing within 5.0 ps, LEF equal to 1.0's in outline, pins and Metal5
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `release-3 <release-3.rst>`_
+     - ``beatrice`` revision 1.1, clean checkout of a05ea22
+     - sign-off with the release bars: SIGNOFF FAIL on the outline alone (33 pass)
+     - +0.072
+     - 0
+     - +0.131 at fast
+     -
+     - 0
+     -
