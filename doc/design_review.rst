@@ -579,3 +579,194 @@ These cases were worked through and hold: each bound at k = 0 and k = 8, where t
 exactly 0x2000 and 0x8000 and a ratio one step beyond a bound always sets the flag; a pixel reset one
 cycle before, in or after a limited update, which leaves ``G`` at 0x40_0000, ``GAIN`` at 0x4000 and
 ``STATUS`` at 0; and an in-range state that the filter does not move, which never sets the flag.
+
+Review of revision 2.0
+----------------------
+
+Revision 2.0 replaces the eight dwell macros and the six output-buffer macros with the kit's single-port
+256x64 macro, which takes the macros from 3.31 to 2.51 mm2. Everything outside the wrappers ``dwell_mem``
+and ``obuf_mem`` stays as in revision 1.1, and so do their ports and the cycle timing at them. Macro word
+w holds address 2w in its low half and 2w + 1 in its high half. A wrapper reads an even address from the
+macro and keeps the word in a read pair register for the odd address that follows. It collects an even
+write in an open pair and writes the macro when the odd word closes the pair, giving way to a read. We
+worked the cases below edge by edge from the requirements, the Beatrice-HPC specification and interface,
+run outline-1 and the change itself, before any RTL. Edges are those of the wrapper ports. In
+``dwell_mem`` a read sampled at edge e has its data after e + 2, and the lane writes that pixel at e + 3.
+In ``obuf_mem`` a read at e may be captured from e + 1 on, and a word is read two or more edges after its
+write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - ``dwell_mem`` at full rate. At edge e pixel p is read and pixel p - 3 written. For even p the
+       read needs the macro at e + 1, and the write of p - 3 closes pair (p - 4, p - 3), which wants the
+       same edge, so the read goes first and the pair waits. At e + 1 pixel p - 2 enters the open pair.
+       If the waiting pair is still held there, the macro writes p - 2 in place of p - 4 at e + 2.
+     - High
+     - The closing write loads the whole pair into the flops that drive DIN, which hold it through the
+       wait, so the open pair is free at e + 1. Reads and writes then alternate on every edge, 256 of
+       each in 515 edges a frame, and every pair but the last two is written one edge late.
+     - ``dwell_mem_sp_tb`` +test=full_rate
+   * - D2
+     - ``dwell_mem`` with gaps in the lane's stream. A gap of odd length moves the meeting of read and
+       write to the other edge of each pair, and a gap can split a read pair or a write pair for any
+       number of edges.
+     - None, holds
+     - Even reads are at least two edges apart, because the odd read comes between, and pairs close at
+       least two edges apart. So a waiting pair is always written at the next edge, and one waiting pair
+       is the bound. Both pixels of a pair are written after both are read, so no write reaches a word
+       between its two reads, and ``dwell_mem`` needs no forwarding.
+     - ``dwell_mem_sp_tb`` +test=random_gaps
+   * - D3
+     - The macro output held across writes. At full rate 2w is read at e, the macro reads word w at e +
+       1 and writes pair w - 2 at e + 2, and 2w + 1 is loaded into ``read_data`` at e + 3. With gaps any
+       number of writes come between. In ``obuf_mem`` a capture may come long after its read while pairs
+       are written. Only the kit's behavioural model says that DOUT holds on a write.
+     - High, if the macro does not hold DOUT
+     - No word is taken from DOUT later than the edge after the macro read. ``dwell_mem`` loads
+       DOUT[63:32] into a 32-bit high-half register at e + 2, and the odd read takes its word from
+       there. ``obuf_mem`` keeps the whole word in its 64-bit read pair register, which forwarding needs
+       anyway (D7), and ``read_data`` takes it at capture.
+     - ``dwell_mem_sp_tb`` +test=dout_scramble, ``obuf_mem_sp_tb`` +test=dout_scramble and +test=stall
+   * - D4
+     - First and last frames of a dwell, and dwells back to back. The wrapper timing assumed 64 idle
+       cycles between frames, but the quadrant takes a frame 40 cycles after the last beat (marked
+       ``hold``), and the lane then sees only 41 edges between a frame's last pixel and the next frame's
+       first.
+     - Low
+     - Nothing needs the 64 cycles. Frames reach the lane whole, because the top completes a cut frame,
+       so the last pair closes with pixel 511 and is written at the next edge. The first frame of a
+       dwell only writes and never waits, and the last frame runs as any other.
+     - ``dwell_mem_sp_tb`` +test=dwell_cycle
+   * - D5
+     - Pixel reset in ``dwell_mem`` with a pair open, a pair waiting or a read in flight. The open half
+       and the waiting pair are lost, and a reset asserted just before an edge may cut the access in
+       progress.
+     - None, holds
+     - A pixel reset restarts the dwell position in ``frame_seq``, so the first frame after it starts a
+       dwell and writes every word before the next frame reads one. The reset clears the flags (macro
+       enables, waiting flag, read stages) and no data register.
+     - ``dwell_mem_sp_tb`` +test=reset_mid
+   * - D6
+     - ``obuf_mem`` built like ``dwell_mem``, with every macro input in flops. A read sampled at e then
+       reaches the macro at e + 1 and its word comes 5.3 ns later, but the port allows the capture at
+       e + 1, which would load the word before.
+     - High
+     - The read reaches the macro at its own edge, as port B did in 1.1, through one multiplexer. ADDR
+       takes the read's word or the waiting pair's, and MEN, WEN and REN follow from the even read and
+       the waiting flag. DIN comes from the waiting pair's flops. If that path misses timing, the
+       wrapper must instead read one pair ahead from its own copy of the read word.
+     - ``obuf_mem_sp_tb`` +test=capture_next, sign-off setup on the macro's ADDR, MEN, WEN and REN pins
+   * - D7
+     - ``obuf_mem`` nearly empty. Word 2w is written at t and read at t + 2 while its pair is still
+       open, or 2w + 1 came at t + 1 and the pair waits at t + 2 because the read takes the port. The
+       macro returns the word of the lap before. Forwarding decided at capture fails after a stall,
+       because by then the pair is in the macro and nothing matches, and the captured word is stale.
+     - High
+     - Forward at the read edge into the read pair register. The low half comes from the waiting pair,
+       or else the open pair, when either holds the word. The high half comes from an odd write to the
+       word in the same edge, or else the waiting pair. A forwarded half is marked so that DOUT does not
+       replace it at t + 3, and a capture at t + 3 takes DOUT[31:0] only for a low half not forwarded.
+     - ``obuf_mem_sp_tb`` +test=near_empty
+   * - D8
+     - The odd word written after the even read. 2w is read at t + 2 from the open pair, 2w + 1 is
+       written at t + 5 and its pair goes to the macro at t + 6, and 2w + 1 is read at t + 7. Nothing
+       waits then, so forwarding does not act, and the read pair register still holds the stale high
+       half read at t + 2. A frame that starts at an odd address after a cut (D10) meets the same.
+     - High
+     - The read pair register follows the write side. An odd write to its word, while that word's odd
+       half is unread and not in the edge of the odd read, also loads the high half, ahead of DOUT.
+       After the odd read nothing changes the register until the next even read.
+     - ``obuf_mem_sp_tb`` +test=split_write
+   * - D9
+     - ``obuf_mem`` full. ``out_buffer`` may write an address as soon as its old word is read, in the
+       next edge or even the same one, while the capture of the old word waits. Forwarding or following
+       that write would give the new lap's word to the old read.
+     - High
+     - A write in the edge of an even read is forwarded only for the odd half, which is unread and so
+       belongs to the same lap. The even half is never forwarded from the write port, and following the
+       odd half stops at the odd read.
+     - ``obuf_mem_sp_tb`` +test=full_wrap
+   * - D10
+     - ``obuf_mem`` nearly full, a frame cut after an even address 2w. The buffer is full, so macro word
+       w holds the unread old 2w + 1 in its high half, and the pair stays open until the next admitted
+       frame writes 2w + 1, for as long as ``out_ready`` stays low. A flush of the open half at an idle
+       gap without the mask would overwrite the unread word.
+     - High
+     - Neither wrapper writes half words, and BM is tied to all ones. A pair stays open until its own
+       odd word comes, which pointer order always brings, and reads of 2w meanwhile take it from the
+       open pair (D7). Only a reset leaves a pair open for good, and its words are written again before
+       they are read. A frame cut after an odd address closes its pair and needs nothing.
+     - ``obuf_mem_sp_tb`` +test=cut_even
+   * - D11
+     - Port budget, and 576-cycle frames with ``out_ready`` always high. A frame takes 256 reads and 256
+       writes of the macro in either wrapper, against at least 552 cycles. In ``obuf_mem`` the reader
+       then runs two edges behind, every even read takes the port while its own pair waits, and every
+       edge of the 512-cycle burst is used.
+     - None, holds
+     - In any two consecutive edges at most one even read and one closing write come, so a pair is
+       written one or two edges after it closes, in the order that pairs close, and no write is lost or
+       overtaken. One open, one waiting and one read pair are all the storage. In the burst each even
+       read takes both halves from the waiting pair.
+     - ``obuf_mem_sp_tb`` +test=stream
+   * - D12
+     - Scan mode and the hold of the read data. With ``scan_mode`` high the capture clock gate of
+       ``obuf_mem`` is open, so ``read_data`` loads on every edge. In 1.1 it reloaded DOUT, which held
+       the last word read.
+     - None, holds
+     - ``read_data`` selects DOUT only in the edge after a macro read and the read pair register
+       otherwise, so it still shows the last read's word on every edge. Only data registers sit behind
+       gates, and the flags take their enables in logic. ``dwell_mem`` has no ``scan_mode`` input, so
+       all its registers hold by logic enables.
+     - ``obuf_mem_sp_tb`` +test=scan_hold
+   * - D13
+     - ``obuf_mem`` has no reset port. At a pixel reset ``out_buffer`` sets both pointers to 0 while the
+       wrapper's flags run on. At power-up in four-state simulation a flag updated only inside an ``if``
+       keeps its X, because an unknown condition skips the branch, so ``waiting`` and MEN stay unknown
+       and the macro model may spoil every word.
+     - Medium
+     - The wrapper needs no reset and keeps its ports. In reset ``out_buffer`` reads nothing, so a
+       waiting pair is written within an edge, and the open pair and read pair are replaced by the write
+       and read of address 0, each before any word they hold is read again. Each flag's next state is an
+       expression that idle inputs make known, so the flags are known by the first write and read, and
+       the unknown accesses before them hit no stored word.
+     - ``obuf_mem_sp_tb`` +test=power_up and +test=reset_mid, the four-state reset check at sign-off
+   * - D14
+     - Timing of the 256x64 macro. Its 5.33 ns clock-to-output, 5.6 ns with the 5% derate, leaves about
+       1.7 ns of the 7.8125 ns period after 0.23 ns of uncertainty and 0.32 ns of scan-flop setup,
+       before wire and skew. A write can now follow a read at the next edge, and each dwell capture flop
+       is clocked one buffer after its macro.
+     - Low
+     - A multiplexer after DOUT stands only in front of a capture flop, at most two levels deep with
+       selects from flops. No address compare, port or macro input is driven from DOUT. ``dwell_mem``
+       drives every macro input from flops, because its read has a cycle to spare. ``obuf_mem`` drives
+       DIN from flops and the rest through one multiplexer (D6), which starts 3.9 ns into the cycle if
+       ``out_ready`` reaches ``read_enable``.
+     - Sign-off setup at the slow corner from DOUT and into the macro pins, hold from DOUT at the fast
+       corner
+   * - D15
+     - Flops of the wrappers. The decisions need 184 flops in each ``dwell_mem`` and 223 in each
+       ``obuf_mem``, 2,810 in the chip and about 0.20 mm2 with scan twins and padding, against the
+       0.80 mm2 that the macros save. The wrappers of 1.1 held at least their 448 read data flops.
+     - Low
+     - The derivative's floorplan counts them: 368 flops (26,100 um2) a partition and 1,338 (94,700 um2)
+       in the top.
+     - Synthesis of the derivative, flops per wrapper
+   * - D16
+     - Access order. Each wrapper relies on the pair order at its ports, and ``obuf_mem`` cannot see the
+       pointer reset of ``out_buffer``, so an assertion on the whole address order would fire at every
+       pixel reset.
+     - None
+     - ``dwell_mem`` asserts, outside reset, that an odd read follows the even read of its word, that an
+       odd write closes the open pair of its word and an even write finds none open, that no read
+       addresses the open or waiting pair's word, and that no even read comes while a pair waits.
+       ``obuf_mem`` asserts the first two rules without the one on even writes, and that no pair closes
+       while another waits and is not written in that edge.
+     - ``dwell_mem_sp_tb`` +test=bad_order, ``obuf_mem_sp_tb`` +test=bad_order
