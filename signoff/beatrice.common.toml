@@ -1,4 +1,4 @@
-# Modes, port budgets, views, crossings and exceptions of the top, for release 1.0 and revision 1.1
+# Modes, port budgets, crossings and exceptions of the top, for every revision
 
 # Power over the workload's steady frames only: most of the run before them
 # loads the maps over the bus with the pixel datapath idle.
@@ -56,18 +56,6 @@ output_ns = [0.0, 8.0]
 extra_rules = false
 
 # Hardened partition, placed four times
-[[macro]]
-name = "quadrant"
-lef = "build/quadrant/quadrant.lef"
-gds = "build/quadrant/quadrant.gds"
-lib = { slow = "build/quadrant/quadrant.slow.lib", typical = "build/quadrant/quadrant.typical.lib", fast = "build/quadrant/quadrant.fast.lib" }
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,4 +1,4 @@
-include = ["signoff/beatrice.limits.toml", "signoff/beatrice.common.toml"]
+include = ["signoff/beatrice.limits.toml", "signoff/beatrice.common.toml", "signoff/beatrice.macros.toml"]
 design = "design.json"
 
 [files]

@@ -1,5 +1,5 @@
 # Revision 1.1: the ECO on release 1.0's routed top, with the top's limits and its own targets
-include = ["signoff/beatrice.limits.toml", "signoff/beatrice.common.toml", "signoff/beatrice_eco.frozen.toml"]
+include = ["signoff/beatrice.limits.toml", "signoff/beatrice.common.toml", "signoff/beatrice.macros.toml", "signoff/beatrice_eco.frozen.toml"]
 design = "eco/design.json"
 
 # The synthesized patched RTL, so that equivalence proves the ECO's netlist against revision 1.1
