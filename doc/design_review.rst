@@ -770,3 +770,11 @@ write.
        ``obuf_mem`` asserts the first two rules without the one on even writes, and that no pair closes
        while another waits and is not written in that edge.
      - ``dwell_mem_sp_tb`` +test=bad_order, ``obuf_mem_sp_tb`` +test=bad_order
+
+Two points changed when the RTL was written. The even and odd words of a macro word are interleaved by
+bit (bit i of the even word in macro bit 2i and of the odd word in bit 2i + 1) instead of standing in
+the low and high halves. In halves, every data net of a wrapper ran about 400 um along the pin row,
+and the partition's first placement overflowed its global route in the dwell channel. The rule on
+reads in D16 holds for even reads only. An odd read may meet the open pair of its own word, since its
+pixel was read with the even one before the even one was written. The stronger assertion fired in
+the lane's unit testbench at a gap between the two reads.
