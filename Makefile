@@ -217,6 +217,7 @@ signoff:
 FLOW_CI_TARGETS :=
 -include flow/flow.mk
 include eco/eco.mk
+include derivative/derivative.mk
 
 # CI: every step runs, and the last line counts them. The mutant checks take about 20 minutes, so they run
 # beside the build lane rather than ahead of it, and their lane's log is printed when both are done.

@@ -19,6 +19,17 @@ B := $(BEATRICE_OUT)
 pnr: place-quadrant place-beatrice
 images: $(Q)/place.png $(B)/place.png
 
+# A derivative takes its settings from flow/$(FLOW_VARIANT)/settings.tcl, which the common settings
+# read last, and its own version of a stage from flow/$(FLOW_VARIANT)/LEVEL/STAGE.tcl where one exists.
+FLOW_VARIANT ?=
+export FLOW_VARIANT
+FLOW_COMMON += $(if $(FLOW_VARIANT),$(FLOW_DIR)/$(FLOW_VARIANT)/settings.tcl)
+stage_script = $(or $(if $(FLOW_VARIANT),$(wildcard $(FLOW_DIR)/$(FLOW_VARIANT)/$(1)/$(2).tcl)),$(FLOW_DIR)/$(1)/$(2).tcl)
+
+# Sign-off configuration of each level, for the checks on placed designs
+QUADRANT_CONFIG ?= quadrant
+BEATRICE_CONFIG ?= beatrice
+
 # One stage reads the database of the stage before it and writes its own, so a
 # change restarts the flow at the stage that it touches.
 quadrant_env = FLOW_DIR=$(FLOW_DIR) OUT_DIR=$(Q) NETLIST=$(QUADRANT_NETLIST) SDC=$(QUADRANT_SDC)
@@ -27,7 +38,7 @@ beatrice_env = FLOW_DIR=$(FLOW_DIR) OUT_DIR=$(B) NETLIST=$(BEATRICE_NETLIST) SDC
 
 define run_stage
 	@mkdir -p $(@D)
-	$($(1)_env) $(PNR) $(FLOW_DIR)/$(1)/$(2).tcl > $(@D)/$(2).log 2>&1 || { tail -20 $(@D)/$(2).log; exit 1; }
+	$($(1)_env) $(PNR) $(call stage_script,$(1),$(2)) > $(@D)/$(2).log 2>&1 || { tail -20 $(@D)/$(2).log; exit 1; }
 endef
 
 # Stages of each level, and the project's own checks on the results

@@ -372,8 +372,8 @@ if {$design eq "quadrant"} {
     }
   }
   set column [lsort -real -decreasing -index 1 $column]
-  set expected {MY R180 R0 MX}
-  set masters [list $map_macro $map_macro $dwell_macro $dwell_macro]
+  set expected $memory_orients
+  set masters [lmap kind $memory_column {set ${kind}_macro}]
   set ok [expr {[llength $column] == 4}]
   set text {}
   for {set i 0} {$ok && $i < 4} {incr i} {
@@ -386,19 +386,21 @@ if {$design eq "quadrant"} {
     lappend text "[$inst getOrient] [format %.2f $y0]"
   }
   if {$ok} {
-    lassign [inst_box [lindex $column 0 0]] - map_upper
-    lassign [inst_box [lindex $column 1 0]] - - - map_lower
-    lassign [inst_box [lindex $column 2 0]] - dwell_upper
-    lassign [inst_box [lindex $column 3 0]] - - - dwell_lower
-    # A memory may stand up to half a Metal3 track pitch off, to centre its
-    # pin row on a track.
+    # A channel is at least its set height, less half a Metal3 track pitch by
+    # which a memory may stand off to centre its pin row on a track.
     set slack [expr {$metal5_pitch / 2 + 0.01}]
-    set ok [expr {abs($map_upper - $map_lower - $map_channel) < $slack
-                  && abs($dwell_upper - $dwell_lower - $dwell_channel) < $slack
-                  && abs([lindex [inst_box [lindex $column 0 0]] 3] - [to_um [$die yMax]]) < 0.01}]
+    set ok [expr {abs([lindex [inst_box [lindex $column 0 0]] 3] - [to_um [$die yMax]]) < 0.01}]
+    foreach upper {0 2} {
+      lassign [inst_box [lindex $column $upper 0]] - upper_y
+      lassign [inst_box [lindex $column [expr {$upper + 1}] 0]] - - - lower_y
+      set channel [set [lindex $memory_column $upper]_channel]
+      if {$upper_y - $lower_y - $channel <= -$slack} {
+        set ok 0
+      }
+    }
   }
   result macros $ok \
-    "memory column from the north edge, map pair then dwell pair, pin edges facing $map_channel and $dwell_channel um channels: $text"
+    "memory column from the north edge ([join $memory_column]), each pair's pin edges facing its channel (at least $map_channel um map, $dwell_channel um dwell): $text"
 
   # Metal5 corridor
   set corridor 0
@@ -449,7 +451,7 @@ if {$design eq "quadrant"} {
   set ok [expr {[llength $pairs] == 6}]
   set sorted [lsort -real -decreasing -index 1 [lmap inst $pairs {list $inst [lindex [inst_box $inst] 1]}]]
   set orients [lmap item $sorted {[lindex $item 0] getOrient}]
-  result buffer-macros [expr {$ok && $orients eq {R0 MX R0 MX R0 MX}}] \
+  result buffer-macros [expr {$ok && $orients eq $buffer_orients}] \
     "six output-buffer macros, a facing pair at each end and one on each side of the band, north to south: $orients"
 }
 

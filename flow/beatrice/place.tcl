@@ -66,6 +66,49 @@ dict for {side fence} $fences {
   puts "stream registers fenced into the $side of the west strip: [llength [$group getInsts]]"
 }
 
+# Output-buffer pairs
+# Where the buffer's wrappers hold their own registers, each end pair's
+# wrapper registers and its slices of the output stage, with the logic in
+# front of them, are fenced into the pair's channel for global placement.
+# Left free, the placer took one macro of each pair into the band with the
+# wrapper's flags, and its output word ran along the east margin to its pins.
+# With the flags in the band, their selects ran to every bit along both
+# margins.
+if {$buffer_pair_fences} {
+  set stack [lsort -command {apply {{a b} {expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} \
+    [insts_of_master $buffer_macro]]
+  foreach {upper lower} [list {*}[lrange $stack 0 1] {*}[lrange $stack end-1 end]] {
+    set indexes {}
+    foreach macro [list $upper $lower] {
+      regexp {g_macro\\?\[(\d+)\\?\]} [$macro getName] -> index
+      lappend indexes $index
+    }
+    set region [odb::dbRegion_create [block] buffer_pair_[lindex $indexes 0]]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {[[$upper getBBox] xMin] - [um $macro_halo]}] [[$lower getBBox] yMax] \
+      [expr {[[$upper getBBox] xMax] + [um $macro_halo]}] [[$upper getBBox] yMin]
+    set group [odb::dbGroup_create $region buffer_pair_registers_[lindex $indexes 0]]
+    set flops {}
+    foreach inst [[block] getInsts] {
+      set name [$inst getName]
+      if {[regexp {^u_out_buffer\.g_macro\\?\[(\d+)\\?\]\.u_mem\.} $name -> index] && $index in $indexes
+          && [[$inst getMaster] isSequential]} {
+        lappend flops $inst
+      } elseif {[regexp {^u_out_stage\.(skid_data|out_data)\\?\[(\d+)} $name -> - bit] && $bit / 32 in $indexes} {
+        lappend flops $inst
+      }
+    }
+    foreach inst [concat $flops [logic_cone $flops]] {
+      if {![dict exists $fenced $inst]} {
+        $group addInst $inst
+        dict set fenced $inst 1
+      }
+    }
+    dict set fences pair_[lindex $indexes 0] [list $region $group]
+    puts "output-buffer registers fenced into the channel of g_macro\[[join $indexes {] and [}]\]: [llength [$group getInsts]]"
+  }
+}
+
 # Repeater rows stay empty until the repair
 set repeater_blocks [block_repeater_rows]
 set east [[[block] findInst u_quad3] getBBox]
@@ -74,6 +117,10 @@ lappend repeater_blocks [create_blockage -region [list $corridor_x [to_um [$die 
   [expr {$corridor_x + $corridor_repeaters}] [to_um [$die yMax]]]]
 lappend repeater_blocks [create_blockage -region [list [to_um [$west xMax]] [to_um [$die yMin]] \
   [to_um [$east xMin]] [to_um [$die yMax]]]]
+if {$north_rows_blocked} {
+  lappend repeater_blocks [create_blockage -region [list [to_um [$die xMin]] [expr {[to_um [$die yMax]] - 20}] \
+    [expr {$corridor_x + $top_corridor}] [to_um [$die yMax]]]]
+}
 
 # Placement, then scan stitched by location
 # Stitched between the first placement and the timing-driven one, the chains

@@ -11,21 +11,21 @@ FLOW_CI_TARGETS += place-beatrice check-floorplan-beatrice early-placed-beatrice
                    cts-beatrice route-beatrice check-route-beatrice check-eco-beatrice
 
 $(B)/floorplan.odb: $(BEATRICE_NETLIST) $(BEATRICE_SDC) $(Q)/quadrant.lef $(Q)/quadrant.slow.lib \
-                    $(FLOW_DIR)/beatrice/floorplan.tcl $(FLOW_DIR)/beatrice/stage.tcl $(FLOW_DIR)/common/corners.tcl $(FLOW_COMMON)
+                    $(call stage_script,beatrice,floorplan) $(FLOW_DIR)/beatrice/stage.tcl $(FLOW_DIR)/common/corners.tcl $(FLOW_COMMON)
 	$(call run_stage,beatrice,floorplan)
-$(B)/scan.odb: $(B)/floorplan.odb $(FLOW_DIR)/beatrice/scan.tcl
+$(B)/scan.odb: $(B)/floorplan.odb $(call stage_script,beatrice,scan)
 	$(call run_stage,beatrice,scan)
-$(B)/pdn.odb: $(B)/scan.odb $(FLOW_DIR)/beatrice/pdn.tcl
+$(B)/pdn.odb: $(B)/scan.odb $(call stage_script,beatrice,pdn)
 	$(call run_stage,beatrice,pdn)
-$(B)/place.odb $(B)/place.def &: $(B)/pdn.odb $(FLOW_DIR)/beatrice/place.tcl $(FLOW_DIR)/common/reset_tree.tcl \
+$(B)/place.odb $(B)/place.def &: $(B)/pdn.odb $(call stage_script,beatrice,place) $(FLOW_DIR)/common/reset_tree.tcl \
     $(FLOW_DIR)/common/tie_cells.tcl
 	$(call run_stage,beatrice,place)
-$(B)/cts.odb: $(B)/place.odb $(Q)/quadrant.fast.lib $(Q)/final_report.txt $(FLOW_DIR)/beatrice/cts.tcl $(FLOW_DIR)/beatrice/stage.tcl $(FLOW_DIR)/common/corners.tcl $(FLOW_DIR)/common/reset_tree.tcl
+$(B)/cts.odb: $(B)/place.odb $(Q)/quadrant.fast.lib $(Q)/final_report.txt $(call stage_script,beatrice,cts) $(FLOW_DIR)/beatrice/stage.tcl $(FLOW_DIR)/common/corners.tcl $(FLOW_DIR)/common/reset_tree.tcl
 	$(call run_stage,beatrice,cts)
-$(B)/trunk.odb: $(B)/cts.odb $(FLOW_DIR)/beatrice/trunk.tcl $(FLOW_DIR)/beatrice/stage.tcl $(FLOW_DIR)/common/corners.tcl \
+$(B)/trunk.odb: $(B)/cts.odb $(call stage_script,beatrice,trunk) $(FLOW_DIR)/beatrice/stage.tcl $(FLOW_DIR)/common/corners.tcl \
                  $(FLOW_DIR)/common/clock_trunk.tcl
 	$(call run_stage,beatrice,trunk)
-$(B)/route.odb $(B)/route.def &: $(B)/trunk.odb $(FLOW_DIR)/beatrice/route.tcl $(FLOW_DIR)/beatrice/stage.tcl $(FLOW_DIR)/common/reset_tree.tcl
+$(B)/route.odb $(B)/route.def &: $(B)/trunk.odb $(call stage_script,beatrice,route) $(FLOW_DIR)/beatrice/stage.tcl $(FLOW_DIR)/common/reset_tree.tcl
 	$(call run_stage,beatrice,route)
 
 # Final database, netlist, parasitics and GDS, merged with the partition's GDS
@@ -34,11 +34,11 @@ $(B)/route.odb $(B)/route.def &: $(B)/trunk.odb $(FLOW_DIR)/beatrice/route.tcl $
 # looks for the others beside the DEF.
 PYTHON_EXE ?= python3
 # Port buffers and slew mended on the routed database
-$(B)/eco.odb: $(B)/route.odb $(FLOW_DIR)/beatrice/eco.tcl $(FLOW_DIR)/beatrice/stage.tcl $(FLOW_DIR)/common/clock_trunk.tcl \
+$(B)/eco.odb: $(B)/route.odb $(call stage_script,beatrice,eco) $(FLOW_DIR)/beatrice/stage.tcl $(FLOW_DIR)/common/clock_trunk.tcl \
               $(FLOW_DIR)/common/edits.tcl
 	$(call run_stage,beatrice,eco)
 
-$(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.spef &: $(B)/eco.odb $(FLOW_DIR)/beatrice/final.tcl \
+$(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.spef &: $(B)/eco.odb $(call stage_script,beatrice,final) \
     $(FLOW_DIR)/common/final.tcl
 	$(call run_stage,beatrice,final)
 $(B)/final.gds: $(B)/final.def $(Q)/quadrant.lef $(Q)/quadrant.gds $(FLOW_DIR)/common/gds.py
@@ -61,4 +61,4 @@ check-floorplan-beatrice: $(B)/place.odb
 # Constraint checks of sign-off on the placed DEF
 # Sign-off times the partitions by their views at every corner, so all three must exist.
 early-placed-beatrice: $(B)/place.def $(Q)/quadrant.slow.lib $(Q)/quadrant.typical.lib $(Q)/quadrant.fast.lib
-	$(SIGNOFF) run signoff/beatrice.toml -j $(THREADS) --early $< --out build/signoff-beatrice-early-placed
+	$(SIGNOFF) run signoff/$(BEATRICE_CONFIG).toml -j $(THREADS) --early $< --out build/signoff-$(BEATRICE_CONFIG)-early-placed

@@ -63,6 +63,12 @@ set buffer_margin 40.32
 set read_margin 40.32
 set write_repeaters 10.08
 set buffer_channel 115.0
+# The rows under the north edge west of the east strip are kept for the port
+# buffers of the north pins, which come after global placement.
+set north_rows_blocked 0
+# The end pairs of the output buffer have their wrappers' registers fenced
+# into their channels at global placement.
+set buffer_pair_fences 0
 
 # Manufacturability rules
 set reserved_period 4
@@ -91,6 +97,12 @@ set rail_width 0.44
 set macro_strap_width 0.84
 set macro_strap_pitch 13.44
 set macro_halo 4.0
+
+# Memory orientations, north to south: the partition's column and the top's
+# output buffer
+set memory_orients {MY R180 R0 MX}
+set memory_column {map map dwell dwell}
+set buffer_orients {R0 MX R0 MX R0 MX}
 
 # Placement
 set place_density 0.70
@@ -129,3 +141,8 @@ set tree_buffer_pattern {^sg13g2_(buf|dlygate)}
 set tree_buffer_sizes {150 sg13g2_buf_4 500 sg13g2_buf_8 1000000 sg13g2_buf_16}
 set tree_repeater_distance 600
 set tree_repeater sg13g2_buf_16
+
+# A derivative's settings, read last
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source $::env(FLOW_DIR)/$::env(FLOW_VARIANT)/settings.tcl
+}

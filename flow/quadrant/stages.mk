@@ -13,27 +13,27 @@ abstract-quadrant: $(Q)/quadrant.lef $(Q)/quadrant.slow.lib $(Q)/quadrant.typica
 FLOW_CI_TARGETS += place-quadrant check-floorplan-quadrant early-placed-quadrant \
                    cts-quadrant route-quadrant check-route-quadrant final-quadrant
 
-$(Q)/floorplan.odb: $(QUADRANT_NETLIST) $(QUADRANT_SDC) $(FLOW_DIR)/quadrant/floorplan.tcl $(FLOW_COMMON)
+$(Q)/floorplan.odb: $(QUADRANT_NETLIST) $(QUADRANT_SDC) $(call stage_script,quadrant,floorplan) $(FLOW_COMMON)
 	$(call run_stage,quadrant,floorplan)
-$(Q)/scan.odb: $(Q)/floorplan.odb $(FLOW_DIR)/quadrant/scan.tcl
+$(Q)/scan.odb: $(Q)/floorplan.odb $(call stage_script,quadrant,scan)
 	$(call run_stage,quadrant,scan)
-$(Q)/pdn.odb: $(Q)/scan.odb $(FLOW_DIR)/quadrant/pdn.tcl
+$(Q)/pdn.odb: $(Q)/scan.odb $(call stage_script,quadrant,pdn)
 	$(call run_stage,quadrant,pdn)
-$(Q)/place.odb $(Q)/place.def &: $(Q)/pdn.odb $(FLOW_DIR)/quadrant/place.tcl $(FLOW_DIR)/common/reset_tree.tcl \
+$(Q)/place.odb $(Q)/place.def &: $(Q)/pdn.odb $(call stage_script,quadrant,place) $(FLOW_DIR)/common/reset_tree.tcl \
     $(FLOW_DIR)/common/tie_cells.tcl
 	$(call run_stage,quadrant,place)
-$(Q)/cts.odb: $(Q)/place.odb $(FLOW_DIR)/quadrant/cts.tcl $(FLOW_DIR)/quadrant/corners.tcl $(FLOW_DIR)/common/corners.tcl
+$(Q)/cts.odb: $(Q)/place.odb $(call stage_script,quadrant,cts) $(FLOW_DIR)/quadrant/corners.tcl $(FLOW_DIR)/common/corners.tcl
 	$(call run_stage,quadrant,cts)
-$(Q)/trunk.odb: $(Q)/cts.odb $(FLOW_DIR)/quadrant/trunk.tcl $(FLOW_DIR)/common/clock_trunk.tcl
+$(Q)/trunk.odb: $(Q)/cts.odb $(call stage_script,quadrant,trunk) $(FLOW_DIR)/common/clock_trunk.tcl
 	$(call run_stage,quadrant,trunk)
-$(Q)/route.odb $(Q)/route.def &: $(Q)/trunk.odb $(FLOW_DIR)/quadrant/route.tcl $(FLOW_DIR)/common/clock_trunk.tcl $(FLOW_DIR)/quadrant/corners.tcl $(FLOW_DIR)/common/corners.tcl
+$(Q)/route.odb $(Q)/route.def &: $(Q)/trunk.odb $(call stage_script,quadrant,route) $(FLOW_DIR)/common/clock_trunk.tcl $(FLOW_DIR)/quadrant/corners.tcl $(FLOW_DIR)/common/corners.tcl
 	$(call run_stage,quadrant,route)
 
 # Final database, netlist, parasitics and GDS
 # The GDS merge needs a Python with the klayout module.
 PYTHON_EXE ?= python3
 CORRIDOR_HEIGHT := $(shell awk '$$2 == "corridor_height" {print $$3}' $(FLOW_DIR)/common/settings.tcl)
-$(Q)/final.odb $(Q)/final.def $(Q)/final.v $(Q)/final.spef $(Q)/final_report.txt &: $(Q)/route.odb $(FLOW_DIR)/quadrant/final.tcl \
+$(Q)/final.odb $(Q)/final.def $(Q)/final.v $(Q)/final.spef $(Q)/final_report.txt &: $(Q)/route.odb $(call stage_script,quadrant,final) \
     $(FLOW_DIR)/common/final.tcl $(FLOW_DIR)/common/corners.tcl
 	$(call run_stage,quadrant,final)
 $(Q)/final.gds: $(Q)/final.def $(FLOW_DIR)/common/gds.py
@@ -73,4 +73,4 @@ check-floorplan-quadrant: $(Q)/place.odb
 
 # Constraint checks of sign-off on the placed DEF
 early-placed-quadrant: $(Q)/place.def
-	$(SIGNOFF) run signoff/quadrant.toml -j $(THREADS) --early $< --out build/signoff-quadrant-early-placed
+	$(SIGNOFF) run signoff/$(QUADRANT_CONFIG).toml -j $(THREADS) --early $< --out build/signoff-$(QUADRANT_CONFIG)-early-placed
