@@ -190,14 +190,20 @@ $(LEVELS:%=early-%): early-%: build/%/synth.v
 # Whole sign-off, outside CI: both levels from the RTL to GDS, the sign-off command at each level into
 # build/signoff/LEVEL (the partition first, because the top's run reads its verdict there), and the
 # project's own checks on the results. Every step runs, and the last line counts them. SIGNOFF_FLAGS
-# can add --record to every configuration, and SIGNOFF_FLAGS_quadrant, SIGNOFF_FLAGS_beatrice or SIGNOFF_FLAGS_eco
-# --release to one. Revision 1.1's ECO follows release 1.0's top, and its checks follow 1.0's.
+# can add --record to every configuration, and SIGNOFF_FLAGS_quadrant, SIGNOFF_FLAGS_beatrice, SIGNOFF_FLAGS_eco,
+# SIGNOFF_FLAGS_quadrant_sp or SIGNOFF_FLAGS_beatrice_sp --release to one. Revision 1.1's ECO follows release 1.0's
+# top, and its checks follow 1.0's. Revision 2.0's wrapper benches, both its levels, its sign-off and its checks
+# come last.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = final-quadrant abstract-quadrant signoff-quadrant final-beatrice signoff-beatrice \
                 rule-report-quadrant rule-report-beatrice scan-shift-quadrant scan-shift-beatrice \
                 equiv-final-quadrant equiv-final-beatrice flat-timing clock-report check-utilization \
                 eco-gds signoff-eco rule-report-eco scan-shift-eco equiv-eco flat-timing-eco clock-report-eco \
-                check-utilization-eco
+                check-utilization-eco \
+                unit-wrappers faults-wrappers xcheck-sp final-quadrant-sp abstract-quadrant-sp signoff-quadrant-sp \
+                final-beatrice-sp signoff-beatrice-sp rule-report-quadrant-sp rule-report-beatrice-sp \
+                scan-shift-quadrant-sp scan-shift-beatrice-sp equiv-final-quadrant-sp equiv-final-beatrice-sp \
+                flat-timing-sp clock-report-sp check-utilization-sp
 
 .PHONY: signoff-quadrant signoff-beatrice
 signoff-quadrant signoff-beatrice: signoff-%:
@@ -208,7 +214,8 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step QUADRANT_SIGNOFF=build/signoff/quadrant \
-	       BEATRICE_SIGNOFF=build/signoff/beatrice; then passed=$$((passed + 1)); \
+	       BEATRICE_SIGNOFF=build/signoff/beatrice SP_QUADRANT_SIGNOFF=build/signoff/quadrant_sp \
+	       SP_BEATRICE_SIGNOFF=build/signoff/beatrice_sp; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
@@ -220,9 +227,16 @@ include eco/eco.mk
 include derivative/derivative.mk
 
 # CI: every step runs, and the last line counts them. The mutant checks take about 20 minutes, so they run
-# beside the build lane rather than ahead of it, and their lane's log is printed when both are done.
+# beside the build lane rather than ahead of it, and revision 2.0's benches, flow and bench on its sources
+# run in a third lane. The other lanes' logs are printed when all three are done.
 # Revision 1.1's bench and coverage end the build lane, which is the shorter one.
 CI_FUNCTION_STEPS = function-levels
+CI_DERIVATIVE_STEPS = unit-wrappers faults-wrappers unit-sp xcheck-sp synth-quadrant-sp synth-beatrice-sp \
+                      equiv-quadrant-sp equiv-beatrice-sp place-quadrant-sp check-floorplan-quadrant-sp \
+                      early-placed-quadrant-sp route-quadrant-sp check-route-quadrant-sp final-quadrant-sp \
+                      abstract-quadrant-sp scan-shift-quadrant-sp equiv-final-quadrant-sp place-beatrice-sp \
+                      check-floorplan-beatrice-sp early-placed-beatrice-sp route-beatrice-sp check-route-beatrice-sp \
+                      check-eco-beatrice-sp scan-shift-beatrice-sp equiv-final-beatrice-sp function-sp
 CI_BUILD_STEPS = lint unit xcheck synth-quadrant synth-beatrice equiv-quadrant equiv-beatrice \
                  early-quadrant early-beatrice $(FLOW_CI_TARGETS) unit-eco eco-final check-eco-1.1 equiv-eco \
                  function-eco
@@ -231,10 +245,11 @@ CI_BUILD_STEPS = lint unit xcheck synth-quadrant synth-beatrice equiv-quadrant e
 ci:
 	@mkdir -p build/ci; rm -f build/ci/*.count; \
 	$(MAKE) --no-print-directory ci-lane LANE=function STEPS="$(CI_FUNCTION_STEPS)" > build/ci/function.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-lane LANE=derivative STEPS="$(CI_DERIVATIVE_STEPS)" > build/ci/derivative.log 2>&1 & \
 	$(MAKE) --no-print-directory ci-lane LANE=build STEPS="$(CI_BUILD_STEPS)"; \
-	wait; cat build/ci/function.log; \
+	wait; cat build/ci/function.log build/ci/derivative.log; \
 	passed=0; failed=0; \
-	for lane in function build; do \
+	for lane in function derivative build; do \
 	  if [ -f build/ci/$$lane.count ]; then read lane_passed lane_failed < build/ci/$$lane.count; \
 	  else lane_passed=0; lane_failed=1; echo "=== lane $$lane did not finish"; fi; \
 	  passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \

@@ -129,18 +129,45 @@ SP_MAKE = $(MAKE) --no-print-directory QUADRANT_OUT=$(SP_Q) BEATRICE_OUT=$(SP_B)
           QUADRANT_LIB_TYP=$(SP_Q)/quadrant.typical.lib QUADRANT_LIB_FAST=$(SP_Q)/quadrant.fast.lib \
           TOP_RTL="$(SP_RTL)" QUADRANT_RTL="$(SP_QUADRANT_RTL)" FLOW_VARIANT=derivative \
           QUADRANT_CONFIG=quadrant_sp BEATRICE_CONFIG=beatrice_sp SCAN_DIR=build/scan-sp CHECKS_OUT=build/checks-sp \
-          RULE_TEST_DIR=build/rule-report-test-sp
+          RULE_TEST_DIR=build/rule-report-test-sp QUADRANT_SIGNOFF=$(SP_QUADRANT_SIGNOFF) \
+          BEATRICE_SIGNOFF=$(SP_BEATRICE_SIGNOFF)
 SP_TARGETS := place-quadrant check-floorplan-quadrant early-placed-quadrant cts-quadrant trunk-quadrant route-quadrant \
               check-route-quadrant final-quadrant abstract-quadrant place-beatrice check-floorplan-beatrice \
               early-placed-beatrice cts-beatrice route-beatrice check-route-beatrice check-eco-beatrice final-beatrice \
               rule-report-quadrant rule-report-beatrice scan-shift-quadrant scan-shift-beatrice equiv-final-quadrant \
-              equiv-final-beatrice flat-timing clock-report check-utilization images doc-images
+              equiv-final-beatrice flat-timing clock-report check-utilization
 .PHONY: $(SP_TARGETS:%=%-sp)
 $(SP_TARGETS:%=%-sp): %-sp: $(SP_SRC)/done
-	$(SP_MAKE) $* $(SP_CHECK_VIEWS)
+	$(SP_MAKE) $*
+
+# The checks read each level's final views from sign-off's output folder when these name it, as make
+# signoff does, and from the flow's final stage otherwise.
+SP_QUADRANT_SIGNOFF ?=
+SP_BEATRICE_SIGNOFF ?=
 
 # Sign-off of both levels, the partition first, since the top reads its verdict
-SP_CHECK_VIEWS ?=
 .PHONY: signoff-quadrant-sp signoff-beatrice-sp
 signoff-quadrant-sp signoff-beatrice-sp: signoff-%-sp:
 	$(SIGNOFF) run signoff/$*_sp.toml -j $(THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$*_sp) 2>&1 | tee build/signoff-$*_sp.log
+
+# Pictures of revision 2.0's final layouts for the documents, beside release 1.0's
+.PHONY: doc-images-sp
+doc-images-sp: $(SP_Q)/final.def $(SP_B)/final.def $(SP_Q)/quadrant.lef $(FLOW_DIR)/common/image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_VARIANT=derivative FLOW_DIR=$(FLOW_DIR) DEF=$(SP_Q)/final.def \
+	  IMAGE=doc/images/quadrant_sp-final.png IMAGE_PIXELS=500 \
+	  $(OPENROAD) -no_splash -exit $(FLOW_DIR)/common/image.tcl > $(SP_Q)/doc-image.log 2>&1
+	QT_QPA_PLATFORM=offscreen FLOW_VARIANT=derivative FLOW_DIR=$(FLOW_DIR) DEF=$(SP_B)/final.def \
+	  IMAGE=doc/images/beatrice_sp-final.png IMAGE_PIXELS=700 EXTRA_LEF=$(SP_Q)/quadrant.lef \
+	  $(OPENROAD) -no_splash -exit $(FLOW_DIR)/common/image.tcl > $(SP_B)/doc-image.log 2>&1
+
+# Hand-off views of revision 2.0, with its own abstract, outline and pin table. make handoff and make
+# check-handoff build and read back revision 1.1's views and these.
+SP_HANDOFF = HANDOFF_TOP=$(SP_B) HANDOFF_OUT=build/handoff-2.0 HANDOFF_CHECKS=build/handoff-2.0-checks \
+             INTEGRATION_PINS=doc/integration_pins_2.0.rst
+.PHONY: handoff-sp check-handoff-sp integration-pins-sp
+handoff-sp check-handoff-sp integration-pins-sp: %-sp: $(SP_SRC)/done
+	$(SP_MAKE) $* $(SP_HANDOFF)
+ifeq ($(FLOW_VARIANT),)
+handoff: handoff-sp
+check-handoff: check-handoff-sp
+endif

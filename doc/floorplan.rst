@@ -793,3 +793,109 @@ timing on sign-off's parasitics passes (setup +0.475 ns, hold +0.286 and +0.090 
 clock report gives an insertion delay of 2.725 ns and a skew of 0.568 ns for ``pix_clk``. TopMetal1's
 minimum density (25%) is not met by the straps alone. ``make images`` draws each placed level to
 ``place.png`` beside its DEF.
+
+Revision 2.0
+------------
+
+Revision 2.0 replaces the eight dwell macros and the six output-buffer macros by the single-port
+256x64 macro (784.48 x 118.78 um, 0.093 mm2 against 0.151 mm2), which takes the 22 macros from 3.31 to
+2.51 mm2. The map macros stay. Both levels are built afresh in ``build/quadrant_sp`` and
+``build/beatrice_sp``, from the settings and floorplan scripts in ``flow/derivative``, and the other
+stage scripts are release 1.0's with the derivative's settings. The sizes below follow from the
+synthesized netlists of the derivative and from the utilization at which each level routes.
+
+.. image:: images/quadrant_sp-final.png
+   :width: 45%
+.. image:: images/beatrice_sp-final.png
+   :width: 54%
+
+Outline
+~~~~~~~
+
+The wrappers add 184 flops in each lane and 223 in each output-buffer slice (Design review, D15), so
+the partition's padded cells grow from 706,353 to 731,326 um2 at synthesis and the top's from
+445,406 to 579,890 um2 (the top also holds revision 1.1's limit). The outline then follows from five
+needs:
+
+#. The memory column keeps its width (784.48 um, now for all four macros) and the partition keeps
+   release 1.0's width of 1493.76 um, so the column pitch stays on the strap grid with a 38.40 um
+   channel between the columns.
+#. The lowest macro faces up, and its array supply pins (``VDDARRAY!``) run on Metal4 from its south
+   edge. Its Metal5 stripes start above the 258.72 um corridor, so these pins must reach past it. The
+   map macro's reach 145.9 um above its south edge and the dwell macro's only 73.3 um. So the dwell
+   pair hangs from the north edge and the map pair stands below it, above an inner strip of 139.12 um
+   that just holds the stream pins, as in release 1.0.
+#. The inner strip lies in the corridor, where Metal3 is the only horizontal layer for the
+   partition's own wires. Every row added there or in a pocket beside the memory column overflowed
+   global routing (runs sp-floorplan-1). The rows that the cells need beyond the logic column are
+   therefore put in the dwell channel, which grows from release 1.0's 85.68 um plus three rows at each
+   pin edge (109.20 um) one grid step at a time. The wrappers' registers and the lane logic around
+   the dwell memories take those rows.
+#. The partition's rows must hold the padded cells times 1.08 for what the flow adds. At release
+   1.0's 78% the partition is 1090.32 um tall and the die 9.12 mm2, over the derivative's goal of
+   8.90 mm2. At 82% (970,826 um2 of rows for 731,147 um2) the dwell channel is 178.08 um and the
+   partition 1053.36 um tall. It routes without a router violation at 81.9% with padding.
+#. The top keeps release 1.0's strips (west strip 97.92 um, corridor 120.96 um, channels of 38.40 and
+   38.64 um) and its east strip takes the macro's width with a 40.32 um west margin and a 70.56 um
+   east margin (895.68 um). The die is 4140.48 x 2145.36 um, 8.883 mm2 at 1.93:1.
+
+The aspect ratio moves away from the requirements' 1.6:1, because the east strip is 129 um wider and
+the partitions 111 um shorter than in release 1.0. The 7 mm2 limit stays out of reach: the macros
+(2.51 mm2) and the padded cells (4 x 731,326 + 579,890 um2 = 3.51 mm2) fill 6.01 mm2, and at the
+utilizations that route (82% in the partition, about 74% in the top's rows) the rows alone take 4.83
+mm2, so macros and rows need 7.34 mm2 before any channel, strip or corridor.
+
+Partition
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Orientation
+     - y (um)
+   * - Dwell memory, lane 0
+     - MY, pins down
+     - 934.58 to 1053.36
+   * - Dwell channel
+     -
+     - 756.50 to 934.58
+   * - Dwell memory, lane 1
+     - R180, pins up
+     - 637.72 to 756.50
+   * - Map memory, lane 0
+     - MY, pins down
+     - 443.02 to 634.36
+   * - Map channel
+     -
+     - 330.46 to 443.02
+   * - Map memory, lane 1
+     - R180, pins up
+     - 139.12 to 330.46
+   * - Inner strip
+     -
+     - 0 to 139.12
+
+The dwell channel keeps rows from both pin edges inward, six rows at each edge and the channel's
+growth on top of them. Each map pin edge keeps five rows instead of release 1.0's three, because with
+three the hold buffers of the lower map memory's data inputs were legalized into the inner strip and
+two inputs came 823 um of wire later, at a slew of 1.22 ns against sign-off's 0.60 ns. The wrappers
+keep the two words of a pair side by side at the macro's pins (bit i of the even word in macro bit
+2i), so each bit's registers, multiplexers and nets stay within its 11 um of the pin row. Pins,
+corridor, trunk bands and the logic column are release 1.0's.
+
+Top
+~~~
+
+The stack has release 1.0's order, a pair at each end and one macro on each side of the band. The pair
+channels are 205 um tall with twelve rows at each pin edge, and each end pair's wrapper registers and
+its slices of the output stage are fenced there for global placement. Left free, the placer took one
+macro of each pair into the band with its wrapper's flags, and its output word ran along the east
+margin to its pins. The band is 1,016 um tall, more than its logic needs, so two lanes of 120 um,
+200 um above and below its middle, keep no rows. That holds the top's logic at 74.0% with padding
+against the specification's 66%, while the band's cells stay next to the macros and the pairs'
+traffic that passes them. The east margin is 70.56 um wide because the placer sends most of that
+traffic east, and at 40.32 um global routing overflowed there by up to 4,704 tracks. The rows under
+the north edge of the west strip, kept for ``frame_sync``'s port buffer, put it 16.5 um from its pin
+(release 1.0: 436 um), and the rows under the north edge of the corridor are blocked during global
+placement, so that only port buffers and the repair's cells stand there.

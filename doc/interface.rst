@@ -638,3 +638,11 @@ more than that, as the specification shows under Partition links.
 ``addr[12]`` = 0 selects quadrant register ``addr[5:0]``. ``addr[12]`` = 1 selects a map half:
 ``addr[10]`` lane, ``addr[9:1]`` word, ``addr[0]`` half. A write to a map half changes only those 32
 bits of the 64-bit word.
+
+Revision 2.0
+------------
+
+Revision 2.0 has revision 1.1's ports, timing budgets, registers and ID (0x4245_0101). Its memory
+wrappers keep revision 1.1's cycle timing at their ports, which the wrappers' own testbenches compare
+with a model of it, and revision 1.1's testbenches pass on its sources unchanged. Its outline, abstract
+and pin table differ (Beatrice-HPC integration notes, Revision 2.0).

@@ -785,3 +785,56 @@ by two cycles, and we keep the stage numbers for now.
 
 The dwell memory's two ports never meet on one address, because a pixel comes back only after a whole
 frame.
+
+Revision 2.0
+------------
+
+Revision 2.0 is a derivative of revision 1.1 for a smaller die. Its function, ports, registers (ID
+0x4245_0101 included) and throughput are revision 1.1's, so software cannot tell the two apart. Only
+the dwell and output-buffer memories change: each ``dwell_mem`` and each ``obuf_mem`` holds one
+single-port 256x64 macro in place of the two-port 512x32 one, with the ports and the cycle timing at
+them unchanged, so ``lane``, ``out_buffer`` and every bench above them run as they are. The map
+memories stay. The design review (Review of revision 2.0) works the cases that fixed the wrappers.
+
+Macro word w holds addresses 2w and 2w + 1, bit i of the even word in macro bit 2i and of the odd word
+in bit 2i + 1. The memory is used in address order, so one access a cycle carries one 32-bit read and
+one 32-bit write a cycle on average:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - ``dwell_mem``
+     - ``obuf_mem``
+   * - Read
+     - An even read fetches the word from the macro, the edge after the request, from registered
+       inputs. The odd read takes its word from ``pair_high``. The data comes after two edges as before
+     - An even read takes the port in its own edge through one multiplexer, as the two-port macro's
+       read port did, and fetches both words into the read pair. A word not yet in the macro comes from
+       the open or the waiting pair at the read edge, and the odd word follows a later write of it
+       until it is read
+   * - Write
+     - An even write waits in ``pair_low``. The odd write loads the whole pair into the macro's data
+       registers, and it is written at the next edge, or one later when an even read takes the port
+     - As for ``dwell_mem``, with the waiting pair driving the macro's data inputs straight
+   * - Output held
+     - ``read_data`` and ``pair_high`` load only in the edge after a macro read
+     - ``read_data`` takes the macro output only in the edge after a macro read and the read pair
+       otherwise, so a late capture, and every edge in scan mode, gives the last word read
+   * - Reset
+     - ``pix_rst_n`` clears the flags. The first frame after a reset starts a dwell and writes every
+       word before it is read
+     - None, as before. Each flag's next state is known once the ports are idle, which they are in
+       reset
+
+No half word is ever written, and the bit mask is tied high. A pair stays open until its own odd word
+comes, which address order always brings, and a reset leaves it open only for words that are written
+again before they are read. In a frame of 512 pixels either wrapper makes 256 reads and 256 writes of
+its macro, and at full rate every edge of the burst is used. Each wrapper asserts the access order that
+it relies on. An odd read follows the even read of its word, an odd write closes the open pair of its
+word, and no pair closes while another still waits. ``dwell_mem`` also asserts that an even write finds
+no pair open and that an even read meets no open or waiting pair of its word.
+
+The single-port macro's clock-to-output is 5.15 to 5.33 ns at the slow corner, about 1.3 ns less than
+the two-port macro's. That leaves about 1.7 ns of the period after the macro, so a multiplexer may
+stand between the macro and a capture flop, and none of the memory reads binds the period any more.

@@ -152,7 +152,8 @@ $(HANDOFF_CHECKS)/beatrice-1.0.lef: $(B)/final.odb $(HANDOFF_DIR)/abstract.tcl $
 endif
 
 # The pin table of the integration notes, generated from the top's abstract and its resolved constraints
+INTEGRATION_PINS ?= doc/integration_pins.rst
 integration-pins: $(H)/beatrice.lef $(H)/beatrice.func.sdc $(H)/beatrice.shift.sdc $(H)/beatrice.slow.lib \
                   $(HANDOFF_DIR)/pin_table.py $(FLOW_DIR)/common/lef.py
 	python3 $(HANDOFF_DIR)/pin_table.py --lef $(H)/beatrice.lef --func $(H)/beatrice.func.sdc \
-	  --shift $(H)/beatrice.shift.sdc --out doc/integration_pins.rst
+	  --shift $(H)/beatrice.shift.sdc --out $(INTEGRATION_PINS)

@@ -66,15 +66,17 @@ def main():
     # Outline
     # Wells of the cells at the die edge may reach past the outline, which the
     # integration must know but which is not a fault of the block.
-    outline = db.DBox(0, 0, width, height)
+    # The outline is compared in database units, since 1053.36 um, for one, reads
+    # back from the GDS a rounding error past the LEF's figure.
+    outline = db.Box(0, 0, round(width / layout.dbu), round(height / layout.dbu))
     outside = []
     overhang = []
     for index in layout.layer_indexes():
-        box = top.dbbox_per_layer(index)
+        box = top.bbox_per_layer(index)
         if box.empty() or outline.contains(box.p1) and outline.contains(box.p2):
             continue
         info = layout.get_info(index)
-        reach = max(-box.left, box.right - width, -box.bottom, box.top - height)
+        reach = max(-box.left, box.right - outline.right, -box.bottom, box.top - outline.top) * layout.dbu
         entry = f"{info.layer}/{info.datatype} by {reach:.3f} um"
         if (info.layer, info.datatype) in drawing.values() or (info.layer, info.datatype) in pin_layers.values():
             outside.append(entry)
