@@ -203,7 +203,7 @@ SIGNOFF_STEPS = final-quadrant abstract-quadrant signoff-quadrant final-beatrice
                 unit-wrappers faults-wrappers xcheck-sp final-quadrant-sp abstract-quadrant-sp signoff-quadrant-sp \
                 final-beatrice-sp signoff-beatrice-sp rule-report-quadrant-sp rule-report-beatrice-sp \
                 scan-shift-quadrant-sp scan-shift-beatrice-sp equiv-final-quadrant-sp equiv-final-beatrice-sp \
-                flat-timing-sp clock-report-sp check-utilization-sp
+                flat-timing-sp clock-report-sp check-utilization-sp timing-gap-eco timing-gap-sp
 
 .PHONY: signoff-quadrant signoff-beatrice
 signoff-quadrant signoff-beatrice: signoff-%:

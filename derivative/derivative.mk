@@ -171,3 +171,19 @@ ifeq ($(FLOW_VARIANT),)
 handoff: handoff-sp
 check-handoff: check-handoff-sp
 endif
+
+# The gap between the flow's timing of a routed top and sign-off's, taken apart on revision 1.1's ECO
+# and on revision 2.0's top, each after its sign-off run (run sp-signoff-1)
+# $(call timing_gap,database,partition folder,sign-off folder,work folder,settings)
+define timing_gap
+	@mkdir -p $(4)
+	$(5) FLOW_DIR=$(FLOW_DIR) DB=$(1) SDC=$(BEATRICE_SDC) PARTITION_DIR=$(2) FLOW_SPEF=$(basename $(1)).spef \
+	  SIGNOFF_SPEF=$(3)/parasitics/slow_1p08V_125C.spef RC_SCALE=$(RC_SCALE_slow) WORK=$(4) \
+	  $(PNR) scripts/timing_gap.tcl > $(4)/timing-gap.log 2>&1 || { tail -20 $(4)/timing-gap.log; exit 1; }
+	@grep -a '^timing-gap\|^via\|(VIOLATED)' $(4)/timing-gap.log
+endef
+.PHONY: timing-gap-eco timing-gap-sp
+timing-gap-eco: $(ECO_OUT)/final.odb
+	$(call timing_gap,$<,$(Q),build/signoff/beatrice_eco,build/checks-eco/timing-gap)
+timing-gap-sp: $(SP_B)/final.odb
+	$(call timing_gap,$<,$(SP_Q),build/signoff/beatrice_sp,build/checks-sp/timing-gap,FLOW_VARIANT=derivative)
