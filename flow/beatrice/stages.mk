@@ -11,7 +11,8 @@ FLOW_CI_TARGETS += place-beatrice check-floorplan-beatrice early-placed-beatrice
                    cts-beatrice route-beatrice check-route-beatrice check-eco-beatrice
 
 $(B)/floorplan.odb: $(BEATRICE_NETLIST) $(BEATRICE_SDC) $(Q)/quadrant.lef $(Q)/quadrant.slow.lib \
-                    $(call stage_script,beatrice,floorplan) $(FLOW_DIR)/beatrice/stage.tcl $(FLOW_DIR)/common/corners.tcl $(FLOW_COMMON)
+                    $(call stage_script,beatrice,floorplan) $(FLOW_DIR)/beatrice/stage.tcl $(FLOW_DIR)/common/corners.tcl $(FLOW_COMMON) \
+                    $(FLOW_DIR)/beatrice/floorplan_start.tcl $(FLOW_DIR)/beatrice/floorplan_pins.tcl
 	$(call run_stage,beatrice,floorplan)
 $(B)/scan.odb: $(B)/floorplan.odb $(call stage_script,beatrice,scan)
 	$(call run_stage,beatrice,scan)

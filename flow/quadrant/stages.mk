@@ -13,7 +13,8 @@ abstract-quadrant: $(Q)/quadrant.lef $(Q)/quadrant.slow.lib $(Q)/quadrant.typica
 FLOW_CI_TARGETS += place-quadrant check-floorplan-quadrant early-placed-quadrant \
                    cts-quadrant route-quadrant check-route-quadrant final-quadrant
 
-$(Q)/floorplan.odb: $(QUADRANT_NETLIST) $(QUADRANT_SDC) $(call stage_script,quadrant,floorplan) $(FLOW_COMMON)
+$(Q)/floorplan.odb: $(QUADRANT_NETLIST) $(QUADRANT_SDC) $(call stage_script,quadrant,floorplan) $(FLOW_COMMON) \
+                    $(FLOW_DIR)/quadrant/floorplan_start.tcl $(FLOW_DIR)/quadrant/floorplan_pins.tcl
 	$(call run_stage,quadrant,floorplan)
 $(Q)/scan.odb: $(Q)/floorplan.odb $(call stage_script,quadrant,scan)
 	$(call run_stage,quadrant,scan)
