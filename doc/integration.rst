@@ -50,6 +50,50 @@ revision. The partition's views are the same in both. Release 1.0's views are bu
 ``make handoff check-handoff HANDOFF_TOP=build/beatrice HANDOFF_OUT=build/handoff-1.0
 HANDOFF_CHECKS=build/handoff-1.0-checks``.
 
+Revision 2.0
+------------
+
+Revision 2.0 (hand-off in ``build/handoff-2.0``) is a derivative of revision 1.1 with single-port
+dwell and output-buffer memories, built afresh at both levels for a smaller die. Its ports, their
+names and directions, its timing budgets, registers and ID (0x4245_0101) are revision 1.1's. Its
+outline, pin positions, Metal5 obstructions and power grid are its own, so a chip floorplan made for
+1.0 or 1.1 must be redone for it. ``make handoff`` builds revision 1.1's views and 2.0's from the same
+checkout, and ``make check-handoff`` reads both back. Take 2.0's positions from its own generated
+pin table and its own LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision 1.1
+     - Revision 2.0
+   * - Outline
+     - 4011.36 x 2367.12 um (9.495 mm2, 1.69:1)
+     - 4140.48 x 2145.36 um (8.883 mm2, 1.93:1)
+   * - Partition
+     - 1493.76 x 1164.24 um
+     - 1493.76 x 1053.36 um
+   * - Memories
+     - 8 map 512x64, 14 two-port 512x32
+     - 8 map 512x64, 14 single-port 256x64
+   * - Scan chains 0 to 7 (each partition's two)
+     - 3,229 flops each
+     - 3,328 flops each
+   * - Scan chains 8 to 11
+     - 1,593, 1,594, 1,593 and 110 flops
+     - 1,975, 1,975, 1,976 and 110 flops
+   * - Pins
+     - 555 in the LEF, 553 in the pin table
+     - the same names, sides and layers, at other positions
+
+The rules of this page stand for revision 2.0 as for 1.0: the origin on the Metal5 grid and a
+multiple of 1.68 um, R0 or MX, the supply straps on TopMetal1 at the same pitch, and the same
+constraints. The figures of the layout that the rest of this page gives are release 1.0's and revision
+1.1's, and revision 2.0's are in Beatrice-HPC release notes (Release 2.0). Revision 2.0's pins, generated
+from its hand-off LEF and resolved constraints:
+
+.. include:: integration_pins_2.0.rst
+
 Outline
 -------
 

@@ -837,4 +837,6 @@ no pair open and that an even read meets no open or waiting pair of its word.
 
 The single-port macro's clock-to-output is 5.15 to 5.33 ns at the slow corner, about 1.3 ns less than
 the two-port macro's. That leaves about 1.7 ns of the period after the macro, so a multiplexer may
-stand between the macro and a capture flop, and none of the memory reads binds the period any more.
+stand between the macro and a capture flop. On revision 2.0's first signed-off partition the worst
+setup paths (+0.48 ns) run from the map memory's capture flops into the tau product and from ``v`` into
+the accumulate, and no read of a single-port macro is among them (run sp-signoff-1).

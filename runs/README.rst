@@ -685,3 +685,39 @@ padding counted where the stage has no layout yet.
      -
      - 0
      -
+   * - `sp-floorplan-1 <sp-floorplan-1.rst>`_
+     - ``quadrant_sp``, revision 2.0, seven floorplans
+     - detailed routing (P5 to P7)
+     - +0.53 (P7, route stage)
+     - 0
+     - +0.09 at fast
+     - 7 tracks
+     - 0
+     - 720,135
+   * - `sp-floorplan-1 <sp-floorplan-1.rst>`_
+     - ``beatrice_sp``, revision 2.0, eight floorplans
+     - detailed routing (T3, T4, T7, T8)
+     - +0.79 (T8, route stage)
+     - 0
+     - +0.11 at fast
+     - 409 tracks
+     - 0
+     - 630,822
+   * - `sp-signoff-1 <sp-signoff-1.rst>`_
+     - ``quadrant_sp``, build of this session
+     - sign-off: every check but record passes
+     - +0.482
+     - 0
+     - +0.049 at fast
+     - 7 tracks
+     - 0
+     - 720,135
+   * - `sp-signoff-1 <sp-signoff-1.rst>`_
+     - ``beatrice_sp``, build of this session, layout and timing checks only
+     - sign-off, partial
+     - +0.569
+     - 0
+     - +0.087 at fast
+     - 409 tracks
+     - 0
+     - 630,822
