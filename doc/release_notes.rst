@@ -11,6 +11,28 @@ slave on the fabric clock loads the maps and settings. At 512 beats and 64 idle 
 block takes about 222,000 frames a second. It is built in IHP SG13G2 as the top ``beatrice`` with
 four copies of the hardened partition ``quadrant`` and 22 SRAM macros.
 
+Release 2.0
+-----------
+
+Revision 2.0 is a derivative of revision 1.1 for die cost. The eight dwell memories and the six
+output-buffer memories are single-port 256x64 macros (0.093 mm2) in place of two-port 512x32 ones
+(0.151 mm2), behind the same wrappers ``dwell_mem`` and ``obuf_mem`` with the same ports and cycle
+timing, so function, ports, registers, ID (0x4245_0101) and throughput are revision 1.1's. The 22
+macros take 2.51 mm2 in place of 3.31 mm2. Both levels are built afresh from a copy of revision 1.1's
+sources with the two wrappers of ``derivative/rtl``, with floorplans of their own (Beatrice-HPC
+floorplan, Revision 2.0). The die is 4140.48 x 2145.36 um, 8.883 mm2 at 1.93:1, within the
+derivative's own goal of 8.90 mm2 and still over the specification's 7 mm2, so the design is not
+signed off. Revisions 1.0 and 1.1 stay as they were and are rebuilt from the same checkout.
+
+The wrappers were worked through before their RTL (Beatrice-HPC design review, Review of revision
+2.0). A wrapper reads an even address from the macro and keeps the odd word for the next read, holds
+an even write until the odd one closes the pair, and writes the pair at the first edge that no read
+takes. The output buffer's wrapper reads in its own edge and forwards a word that is not yet in the
+macro. No half word is written. Two unit testbenches compare each wrapper with a model of revision
+1.1's port timing under gaps, backpressure, cut frames, resets and a scrambled macro output, and each
+of eight planted faults fails its testbench. Revision 1.1's unit testbenches and top testbench pass on
+the derivative's sources unchanged.
+
 Release 1.1
 -----------
 

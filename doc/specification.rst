@@ -824,8 +824,10 @@ one 32-bit write a cycle on average:
    * - Reset
      - ``pix_rst_n`` clears the flags. The first frame after a reset starts a dwell and writes every
        word before it is read
-     - None, as before. Each flag's next state is known once the ports are idle, which they are in
-       reset
+     - None, as before. The flags that drive the macro (``waiting``) or pick the captured word
+       (``read_issued``) are known once the ports are idle, which they are in reset. The others
+       (``pair_open``, ``high_unread``) stay unknown until the first write and the first read set
+       them, before anything reads them
 
 No half word is ever written, and the bit mask is tied high. A pair stays open until its own odd word
 comes, which address order always brings, and a reset leaves it open only for words that are written

@@ -721,3 +721,12 @@ padding counted where the stage has no layout yet.
      - 409 tracks
      - 0
      - 630,822
+   * - `ci-rehearsal-3 <ci-rehearsal-3.rst>`_
+     - CI of commit 782a9e2 with revision 2.0's lane, on a loaded machine
+     - 60 passed, 0 failed in 35.8 minutes
+     -
+     -
+     -
+     -
+     -
+     -
