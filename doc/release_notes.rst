@@ -33,6 +33,96 @@ macro. No half word is written. Two unit testbenches compare each wrapper with a
 of eight planted faults fails its testbench. Revision 1.1's unit testbenches and top testbench pass on
 the derivative's sources unchanged.
 
+A clean checkout of 782a9e2 ran ``make signoff`` and ``make handoff`` (run sp-2.0-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision 1.1
+     - Revision 2.0
+   * - Die, partition
+     - 4011.36 x 2367.12 um (9.495 mm2), 1493.76 x 1164.24 um
+     - 4140.48 x 2145.36 um (8.883 mm2), 1493.76 x 1053.36 um
+   * - Macros
+     - 3.31 mm2
+     - 2.51 mm2
+   * - Sign-off of the partition
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - Sign-off of the top
+     - SIGNOFF OPEN, 32 checks pass; goals open on the outline
+     - SIGNOFF OPEN, 29 checks pass; goals open on the 7 mm2 outline, the 8.90 mm2 goal met
+   * - Setup at the slow corner: partition, top, flat
+     - +0.547, +0.072, +0.071 ns
+     - +0.482, +0.569, +0.482 ns
+   * - Hold at the fast corner: partition, top; flat at slow and fast
+     - +0.059, +0.131; +0.288, +0.090 ns
+     - +0.049, +0.087; +0.282, +0.004 ns
+   * - ``fab_clk`` group and shift mode, flat setup
+     - +3.086, +3.152 ns
+     - +6.849, +3.201 ns
+   * - ``pix_clk`` insertion and skew, flat
+     - 2.729 and 0.570 ns
+     - 2.684 and 0.581 ns over 32,572 pins
+   * - Utilization with padding: partition, top
+     - 75.3%, 67.6%
+     - 81.9%, 74.0%
+   * - Power at the typical corner, steady frames: top, each partition
+     - 383.4, 88.3 mW
+     - 381.8, 85.4 mW
+   * - Static IR drop: partition, top
+     - 0.166%, 0.148%
+     - 0.174%, 0.331%
+   * - Throughput
+     - 222,236 frames/s
+     - 222,236 frames/s
+   * - Scan chains
+     - 8 of 3,229 flops; 1,593, 1,594, 1,593, 110
+     - 8 of 3,328 flops; 1,975, 1,975, 1,976, 110
+   * - Port timing of the views against flat timing
+     - within 5.0 ps
+     - within 5.5, 6.2 and 4.6 ps
+
+Revision 2.0's views are in ``build/handoff-2.0`` beside 1.1's, with an abstract, outline and pin
+table of their own (Beatrice-HPC integration notes, Revision 2.0). With the release bars (run
+release-4) XXREL.
+
+Known limits of revision 2.0, beside those of 1.1 and 1.0 below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Item
+     - Figure and cause
+     - Record
+   * - Outline and aspect
+     - 8.88 mm2 at 1.93:1 against 7 mm2 at about 1.6:1. The macros and the padded cells at the
+       utilizations that route need 7.34 mm2 before any channel, strip or corridor. The east strip
+       takes the single-port macro's 784.48 um width and the partitions are shorter, so the die is
+       wider for its height
+     - sp-floorplan-1
+   * - Global route residue
+     - Over the adjusted capacity, on edges with free tracks: 5 and 7 tracks in the partition at the
+       map channel's mouth, and 409 at the top in the east margin and the channel between the
+       partition columns. Detailed routing leaves no violation
+     - sp-floorplan-1
+   * - Flat hold at the fast corner
+     - +0.004 ns from ``scan_in[8]`` and +0.030 ns from ``out_ready`` with the constraints' zero
+       minimum input delay, against +0.090 ns in revision 1.1
+     - sp-2.0-1
+   * - Flow against sign-off
+     - The flow's reports time at nominal RC and with the platform's via resistance of 2 ohm (the
+       LEF's is 20 ohm), so they read the top at +0.79 ns where sign-off reads +0.569 ns
+     - sp-signoff-1
+   * - Mutant of lane 0's ``valid_w4`` never reset
+     - Survives the bench of revision 1.1, which is locked and was not changed
+     - sp-signoff-1
+   * - CI time
+     - 35.8 minutes on a loaded machine, with revision 2.0's lane setting it
+     - ci-rehearsal-3
+
 Release 1.1
 -----------
 

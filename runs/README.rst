@@ -730,3 +730,21 @@ padding counted where the stage has no layout yet.
      -
      -
      -
+   * - `sp-2.0-1 <sp-2.0-1.rst>`_
+     - ``quadrant_sp``, clean checkouts of 782a9e2
+     - sign-off: SIGNOFF PASS (29)
+     - +0.482
+     - 0
+     - +0.049 at fast
+     - 7 tracks
+     - 0
+     - 720,135
+   * - `sp-2.0-1 <sp-2.0-1.rst>`_
+     - ``beatrice_sp``, clean checkout of 782a9e2
+     - sign-off: SIGNOFF OPEN on the 7 mm2 goal alone (29 pass)
+     - +0.569
+     - 0
+     - +0.087 at fast
+     - 409 tracks
+     - 0
+     - 630,822

@@ -39,6 +39,26 @@ beatrice_eco,setup_slack_ns,0.072001
 beatrice_eco,synth_cells,13263
 beatrice_eco,timed_endpoints,25170
 beatrice_eco,wire_length_um,2.7654e+06
+beatrice_sp,bench_frames_per_second,222236
+beatrice_sp,bench_map_write_mean_waits,42
+beatrice_sp,bench_map_write_most_waits,204
+beatrice_sp,bench_status_read_most_waits,200
+beatrice_sp,bench_steady_end_ns,1.97556e+06
+beatrice_sp,bench_steady_start_ns,1.86757e+06
+beatrice_sp,bench_stuck_map_read_waits,105
+beatrice_sp,cell_area_um2,630822
+beatrice_sp,core_area_um2,8.7147e+06
+beatrice_sp,die_area_um2,8.88282e+06
+beatrice_sp,excepted_endpoints,3836
+beatrice_sp,exceptions,20
+beatrice_sp,hold_slack_ns,0.087443
+beatrice_sp,max_delays_ns,7.8
+beatrice_sp,period_ns,7.8125
+beatrice_sp,power_mw,381.775
+beatrice_sp,setup_slack_ns,0.5685
+beatrice_sp,synth_cells,19088
+beatrice_sp,timed_endpoints,30004
+beatrice_sp,wire_length_um,3.84025e+06
 quadrant,bench_frames_per_second,222236
 quadrant,bench_map_write_mean_waits,42
 quadrant,bench_map_write_most_waits,204
@@ -58,3 +78,22 @@ quadrant,setup_slack_ns,0.546864
 quadrant,synth_cells,29691
 quadrant,timed_endpoints,30020
 quadrant,wire_length_um,1.77638e+06
+quadrant_sp,bench_frames_per_second,222236
+quadrant_sp,bench_map_write_mean_waits,42
+quadrant_sp,bench_map_write_most_waits,204
+quadrant_sp,bench_status_read_most_waits,200
+quadrant_sp,bench_steady_end_ns,1.97556e+06
+quadrant_sp,bench_steady_start_ns,1.86757e+06
+quadrant_sp,bench_stuck_map_read_waits,105
+quadrant_sp,cell_area_um2,720135
+quadrant_sp,core_area_um2,1.56406e+06
+quadrant_sp,die_area_um2,1.57347e+06
+quadrant_sp,excepted_endpoints,0
+quadrant_sp,exceptions,4
+quadrant_sp,hold_slack_ns,0.048521
+quadrant_sp,period_ns,7.8125
+quadrant_sp,power_mw,85.3716
+quadrant_sp,setup_slack_ns,0.481969
+quadrant_sp,synth_cells,30683
+quadrant_sp,timed_endpoints,30916
+quadrant_sp,wire_length_um,1.84181e+06
