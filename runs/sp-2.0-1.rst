@@ -27,7 +27,13 @@ eco-1.1-2 and handoff-7, and the verdicts as recorded:
 
 Its release 1.0 and revision 1.1 checks passed (rule reports, scan shift, final equivalence, flat
 timing, clock reports and utilization), and so did revision 2.0's wrapper testbenches, its eight
-planted faults and its four-state check. XXPRIMARY
+planted faults and its four-state check. Its revision 2.0 levels gave the same final DEFs as the
+second checkout (top md5 ``d2885e66551956379ba0a878e465d8ba``) and the same verdicts, and its whole run
+ended ``41 passed, 0 failed`` after 187 minutes, with CI beside it for 36 of them. Its ``make handoff
+check-handoff`` then took one minute and read back both revisions' views: revision 1.1's 28 files of
+398,561,845 bytes as in run handoff-7, and revision 2.0's 28 files of 480,646,712 bytes, with the
+port timing of 2.0's views within 5.5, 6.2 and 4.6 ps of flat timing at the slow, typical and fast
+corners. Its ``runs/signoff.csv`` equals the second checkout's, which is the one committed.
 
 Revision 2.0's levels
 ---------------------
@@ -77,8 +83,7 @@ Beside revision 1.1 (run eco-1.1-2):
      - 0.166%, 0.148%
      - 0.174%, 0.331%
 
-The project's own checks on revision 2.0 (``make signoff``'s steps, or on the session's build where
-the first checkout had not reached them): rule report 0 trunk shapes below Metal4, 0 shapes on
+The project's own checks on revision 2.0 in the first checkout's ``make signoff``: rule report 0 trunk shapes below Metal4, 0 shapes on
 reserved tracks, 0 padding violations at both levels; flat timing in both modes at both corners on
 sign-off's parasitics (setup +0.482 ns, hold +0.282 and +0.004 ns, shift setup +3.201 ns,
 ``fab_clk`` +6.849 ns); ``pix_clk`` insertion 2.684 ns and skew 0.581 ns over 32,572 pins;

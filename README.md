@@ -23,9 +23,10 @@ Revisions 1.0 and 1.1 stay as they are. The derivative's wrappers and their test
 [derivative/](derivative/), and make builds a copy of revision 1.1's sources with them in.
 **The design is not signed off**, since the 7 mm2 outline stays open for every top configuration.
 
-A clean checkout of 782a9e2 ran `make signoff` with `--record` and `make handoff` (run sp-2.0-1), which
-rebuild all three revisions: release 1.0's and revision 1.1's final DEFs came out byte for byte as
-recorded, and their verdicts as at their runs. Revision 2.0's partition (`signoff/quadrant_sp.toml`)
+A clean checkout of 782a9e2 ran `make signoff` with `--record` (41 steps passed, 0 failed) and
+`make handoff check-handoff`, which rebuild all three revisions and their views (run sp-2.0-1).
+Release 1.0's and revision 1.1's final DEFs came out byte for byte as recorded, and their verdicts as
+at their runs. Revision 2.0's partition (`signoff/quadrant_sp.toml`)
 ended **SIGNOFF PASS** with 29 checks, and its top (`signoff/beatrice_sp.toml`) **SIGNOFF OPEN** with
 29 checks passed and only the 7 mm2 goal open. The table gives revision 2.0's figures beside revision
 1.1's (runs sp-2.0-1 and eco-1.1-2).
