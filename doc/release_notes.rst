@@ -86,7 +86,7 @@ A clean checkout of 782a9e2 ran ``make signoff`` and ``make handoff`` (run sp-2.
 
 Revision 2.0's views are in ``build/handoff-2.0`` beside 1.1's, with an abstract, outline and pin
 table of their own (Beatrice-HPC integration notes, Revision 2.0). With the release bars (run
-release-4) XXREL.
+release-4) the partition passes 30 checks and the top fails only the 7 mm2 goal, with 30 checks passed.
 
 Known limits of revision 2.0, beside those of 1.1 and 1.0 below:
 

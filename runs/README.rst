@@ -748,3 +748,12 @@ padding counted where the stage has no layout yet.
      - 409 tracks
      - 0
      - 630,822
+   * - `release-4 <release-4.rst>`_
+     - ``quadrant_sp`` and ``beatrice_sp``, clean checkout of 782a9e2
+     - sign-off with the release bars: PASS (30), and FAIL on the 7 mm2 goal alone (30 pass)
+     - +0.482, +0.569
+     - 0
+     - +0.049, +0.087 at fast
+     -
+     - 0
+     -
