@@ -188,6 +188,9 @@ of quadrant q, in the order in which they arrive:
    the range sets ``STATUS.gain_limit``. A ``Gu`` on a bound is not limited and sets nothing.
 4. In cases 2 and 3 the gain sent is ``sat((G + 128) >> 8, 16)``, the state rounded to u2.14.
 
+Each update takes the solver's on bit and k from ``CTRL`` as it stands when the divider takes the
+quadrant's sums, so an update follows either the whole old ``CTRL`` or the whole new one.
+
 The limit came with revision 1.1, an ECO of release 1.0, whose state was never limited. A ratio more
 than two times off means that a quadrant's calibration is wrong rather than that its gain drifted,
 and following it would spread that fault across the image. The limit acts in case 3 alone. A state

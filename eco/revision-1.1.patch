@@ -145,7 +145,7 @@ diff -ruN a/rtl/gain_solver.sv b/rtl/gain_solver.sv
    logic [3:0]       pending;
    logic [3:0][25:0] held_count;
    logic [3:0][25:0] held_charge;
-@@ -63,7 +68,10 @@
+@@ -64,7 +69,10 @@
    logic             filter_go;
  
    logic [23:0]      update_base;
@@ -156,7 +156,7 @@ diff -ruN a/rtl/gain_solver.sv b/rtl/gain_solver.sv
  
    // arrival
    always_ff @(posedge pix_clk or negedge pix_rst_n) begin
-@@ -207,12 +215,18 @@
+@@ -212,12 +220,18 @@
    end
  
    // State G never leaves 0 to 0xFFFF00, because each update moves it towards a target in that
@@ -176,7 +176,7 @@ diff -ruN a/rtl/gain_solver.sv b/rtl/gain_solver.sv
    // state and gain out
    always_ff @(posedge pix_clk or negedge pix_rst_n) begin
      if (!pix_rst_n) begin
-@@ -228,8 +242,14 @@
+@@ -233,8 +247,14 @@
            if (filter_mode == MODE_MANUAL) begin
              state[q] <= {manual_gain[16*q +: 16], 8'h00};
              gain[16*q +: 16] <= manual_gain[16*q +: 16];
@@ -735,7 +735,7 @@ diff -ruN a/tb/gain_solver_tb.sv b/tb/gain_solver_tb.sv
    longint      sent_at   [4];
    int          bound     [4];
    int          service_order [$];
-@@ -90,12 +100,17 @@
+@@ -97,12 +107,17 @@
    // One update from quadrant q's sums, as the solver must do it
    function automatic logic [15:0] model_update(int q, logic [25:0] count, logic [25:0] charge,
                                                 logic [10:0] pixels, bit broken);
@@ -755,7 +755,7 @@ diff -ruN a/tb/gain_solver_tb.sv b/tb/gain_solver_tb.sv
      return gain_of(model_g[q]);
    endfunction
  
-@@ -117,6 +132,10 @@
+@@ -124,6 +139,10 @@
        reset_cycles = 0;
        if ($isunknown(gain_valid))
          fail($sformatf("gain_valid unknown (%b)", gain_valid));
@@ -766,7 +766,7 @@ diff -ruN a/tb/gain_solver_tb.sv b/tb/gain_solver_tb.sv
  
        // Gains out, checked in service order
        for (int q = 0; q < 4; q++) begin
-@@ -132,6 +151,11 @@
+@@ -156,6 +175,11 @@
                void'(service_order.pop_front());
              if (gain[16 * q +: 16] !== expected[q])
                fail($sformatf("quadrant %0d: gain 0x%h, model 0x%h", q, gain[16 * q +: 16], expected[q]));
@@ -778,7 +778,7 @@ diff -ruN a/tb/gain_solver_tb.sv b/tb/gain_solver_tb.sv
              if (latency > bound[q])
                fail($sformatf("quadrant %0d: gain %0d cycles after its sums, limit %0d", q, latency, bound[q]));
              if (bound[q] == LATENCY_PER_DIVISION && latency > max_latency_alone)
-@@ -158,6 +182,7 @@
+@@ -182,6 +206,7 @@
          end
        end
      end
@@ -786,7 +786,7 @@ diff -ruN a/tb/gain_solver_tb.sv b/tb/gain_solver_tb.sv
    end
  
    // Stimulus
-@@ -269,7 +294,8 @@
+@@ -293,7 +318,8 @@
      end
    endtask
  
@@ -796,7 +796,7 @@ diff -ruN a/tb/gain_solver_tb.sv b/tb/gain_solver_tb.sv
    task automatic divider_test();
      sums_t sums [4];
  
-@@ -283,9 +309,9 @@
+@@ -307,9 +333,9 @@
      sums[2] = sums_of(26'd3999, 26'd1000);
      sums[3] = sums_of(26'h3FF_FFFF, 26'h3FF_FFFF);
      send_and_wait(sums);
@@ -809,7 +809,7 @@ diff -ruN a/tb/gain_solver_tb.sv b/tb/gain_solver_tb.sv
      check_gain(3, 16'h4000, "largest sums");
  
      sums[0] = sums_of(26'h3FF_FFFF, 26'd1);
-@@ -293,13 +319,17 @@
+@@ -317,13 +343,17 @@
      sums[2] = sums_of(26'd3, 26'd1);
      sums[3] = sums_of(26'h2AA_AAAA, 26'h3FF_FFFF, 11'd0);
      send_and_wait(sums);
@@ -831,15 +831,15 @@ diff -ruN a/tb/gain_solver_tb.sv b/tb/gain_solver_tb.sv
        foreach (sums[q]) begin
          logic [25:0] count  = 26'($urandom) >> $urandom_range(25);
          logic [25:0] charge = (26'($urandom) >> $urandom_range(25)) | 26'd1;
-@@ -307,9 +337,94 @@
+@@ -331,9 +361,94 @@
          sums[q].skew = int'($urandom_range(8));
        end
        send_and_wait(sums);
 +      if (n >= 150)
 +        apply_reset(3);
-     end
-   endtask
- 
++    end
++  endtask
++
 +  // Sums whose ratio is exactly r, which may be above 0xFFFF to saturate it
 +  function automatic sums_t ratio_sums(int r, int skew = 0);
 +    int unit = 1 + int'($urandom_range(499));
@@ -885,9 +885,9 @@ diff -ruN a/tb/gain_solver_tb.sv b/tb/gain_solver_tb.sv
 +                                                            int'($urandom_range('h2100, 'h1F00)),
 +                             int'($urandom_range(8)));
 +      send_and_wait(sums);
-+    end
-+  endtask
-+
+     end
+   endtask
+ 
 +  // MANUAL_GAIN outside the limit: frames without a divided update send it unlimited, and the
 +  // first divided update puts the state on the bound whatever the ratio
 +  task automatic manual_limit_test(int k);
@@ -926,7 +926,7 @@ diff -ruN a/tb/gain_solver_tb.sv b/tb/gain_solver_tb.sv
    // Frames that leave the gain unchanged, and the manual gains
    task automatic hold_test();
      sums_t sums [4];
-@@ -429,8 +544,17 @@
+@@ -527,8 +642,17 @@
      reset_test();
      for (int k = 0; k <= 8; k++)
        step_test(k);

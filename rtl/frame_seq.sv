@@ -59,6 +59,7 @@ module frame_seq (
   logic [3:0]      sync_fill;
   logic [3:0]      forward;
   logic [3:0]      drop_take;
+  logic [3:0]      drop_lag;
   logic [3:0]      drop_step;
   logic [3:0]      excess;
   logic [3:0]      frame_full_next;
@@ -115,7 +116,9 @@ module frame_seq (
       sync_fill[n] = filling & ~frame_full[n];
       forward[n] = take[n] | lag_fill[n] | sync_fill[n];
       drop_take[n] = rx_valid[n] & drop_track & ~drop_full[n];
-      drop_step[n] = drop_take[n] | (~rx_valid[n] & drop_track & behind[n]);
+      // a dropped frame's zero beats for a lagging stream, which reach no quadrant
+      drop_lag[n] = ~rx_valid[n] & drop_track & behind[n];
+      drop_step[n] = drop_take[n] | drop_lag[n];
       excess[n] = rx_valid[n] & ~take[n] & ~drop_take[n];
       frame_full_next[n] = frame_full[n] | (frame_almost[n] & forward[n]);
       drop_full_next[n] = drop_full[n] | (drop_almost[n] & drop_step[n]);
@@ -260,7 +263,7 @@ module frame_seq (
     end
   end
 
-  // event pulses
+  // event pulses. STATUS.lag_fill counts the zero beats of a dropped frame too.
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       ev_excess <= 1'b0;
@@ -272,7 +275,7 @@ module frame_seq (
       ev_frame <= 1'b0;
     end else begin
       ev_excess <= |excess;
-      ev_lag_fill <= |lag_fill;
+      ev_lag_fill <= |lag_fill | |drop_lag;
       ev_early_sync <= early;
       ev_short_gap <= short_gap;
       ev_dropped <= drop;

@@ -43,6 +43,7 @@ module gain_solver (
   logic [15:0]      quotient;
   logic             overflow;
   logic [1:0]       divide_mode;
+  logic [3:0]       divide_shift;
   logic [1:0]       divide_quadrant;
   logic             divide_done;
 
@@ -142,7 +143,9 @@ module gain_solver (
   end
 
   // A load and eight steps keep the divider for 9 cycles. Sums at the input in cycle c give
-  // gain_valid in cycle c + 12, and each quadrant queued ahead adds 9 cycles.
+  // gain_valid in cycle c + 12, and each quadrant queued ahead adds 9 cycles. The load takes both
+  // fields of CTRL that the update follows, solver_on and filter_shift, so that one update never
+  // mixes an old and a new CTRL.
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       steps_left <= 4'd0;
@@ -153,6 +156,7 @@ module gain_solver (
       quotient <= 16'd0;
       overflow <= 1'b0;
       divide_mode <= MODE_MANUAL;
+      divide_shift <= 4'd0;
       divide_quadrant <= 2'd0;
       divide_done <= 1'b0;
     end else begin
@@ -165,6 +169,7 @@ module gain_solver (
         divisor3 <= {2'b00, pick_charge} + {1'b0, pick_charge, 1'b0};
         overflow <= {2'b00, pick_count} >= {pick_charge, 2'b00};
         divide_quadrant <= grant_index;
+        divide_shift <= (filter_shift > 4'd8) ? 4'd8 : filter_shift;
         if (!solver_on) begin
           divide_mode <= MODE_MANUAL;
         end else if (pick_usable) begin
@@ -186,7 +191,7 @@ module gain_solver (
     filter_base = state[divide_quadrant];
     ratio = overflow ? 16'hFFFF : quotient;
     difference = {1'b0, ratio, 8'h00} - {1'b0, filter_base};
-    shift = (filter_shift > 4'd8) ? 4'd8 : filter_shift;
+    shift = divide_shift;
     step = $signed(difference) >>> shift;
   end
 

@@ -70,6 +70,12 @@ module gain_solver_tb;
   int          max_latency_alone    = 0;
   int          max_latency_together = 0;
 
+  // A settings change that meets an update allows the update under the old settings (0) or the new (1)
+  bit          either_legal [4];
+  logic [15:0] legal_gain   [4][2];
+  logic [23:0] legal_state  [4][2];
+  int          settings_taken [2] = '{0, 0};
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 20)
@@ -81,6 +87,7 @@ module gain_solver_tb;
       model_g[q]   = 24'h40_0000;
       owed[q]      = 1'b0;
       last_gain[q] = 16'h4000;
+      either_legal[q] = 1'b0;
     end
     service_order.delete();
   endfunction
@@ -122,7 +129,24 @@ module gain_solver_tb;
       for (int q = 0; q < 4; q++) begin
         if (gain_valid[q] === 1'b1) begin
           int latency;
+          int taken;
           latency = int'(cycle - sent_at[q]);
+
+          // old or new settings
+          if (either_legal[q] && owed[q]) begin
+            taken = (gain[16 * q +: 16] === legal_gain[q][0]) ? 0 :
+                    (gain[16 * q +: 16] === legal_gain[q][1]) ? 1 : -1;
+            if (taken < 0) begin
+              fail($sformatf("quadrant %0d: gain 0x%h follows neither the old settings (0x%h) nor the new (0x%h)", q,
+                             gain[16 * q +: 16], legal_gain[q][0], legal_gain[q][1]));
+            end else begin
+              expected[q] = legal_gain[q][taken];
+              model_g[q]  = legal_state[q][taken];
+              settings_taken[taken]++;
+            end
+            either_legal[q] = 1'b0;
+          end
+
           if (!owed[q]) begin
             fail($sformatf("quadrant %0d: gain 0x%h with no sums pending", q, gain[16 * q +: 16]));
           end else begin
@@ -419,6 +443,79 @@ module gain_solver_tb;
       check_gain(q, 16'h2000, "first sums after reset");
   endtask
 
+  // One update from state g at the given ratio under one setting of solver_on and filter_shift
+  function automatic logic [15:0] update_under(logic [23:0] g, logic [15:0] ratio_value, logic [15:0] manual, bit on,
+                                               int k, output logic [23:0] state);
+    state = on ? filter(g, ratio_value, k) : {manual, 8'd0};
+    return gain_of(state);
+  endfunction
+
+  function automatic sums_t sums_at_ratio(logic [15:0] ratio_value);
+    int unit = 1 + int'($urandom_range(999));
+    return sums_of(26'(int'(ratio_value) * unit), 26'(16384 * unit), 11'($urandom_range(1024, 64)));
+  endfunction
+
+  // solver_on and filter_shift change together, as one CTRL write, in each cycle from the arrival of
+  // four quadrants' sums to the last of their gains. The states start at the given gains.
+  task automatic ctrl_change_test(string name, bit old_on, int old_k, bit new_on, int new_k, logic [15:0] start [4],
+                                  logic [15:0] target [4], logic [15:0] manual [4]);
+    int    last = LATENCY_PER_DIVISION + 3 * 9;
+    int    taken_before [2] = settings_taken;
+    sums_t sums [4];
+
+    for (int delay = 0; delay <= last; delay++) begin
+      apply_reset(3);
+      min_pixels   <= 11'd64;
+      manual_gain  <= {manual[3], manual[2], manual[1], manual[0]};
+      solver_on    <= 1'b1;
+      filter_shift <= 4'd0;
+      foreach (sums[q])
+        sums[q] = sums_at_ratio(start[q]);
+      send_and_wait(sums);
+      foreach (sums[q])
+        check_gain(q, start[q], {name, ": start"});
+
+      // update under test
+      solver_on    <= old_on;
+      filter_shift <= 4'(old_k);
+      foreach (sums[q]) begin
+        sums[q] = sums_at_ratio(target[q]);
+        legal_gain[q][0] = update_under(model_g[q], target[q], manual[q], old_on, old_k, legal_state[q][0]);
+        legal_gain[q][1] = update_under(model_g[q], target[q], manual[q], new_on, new_k, legal_state[q][1]);
+        if (legal_gain[q][0] === legal_gain[q][1])
+          fail($sformatf("%s: quadrant %0d has gain 0x%h under both settings", name, q, legal_gain[q][0]));
+        either_legal[q] = 1'b1;
+      end
+      fork
+        send(sums);
+        begin
+          repeat (delay) @(posedge pix_clk);
+          solver_on    <= new_on;
+          filter_shift <= 4'(new_k);
+        end
+      join
+      wait_idle();
+      foreach (either_legal[q])
+        if (either_legal[q])
+          fail($sformatf("%s: quadrant %0d update unchecked", name, q));
+    end
+    $display("%s: %0d updates under the old settings and %0d under the new", name,
+             settings_taken[0] - taken_before[0], settings_taken[1] - taken_before[1]);
+  endtask
+
+  // CTRL writes that meet the updates
+  task automatic ctrl_write_test();
+    logic [15:0] reset_gain [4] = '{16'h4000, 16'h4000, 16'h4000, 16'h4000};
+    logic [15:0] moved_gain [4] = '{16'h5000, 16'h2800, 16'h7000, 16'h3800};
+
+    ctrl_change_test("solver off, k 0 to 8", 1'b1, 0, 1'b0, 8, reset_gain,
+                     '{16'h2A3F, 16'h5C21, 16'h3301, 16'h7A10}, '{16'h6000, 16'h5000, 16'h3000, 16'h7000});
+    ctrl_change_test("solver off, k 6 to 4", 1'b1, 6, 1'b0, 4, moved_gain,
+                     '{16'h2400, 16'h7C00, 16'h2200, 16'h6C00}, '{16'h4800, 16'h3C00, 16'h6400, 16'h2C00});
+    ctrl_change_test("solver on, k 6 to 4", 1'b1, 6, 1'b1, 4, moved_gain,
+                     '{16'h2400, 16'h7C00, 16'h2200, 16'h6C00}, '{16'h4800, 16'h3C00, 16'h6400, 16'h2C00});
+  endtask
+
   initial begin
     apply_reset(4);
     repeat (2) @(posedge pix_clk);
@@ -426,6 +523,7 @@ module gain_solver_tb;
     divider_test();
     hold_test();
     order_test();
+    ctrl_write_test();
     reset_test();
     for (int k = 0; k <= 8; k++)
       step_test(k);

@@ -256,6 +256,42 @@ module frame_seq_tb;
   int stall_at [4];
   int stall_len [4];
 
+  // beats and broken frames at the quadrants while a dropped frame runs
+  bit watch_drop = 1'b0;
+  int drop_beats = 0;
+  int drop_broken = 0;
+
+  always @(posedge pix_clk) begin
+    if (watch_drop) begin
+      drop_beats += $countones(q_valid);
+      drop_broken += int'(ev_broken);
+    end
+  end
+
+  int trailing_skew [4] = '{0, 0, 0, 15};
+
+  // A dropped frame of 512 beats a stream with stream 3 15 cycles behind. Stream 3 is more than 9
+  // cycles behind for 6 cycles, and each of those zero beats raises ev_lag_fill as in an accepted frame.
+  task automatic dropped_frame_behind(input string what);
+    logic [3:0] broken_before = frame_broken;
+    logic       dwell_before = dwell_bad;
+
+    clear_counts();
+    drop_beats = 0;
+    drop_broken = 0;
+    watch_drop = 1'b1;
+    drive(all512, trailing_skew, no_stall, zero_len);
+    idle(4);
+    watch_drop = 1'b0;
+    check(lag_events == 6, $sformatf("%s: %0d lag fill events, expected 6", what, lag_events));
+    check(excess_events == 6, $sformatf("%s: %0d excess events, expected 6", what, excess_events));
+    check(drop_beats == 0 && drop_broken == 0,
+          $sformatf("%s: %0d beats and %0d broken frames at the quadrants", what, drop_beats, drop_broken));
+    check(frame_broken == broken_before && dwell_bad == dwell_before, {what, ": frame_broken or dwell_bad changed"});
+    check(early_events == 0 && short_events == 0 && drop_events == 0 && frame_events == 0 && broken_events == 0,
+          {what, ": frame events without a frame_sync"});
+  endtask
+
   initial begin
     plan_gaps(0);
     idle(4);
@@ -470,6 +506,38 @@ module frame_seq_tb;
     clean_frame(0);
     idle(4);
     expect_flags(1, 1, 0, 0, "first frame after reset");
+
+    // a stream 15 cycles behind in the frame dropped by an early frame_sync
+    clear_counts();
+    sync_after(64);
+    beats = '{100, 100, 100, 100};
+    drive(beats, no_skew, no_stall, zero_len);
+    sync_after(3);
+    idle(599);
+    check(fill_count[0] == 412 && fill_count[3] == 412, "frame of 100 beats completed with zero beats");
+    check(early_events == 1 && drop_events == 1 && lag_events == 0 && excess_events == 0,
+          "early sync ahead of a lagging dropped frame");
+    dropped_frame_behind("dropped frame after an early sync");
+    expect_flags(1, 1, 0, 0, "frame of 100 beats");
+    expect_no_frame("lagging frame after an early sync");
+
+    // a stream 15 cycles behind in the frame dropped for a short gap
+    clear_counts();
+    sync_after(64);
+    clean_frame(0);
+    idle(4);
+    check(!dwell_bad && frame_broken == 4'd0, "whole frame ahead of a short gap is clean");
+    sync_after(30);
+    idle(2);
+    check(short_events == 1 && drop_events == 1 && early_events == 0, "short gap ahead of a lagging dropped frame");
+    dropped_frame_behind("dropped frame after a short gap");
+    expect_flags(1, 1, 0, 0, "whole frame ahead of a short gap");
+    expect_no_frame("lagging frame after a short gap");
+    sync_after(64);
+    clean_frame(0);
+    idle(4);
+    expect_flags(1, 1, 0, 0, "frame after a lagging dropped frame");
+    check(!dwell_bad && frame_broken == 4'd0, "frame after a lagging dropped frame is clean");
 
     idle(2);
     if (errors == 0) begin
