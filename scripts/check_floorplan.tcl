@@ -15,6 +15,7 @@ if {[string match *.odb $::env(DB)]} {
   read_def $::env(DB)
 }
 
+set name [expr {[info exists ::env(CHECK_NAME)] ? $::env(CHECK_NAME) : $design}]
 set failures 0
 set pending {}
 if {[file exists signoff/pending]} {
@@ -24,8 +25,8 @@ if {[file exists signoff/pending]} {
 }
 
 proc result {item ok text} {
-  global failures pending design
-  set key "floorplan-$design-$item"
+  global failures pending name
+  set key "floorplan-$name-$item"
   if {$ok} {
     puts "pass  $key: $text"
   } elseif {$key in $pending} {

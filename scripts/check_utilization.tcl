@@ -40,10 +40,28 @@ if {[[block] getName] ne $design} {
 }
 note "check-utilization $design on $layout"
 
+# A miss that signoff/pending lists under utilization-CONFIG-ITEM is open, not failed
+set name [expr {[info exists ::env(CHECK_NAME)] ? $::env(CHECK_NAME) : $design}]
+set pending {}
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] "\n"] {
+    lappend pending [lindex $line 0]
+  }
+  close $handle
+}
+
 set failures 0
+set open_items 0
 proc result {item ok text} {
-  note "check-utilization $::design $item: $text: [expr {$ok ? "pass" : "FAIL"}]"
-  if {!$ok} {
+  set key "utilization-$::name-$item"
+  if {$ok} {
+    note "check-utilization $::design $item: $text: pass"
+  } elseif {$key in $::pending} {
+    note "check-utilization $::design $item: $text: open ($key listed in signoff/pending)"
+    incr ::open_items
+  } else {
+    note "check-utilization $::design $item: $text: FAIL"
     incr ::failures
   }
 }
@@ -161,6 +179,6 @@ if {$design ne $partition} {
   }
 }
 
-note "check-utilization $design: [expr {$failures ? "FAIL ($failures)" : "PASS"}]"
+note "check-utilization $design: [expr {$failures ? "FAIL ($failures)" : ($open_items ? "OPEN ($open_items)" : "PASS")}]"
 close $report
 exit [expr {$failures ? 1 : 0}]

@@ -57,7 +57,7 @@ check-eco-beatrice: $(B)/eco.odb
 
 # Floorplan and scan targets, held against the placed design
 check-floorplan-beatrice: $(B)/place.odb
-	FLOW_DIR=$(FLOW_DIR) DESIGN=beatrice DB=$< $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(B)/check_floorplan.log
+	FLOW_DIR=$(FLOW_DIR) DESIGN=beatrice CHECK_NAME=$(BEATRICE_CONFIG) DB=$< $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(B)/check_floorplan.log
 
 # Constraint checks of sign-off on the placed DEF
 # Sign-off times the partitions by their views at every corner, so all three must exist.

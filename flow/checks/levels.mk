@@ -53,8 +53,8 @@ check_run = { $(1) $(PNR) $(2) > $(3) 2>&1 || status=1; \
 flat_run = $(call check_run,$(call flat_env,$(1),$(2)),scripts/flat_timing.tcl, \
              $(CHECKS_OUT)/flat_timing.$(1).$(2).log,flat-timing)
 
-# $(call utilization_run,level,layout,extra LEF files)
-utilization_run = $(call check_run,FLOW_DIR=$(FLOW_DIR) DESIGN=$(1) DB=$(2) EXTRA_LEF="$(3)" \
+# $(call utilization_run,level,layout,extra LEF files,configuration)
+utilization_run = $(call check_run,FLOW_DIR=$(FLOW_DIR) DESIGN=$(1) DB=$(2) EXTRA_LEF="$(3)" CHECK_NAME=$(4) \
                     REPORT=$(CHECKS_OUT)/utilization.$(1).rpt,scripts/check_utilization.tcl, \
                     $(CHECKS_OUT)/utilization.$(1).log,check-utilization)
 
@@ -80,6 +80,6 @@ clock-report:
 check-utilization:
 	@mkdir -p $(CHECKS_OUT)
 	@status=0; \
-	$(call utilization_run,quadrant,$(QUADRANT_FINAL_LAYOUT),$(SRAM_LEF)); \
-	$(call utilization_run,beatrice,$(BEATRICE_FINAL_LAYOUT),$(SRAM_LEF) $(QUADRANT_LEF)); \
+	$(call utilization_run,quadrant,$(QUADRANT_FINAL_LAYOUT),$(SRAM_LEF),$(QUADRANT_CONFIG)); \
+	$(call utilization_run,beatrice,$(BEATRICE_FINAL_LAYOUT),$(SRAM_LEF) $(QUADRANT_LEF),$(BEATRICE_CONFIG)); \
 	exit $$status

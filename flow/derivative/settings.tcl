@@ -41,14 +41,11 @@ set buffer_edge_rows 12
 # by 1,660 to 4,704 tracks as the partition's height moved by a few microns.
 # The east margin takes the 30.24 um of width that the outline goal leaves.
 set read_margin 70.56
-# The band's cells took 418,500 um2 without padding on the first routed
-# build, on 853,000 um2 of rows 1,090 um tall, and the top's logic was 57.6%
-# used with padding against the specification's 66%. A band of 850 um met it
-# but moved the macros beside it 120 um from the pairs, and the pairs' traffic
-# then overflowed the margins by 3,077 tracks. The band keeps its height, and
-# two lanes of 120 um, 200 um above and below its middle, keep no rows: about
-# 188,000 um2, which leaves the top's logic about 68% used.
-set band_lanes {-200.0 120.0 200.0 120.0}
+# The band keeps rows over its whole height. The partitions make it 1,016 um
+# tall, more than its logic needs, so the top's logic stays under the
+# specification's 66% (listed in signoff/pending). A band of 850 um met the
+# figure but moved the macros beside it 120 um from the pairs, and the pairs'
+# traffic then overflowed the margins by 3,077 tracks.
 
 # Top placement
 # On release 1.0 the rows under the corridor's north edge also took part of

@@ -70,7 +70,7 @@ check-route-quadrant: $(Q)/route.odb
 
 # Floorplan and scan targets, held against the placed design
 check-floorplan-quadrant: $(Q)/place.odb
-	FLOW_DIR=$(FLOW_DIR) DESIGN=quadrant DB=$< $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(Q)/check_floorplan.log
+	FLOW_DIR=$(FLOW_DIR) DESIGN=quadrant CHECK_NAME=$(QUADRANT_CONFIG) DB=$< $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(Q)/check_floorplan.log
 
 # Constraint checks of sign-off on the placed DEF
 early-placed-quadrant: $(Q)/place.def

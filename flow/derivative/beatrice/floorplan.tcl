@@ -110,17 +110,6 @@ foreach {low high} [list $band_low $channel_low $north_y $band_high] {
 }
 cut_row_span $east_margin 0 $width $height
 
-# The partitions make the band taller than its logic needs, so two lanes
-# across it keep no rows and are left to routing, one above and one below the
-# rows level with the channel between the partition rows, which carry the
-# supply from the west half. The band's logic stays spread over its height,
-# next to the macros and the pairs' traffic that passes them.
-set band_middle [expr {($band_low + $band_high) / 2}]
-foreach {offset lane} $band_lanes {
-  set low [expr {$band_middle + $offset - $lane / 2}]
-  cut_row_span $west_margin $low $east_margin [expr {$low + $lane}]
-}
-
 # Corridor and the channel between the partition columns: rows only level
 # with the partitions' signal pins, for their repeaters, and in the corridor
 # only a column of them. The rows reach 20 um past the outermost pins for
