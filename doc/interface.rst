@@ -143,7 +143,7 @@ whole frames of 512 beats:
    * - ``frame_sync`` while a stream of the open frame has fewer than 512 beats
      - The short streams are completed with zero pixels, one beat a cycle, and the frame that this
        ``frame_sync`` announces is dropped whole in all quadrants
-     - ``STATUS.early_sync``, ``STATUS.dropped``, frame broken, ``DROP_COUNT``
+     - ``STATUS.early_sync``, ``STATUS.dropped``, frame broken in its short streams, ``DROP_COUNT``
    * - ``frame_sync`` 40 to 63 cycles after the last beat passed to the quadrants or taken by a
        dropped frame
      - The frame is processed with the quadrant gains of the frame before
@@ -153,12 +153,16 @@ whole frames of 512 beats:
      - The frame is dropped whole
      - ``STATUS.short_gap``, ``STATUS.dropped``, ``DROP_COUNT``
 
+An early ``frame_sync`` sets no ``short_gap``, whatever its distance from the last beat.
+
 Each cycle with ``frame_sync`` high counts as one ``frame_sync``. A frame is open from its
 ``frame_sync`` until every stream has 512 beats, inserted zero beats included. This holds for a dropped
-frame too, which is not completed with zero pixels: it stays open until its streams have brought 512
-beats each, so a ``frame_sync`` before then is early and its frame is dropped as well. An excess beat
-while the frame is open breaks it; a later excess beat finds no frame open and only sets
-``STATUS.excess``. A stream 9 cycles behind the leading stream gets no zero beat and sets no flag,
+frame too. An early ``frame_sync`` does not complete a dropped frame, which stays open until its
+streams have brought 512 beats each, so a ``frame_sync`` before then is early and its frame is dropped
+as well. A stream of a dropped frame more than 9 cycles behind does get zero beats towards its 512,
+with ``STATUS.lag_fill``, and none of them reaches a quadrant. An excess beat while the frame is open
+breaks it, also one in the cycle in which the last stream brings its 512th beat. A later excess beat
+finds no frame open and only sets ``STATUS.excess``. A stream 9 cycles behind the leading stream gets no zero beat and sets no flag,
 although it breaks the skew rule. The beats passed to the quadrants include inserted zero beats, and a
 dropped frame takes the real beats of its streams, so both a cut frame's last zero beat and a dropped
 frame's last beat count for the gap. The completion of a cut frame starts in the cycle after the early
@@ -178,17 +182,20 @@ The output is a valid/ready stream. A word is transferred in a cycle with ``out_
 ``out_valid`` is high and ``out_ready`` is low. ``out_data`` has no meaning while ``out_valid`` is
 low. An output frame is 512 words in beat order, the results of the last frame of a dwell period. ``out_bad`` is 0 on words without ``out_last``.
 
-The output buffer holds 512 words and four frame records. An output frame is admitted only if, at its
-first word, the buffer has a free word and a free record. Otherwise it is dropped whole and counted in
+The output buffer holds 512 words and four frame records, and ``out_stage`` two words more, so a
+stalled port holds up to 514 words. An output frame is admitted only if, at its first word, the buffer
+has a free word and a free record. Otherwise it is dropped whole and counted in
 ``OUT_DROP_FRAMES`` and ``OUT_DROP_WORDS``. If an admitted frame meets a full buffer, its last stored
 word carries ``out_last`` and ``out_bad``, and the rest of it is dropped and counted. The next frame is
-then judged at its own first word.
+then judged at its own first word. For example, after a stall that holds one whole frame, the next
+frame finds two free words, is admitted and is cut at its second word.
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~
 
 The slave accepts word transfers (``ahb_hsize`` = 2) at word-aligned addresses. Any other size, an
-unaligned address or an unmapped address gets a two-cycle ERROR response. ``ahb_htrans`` IDLE and BUSY
+unaligned address, an address outside the regions below, or one of the fabric-side region other than
+``ID`` and ``BRIDGE`` gets a two-cycle ERROR response. ``ahb_htrans`` IDLE and BUSY
 get a zero-wait OKAY. Reads of write-only bits return 0.
 
 .. list-table::
@@ -201,7 +208,8 @@ get a zero-wait OKAY. Reads of write-only bits return 0.
    * - 0x0000 to 0x00FF
      - Fabric-side registers
      - fab
-     - Zero wait states, never ERROR for a mapped address
+     - Zero wait states. ``ID`` and ``BRIDGE`` only; every other address of the region gets the
+       two-cycle ERROR
    * - 0x0100 to 0x01FF
      - Pixel-side registers
      - pix
@@ -225,9 +233,11 @@ Lane 0 holds the even columns, lane 1 the odd columns, and word ``b`` is the pix
 Every access to the pixel domain passes the configuration bridge, which holds one access at a time:
 
 - A write is posted. If the bridge is idle, the data phase ends OKAY with no wait state, and the bridge
-  is busy until the pixel side acknowledges. If the bridge is busy, ``ahb_hreadyout`` is held low until
-  it is idle, and the write is then posted.
-- A read holds ``ahb_hreadyout`` low until the pixel side's data returns, then ends OKAY.
+  stays busy until its four-phase handshake with the pixel side has returned to idle. If the bridge is
+  busy, ``ahb_hreadyout`` is held low until it is idle, and the write is then posted.
+- A read holds ``ahb_hreadyout`` low until the pixel side's data returns, then ends OKAY. The bridge is
+  busy until its handshake has returned to idle here too, so a write right after a read waits for a
+  fabric cycle or more.
 - While the pixel domain is in reset, and until the bridge has recovered from that reset, every access
   to the pixel domain ends with ERROR and changes nothing. ``BRIDGE.pix_reset`` shows this state.
 
@@ -269,10 +279,12 @@ Pixel-domain reset
 
 A pixel reset clears the partitions, the solver, the output path (``out_align``, the output buffer and
 ``out_stage``), the pixel-side registers (to the reset values below) and both sides of the bridge.
+The calibration maps keep their contents.
 ``out_valid`` falls with the reset, so an output frame cut by a pixel reset ends without ``out_last``,
 and its words that were not yet sent are lost. The first word after the reset starts a new output
 frame. A write that was posted and not yet acknowledged is lost, and a read that was waiting ends with
-ERROR. The fabric side learns of the reset two or three fabric cycles after it starts, so a write
+ERROR or, where the pixel side answered it before the reset and the answer reaches the fabric side
+before the reset does, OKAY with the value from before the reset. The fabric side learns of the reset two or three fabric cycles after it starts, so a write
 posted in that time still ends OKAY and is lost too. In functional mode, beats and ``frame_sync`` in
 the first two ``pix_clk`` cycles after ``pix_rst_n`` rises are ignored, because the reset synchronizer
 still holds the pixel domain. In test mode the reset reaches the flops directly. The fabric-side
@@ -298,7 +310,7 @@ Fabric-side registers
      - ``BRIDGE``
      - [0] RO ``busy``, [1] RO ``pix_reset``, [2] W1C ``error``
      - 0
-     - ``busy``: an access is pending. ``pix_reset``: the pixel domain is in reset, or the bridge has
+     - ``busy``: the bridge's four-phase handshake has not returned to idle. ``pix_reset``: the pixel domain is in reset, or the bridge has
        not yet recovered from a reset of either domain. ``error``: an access ended with ERROR since it
        was last cleared
 
@@ -307,7 +319,9 @@ Pixel-side registers
 
 Counters saturate at their largest value and clear when written (any data), except ``FRAME_COUNT``,
 which wraps and ignores writes. Sticky bits clear when written with 1. A beat in the same cycle as
-``frame_sync`` belongs to the frame before, and a dropped frame marks no dwell period bad.
+``frame_sync`` belongs to the frame before, and a dropped frame marks no dwell period bad. Addresses of
+the region that the table does not list read 0 and ignore writes, with OKAY (0x0128, 0x012C and 0x0150
+to 0x01FC).
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +357,7 @@ which wraps and ignores writes. Sticky bits clear when written with 1. A beat in
      - ``BROKEN_COUNT``
      - [15:0]
      - 0
-     - Frames broken in any stream
+     - Accepted frames broken in any stream. A dropped frame never counts
    * - 0x0114
      - ``DROP_COUNT``
      - [15:0]

@@ -41,7 +41,8 @@ refills. During those edges every register behind a clock gate loads its input. 
 registers that are written before they are read sit behind clock gates (settings, FIFO and
 line-buffer entries, capture registers). Counters, pointers, valid bits, state and the lane's frame
 flags take their enables in logic, so those edges change them only as any functional cycle would. The
-quadrant settings must be written again before frames are sent. The testbench's ``dwell`` run checks this in
+quadrant settings must be written again before frames are sent, and the pixel-side registers take
+their reset values. The testbench's ``dwell`` run checks this in
 mid-frame and in the cycle in which a quadrant takes a new gain.
 
 ``pix_rst_n`` and ``fab_rst_n`` are active low, asserted asynchronously and released through a
@@ -154,7 +155,8 @@ active gain ``gq``:
      - 
      - ``WIN_LO <= r <= WIN_HI``
 
-A masked pixel (``mask`` = 1) has ``v`` = 0 and is never in the window. A weight of 0 gives the charge
+A masked pixel (``mask`` = 1) has ``v`` = 0 and is never in the window. The lane zeroes its count and
+charge, so it sets no flag, ``QSTAT.qx_sat`` included. A weight of 0 gives the charge
 alone and 0x8000 the count alone.
 
 Dwell sum and output
