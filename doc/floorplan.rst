@@ -891,10 +891,10 @@ The stack has release 1.0's order, a pair at each end and one macro on each side
 channels are 205 um tall with twelve rows at each pin edge, and each end pair's wrapper registers and
 its slices of the output stage are fenced there for global placement. Left free, the placer took one
 macro of each pair into the band with its wrapper's flags, and its output word ran along the east
-margin to its pins. The band is 1,016 um tall, more than its logic needs, so two lanes of 120 um,
-200 um above and below its middle, keep no rows. That holds the top's logic at 74.0% with padding
-against the specification's 66%, while the band's cells stay next to the macros and the pairs'
-traffic that passes them. The east margin is 70.56 um wide because the placer sends most of that
+margin to its pins. The band is 1,016 um tall, more than its logic needs, and keeps rows over its
+whole height, so the top's logic is 61.7% used with padding against the specification's 66%. That
+miss is listed as open. A band of 850 um met the figure, but it moved the macros beside it 120 um from
+the pairs, and the pairs' traffic then overflowed the margins by 3,077 tracks (run sp-floorplan-1). The east margin is 70.56 um wide because the placer sends most of that
 traffic east, and at 40.32 um global routing overflowed there by up to 4,704 tracks. The rows under
 the north edge of the west strip, kept for ``frame_sync``'s port buffer, put it 16.5 um from its pin
 (release 1.0: 436 um), and the rows under the north edge of the corridor are blocked during global
