@@ -74,6 +74,83 @@ foreach bterm [[block] getBTerms] {
 }
 puts "port buffers added: $port_buffers"
 
+# Partition output buffers
+set partition_buffers 0
+if {$partition_buffer_reach > 0} {
+  foreach inst [insts_of_master quadrant] {
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]]} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set loads {}
+      set nearest ""
+      foreach load [$net getITerms] {
+        if {$load eq $iterm} {
+          continue
+        }
+        lappend loads [[$load getInst] getName]/[[$load getMTerm] getName]
+        lassign [[$load getInst] getLocation] load_x load_y
+        set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest eq "" || $nearest <= [um $partition_buffer_reach]} {
+        continue
+      }
+      # just outside the partition's edge at the pin
+      set step [um 4]
+      set edges [list [expr {abs($x - [$box xMax])}] [expr {abs($x - [$box xMin])}] \
+                      [expr {abs($y - [$box yMax])}] [expr {abs($y - [$box yMin])}]]
+      set side [lindex [lsort -integer -indices $edges] 0]
+      switch $side {
+        0 { set x [expr {[$box xMax] + $step}] }
+        1 { set x [expr {[$box xMin] - $step}] }
+        2 { set y [expr {[$box yMax] + $step}] }
+        3 { set y [expr {[$box yMin] - $step}] }
+      }
+      set name [regsub -all {[^A-Za-z0-9]+} "[$inst getName]_[[$iterm getMTerm] getName]" _]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list [to_um $x] [to_um $y]] \
+        -buffer_name ${name}_out_buffer -net_name ${name}_out_buffered
+      incr partition_buffers
+    }
+  }
+}
+puts "partition output buffers added: $partition_buffers"
+
+# Buffers near their load limit
+# Sign-off extracts the slow corner at 1.12 times the nominal capacitance
+# that the routed wires show here. A buffer's limit is 0.3 pF a unit of drive,
+# and on revision 2.0's top a sg13g2_buf_1 of the repair drove 1,312 um,
+# 0.299 pF here and 0.334 pF at sign-off. A buffer whose load at sign-off would
+# pass 90% of its limit takes the smallest size that keeps under it.
+set corner_slow [sta::find_corner slow]
+set load_resized 0
+foreach inst [[block] getInsts] {
+  if {![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> drive]
+      || [[$inst findITerm X] getNet] eq "NULL"} {
+    continue
+  }
+  set net [get_nets -of_objects [get_pins [$inst getName]/X]]
+  set load [expr {1.12 * [sta::Net_capacitance $net $corner_slow max] * 1e12}]
+  if {$load <= 0.9 * 0.3 * $drive} {
+    continue
+  }
+  foreach size {2 4 8 16} {
+    if {$size > $drive && $load <= 0.9 * 0.3 * $size} {
+      replace_cell [$inst getName] sg13g2_buf_$size
+      incr load_resized
+      break
+    }
+  }
+}
+puts "buffers near their load limit made larger: $load_resized"
+
 # Clock slew at the registers
 # Sign-off holds the clock's slew at the registers to 150 ps at the typical
 # corner, which is about 225 ps at the slow one. Leaves whose flops the

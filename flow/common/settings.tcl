@@ -69,6 +69,9 @@ set north_rows_blocked 0
 # The end pairs of the output buffer have their wrappers' registers fenced
 # into their channels at global placement.
 set buffer_pair_fences 0
+# Partition outputs whose nearest load stands farther away get a buffer beside
+# their pin in the top's ECO stage (0: none).
+set partition_buffer_reach 0
 
 # Manufacturability rules
 set reserved_period 4

@@ -53,3 +53,10 @@ set read_margin 70.56
 # seat a clock buffer's antenna diode.
 set north_rows_blocked 1
 set buffer_pair_fences 1
+
+# Top ECO
+# The west partitions' outputs to the band cross the east partitions on
+# Metal5, about 1,550 um. Where the repair left the first load at the far
+# end, u_quad0's pins drove up to 457 fF at sign-off against their 300 fF
+# limit, so such an output gets a buffer beside its pin.
+set partition_buffer_reach 400
