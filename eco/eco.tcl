@@ -79,18 +79,71 @@ foreach cell [dict get $patch cells] {
 }
 
 # The new register is a scan flop on the clock, reset and scan enable of a routed register of its
-# group, and follows that register in its chain.
+# group, and follows that register in its chain. Where that register's clock leaf already drives the
+# Liberty's fan-out limit of 8, as every status register's did on the mended 1.0 top (sign-off read
+# 9), the new flop takes the clock of the nearest flop of the same tree whose leaf has room, and
+# follows that flop in its chain, so that the chain's link after it keeps its clocks. With only the
+# clock taken from such a leaf, that link missed hold by 25 ps at the fast corner.
+proc sinks_of {net} {
+  return [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]
+}
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+proc chain_neighbour {block like name} {
+  set clock [[$like findITerm CLK] getNet]
+  if {[sinks_of $clock] < 8} {
+    return $like
+  }
+  if {![regsub {^clkbuf_leaf_\d+_} [leaf_driver $clock] "" tree]} {
+    error "the clock of [$like getName] comes from no leaf of the tree"
+  }
+  lassign [$like getLocation] like_x like_y
+  set best ""
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {[$inst findITerm SCD] eq "NULL" || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    if {![regexp "^clkbuf_leaf_\\d+_$tree\$" [leaf_driver $net]] || [sinks_of $net] >= 8} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $like_x) + abs($y - $like_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of $tree has room for $name"
+  }
+  puts "$name follows [[lindex $best 1] getName], on a clock leaf with room"
+  return [lindex $best 1]
+}
+
 set new_flops {}
 foreach register [dict get $patch registers] {
   set like [$block findInst [dict get $register like]]
+  set neighbour [chain_neighbour $block $like [dict get $register name]]
   regsub {^sg13g2_d} [dict get $register master] sg13g2_sd master
   set inst [odb::dbInst_create $block [$db findMaster $master] [dict get $register name]]
   connect_pin $inst D [dict get $register pins D]
   connect_pin $inst Q [dict get $register pins Q]
-  foreach pin {CLK RESET_B SCE} {
+  set clock [[$neighbour findITerm CLK] getNet]
+  set held [$clock isDoNotTouch]
+  $clock setDoNotTouch 0
+  [$inst findITerm CLK] connect $clock
+  $clock setDoNotTouch $held
+  foreach pin {RESET_B SCE} {
     [$inst findITerm $pin] connect [[$like findITerm $pin] getNet]
   }
-  set like_q [[$like findITerm Q] getNet]
+  set like_q [[$neighbour findITerm Q] getNet]
   set next {}
   foreach iterm [$like_q getITerms] {
     if {[[$iterm getMTerm] getName] eq "SCD"} {
@@ -98,12 +151,12 @@ foreach register [dict get $patch registers] {
     }
   }
   if {$next eq ""} {
-    error "[$like getName] drives no scan input"
+    error "[$neighbour getName] drives no scan input"
   }
   $next disconnect
   $next connect [[$inst findITerm Q] getNet]
   [$inst findITerm SCD] connect $like_q
-  lappend new_flops [list [$inst getName] [$like getName] [[$next getInst] getName]]
+  lappend new_flops [list [$inst getName] [$neighbour getName] [[$next getInst] getName]]
   lappend added $inst
 }
 
