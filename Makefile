@@ -41,6 +41,9 @@ SRAM_MODELS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/verilog/$(macro
 # Sources, as the design files list them
 json_list = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])); [value := value[key] for key in sys.argv[2:]]; print(value if isinstance(value, str) else " ".join(value))' $(1) $(2))
 TOP_RTL := $(call json_list,design.json,files)
+# Release 1.0's sources, which the revisions' copies start from. The revisions' make calls name their
+# own TOP_RTL, so the copies' stamps take this list, or each call would make the copies anew.
+RELEASE_RTL := $(call json_list,design.json,files)
 QUADRANT_RTL := $(call json_list,designs/quadrant.json,files)
 BENCH_FILES := $(call json_list,design.json,bench files)
 BENCH_TOP := $(call json_list,design.json,bench top)

@@ -25,7 +25,7 @@ SP_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # The copy's unit-bench runner gains the single-port macro's model, and any other patch of
 # derivative/ goes on after the wrappers.
 $(SP_SRC)/stamp: FORCE $(ECO_SRC)/done
-	$(call content_stamp,$(ECO_SRC)/done $(ECO_PATCH) $(TOP_RTL) $(BENCH_FILES) $(wildcard tb/*.sv tb/unit/*) \
+	$(call content_stamp,$(ECO_SRC)/done $(ECO_PATCH) $(RELEASE_RTL) $(BENCH_FILES) $(wildcard tb/*.sv tb/unit/*) \
 	  $(SP_WRAPPERS) $(SP_PATCHES),true)
 $(SP_SRC)/done: $(SP_SRC)/stamp
 	rm -rf $(SP_SRC)/rtl $(SP_SRC)/model $(SP_SRC)/tb $(SP_SRC)/tests $(SP_SRC)/design.json

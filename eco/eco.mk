@@ -29,7 +29,7 @@ ifneq ($(abspath $(B)),$(abspath $(ECO_OUT)))
 
 # Patched copy of the locked sources
 $(ECO_SRC)/stamp: FORCE
-	$(call content_stamp,$(ECO_PATCH) $(TOP_RTL) $(BENCH_FILES) $(wildcard tb/*.sv),true)
+	$(call content_stamp,$(ECO_PATCH) $(RELEASE_RTL) $(BENCH_FILES) $(wildcard tb/*.sv),true)
 $(ECO_SRC)/done: $(ECO_SRC)/stamp
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests
 	cp -r rtl model tb design.json $(ECO_SRC)/
@@ -40,7 +40,7 @@ eco-src: $(ECO_SRC)/done
 
 # Synthesis of the patched RTL
 $(ECO_OUT)/synth.stamp: FORCE
-	$(call content_stamp,$(ECO_PATCH) $(TOP_RTL) constraints/beatrice.func.sdc tools/synth.tcl $(LIB_SLOW) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF),$(SYNTH_VERSION); echo $(ECO_SYNTH_PERIOD))
+	$(call content_stamp,$(ECO_PATCH) $(RELEASE_RTL) constraints/beatrice.func.sdc tools/synth.tcl $(LIB_SLOW) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF),$(SYNTH_VERSION); echo $(ECO_SYNTH_PERIOD))
 $(ECO_OUT)/synth.v: $(ECO_OUT)/synth.stamp $(ECO_SRC)/done
 	$(SYNTH_SETTINGS) SYNTH_TOP=beatrice SYNTH_OUT=$(@D) SYNTH_RTL="$(ECO_RTL)" SYNTH_PERIOD=$(ECO_SYNTH_PERIOD) \
 	SYNTH_BLACKBOX=quadrant SYNTH_RESETS="pix_rst_n fab_rst_n" SYNTH_SDC=constraints/beatrice.func.sdc \
