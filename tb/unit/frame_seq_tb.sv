@@ -539,6 +539,33 @@ module frame_seq_tb;
     expect_flags(1, 1, 0, 0, "frame after a lagging dropped frame");
     check(!dwell_bad && frame_broken == 4'd0, "frame after a lagging dropped frame is clean");
 
+    // Early frame_sync with stream 0 full and the others 7 beats short. Stream 0 beats on through
+    // the fill into the dropped frame, which ends with a 513th beat on it, so only the short
+    // streams may be broken.
+    clear_counts();
+    sync_after(64);
+    beats = '{512, 505, 505, 505};
+    drive(beats, no_skew, no_stall, zero_len);
+    pulse_sync();
+    beats = '{513, 512, 512, 512};
+    skew = '{0, 4, 4, 4};
+    drive(beats, skew, no_stall, zero_len);
+    idle(4);
+    expect_flags(1, 1, 0, 0, "frame cut with one full stream");
+    expect_no_frame("frame after a cut with one full stream");
+    check(fill_count[0] == 0 && fill_count[1] == 7 && fill_first[1] == 505 && fill_count[3] == 7,
+          $sformatf("cut frame fills %0d, %0d, %0d, %0d", fill_count[0], fill_count[1], fill_count[2], fill_count[3]));
+    check(early_events == 1 && drop_events == 1 && lag_events == 0 && excess_events == 1,
+          $sformatf("one full stream events: %0d early, %0d dropped, %0d lag, %0d excess", early_events, drop_events,
+                    lag_events, excess_events));
+    check(frame_broken == 4'b1110 && broken_events == 1 && dwell_bad,
+          $sformatf("early sync breaks only the short streams, frame_broken %b", frame_broken));
+    sync_after(64);
+    clean_frame(0);
+    idle(4);
+    expect_flags(1, 1, 0, 0, "frame after a cut with one full stream");
+    check(!dwell_bad && frame_broken == 4'd0 && broken_events == 1, "frame after a cut with one full stream is clean");
+
     idle(2);
     if (errors == 0) begin
       $display("frame_seq_tb: %0d checks passed", checks);
