@@ -29,7 +29,7 @@ ifneq ($(abspath $(B)),$(abspath $(ECO_OUT)))
 
 # Patched copy of the locked sources
 $(ECO_SRC)/stamp: FORCE
-	$(call content_stamp,$(ECO_PATCH) $(RELEASE_RTL) $(BENCH_FILES) $(wildcard tb/*.sv),true)
+	$(call content_stamp,$(ECO_PATCH) $(RELEASE_RTL) $(BENCH_FILES) $(wildcard tb/*.sv tb/unit/*),true)
 $(ECO_SRC)/done: $(ECO_SRC)/stamp
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests
 	cp -r rtl model tb design.json $(ECO_SRC)/
