@@ -892,7 +892,7 @@ channels are 205 um tall with twelve rows at each pin edge, and each end pair's 
 its slices of the output stage are fenced there for global placement. Left free, the placer took one
 macro of each pair into the band with its wrapper's flags, and its output word ran along the east
 margin to its pins. The band is 1,016 um tall, more than its logic needs, and keeps rows over its
-whole height, so the top's logic is 61.7% used with padding against the specification's 66%. That
+whole height, so the top's logic is 61.8% used with padding against the specification's 66%. That
 miss is listed as open. A band of 850 um met the figure, but it moved the macros beside it 120 um from
 the pairs, and the pairs' traffic then overflowed the margins by 3,077 tracks (run sp-floorplan-1). The east margin is 70.56 um wide because the placer sends most of that
 traffic east, and at 40.32 um global routing overflowed there by up to 4,704 tracks. The rows under

@@ -36,14 +36,14 @@ floorplan, power grid and bus plan made for 1.0 take 1.1 unchanged. What changes
      - reads 0
      - sticky, W1C, set by a divided gain update that the limit of 0.5 to 2.0 changed
    * - Scan chain 9 (``scan_in[9]`` to ``scan_out[9]``)
-     - 1,593 flops
-     - 1,594 flops: ``u_pix_regs.status[8]`` follows ``u_pix_regs.status[0]``; 30,722 flops in all
+     - 1,594 flops
+     - 1,595 flops: ``u_pix_regs.status[8]`` follows ``u_pix_regs.reg_rdata[19]``; 30,726 flops in all
    * - ``pix_clk`` insertion and skew, flat
-     - 2.725 ns and 0.568 ns
-     - 2.729 ns and 0.570 ns over 30,648 clock pins
+     - 2.713 ns and 0.568 ns over 30,651 clock pins
+     - 2.713 ns and 0.568 ns over 30,652 clock pins
    * - Port timing of the Liberty views against flat timing
-     - within 5.0, 3.0 and 2.6 ps
-     - within 5.0, 3.0 and 3.6 ps at the slow, typical and fast corners
+     - not built in the last pass (within 5.0, 3.0 and 2.6 ps at 4c6eac5)
+     - within 6.4, 4.9 and 3.9 ps at the slow, typical and fast corners (run top-faults-1)
 
 Timing views, netlist, parasitics, GDS and resolved constraints of the top must all come from the same
 revision. The partition's views are the same in both. Release 1.0's views are built with
@@ -80,8 +80,8 @@ pin table and its own LEF.
      - 3,229 flops each
      - 3,328 flops each
    * - Scan chains 8 to 11
-     - 1,593, 1,594, 1,593 and 110 flops
-     - 1,975, 1,975, 1,976 and 110 flops
+     - 1,594, 1,595, 1,595 and 110 flops
+     - 1,976, 1,977, 1,977 and 110 flops
    * - Pins
      - 555 in the LEF, 553 in the pin table
      - the same names, sides and layers, at other positions

@@ -8,8 +8,75 @@ the quadrant's gain, blends count and charge by a rate-indexed weight table, and
 1 to 256 dwell frames. A solver turns each quadrant's window sums into a new cross-calibration gain
 before that quadrant's next frame. Results leave on a 192-bit valid/ready stream, and an AHB-Lite
 slave on the fabric clock loads the maps and settings. At 512 beats and 64 idle cycles a frame the
-block takes about 222,000 frames a second. It is built in IHP SG13G2 as the top ``beatrice`` with
+block takes 222,222 frames a second at 128 MHz. It is built in IHP SG13G2 as the top ``beatrice`` with
 four copies of the hardened partition ``quadrant`` and 22 SRAM macros.
+
+Mended build
+------------
+
+Commit 48a9f53 mends two faults of the top's RTL in the sources of every configuration. The gain
+solver takes both fields of ``CTRL`` that an update follows, ``solver_on`` and ``filter_shift``, when
+its divider starts on a quadrant's sums, so a ``CTRL`` write near a gain update acts wholly on that
+update or wholly on the next. The zero beats that a dropped frame's lagging stream receives set
+``STATUS.lag_fill``, as those of an accepted frame do. Revision 2.0's top keeps rows over the whole
+logic band, so its top logic reads 61.8% with padding, which misses the specification's 66%. The tops
+were laid out again (release 1.0 and revision 2.0 by new runs of their flows, revision 1.1 by its ECO
+on the new 1.0 top), and the partitions are unchanged (run top-faults-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Revision 1.1
+     - Revision 2.0
+   * - Sign-off of the top
+     - SIGNOFF OPEN, 29 pass; outline open
+     - SIGNOFF OPEN, 32 pass; outline open
+     - SIGNOFF OPEN, 29 pass; 7 mm2 outline open
+   * - Setup at sign-off, top; flat
+     - +0.448; +0.448 ns
+     - +0.232; +0.231 ns
+     - +0.745; +0.482 ns
+   * - Hold at the fast corner, top; flat
+     - +0.119; +0.090 ns
+     - +0.125; +0.090 ns
+     - +0.083; +0.083 ns
+   * - ``fab_clk`` group and shift mode, flat setup
+     - +6.518, +3.649 ns
+     - +4.940, +3.649 ns
+     - +6.145, +3.639 ns
+   * - ``pix_clk`` insertion and skew, flat
+     - 2.713 and 0.568 ns
+     - 2.713 and 0.568 ns
+     - 2.649 and 0.496 ns
+   * - Top utilization with padding
+     - 67.6%
+     - 67.9%
+     - 61.8%, **missed** (66%)
+   * - Power, typical corner
+     - 383.7 mW
+     - 383.8 mW
+     - 381.4 mW
+   * - Static IR drop of the top, VDD
+     - 0.128%
+     - 0.128%
+     - 0.123%
+   * - Top scan chains
+     - 1,594, 1,594, 1,595, 110
+     - 1,594, 1,595, 1,595, 110
+     - 1,976, 1,977, 1,977, 110
+   * - ECO of revision 1.1
+     -
+     - 296 cells added, 0 moved; ``STATUS[8]`` follows ``reg_rdata[19]`` in chain 9
+     -
+   * - Port timing of the views against flat timing
+     - not built in this pass
+     - within 6.4 ps
+     - within 4.7 ps
+
+The partitions' sign-off ended SIGNOFF PASS with 29 checks at both revisions, with the figures below.
+The sections that follow describe each release as it was made, with the figures of its own commit.
 
 Release 2.0
 -----------
@@ -22,7 +89,8 @@ macros take 2.51 mm2 in place of 3.31 mm2. Both levels are built afresh from a c
 sources with the two wrappers of ``derivative/rtl``, with floorplans of their own (Beatrice-HPC
 floorplan, Revision 2.0). The die is 4140.48 x 2145.36 um, 8.883 mm2 at 1.93:1, within the
 derivative's own goal of 8.90 mm2 and still over the specification's 7 mm2, so the design is not
-signed off. Revisions 1.0 and 1.1 stay as they were and are rebuilt from the same checkout.
+signed off. At 782a9e2, revisions 1.0 and 1.1 stayed as they were and were rebuilt from the same
+checkout.
 
 The wrappers were worked through before their RTL (Beatrice-HPC design review, Review of revision
 2.0). A wrapper reads an even address from the macro and keeps the odd word for the next read, holds
@@ -67,14 +135,15 @@ A clean checkout of 782a9e2 ran ``make signoff`` and ``make handoff`` (run sp-2.
      - 2.684 and 0.581 ns over 32,572 pins
    * - Utilization with padding: partition, top
      - 75.3%, 67.6%
-     - 81.9%, 74.0%
+     - 81.9%, 74.0% on the rows outside two lanes of the band; with every row 61.8%, missed (Mended
+       build)
    * - Power at the typical corner, steady frames: top, each partition
      - 383.4, 88.3 mW
      - 381.8, 85.4 mW
    * - Static IR drop: partition, top
      - 0.166%, 0.148%
      - 0.174%, 0.331%
-   * - Throughput
+   * - Throughput, testbench (its clock is 7.812 ns at 1 ps precision; 222,222 frames/s at 128 MHz)
      - 222,236 frames/s
      - 222,236 frames/s
    * - Scan chains
@@ -97,6 +166,11 @@ Known limits of revision 2.0, beside those of 1.1 and 1.0 below:
    * - Item
      - Figure and cause
      - Record
+   * - Top utilization
+     - 61.8% with padding against 66% with rows over the whole band (Mended build). The partitions
+       set the die's height and the macro the east strip's width, so the band is taller than its
+       logic needs; a band of 850 um met the figure but its pairs' traffic overflowed the margins
+     - top-faults-1, sp-floorplan-1
    * - Outline and aspect
      - 8.88 mm2 at 1.93:1 against 7 mm2 at about 1.6:1. The macros and the padded cells at the
        utilizations that route need 7.34 mm2 before any channel, strip or corridor. The east strip
@@ -105,13 +179,13 @@ Known limits of revision 2.0, beside those of 1.1 and 1.0 below:
      - sp-floorplan-1
    * - Global route residue
      - Over the adjusted capacity, on edges with free tracks: 5 and 7 tracks in the partition at the
-       map channel's mouth, and 409 at the top in the east margin and the channel between the
-       partition columns. Detailed routing leaves no violation
-     - sp-floorplan-1
+       map channel's mouth, and at the top 409 at 782a9e2 and 30 with every band row (Mended build).
+       Detailed routing leaves no violation
+     - sp-floorplan-1, top-faults-1
    * - Flat hold at the fast corner
-     - +0.004 ns from ``scan_in[8]`` and +0.030 ns from ``out_ready`` with the constraints' zero
-       minimum input delay, against +0.090 ns in revision 1.1
-     - sp-2.0-1
+     - +0.004 ns from ``scan_in[8]`` and +0.030 ns from ``out_ready`` at 782a9e2, with the
+       constraints' zero minimum input delay; +0.083 ns in the mended build
+     - sp-2.0-1, top-faults-1
    * - Flow against sign-off
      - The flow's reports time at nominal RC and with the platform's via resistance of 2 ohm (the
        LEF's is 20 ohm), so they read the top at +0.79 ns where sign-off reads +0.569 ns
@@ -133,9 +207,9 @@ such update that the limit changed, and ``ID`` reads 0x4245_0101. The manual gai
 and the limit takes no cycle, so the gain timing budget stays at 53 of 65 cycles. Beatrice-HPC
 specification (Gain solver) and Beatrice-HPC interface give the rules.
 
-The change was made as a released block is changed. Release 1.0's RTL, model, testbench and scripts
-stay as they are, and make still rebuilds 1.0's routed top from them, byte for byte (final DEF md5
-``3a83b2dd09e503edac26470a8875ee18``). The revision's RTL, model and testbench changes are one patch,
+The change was made as a released block is changed. At a05ea22, release 1.0's RTL, model, testbench
+and scripts stayed as they were, and make rebuilt 1.0's routed top from them byte for byte (final DEF
+md5 ``3a83b2dd09e503edac26470a8875ee18``). The revision's RTL, model and testbench changes are one patch,
 ``eco/revision-1.1.patch``, which make applies to a copy. The copy is synthesized, and the ECO script
 takes the changed registers' cones into 1.0's routed database: 280 cells added, 72 dead cells swept,
 none moved, and 892 nets routed again, on Metal1 to Metal5 and the base layers of the new cells

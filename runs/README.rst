@@ -757,3 +757,30 @@ padding counted where the stage has no layout yet.
      -
      - 0
      -
+   * - `top-faults-1 <top-faults-1.rst>`_
+     - ``beatrice``, mended RTL, build of 7be165c
+     - sign-off: SIGNOFF OPEN on the outline alone (29 pass)
+     - +0.448
+     - 0
+     - +0.119 at fast
+     - 0
+     - 0
+     - 483,449
+   * - `top-faults-1 <top-faults-1.rst>`_
+     - ``beatrice_eco``, ECO on the mended 1.0 top, build of 48a9f53
+     - sign-off: SIGNOFF OPEN on the outline alone (32 pass)
+     - +0.232
+     - 0
+     - +0.125 at fast
+     -
+     - 0
+     - 485,610
+   * - `top-faults-1 <top-faults-1.rst>`_
+     - ``beatrice_sp``, every band row, build of 48a9f53
+     - sign-off: SIGNOFF OPEN on the 7 mm2 goal alone (29 pass); utilization 61.8% open
+     - +0.745
+     - 0
+     - +0.083 at fast
+     - 30 tracks
+     - 0
+     - 635,788

@@ -6,19 +6,19 @@ beatrice,bench_status_read_most_waits,200
 beatrice,bench_steady_end_ns,1.97556e+06
 beatrice,bench_steady_start_ns,1.86757e+06
 beatrice,bench_stuck_map_read_waits,105
-beatrice,cell_area_um2,481801
+beatrice,cell_area_um2,483449
 beatrice,core_area_um2,9.3745e+06
 beatrice,die_area_um2,9.49537e+06
-beatrice,excepted_endpoints,3834
+beatrice,excepted_endpoints,3842
 beatrice,exceptions,20
-beatrice,hold_slack_ns,0.130637
+beatrice,hold_slack_ns,0.119415
 beatrice,max_delays_ns,7.8
 beatrice,period_ns,7.8125
-beatrice,power_mw,383.4
-beatrice,setup_slack_ns,0.475222
-beatrice,synth_cells,13106
-beatrice,timed_endpoints,25162
-beatrice,wire_length_um,2.72891e+06
+beatrice,power_mw,383.744
+beatrice,setup_slack_ns,0.447706
+beatrice,synth_cells,13105
+beatrice,timed_endpoints,25186
+beatrice,wire_length_um,2.77014e+06
 beatrice_eco,bench_frames_per_second,222236
 beatrice_eco,bench_map_write_mean_waits,42
 beatrice_eco,bench_map_write_most_waits,204
@@ -26,19 +26,19 @@ beatrice_eco,bench_status_read_most_waits,200
 beatrice_eco,bench_steady_end_ns,1.97556e+06
 beatrice_eco,bench_steady_start_ns,1.86757e+06
 beatrice_eco,bench_stuck_map_read_waits,105
-beatrice_eco,cell_area_um2,483679
+beatrice_eco,cell_area_um2,485610
 beatrice_eco,core_area_um2,9.3745e+06
 beatrice_eco,die_area_um2,9.49537e+06
-beatrice_eco,excepted_endpoints,3840
+beatrice_eco,excepted_endpoints,3848
 beatrice_eco,exceptions,20
-beatrice_eco,hold_slack_ns,0.130958
+beatrice_eco,hold_slack_ns,0.125269
 beatrice_eco,max_delays_ns,7.8
 beatrice_eco,period_ns,7.8125
-beatrice_eco,power_mw,383.423
-beatrice_eco,setup_slack_ns,0.072001
-beatrice_eco,synth_cells,13263
-beatrice_eco,timed_endpoints,25170
-beatrice_eco,wire_length_um,2.7654e+06
+beatrice_eco,power_mw,383.766
+beatrice_eco,setup_slack_ns,0.232034
+beatrice_eco,synth_cells,13276
+beatrice_eco,timed_endpoints,25194
+beatrice_eco,wire_length_um,2.80044e+06
 beatrice_sp,bench_frames_per_second,222236
 beatrice_sp,bench_map_write_mean_waits,42
 beatrice_sp,bench_map_write_most_waits,204
@@ -46,19 +46,19 @@ beatrice_sp,bench_status_read_most_waits,200
 beatrice_sp,bench_steady_end_ns,1.97556e+06
 beatrice_sp,bench_steady_start_ns,1.86757e+06
 beatrice_sp,bench_stuck_map_read_waits,105
-beatrice_sp,cell_area_um2,630822
+beatrice_sp,cell_area_um2,635788
 beatrice_sp,core_area_um2,8.7147e+06
 beatrice_sp,die_area_um2,8.88282e+06
-beatrice_sp,excepted_endpoints,3836
+beatrice_sp,excepted_endpoints,3844
 beatrice_sp,exceptions,20
-beatrice_sp,hold_slack_ns,0.087443
+beatrice_sp,hold_slack_ns,0.083001
 beatrice_sp,max_delays_ns,7.8
 beatrice_sp,period_ns,7.8125
-beatrice_sp,power_mw,381.775
-beatrice_sp,setup_slack_ns,0.5685
-beatrice_sp,synth_cells,19088
-beatrice_sp,timed_endpoints,30004
-beatrice_sp,wire_length_um,3.84025e+06
+beatrice_sp,power_mw,381.397
+beatrice_sp,setup_slack_ns,0.744919
+beatrice_sp,synth_cells,19082
+beatrice_sp,timed_endpoints,30028
+beatrice_sp,wire_length_um,3.57558e+06
 quadrant,bench_frames_per_second,222236
 quadrant,bench_map_write_mean_waits,42
 quadrant,bench_map_write_most_waits,204
