@@ -210,5 +210,14 @@ The rule reports, scan shift through every chain, final equivalence at both leve
 check-handoff`` read back revision 1.1's and 2.0's 28 views each; the port timing of the views lies
 within 6.4 ps (1.1) and 4.7 ps (2.0) of flat timing at every corner, against 25 ps.
 
+``make timing-gap-eco`` and ``make timing-gap-sp`` time the routed tops with the flow's parasitics,
+with the LEF's via resistance, with those scaled to sign-off's maximum RC, and with sign-off's
+parasitics: revision 1.1 reads +0.38, +0.39, +0.13 and +0.23 ns, revision 2.0 +0.99, +0.98, +0.69 and
++0.74 ns.
+
+A CI rehearsal of 16405ed (``.ci/run`` in a fresh clone with an empty HOME, beside the timing-gap
+runs above) passed 60 steps with 0 failed in 32.0 minutes; the longest steps were the sign-off
+function checks, 1,216 s at both levels, 1,059 s on revision 2.0 and 1,022 s on revision 1.1.
+
 Not run in this pass: ``make signoff`` as a whole or from a clean checkout, the release bars
-(``--release``), ``make timing-gap-eco`` and ``make timing-gap-sp``, and release 1.0's hand-off views.
+(``--release``), and release 1.0's hand-off views.
