@@ -117,14 +117,19 @@ the east strip's, so the band between the output buffer's macros is 1,016 um tal
 needs; a band of 850 um met 66% but moved the macros beside it away from the pairs, whose traffic then
 overflowed the margins (run sp-floorplan-1).
 
-Residues and weaknesses that miss no target but are listed: CI at 32.0 minutes, over the about 30, with revision 2.0's lane (about 32 minutes alone) setting the time; the partition's global route
+CI takes 32.0 minutes in the rehearsal of this pass, over the about 30, with revision 2.0's lane
+setting the time.
+
+Residues and weaknesses that miss no target but are listed: the partition's global route
 ends over the adjusted capacity with free tracks (release 1.0's partition 3 and 1 tracks at the lower
 map memory's corner, revision 2.0's 5 and 7 at the map channel's mouth), and revision 2.0's top 30
 tracks on 30 edges, with no router violation; the mutant survivors, each listed in the run records
 (top-faults-1 for this pass: at 1.0's top `~filling` stuck at 1 in `frame_seq`'s `new_broken`, which a
-formal miter showed equivalent, and `admitted`, `gain_held`, `edge_out_col_valid`, `access_busy` and
+scratch formal miter (not kept) showed equivalent, and `admitted`, `gain_held`, `edge_out_col_valid`, `access_busy` and
 `skid_valid` as in mutants-3), among them revision 2.0's `valid_w4` never reset and `read_stage1`
-stuck at 1, which the locked bench does not catch; one `gain_limit` flag for all four quadrants (design
+stuck at 1, which the locked bench does not catch, and `obuf_mem`'s `waiting & even_read` stuck
+at 1, which the wrapper bench catches and the top bench does not; `derivative/tb/run.sh` exits 0 on
+`BENCH FAIL`, so make reads the bench's log; one `gain_limit` flag for all four quadrants (design
 review G5); `obuf_mem`'s comment says that idle ports make every flag known, while `pair_open` and
 `high_unread` stay unknown until the first write and read (the specification gives the behaviour);
 and the flow's own timing report, which reads at nominal RC and the platform's via resistance, so it
